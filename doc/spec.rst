@@ -1,0 +1,415 @@
+Arosa-PPE specification
+=======================
+
+Arosa-PPE is the transient FFT and peak-picking block of an orbital-trap mass
+spectrometer's acquisition chip. The chip arrays eight instances in one row,
+abutted east to west. The channelizer splits each scan's transient into 512
+complex sub-bands of 4,096 samples. Each instance keeps the 64 sub-bands whose
+tags it owns, passes the others east, and for each of its own sub-bands
+windows the samples, runs a 4,096-point radix-2 FFT in sixteen SRAM banks,
+forms a magnitude or absorption spectrum, picks peaks against a running noise
+threshold and sends one calibrated m/z record for each peak, then a closing
+record, to the peak collector on the north edge.
+
+The block is one flat level, ``arosa_ppe``, in ASAP7 at 1.28 GHz
+(``clk``, 0.78125 ns). The register port runs on ``cfg_clk`` at 100 MHz,
+asynchronous to ``clk``. All arithmetic below is on integers. ``>>>`` is an
+arithmetic (floor) shift of a signed value, ``>>`` a shift of an unsigned one,
+and every rounding "to nearest, ties up" is ``(x + 2^(n-1)) >>> n``.
+
+Parameter
+---------
+
+``LANES`` on ``arosa_ppe`` sets the number of butterfly lanes: 4 (planned) or
+2. The value can be read in register ``CAP``.
+
+Sub-band data flow
+------------------
+
+Input beats
+~~~~~~~~~~~
+
+A sub-band is 2,048 beats on the ``sb_in`` stream, all with the same 9-bit tag
+``t``. Beat ``b`` (0 to 2047) carries samples ``n = 2b`` in ``data[31:0]`` and
+``n = 2b+1`` in ``data[63:32]``. A sample is two signed 16-bit numbers, the
+real part in the low half and the imaginary part in the high half.
+
+A beat is *matching* when ``CTRL.enable`` is 1 and
+``(tag & TAG_MASK) == (TAG_MATCH & TAG_MASK)``. Matching beats are consumed.
+Every other beat leaves on ``sb_out`` at most 3 cycles after it is accepted,
+unchanged, in order.
+
+The load counts matching beats. When a matching beat arrives with a tag that
+differs from the tag of a partly loaded sub-band, the partial data is
+discarded and the load restarts with that beat as beat 0 (and the live set is
+latched again). So a reset, a lost beat or a change of ``TAG_MATCH`` costs
+only the interrupted sub-band.
+
+Once the 2,048th beat is in, the sub-band is processed. The next matching
+beat is held at the west input (``sb_in_ready`` low) until the banks are free
+again, which stalls the stream behind it, forwarded beats included. The chip
+must space one instance's sub-bands at least six positions apart in stream
+order; the default mask (``tag[2:0]``) spaces them eight apart.
+
+Live set
+~~~~~~~~
+
+At the first beat of a sub-band the block latches the live set:
+``CTRL.mode``, ``THRESH.k``, ``NOISE_INIT``, ``NOISE_MIN``, ``PHASE_C0`` to
+``PHASE_C2``, ``ROT_Q_RE``, ``ROT_Q_IM`` and ``CAL_SELECT``. Register writes
+therefore never change a sub-band in flight. ``TAG_MATCH``, ``TAG_MASK`` and
+``CTRL.enable`` act on the next beat that arrives.
+
+Apodizer
+~~~~~~~~
+
+The window is symmetric, 4,096 coefficients long, stored as its first half
+``h[0..2047]`` (unsigned 16-bit, value ``h/65536``). Window word ``j`` (0 to
+255) holds ``h[8j+e]`` in bits ``[16e+15:16e]``, ``e`` = 0 to 7. The
+coefficient for sample ``n`` is ``w(n) = h[n]`` for ``n < 2048`` and
+``h[4095-n]`` otherwise.
+
+Each component ``x`` of sample ``n`` becomes
+
+    ``y = (x * w(n) + 2^13) >>> 14``
+
+a signed 18-bit value (it cannot overflow). The windowed sample is stored as a
+point of two signed 32-bit components (sign-extended), real part in bits
+``[31:0]`` of the bank word and imaginary part in ``[63:32]``.
+
+Bank map
+~~~~~~~~
+
+Sample ``n`` is written at point address ``a = bitrev12(n)``. Point ``a``
+lives in bank ``b = a[3:0] ^ a[7:4] ^ a[11:8]`` at word ``a[11:4]``. The two
+samples of a beat differ in ``a[11]`` and so lie in different halves (bank
+bit 3). After the FFT, bin ``k`` lies at point address ``k``.
+
+FFT
+~~~
+
+A 4,096-point radix-2 decimation-in-time FFT, in place, 12 stages ``s = 0``
+to 11. In stage ``s`` every pair of addresses ``(a, a + 2^s)`` with
+``a[s] = 0`` is one butterfly, with ``A = X[a]``, ``B = X[a + 2^s]`` and
+twiddle index ``kw = (a mod 2^s) << (11 - s)`` (0 to 2047):
+
+    ``P = round(W(kw) * B)``, ``X[a] = A + P``, ``X[a + 2^s] = A - P``
+
+with
+
+    ``P.re = (B.re*W.re - B.im*W.im + 2^14) >>> 15``
+
+    ``P.im = (B.re*W.im + B.im*W.re + 2^14) >>> 15``
+
+No stage scales. Components stay within signed 32 bits for any input
+(largest about 4096 x sqrt(2) x 2^17 = 7.6e8).
+
+Twiddle table
+~~~~~~~~~~~~~
+
+The twiddle SRAM holds a quarter wave of 1,024 entries ``(C[m], S[m])``, each
+two signed 16-bit numbers. Word ``w`` (0 to 255) holds entries ``w``,
+``w+256``, ``w+512`` and ``w+768`` in bits ``[31:0]``, ``[63:32]``,
+``[95:64]`` and ``[127:96]``; in each entry ``C`` is the low half and ``S``
+the high half. The intended content is
+
+    ``C[m] = min(32767, round(32768 cos(2 pi m / 4096)))``,
+    ``S[m] = min(32767, round(32768 sin(2 pi m / 4096)))``
+
+but the hardware uses whatever was loaded. The rotation ``R(n)``, for a
+12-bit phase index ``n`` (``n/4096`` of a turn, ``e^(-j 2 pi n / 4096)``),
+with quadrant ``q = n[11:10]`` and ``m = n[9:0]``, is
+
+======  ============  ============
+``q``   ``R.re``      ``R.im``
+======  ============  ============
+0       ``C[m]``      ``-S[m]``
+1       ``-S[m]``     ``-C[m]``
+2       ``-C[m]``     ``S[m]``
+3       ``S[m]``      ``C[m]``
+======  ============  ============
+
+The FFT uses ``W(kw) = R(kw)`` (``kw < 2048``, quadrants 0 and 1).
+
+Spectral stage
+~~~~~~~~~~~~~~
+
+Bins are read two per cycle in increasing frequency. Processing index ``i``
+(0 to 4095) reads bin ``k = (i + 2048) mod 4096``; cycle ``c`` (0 to 2047)
+handles ``i = 2c`` and ``2c+1``. The absolute frequency of index ``i`` in
+fine bins is ``F = 4096 t + i``.
+
+Each bin gives an unsigned 40-bit spectral value ``V`` and a flag ``Z``.
+
+Magnitude mode (``mode = 0``): ``V = min(2^40 - 1, (X.re^2 + X.im^2) >> 22)``,
+``Z = 0``.
+
+Absorption mode (``mode = 1``): ``V = Re(X * Rot(i))`` rounded,
+
+    ``u = (X.re*Rot.re - X.im*Rot.im + 2^14) >>> 15``
+
+and ``V = min(2^40 - 1, u)``, ``Z = 0`` when ``u >= 0``; ``V = 0``, ``Z = 1``
+(clamped) when ``u < 0``.
+
+The phase is quadratic in absolute frequency. With the live ``PHASE_C0``,
+``PHASE_C1``, ``PHASE_C2`` (``c0``, ``c1``, ``c2``, 32-bit fractions of a
+turn) and the tag ``t``, all modulo 2^32:
+
+    ``p0 = c0 + (c1 << 12) * t + (c2 << 24) * t * t``
+
+    ``p1 = c1 + (c2 << 13) * t``
+
+    ``p2 = c2``
+
+so that ``phi(i) = p0 + p1*i + p2*i*i`` (mod 2^32). The rotation is
+``e^(-j 2 pi phi / 2^32)``, approximated as follows.
+
+* Even index ``i = 2m``: ``Rot = R(ne)`` with ``ne = ((phi(i) + 2^19) >> 20) mod 4096``.
+  ``phi`` is stepped by exact second differences, so ``ne`` is exact.
+* Odd index ``i = 2m+1``: ``Rot = round(R(ne(m)) * s(m))``, where ``s(m)``
+  is the step rotation ``e^(-j 2 pi (p1 + p2 (4m+1)) / 2^32)`` in signed
+  24-bit components (Q1.23). The four seeds ``s(0..3)`` come from the table:
+  ``s(m) = R(ns) << 8`` with ``ns = ((sigma(m) + 2^19) >> 20) mod 4096`` and
+  ``sigma(m) = p1 + p2*(4m+1)`` (mod 2^32). Then
+  ``s(m+4) = round24(s(m) * Q)`` with ``Q = (ROT_Q_RE, ROT_Q_IM)``, where
+
+      ``round24(a*b).re = (a.re*b.re - a.im*b.im + 2^22) >>> 23``,
+      ``round24(a*b).im = (a.re*b.im + a.im*b.re + 2^22) >>> 23``,
+
+  each kept in signed 24 bits (wrapped). Software writes
+  ``Q = e^(-j 2 pi 16 p2 / 2^32)`` in Q1.23.
+  The odd rotation is ``Rot.re = clamp16((R.re*s.re - R.im*s.im + 2^22) >>> 23)``
+  and ``Rot.im = clamp16((R.re*s.im + R.im*s.re + 2^22) >>> 23)``, where
+  ``clamp16`` limits to -32768..32767.
+
+Noise level and threshold
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The detector keeps a noise level ``N``, unsigned with 40 integer and 8
+fraction bits (48 bits). It starts each sub-band at ``N(0) = N(1) =
+NOISE_INIT << 8``. Cycle ``c`` compares both its bins with
+
+    ``T(c) = (N(c) << K) >> 8``   (56 bits, ``K`` = ``THRESH.k``, 0 to 15)
+
+A bin is *below* when ``V < T(c)`` and ``Z = 0``. The mean of cycle ``c`` is
+``M(c) = (V0 + V1) >> 1`` when both bins are below, the one value when one
+is, and undefined when none is. Then
+
+    ``N(c+2) = max(NOISE_MIN << 8, N(c+1) + (((M(c) << 8) - N(c+1)) >>> 4))``
+
+when cycle ``c`` had a bin below, and ``N(c+2) = N(c+1)`` otherwise. The
+subtraction is signed (49 bits).
+
+Peaks
+~~~~~
+
+Index ``i`` is a peak when ``1 <= i <= 4094``, ``V[i] > T(i >> 1)``,
+``V[i] > V[i-1]`` and ``V[i] >= V[i+1]``. Two adjacent indices are never
+both peaks, so there is at most one peak per cycle. Index 0 and 4095 are
+never peaks.
+
+For each peak the detector stores the base-2 logarithms of ``V[i-1]``,
+``V[i]`` and ``V[i+1]``, piecewise linear (16 bits, 6 integer and 10 fraction
+bits):
+
+    ``lg(0) = 0``; otherwise ``e = floor(log2 v)`` and
+    ``lg(v) = (e << 10) | (((v << (39 - e)) >> 29) & 1023)``
+
+(the ten bits after the leading one).
+
+Peak list
+~~~~~~~~~
+
+The peak list is a circular queue of 256 words in a ``fakeram_256x64``. Each
+sub-band appends its peaks in order of ``i`` and then one closing entry. One
+entry is always kept for the closing entry: a peak is stored only while at
+least two entries are free, and a peak that finds no room is dropped and
+counted. A spectral phase starts only when at least one entry is free and
+the tag queue has room. Entries are freed as the interpolator takes them.
+Whether a peak finds room depends on ``pk_ready``; the outcome a bench can
+check is that the records of a sub-band are an in-order subset of its peaks,
+and that the closing record's stored and dropped counts add up to the peaks
+found.
+
+The tag queue holds four entries (tag, calibration set). It is pushed at each
+spectral start and popped when the interpolator sends the closing record.
+
+Interpolator
+~~~~~~~~~~~~
+
+The interpolator takes one peak-list entry at a time, at least one every 32
+cycles, while the next sub-band loads. For a peak at index ``i`` of sub-band
+``t`` with logarithms ``L-``, ``L0``, ``L+``:
+
+1. Gaussian offset. ``num = L- - L+`` (signed) and
+   ``den = 2 * (2*L0 - L- - L+)``. If ``den <= 0``, ``d = 0``. Otherwise
+   ``d = sign(num) * floor((|num| << 12) / den)``, then limited to
+   -2048..2048. ``d`` is the offset in 1/4096 of a bin.
+2. Frequency. ``fq = (F << 12) + d`` with ``F = 4096 t + i`` (33 bits),
+   and ``f = max(fq, 2^20)``.
+3. Reciprocal (the divider). ``r = min(2^32 - 1, floor(2^52 / f))``.
+4. Calibration with set ``(A, B)`` of the sub-band (``A`` unsigned 32-bit,
+   ``B`` signed 32-bit): ``r2 = (r*r) >> 32``, ``r4 = (r2*r2) >> 32``,
+   ``z = A*r2 + B*r4`` (signed), and
+   ``mz = min(2^36 - 1, max(0, (z + 2^27) >>> 28))``.
+
+So ``mz`` is ``A/f^2 + B/f^4`` in the units that software chose for ``A`` and
+``B``, rounded to 36 bits.
+
+Peak records
+~~~~~~~~~~~~
+
+Each record is one 64-bit beat on ``pk_data``.
+
+================  ==============  ==================================
+bits              peak record     closing record
+================  ==============  ==================================
+63                0               1
+62:54             tag ``t``       tag ``t``
+53:42             index ``i``     peaks stored (0 to 4094)
+41:36             ``L0[15:10]``   peaks dropped, bits 11:6 (saturating at 4095)
+35:30             ``mz[35:30]``   peaks dropped, bits 5:0
+29:0              ``mz[29:0]``    0
+================  ==============  ==================================
+
+A sub-band's records come out in order of ``i``, followed by its closing
+record, and sub-bands come out in the order that they were loaded.
+
+Calibration sets
+~~~~~~~~~~~~~~~~
+
+There are two sets, ``(CAL_A0, CAL_B0)`` and ``(CAL_A1, CAL_B1)``.
+``CAL_SELECT`` is part of the live set; the selected set number travels with
+the sub-band through the tag queue, so every peak uses its own scan's
+values. A set is *in use* while the live set or a tag-queue entry names it
+(``STATUS`` bits 3 and 4). A write to a set in use is dropped and sets the
+sticky bit ``STATUS.cal_drop``. Software writes the idle set and then
+switches ``CAL_SELECT``.
+
+Register port
+-------------
+
+Transfers
+~~~~~~~~~
+
+A four-phase request and acknowledge on ``cfg_clk``. The requester raises
+``req`` with ``we``, ``addr`` and ``wdata`` stable and holds them until it
+sees ``ack``; it then lowers ``req``, and the responder lowers ``ack``.
+``rdata`` is valid while ``ack`` is high after a read. A new ``req`` may rise
+only after ``ack`` has fallen.
+
+``addr[31:28]`` is a hop count. Zero addresses this instance, with the
+register address in ``addr[27:0]``. Any other value is decremented and the
+access passes east on ``cfg_out``; the east answer (``ack``, ``rdata``) is
+passed back west. A local access crosses to ``clk`` through two-flop
+synchronizers in both directions.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses are word addresses in ``addr[27:0]``. Unlisted addresses read 0
+and ignore writes.
+
+=========  ==============  ====  ===============================================  ==========
+address    name            type  fields                                           reset
+=========  ==============  ====  ===============================================  ==========
+0x000      CAP             RO    [31:16] 0x50E5, [7:0] LANES                      --
+0x001      CTRL            RW    [0] enable, [1] mode (0 magnitude, 1 absorption) 0x1
+0x002      TAG_MATCH       RW    [8:0]                                            0x000
+0x003      TAG_MASK        RW    [8:0]                                            0x007
+0x004      THRESH          RW    [3:0] k                                          0x3
+0x005      NOISE_INIT      RW    [31:0] start value of ``N`` (integer)            0x100
+0x006      NOISE_MIN       RW    [31:0] floor of ``N`` (integer)                  0x1
+0x007      PHASE_C0        RW    [31:0]                                           0
+0x008      PHASE_C1        RW    [31:0]                                           0
+0x009      PHASE_C2        RW    [31:0]                                           0
+0x00A      ROT_Q_RE        RW    [23:0] signed                                    0x7FFFFF
+0x00B      ROT_Q_IM        RW    [23:0] signed                                    0
+0x00C      CAL_A0          RW    [31:0] unsigned                                  0
+0x00D      CAL_B0          RW    [31:0] signed                                    0
+0x00E      CAL_A1          RW    [31:0] unsigned                                  0
+0x00F      CAL_B1          RW    [31:0] signed                                    0
+0x010      CAL_SELECT      RW    [0]                                              0
+0x011      STATUS          RO    see below                                        --
+0x012      SUBBANDS        RO    [31:0] sub-bands closed (wraps)                  0
+0x013      DROPPED         RO    [31:0] peaks dropped (wraps)                     0
+0x1000+    WINDOW          RW    word ``j`` part ``e``: 0x1000 + 4j + e            --
+0x2000+    TWIDDLE         RW    word ``j`` part ``e``: 0x2000 + 4j + e            --
+=========  ==============  ====  ===============================================  ==========
+
+``STATUS``: [0] busy (a sub-band is loading or in process), [2:1] phase
+(0 idle or loading, 1 FFT, 2 spectral), [3] set 0 in use, [4] set 1 in use,
+[5] ``cal_drop`` (sticky; a write of 1 to bit 5 clears it).
+
+Table access
+~~~~~~~~~~~~
+
+Part ``e`` (0 to 3) of a table word is bits ``[32e+31:32e]``. Writes of
+parts 0 to 2 go to a staging register; a write of part 3 writes the whole
+128-bit word to the SRAM. A read returns part ``e`` of the word as stored.
+The datapath has priority: a table access waits for a cycle in which the
+datapath does not read that SRAM. The window SRAM is read at most once every
+four cycles, and the twiddle SRAM is free in the drain cycles between FFT
+stages, so the longest wait is the spectral phase, about 2,070 cycles
+(1.7 us). Tables may be changed only between sub-bands; an access during a
+pass never disturbs it.
+
+Clocks, resets and modes
+------------------------
+
+Resets
+~~~~~~
+
+``rst_n`` (``clk`` domain) and ``cfg_rst_n`` (``cfg_clk`` domain) are active
+low and asynchronous. Each passes through a synchronizer of its own for
+assertion and release alike; the logic behind it resets synchronously.
+Datapath registers have no reset. SRAM contents survive every reset.
+
+Timeline of ``rst_n`` asserted before clock edge ``E0`` (``cfg_rst_n`` alike
+on ``cfg_clk``):
+
+=======  ==============================================================
+edge     effect
+=======  ==============================================================
+E0       first synchronizer stage samples 0
+E1       second stage 0: the port reset is asserted
+E2       handshake outputs (``sb_in_ready``, ``sb_out_valid``, ``pk_valid``;
+         ``cfg_in_ack``, ``cfg_out_req``) are 0 after this edge
+E3       the rest of the domain is in reset after this edge
+=======  ==============================================================
+
+No transfer is accepted at E3 or later while the reset lasts: a port's
+handshake output is already 0 in the cycle before E3. Release follows the
+same chain, and the handshake registers are held while either stage is
+low, so with ``rst_n`` rising before edge R0 the handshake outputs and the
+rest of the domain both leave reset at R2. A transfer offered in the first
+cycle after R2 completes normally.
+
+Minimum lengths: ``rst_n`` low for 8 ``clk`` cycles; ``cfg_rst_n`` low for
+4 ``cfg_clk`` cycles.
+
+A reset of one domain alone:
+
+* ``rst_n``: registers return to their reset values, the sub-band in
+  process, the peak list, the tag queue and beats held in the stream port
+  are lost, and the table staging register is cleared. A register access in
+  flight is completed after release (a write may be applied twice, which is
+  harmless).
+* ``cfg_rst_n``: the register port chain clears; an access in flight is
+  abandoned, and the ``clk`` side drops its acknowledge once it sees the
+  request low. Processing goes on.
+
+Modes
+~~~~~
+
+``func``: ``scan_en`` = 0. ``shift``: ``scan_en`` = 1, both clocks at 10 ns.
+Scan is full, with sixteen chains (``scan_in[15:0]`` to ``scan_out[15:0]``),
+fifteen on ``clk`` and one on ``cfg_clk``, inserted after synthesis. In the
+RTL ``scan_out`` is tied to 0.
+
+Clock gates
+~~~~~~~~~~~
+
+Each unit (lanes, apodizer, spectral stage and detector, interpolator) has an
+ICG behind a wrapper. Its test enable is ``scan_en``, and the domain's reset
+is ORed into its enable, so a gated unit sees its reset.
