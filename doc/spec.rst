@@ -241,7 +241,7 @@ The interpolator takes one peak-list entry at a time, at least one every 32
 cycles, while the next sub-band loads. For a peak at index ``i`` of sub-band
 ``t`` with logarithms ``L-``, ``L0``, ``L+``:
 
-1. Gaussian offset. ``num = L- - L+`` (signed) and
+1. Gaussian offset. ``num = L+ - L-`` (signed, so a peak that leans towards ``i+1`` gives ``d > 0``) and
    ``den = 2 * (2*L0 - L- - L+)``. If ``den <= 0``, ``d = 0``. Otherwise
    ``d = sign(num) * floor((|num| << 12) / den)``, then limited to
    -2048..2048. ``d`` is the offset in 1/4096 of a bin.
