@@ -176,7 +176,9 @@ so that ``phi(i) = p0 + p1*i + p2*i*i`` (mod 2^32). The rotation is
       ``round24(a*b).re = (a.re*b.re - a.im*b.im + 2^22) >>> 23``,
       ``round24(a*b).im = (a.re*b.im + a.im*b.re + 2^22) >>> 23``,
 
-  each kept in signed 24 bits (wrapped). Software writes
+  each saturated to -2^23..2^23-1. Seeds and ``Q`` can lie a few LSBs
+  above 1.0, and a wrapped component would corrupt every later step of
+  that chain. Software writes
   ``Q = e^(-j 2 pi 16 p2 / 2^32)`` in Q1.23.
   The odd rotation is ``Rot.re = clamp16((R.re*s.re - R.im*s.im + 2^22) >>> 23)``
   and ``Rot.im = clamp16((R.re*s.im + R.im*s.re + 2^22) >>> 23)``, where
