@@ -1,0 +1,727 @@
+#!/usr/bin/env python3
+"""Bit-exact reference model of Arosa-PPE, one function per unit."""
+
+import argparse
+import math
+import sys
+
+import numpy as np
+
+POINTS = 4096
+BEATS = 2048
+HALF = 2048
+CYCLES = 2048
+
+V_MAX = (1 << 40) - 1
+MZ_MAX = (1 << 36) - 1
+
+REGISTER_ADDRESS = {
+    "CAP": 0x000,
+    "CTRL": 0x001,
+    "TAG_MATCH": 0x002,
+    "TAG_MASK": 0x003,
+    "THRESH": 0x004,
+    "NOISE_INIT": 0x005,
+    "NOISE_MIN": 0x006,
+    "PHASE_C0": 0x007,
+    "PHASE_C1": 0x008,
+    "PHASE_C2": 0x009,
+    "ROT_Q_RE": 0x00A,
+    "ROT_Q_IM": 0x00B,
+    "CAL_A0": 0x00C,
+    "CAL_B0": 0x00D,
+    "CAL_A1": 0x00E,
+    "CAL_B1": 0x00F,
+    "CAL_SELECT": 0x010,
+    "STATUS": 0x011,
+}
+
+RESET_VALUES = {
+    "CTRL": 0x1,
+    "TAG_MATCH": 0x000,
+    "TAG_MASK": 0x007,
+    "THRESH": 0x3,
+    "NOISE_INIT": 0x100,
+    "NOISE_MIN": 0x1,
+    "PHASE_C0": 0,
+    "PHASE_C1": 0,
+    "PHASE_C2": 0,
+    "ROT_Q_RE": 0x7FFFFF,
+    "ROT_Q_IM": 0,
+    "CAL_A0": 0,
+    "CAL_B0": 0,
+    "CAL_A1": 0,
+    "CAL_B1": 0,
+    "CAL_SELECT": 0,
+}
+
+REGISTER_WIDTH = {
+    "CTRL": 2,
+    "TAG_MATCH": 9,
+    "TAG_MASK": 9,
+    "THRESH": 4,
+    "ROT_Q_RE": 24,
+    "ROT_Q_IM": 24,
+    "CAL_SELECT": 1,
+}
+
+
+# integer helpers
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def wrap_signed(array, bits):
+    offset = 1 << (bits - 1)
+    return ((array + offset) & ((1 << bits) - 1)) - offset
+
+
+def clamp16(value):
+    return max(-32768, min(32767, value))
+
+
+def clamp24(value):
+    return max(-(1 << 23), min((1 << 23) - 1, value))
+
+
+def bitrev12(n):
+    result = 0
+    for bit in range(12):
+        result |= ((n >> bit) & 1) << (11 - bit)
+    return result
+
+
+BITREV = np.array([bitrev12(n) for n in range(POINTS)], dtype=np.int64)
+
+
+# tables
+
+def intended_twiddles():
+    m = np.arange(1024)
+    cos_part = np.minimum(32767, np.floor(32768 * np.cos(2 * np.pi * m / POINTS) + 0.5))
+    sin_part = np.minimum(32767, np.floor(32768 * np.sin(2 * np.pi * m / POINTS) + 0.5))
+    return cos_part.astype(np.int64), sin_part.astype(np.int64)
+
+
+def twiddle_words(cos_part, sin_part):
+    words = []
+    for w in range(256):
+        word = 0
+        for e in range(4):
+            m = w + 256 * e
+            entry = (int(cos_part[m]) & 0xFFFF) | ((int(sin_part[m]) & 0xFFFF) << 16)
+            word |= entry << (32 * e)
+        words.append(word)
+    return words
+
+
+def twiddles_from_words(words):
+    cos_part = np.zeros(1024, dtype=np.int64)
+    sin_part = np.zeros(1024, dtype=np.int64)
+    for w, word in enumerate(words):
+        for e in range(4):
+            entry = (word >> (32 * e)) & 0xFFFFFFFF
+            cos_part[w + 256 * e] = signed(entry, 16)
+            sin_part[w + 256 * e] = signed(entry >> 16, 16)
+    return cos_part, sin_part
+
+
+def hann_half_window():
+    n = np.arange(HALF)
+    value = np.floor(65536 * np.sin(np.pi * (n + 0.5) / POINTS) ** 2 + 0.5)
+    return np.minimum(65535, value).astype(np.int64)
+
+
+def window_words(half_window):
+    words = []
+    for j in range(256):
+        word = 0
+        for e in range(8):
+            word |= (int(half_window[8 * j + e]) & 0xFFFF) << (16 * e)
+        words.append(word)
+    return words
+
+
+def half_window_from_words(words):
+    half_window = np.zeros(HALF, dtype=np.int64)
+    for j, word in enumerate(words):
+        for e in range(8):
+            half_window[8 * j + e] = (word >> (16 * e)) & 0xFFFF
+    return half_window
+
+
+class Tables:
+    def __init__(self, window=None, twiddle=None):
+        self.window_words = window if window is not None else window_words(hann_half_window())
+        self.twiddle_words = twiddle if twiddle is not None else twiddle_words(*intended_twiddles())
+        self.half_window = half_window_from_words(self.window_words)
+        self.cos_part, self.sin_part = twiddles_from_words(self.twiddle_words)
+
+
+def rotation(n, tables):
+    """R(n) for a 12-bit phase index, scalar or array."""
+    n = np.asarray(n, dtype=np.int64) & 4095
+    quadrant = n >> 10
+    cos_part = tables.cos_part[n & 1023]
+    sin_part = tables.sin_part[n & 1023]
+    real = np.choose(quadrant, [cos_part, -sin_part, -cos_part, sin_part])
+    imag = np.choose(quadrant, [-sin_part, -cos_part, sin_part, cos_part])
+    return real, imag
+
+
+# apodizer and bank map
+
+def samples_from_beats(beat_data):
+    """Beat words (64-bit) of one sub-band to sample arrays (re, im) in n order."""
+    re = np.zeros(POINTS, dtype=np.int64)
+    im = np.zeros(POINTS, dtype=np.int64)
+    for b, data in enumerate(beat_data):
+        for half in range(2):
+            sample = (int(data) >> (32 * half)) & 0xFFFFFFFF
+            re[2 * b + half] = signed(sample, 16)
+            im[2 * b + half] = signed(sample >> 16, 16)
+    return re, im
+
+
+def beats_from_samples(re, im):
+    beats = []
+    for b in range(BEATS):
+        word = 0
+        for half in range(2):
+            n = 2 * b + half
+            sample = (int(re[n]) & 0xFFFF) | ((int(im[n]) & 0xFFFF) << 16)
+            word |= sample << (32 * half)
+        beats.append(word)
+    return beats
+
+
+def window_coefficients(half_window):
+    n = np.arange(POINTS)
+    return np.where(n < HALF, half_window[np.minimum(n, HALF - 1)], half_window[np.clip(4095 - n, 0, HALF - 1)])
+
+
+def apodize(re, im, tables):
+    """Windowed samples in sample order n (signed 18-bit values)."""
+    coefficient = window_coefficients(tables.half_window)
+    y_re = (np.asarray(re, dtype=np.int64) * coefficient + (1 << 13)) >> 14
+    y_im = (np.asarray(im, dtype=np.int64) * coefficient + (1 << 13)) >> 14
+    return y_re, y_im
+
+
+def bank_of(address):
+    return (address & 15) ^ ((address >> 4) & 15) ^ ((address >> 8) & 15)
+
+
+def load_banks(y_re, y_im):
+    """Point array by address a = bitrev12(n), and the bank and word of each point."""
+    x_re = np.zeros(POINTS, dtype=np.int64)
+    x_im = np.zeros(POINTS, dtype=np.int64)
+    x_re[BITREV] = y_re
+    x_im[BITREV] = y_im
+    address = np.arange(POINTS)
+    return x_re, x_im, bank_of(address), address >> 4
+
+
+def bank_images(x_re, x_im):
+    """Sixteen banks of 256 words, each word re in [31:0] and im in [63:32]."""
+    banks = [[0] * 256 for _ in range(16)]
+    for a in range(POINTS):
+        word = (int(x_re[a]) & 0xFFFFFFFF) | ((int(x_im[a]) & 0xFFFFFFFF) << 32)
+        banks[bank_of(a)][a >> 4] = word
+    return banks
+
+
+# FFT
+
+def fft_stage(x_re, x_im, stage, tables):
+    span = 1 << stage
+    address = np.arange(POINTS)
+    top = address[(address & span) == 0]
+    bottom = top + span
+    kw = (top & (span - 1)) << (11 - stage)
+    w_re, w_im = rotation(kw, tables)
+
+    b_re = x_re[bottom]
+    b_im = x_im[bottom]
+    p_re = (b_re * w_re - b_im * w_im + (1 << 14)) >> 15
+    p_im = (b_re * w_im + b_im * w_re + (1 << 14)) >> 15
+
+    a_re = x_re[top]
+    a_im = x_im[top]
+    out_re = x_re.copy()
+    out_im = x_im.copy()
+    out_re[top] = wrap_signed(a_re + p_re, 32)
+    out_im[top] = wrap_signed(a_im + p_im, 32)
+    out_re[bottom] = wrap_signed(a_re - p_re, 32)
+    out_im[bottom] = wrap_signed(a_im - p_im, 32)
+    return out_re, out_im
+
+
+def fft(x_re, x_im, tables, stages=12):
+    """In-place radix-2 DIT on the bank image; returns bins by address k."""
+    for stage in range(stages):
+        x_re, x_im = fft_stage(x_re, x_im, stage, tables)
+    return x_re, x_im
+
+
+def bins_in_processing_order(x_re, x_im):
+    k = (np.arange(POINTS) + 2048) % POINTS
+    return x_re[k], x_im[k]
+
+
+# spectral stage
+
+def phase_terms(tag, c0, c1, c2):
+    mask = 0xFFFFFFFF
+    p0 = (c0 + (c1 << 12) * tag + (c2 << 24) * tag * tag) & mask
+    p1 = (c1 + (c2 << 13) * tag) & mask
+    return p0, p1, c2 & mask
+
+
+def phase_index(phase):
+    return ((phase + (1 << 19)) >> 20) % 4096
+
+
+def absorption_rotation(tag, c0, c1, c2, q_re, q_im, tables):
+    """Rot(i) for every processing index, with the even lookups and the four step chains."""
+    mask = 0xFFFFFFFF
+    p0, p1, p2 = phase_terms(tag, c0, c1, c2)
+    q_re = signed(q_re, 24)
+    q_im = signed(q_im, 24)
+
+    rot_re = np.zeros(POINTS, dtype=np.int64)
+    rot_im = np.zeros(POINTS, dtype=np.int64)
+    even_index = np.zeros(HALF, dtype=np.int64)
+    step = [None] * HALF
+
+    # even lookups
+    for m in range(HALF):
+        i = 2 * m
+        phi = (p0 + p1 * i + p2 * i * i) & mask
+        even_index[m] = phase_index(phi)
+    even_re, even_im = rotation(even_index, tables)
+    rot_re[0::2] = even_re
+    rot_im[0::2] = even_im
+
+    # seeds from the table
+    for m in range(4):
+        sigma = (p1 + p2 * (4 * m + 1)) & mask
+        seed_re, seed_im = rotation(phase_index(sigma), tables)
+        step[m] = (int(seed_re) << 8, int(seed_im) << 8)
+
+    # step chains
+    for m in range(4, HALF):
+        s_re, s_im = step[m - 4]
+        next_re = (s_re * q_re - s_im * q_im + (1 << 22)) >> 23
+        next_im = (s_re * q_im + s_im * q_re + (1 << 22)) >> 23
+        step[m] = (clamp24(next_re), clamp24(next_im))
+
+    # odd bins
+    for m in range(HALF):
+        r_re = int(even_re[m])
+        r_im = int(even_im[m])
+        s_re, s_im = step[m]
+        rot_re[2 * m + 1] = clamp16((r_re * s_re - r_im * s_im + (1 << 22)) >> 23)
+        rot_im[2 * m + 1] = clamp16((r_re * s_im + r_im * s_re + (1 << 22)) >> 23)
+    return rot_re, rot_im, step
+
+
+def spectral_values(bin_re, bin_im, mode, tag=0, c0=0, c1=0, c2=0, q_re=0x7FFFFF, q_im=0, tables=None):
+    """V (40-bit) and Z per processing index; bins already in processing order."""
+    values = [0] * POINTS
+    clamped = [0] * POINTS
+    if mode == 0:
+        for i in range(POINTS):
+            re = int(bin_re[i])
+            im = int(bin_im[i])
+            values[i] = min(V_MAX, (re * re + im * im) >> 22)
+        return values, clamped
+
+    rot_re, rot_im, _ = absorption_rotation(tag, c0, c1, c2, q_re, q_im, tables)
+    for i in range(POINTS):
+        u = (int(bin_re[i]) * int(rot_re[i]) - int(bin_im[i]) * int(rot_im[i]) + (1 << 14)) >> 15
+        if u >= 0:
+            values[i] = min(V_MAX, u)
+        else:
+            clamped[i] = 1
+    return values, clamped
+
+
+# peak detector
+
+def log2_pl(value):
+    if value == 0:
+        return 0
+    exponent = value.bit_length() - 1
+    return (exponent << 10) | (((value << (39 - exponent)) >> 29) & 1023)
+
+
+def noise_trace(values, clamped, k, noise_init, noise_min):
+    """N(c) for c = 0..2049 and T(c) for c = 0..2047."""
+    floor = (noise_min & 0xFFFFFFFF) << 8
+    noise = [0] * (CYCLES + 2)
+    noise[0] = noise[1] = (noise_init & 0xFFFFFFFF) << 8
+    threshold = [0] * CYCLES
+    for c in range(CYCLES):
+        threshold[c] = (noise[c] << k) >> 8
+        below = [values[i] for i in (2 * c, 2 * c + 1) if values[i] < threshold[c] and not clamped[i]]
+        if len(below) == 2:
+            mean = (below[0] + below[1]) >> 1
+        elif len(below) == 1:
+            mean = below[0]
+        else:
+            mean = None
+
+        if mean is None:
+            noise[c + 2] = noise[c + 1]
+        else:
+            noise[c + 2] = max(floor, noise[c + 1] + (((mean << 8) - noise[c + 1]) >> 4))
+    return noise, threshold
+
+
+def detect(values, clamped, k, noise_init, noise_min):
+    """Peaks as (i, L-, L0, L+) in order of i, plus the N and T traces."""
+    noise, threshold = noise_trace(values, clamped, k, noise_init, noise_min)
+    peaks = []
+    for i in range(1, POINTS - 1):
+        v = values[i]
+        if v > threshold[i >> 1] and v > values[i - 1] and v >= values[i + 1]:
+            peaks.append((i, log2_pl(values[i - 1]), log2_pl(v), log2_pl(values[i + 1])))
+    return peaks, noise, threshold
+
+
+# interpolator
+
+def gaussian_offset(log_minus, log_centre, log_plus):
+    numerator = log_plus - log_minus
+    denominator = 2 * (2 * log_centre - log_minus - log_plus)
+    if denominator <= 0:
+        return 0
+    offset = (abs(numerator) << 12) // denominator
+    if numerator < 0:
+        offset = -offset
+    return max(-2048, min(2048, offset))
+
+
+def interpolate(tag, index, log_minus, log_centre, log_plus, cal_a, cal_b):
+    """m/z of one peak, with the intermediate values for unit comparison."""
+    offset = gaussian_offset(log_minus, log_centre, log_plus)
+    fine_bin = 4096 * tag + index
+    frequency = max((fine_bin << 12) + offset, 1 << 20)
+    reciprocal = min((1 << 32) - 1, (1 << 52) // frequency)
+    r2 = (reciprocal * reciprocal) >> 32
+    r4 = (r2 * r2) >> 32
+    z = (cal_a & 0xFFFFFFFF) * r2 + signed(cal_b, 32) * r4
+    mz = min(MZ_MAX, max(0, (z + (1 << 27)) >> 28))
+    return {"d": offset, "f": frequency, "r": reciprocal, "r2": r2, "r4": r4, "z": z, "mz": mz}
+
+
+# records
+
+def peak_record(tag, index, log_centre, mz):
+    return ((tag & 0x1FF) << 54) | ((index & 0xFFF) << 42) | (((log_centre >> 10) & 63) << 36) | (mz & MZ_MAX)
+
+
+def closing_record(tag, stored, dropped):
+    return (1 << 63) | ((tag & 0x1FF) << 54) | ((stored & 0xFFF) << 42) | (min(dropped, 4095) << 30)
+
+
+def decode_record(record):
+    tag = (record >> 54) & 0x1FF
+    if record >> 63:
+        return {"closing": True, "tag": tag, "stored": (record >> 42) & 0xFFF, "dropped": (record >> 30) & 0xFFF}
+    return {"closing": False, "tag": tag, "index": (record >> 42) & 0xFFF,
+            "exponent": (record >> 36) & 63, "mz": record & MZ_MAX}
+
+
+# whole sub-band
+
+def process_subband(beat_data, tag, live, tables, cal):
+    """All units for one loaded sub-band; live is the latched live set, cal the (A, B) pair."""
+    re, im = samples_from_beats(beat_data)
+    y_re, y_im = apodize(re, im, tables)
+    x_re, x_im, _, _ = load_banks(y_re, y_im)
+    f_re, f_im = fft(x_re, x_im, tables)
+    bin_re, bin_im = bins_in_processing_order(f_re, f_im)
+    values, clamped = spectral_values(bin_re, bin_im, live["mode"], tag, live["c0"], live["c1"], live["c2"],
+                                      live["q_re"], live["q_im"], tables)
+    peaks, noise, threshold = detect(values, clamped, live["k"], live["noise_init"], live["noise_min"])
+
+    records = []
+    details = []
+    for index, log_minus, log_centre, log_plus in peaks:
+        result = interpolate(tag, index, log_minus, log_centre, log_plus, cal[0], cal[1])
+        records.append(peak_record(tag, index, log_centre, result["mz"]))
+        details.append(result)
+    records.append(closing_record(tag, len(peaks), 0))
+    return {"tag": tag, "peaks": peaks, "records": records, "details": details, "values": values,
+            "clamped": clamped, "noise": noise, "threshold": threshold, "bins": (bin_re, bin_im)}
+
+
+# register file, tag filter and stream
+
+class RegisterFile:
+    def __init__(self):
+        self.values = dict(RESET_VALUES)
+        self.cal_drop = 0
+
+    def live_set(self):
+        ctrl = self.values["CTRL"]
+        return {
+            "mode": (ctrl >> 1) & 1,
+            "k": self.values["THRESH"] & 15,
+            "noise_init": self.values["NOISE_INIT"],
+            "noise_min": self.values["NOISE_MIN"],
+            "c0": self.values["PHASE_C0"],
+            "c1": self.values["PHASE_C1"],
+            "c2": self.values["PHASE_C2"],
+            "q_re": self.values["ROT_Q_RE"],
+            "q_im": self.values["ROT_Q_IM"],
+            "cal_set": self.values["CAL_SELECT"] & 1,
+        }
+
+    def matches(self, tag):
+        mask = self.values["TAG_MASK"]
+        return bool(self.values["CTRL"] & 1) and (tag & mask) == (self.values["TAG_MATCH"] & mask)
+
+    def calibration(self, cal_set):
+        return self.values["CAL_A%d" % cal_set], self.values["CAL_B%d" % cal_set]
+
+
+def address_name(address):
+    for name, value in REGISTER_ADDRESS.items():
+        if value == address:
+            return name
+    return None
+
+
+def run_stream(beats, config, tables):
+    """Beats are (tag, data); config entries are (when, address, data).
+
+    Writes with when = s are applied before the first beat that starts own
+    sub-band s under the registers before or after them.  Own sub-bands are
+    counted in stream order, cut-off loads included.
+    """
+    registers = RegisterFile()
+    pending = {}
+    for when, address, data in config:
+        pending.setdefault(when, []).append((address, data))
+
+    loads = []
+    processed = []
+    forwarded = []
+    current = None
+    dropped_writes = []
+
+    def would_start(regs, tag):
+        if not regs.matches(tag):
+            return False
+        return current is None or current["complete"] or current["tag"] != tag
+
+    def apply_writes(when):
+        for address, data in pending.pop(when, []):
+            name = address_name(address)
+            if name is None or name in ("CAP", "STATUS"):
+                continue
+            if name.startswith("CAL_A") or name.startswith("CAL_B"):
+                cal_set = int(name[-1])
+                state = calibration_in_use(cal_set)
+                if state == "ambiguous":
+                    raise ValueError("write to calibration set %d with when=%d depends on timing" % (cal_set, when))
+                if state == "used":
+                    registers.cal_drop = 1
+                    dropped_writes.append((when, name, data))
+                    continue
+            width = REGISTER_WIDTH.get(name, 32)
+            registers.values[name] = data & ((1 << width) - 1)
+
+    def calibration_in_use(cal_set):
+        if not loads:
+            return "free"
+        if loads[-1]["live"]["cal_set"] == cal_set:
+            return "used"
+        earlier = [load for load in loads[:-1] if load["complete"]]
+        if earlier and earlier[-1]["live"]["cal_set"] == cal_set:
+            return "ambiguous"
+        return "free"
+
+    apply_writes(0)
+    for position, (tag, data) in enumerate(beats):
+        when = len(loads)
+        if when in pending:
+            trial = RegisterFile()
+            trial.values = dict(registers.values)
+            for address, value in pending[when]:
+                name = address_name(address)
+                if name is not None and name not in ("CAP", "STATUS"):
+                    trial.values[name] = value & ((1 << REGISTER_WIDTH.get(name, 32)) - 1)
+            if would_start(registers, tag) or would_start(trial, tag):
+                apply_writes(when)
+
+        if not registers.matches(tag):
+            forwarded.append((tag, data))
+            continue
+
+        if would_start(registers, tag):
+            current = {"tag": tag, "first_beat": position, "data": [], "complete": False,
+                       "live": registers.live_set()}
+            current["cal"] = registers.calibration(current["live"]["cal_set"])
+            loads.append(current)
+
+        current["data"].append(data)
+        if len(current["data"]) == BEATS:
+            current["complete"] = True
+            processed.append(current)
+
+    if pending:
+        raise ValueError("config writes left unapplied for sub-bands %s" % sorted(pending))
+
+    results = []
+    records = []
+    for load in processed:
+        result = process_subband(load["data"], load["tag"], load["live"], tables, load["cal"])
+        result["live"] = load["live"]
+        result["first_beat"] = load["first_beat"]
+        results.append(result)
+        records.extend(result["records"])
+    return {"loads": loads, "results": results, "records": records, "forwarded": forwarded,
+            "dropped_writes": dropped_writes, "cal_drop": registers.cal_drop}
+
+
+# self-test
+
+def rotation_error(tables, p1, p2, tag_count=1, c0=0):
+    """Worst |Rot(i) - e^(-j 2 pi phi(i) / 2^32)| over sub-bands, in units of full scale."""
+    worst = 0.0
+    worst_odd = 0.0
+    for tag in range(tag_count):
+        p0, p1t, p2t = phase_terms(tag, c0, p1, p2)
+        q = cmath_q(p2t)
+        rot_re, rot_im, _ = absorption_rotation(tag, c0, p1, p2, q[0], q[1], tables)
+        i = np.arange(POINTS, dtype=object)
+        phi = np.array([(p0 + p1t * int(x) + p2t * int(x) * int(x)) & 0xFFFFFFFF for x in i], dtype=np.float64)
+        exact = np.exp(-2j * np.pi * phi / 2.0 ** 32)
+        approx = (rot_re + 1j * rot_im) / 32768.0
+        error = np.abs(approx - exact)
+        worst = max(worst, float(error.max()))
+        worst_odd = max(worst_odd, float(error[1::2].max()))
+    return worst, worst_odd
+
+
+def cmath_q(p2):
+    angle = -2 * np.pi * ((16 * p2) & 0xFFFFFFFF) / 2.0 ** 32
+    q_re = min((1 << 23) - 1, int(math.floor(8388608 * math.cos(angle) + 0.5)))
+    q_im = min((1 << 23) - 1, int(math.floor(8388608 * math.sin(angle) + 0.5)))
+    return q_re & 0xFFFFFF, q_im & 0xFFFFFF
+
+
+def selftest():
+    tables = Tables()
+    rng = np.random.default_rng(7)
+    failures = []
+
+    def check(name, condition, detail):
+        print("%-34s %s  %s" % (name, "PASS" if condition else "FAIL", detail))
+        if not condition:
+            failures.append(name)
+
+    # FFT against numpy on random input
+    re = rng.integers(-32768, 32768, POINTS)
+    im = rng.integers(-32768, 32768, POINTS)
+    y_re, y_im = apodize(re, im, tables)
+    x_re, x_im, banks, _ = load_banks(y_re, y_im)
+    f_re, f_im = fft(x_re, x_im, tables)
+    reference = np.fft.fft(y_re + 1j * y_im)
+    error = np.abs((f_re + 1j * f_im) - reference)
+    relative = error.max() / np.abs(reference).max()
+    check("fft random vs numpy", relative < 1e-3, "max error %.1f, %.2e of peak" % (error.max(), relative))
+
+    # impulse at n = 0 gives a flat spectrum
+    re = np.zeros(POINTS, dtype=np.int64)
+    im = np.zeros(POINTS, dtype=np.int64)
+    re[0] = 10000
+    x_re, x_im, _, _ = load_banks(re, im)
+    f_re, f_im = fft(x_re, x_im, tables)
+    spread = int(np.max(np.abs(f_re - 10000))) + int(np.max(np.abs(f_im)))
+    check("fft impulse flat", spread <= 2, "deviation %d" % spread)
+
+    # single tone through every unit
+    tone_bin = 1234
+    n = np.arange(POINTS)
+    phase = 2 * np.pi * tone_bin * n / POINTS
+    re = np.floor(20000 * np.cos(phase) + 0.5).astype(np.int64)
+    im = np.floor(20000 * np.sin(phase) + 0.5).astype(np.int64)
+    beats = beats_from_samples(re, im)
+    live = RegisterFile().live_set()
+    result = process_subband(beats, 0, live, tables, (1 << 30, 0))
+    values = np.array(result["values"])
+    expected_i = (tone_bin + 2048) % POINTS
+    check("tone magnitude peak", int(np.argmax(values)) == expected_i,
+          "argmax i=%d, expected %d" % (int(np.argmax(values)), expected_i))
+    peak_indices = [p[0] for p in result["peaks"]]
+    check("tone detected", expected_i in peak_indices, "%d peaks, first %s" % (len(peak_indices), peak_indices[:5]))
+
+    # tone between bins, interpolated offset
+    fraction = 0.3
+    phase = 2 * np.pi * (tone_bin + fraction) * n / POINTS
+    re = np.floor(20000 * np.cos(phase) + 0.5).astype(np.int64)
+    im = np.floor(20000 * np.sin(phase) + 0.5).astype(np.int64)
+    result = process_subband(beats_from_samples(re, im), 0, live, tables, (1 << 30, 0))
+    best = max(result["peaks"], key=lambda p: p[2])
+    offset = gaussian_offset(best[1], best[2], best[3]) / 4096.0
+    check("tone offset", best[0] == expected_i and abs(offset - fraction) < 0.1,
+          "i=%d offset %.3f for %.3f" % (best[0], offset, fraction))
+
+    # log2 spot values
+    spots = [(1, 0), (2, 1 << 10), (3, (1 << 10) | 512), (V_MAX, (39 << 10) | 1023)]
+    check("log2 piecewise linear", all(log2_pl(v) == want for v, want in spots), str(spots))
+
+    # rotation error against the exact e^(-j phi)
+    worst_all = 0.0
+    worst_odd = 0.0
+    for trial in range(6):
+        p1 = int(rng.integers(0, 1 << 32))
+        p2 = int(rng.integers(0, 1 << 32))
+        worst, odd = rotation_error(tables, p1, p2)
+        worst_all = max(worst_all, worst)
+        worst_odd = max(worst_odd, odd)
+    check("rotation error bound", worst_all < 4e-3,
+          "worst %.3e (odd bins %.3e)" % (worst_all, worst_odd))
+
+    # absorption of a phased tone is positive at the peak
+    c0, c1, c2 = 0x12345678, 0x00400000, 0x00000400
+    p0, p1, p2 = phase_terms(0, c0, c1, c2)
+    i0 = 3000
+    k0 = (i0 - 2048) % POINTS
+    phi = (p0 + p1 * i0 + p2 * i0 * i0) & 0xFFFFFFFF
+    theta = 2 * np.pi * phi / 2.0 ** 32
+    phase = 2 * np.pi * k0 * n / POINTS + theta
+    re = np.floor(8000 * np.cos(phase) + 0.5).astype(np.int64)
+    im = np.floor(8000 * np.sin(phase) + 0.5).astype(np.int64)
+    live_abs = dict(live, mode=1, c0=c0, c1=c1, c2=c2)
+    live_abs["q_re"], live_abs["q_im"] = cmath_q(c2)
+    result = process_subband(beats_from_samples(re, im), 0, live_abs, tables, (1 << 30, 0))
+    mag = process_subband(beats_from_samples(re, im), 0, live, tables, (1 << 30, 0))
+    absorption = result["values"][i0]
+    magnitude = math.sqrt(mag["values"][i0] << 22)
+    check("absorption phased tone", absorption > 0.99 * magnitude,
+          "V %d against |X| %.0f" % (absorption, magnitude))
+
+    print("selftest %s" % ("FAIL: " + ", ".join(failures) if failures else "PASS"))
+    return 1 if failures else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--selftest", action="store_true")
+    args = parser.parse_args()
+    if args.selftest:
+        return selftest()
+    parser.print_help()
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
