@@ -63,7 +63,9 @@ therefore never change a sub-band in flight. ``TAG_MATCH``, ``TAG_MASK`` and
 Apodizer
 ~~~~~~~~
 
-The window is symmetric, 4,096 coefficients long, stored as its first half
+The apodizer multiplies both samples of a beat by their window coefficients
+and writes the results into the banks in bit-reversed order, two points per
+cycle. The window is symmetric, 4,096 coefficients long, stored as its first half
 ``h[0..2047]`` (unsigned 16-bit, value ``h/65536``). Window word ``j`` (0 to
 255) holds ``h[8j+e]`` in bits ``[16e+15:16e]``, ``e`` = 0 to 7. The
 coefficient for sample ``n`` is ``w(n) = h[n]`` for ``n < 2048`` and
@@ -104,6 +106,46 @@ with
 No stage scales. Components stay within signed 32 bits for any input
 (largest about 4096 x sqrt(2) x 2^17 = 7.6e8).
 
+FFT schedule
+~~~~~~~~~~~~
+
+The result of a stage does not depend on the order of its butterflies. The
+RTL uses the order below, which reads and writes every bank in every cycle
+of a stage without a conflict.
+
+At four lanes one cycle of stage ``s`` does the four butterflies whose
+addresses differ only in two further bits ``p`` and ``q``, chosen so that
+``s``, ``p`` and ``q`` differ modulo 4. The eight points then lie in eight
+different banks that share one value of the remaining bank bit ``r``. The
+groups are counted so that bank bit ``r`` equals the lowest bit of the group
+counter and alternates every cycle. With an odd read-to-write latency ``L``
+the eight writes of cycle ``t - L`` therefore fall in the eight banks that
+cycle ``t`` does not read. Each stage ends with a drain of ``L`` cycles, so
+the next stage reads only finished points.
+
+==============  ===  ===  ===  =====  ===  ===  ===  =====  ===  ===  ===  =====
+stage ``s``     0    1    2    3      4    5    6    7      8    9    10   11
+==============  ===  ===  ===  =====  ===  ===  ===  =====  ===  ===  ===  =====
+``p``           3    3    3    4      7    7    7    8      11   11   7    8
+``q``           1    2    4    5      5    6    8    9      9    10   8    9
+``r``           2    0    1    2      2    0    1    2      2    0    1    2
+halves          own  own  own  cross  own  own  own  cross  own  own  own  cross
+==============  ===  ===  ===  =====  ===  ===  ===  =====  ===  ===  ===  =====
+
+Bank bit 3 splits the banks into a west and an east half. Where ``s mod 4``
+is not 3, ``p`` or ``q`` has residue 3, so each half holds two whole
+butterflies for the two lanes beside it. Only stages 3, 7 and 11 pair points
+across the halves, and then each lane reads and writes one point in the far
+half. At two lanes a cycle does the two butterflies that differ in ``p``,
+and the same argument holds.
+
+Up to stage 9, ``p`` and ``q`` lie above ``s``, so all butterflies of a cycle
+share one twiddle index. In stages 10 and 11 their indices differ by
+multiples of 256 and come from one twiddle word. The twiddle SRAM is
+therefore read at most once per cycle. The model checks that every cycle of
+every stage uses distinct banks and one twiddle word, and the RTL asserts
+the same.
+
 Twiddle table
 ~~~~~~~~~~~~~
 
@@ -134,9 +176,12 @@ The FFT uses ``W(kw) = R(kw)`` (``kw < 2048``, quadrants 0 and 1).
 Spectral stage
 ~~~~~~~~~~~~~~
 
-Bins are read two per cycle in increasing frequency. Processing index ``i``
-(0 to 4095) reads bin ``k = (i + 2048) mod 4096``; cycle ``c`` (0 to 2047)
-handles ``i = 2c`` and ``2c+1``. The absolute frequency of index ``i`` in
+The spectral stage turns every bin into one unsigned value for the detector,
+either the magnitude squared or the absorption value, which is the real part
+after a phase correction. Bins are read two per cycle in increasing
+frequency. Processing index ``i`` (0 to 4095) reads bin
+``k = (i + 2048) mod 4096``, and cycle ``c`` (0 to 2047) handles ``i = 2c``
+and ``2c+1``. The absolute frequency of index ``i`` in
 fine bins is ``F = 4096 t + i``.
 
 Each bin gives an unsigned 40-bit spectral value ``V`` and a flag ``Z``.
@@ -184,6 +229,41 @@ so that ``phi(i) = p0 + p1*i + p2*i*i`` (mod 2^32). The rotation is
   and ``Rot.im = clamp16((R.re*s.im + R.im*s.re + 2^22) >>> 23)``, where
   ``clamp16`` limits to -32768..32767.
 
+Rotation error (estimate)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rules above are exact, so the model and the RTL agree bit for bit. How
+far ``Rot`` lies from the ideal rotation follows from its rounding steps. The
+bound below is derived by reasoning and is an estimate until the model
+measures it. Each term is relative to a unit rotation (2^15 in ``R``, 2^23 in
+``s``), and to first order a phase error in radians counts like a relative
+magnitude error.
+
+=====================================================  ==========  ==========
+source                                                 even ``i``  odd ``i``
+=====================================================  ==========  ==========
+``ne`` rounded to 1/4096 turn (half of 2 pi/4096)      7.7e-4      7.7e-4
+table entry, at most 1 LSB of 2^15                     3.1e-5      3.1e-5
+seed: ``ns`` rounded to 1/4096 turn, table entry                   8.0e-4
+``Q`` (1.2e-7) and ``round24`` (8.4e-8), 511 steps                 1.0e-4
+odd product rounded to 2^15 (0.71 LSB)                             2.2e-5
+total ``e``                                            8.0e-4      1.7e-3
+=====================================================  ==========  ==========
+
+An odd index ``2m+1`` takes ``floor(m/4)`` chain steps, at most 511. The
+absorption value then obeys ``|u - Re(X e^(-j 2 pi phi / 2^32))| <= e |X| + 0.5``.
+For example, a bin with ``|X| = 2^28`` is within about 2.1e5 of the ideal
+value at an even index and 4.6e5 at an odd one. The worst case adds every
+rounding with the same sign. For rounding errors spread evenly, the phase
+rounding alone is about 4.4e-4 rad RMS per table lookup.
+
+Over 511 steps the magnitude of ``s`` can drift by up to about 1.4 LSB per
+step (0.71 from a ``Q`` rounded to nearest and 0.71 from ``round24``), which
+the chain term above includes. A seed component can be 32767 x 256 =
+8,388,352, only 255 LSB below 2^23 - 1, so a growing chain can reach the
+saturation limit. Saturation then pulls that component back toward its ideal
+value, so it does not widen the bound.
+
 Noise level and threshold
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -205,7 +285,8 @@ subtraction is signed (49 bits).
 Peaks
 ~~~~~
 
-Index ``i`` is a peak when ``1 <= i <= 4094``, ``V[i] > T(i >> 1)``,
+The detector looks for local maxima above the threshold. Index ``i`` is a
+peak when ``1 <= i <= 4094``, ``V[i] > T(i >> 1)``,
 ``V[i] > V[i-1]`` and ``V[i] >= V[i+1]``. Two adjacent indices are never
 both peaks, so there is at most one peak per cycle. Index 0 and 4095 are
 never peaks.
@@ -228,8 +309,8 @@ entry is always kept for the closing entry: a peak is stored only while at
 least two entries are free, and a peak that finds no room is dropped and
 counted. A spectral phase starts only when at least one entry is free and
 the tag queue has room. Entries are freed as the interpolator takes them.
-Whether a peak finds room depends on ``pk_ready``; the outcome a bench can
-check is that the records of a sub-band are an in-order subset of its peaks,
+Whether a peak finds room depends on ``pk_ready``. What a bench can check is
+that the records of a sub-band are an in-order subset of its peaks,
 and that the closing record's stored and dropped counts add up to the peaks
 found.
 
@@ -281,12 +362,44 @@ Calibration sets
 ~~~~~~~~~~~~~~~~
 
 There are two sets, ``(CAL_A0, CAL_B0)`` and ``(CAL_A1, CAL_B1)``.
-``CAL_SELECT`` is part of the live set; the selected set number travels with
+``CAL_SELECT`` is part of the live set. The selected set number travels with
 the sub-band through the tag queue, so every peak uses its own scan's
 values. A set is *in use* while the live set or a tag-queue entry names it
 (``STATUS`` bits 3 and 4). A write to a set in use is dropped and sets the
 sticky bit ``STATUS.cal_drop``. Software writes the idle set and then
 switches ``CAL_SELECT``.
+
+Cycle budget
+~~~~~~~~~~~~
+
+A sub-band passes through three phases in turn, because one sub-band fills
+the sixteen banks exactly. The interpolator and the peak port work from the
+peak list while the next sub-band loads, so they are not on this path.
+
+==========  ================================  ================================================
+phase       ``clk`` cycles                    work in each cycle
+==========  ================================  ================================================
+load        2,048                             one beat, two bank writes, one window read in
+                                              four beats
+FFT         12 x (2048/``LANES`` + ``L``)     ``LANES`` butterflies with one twiddle read,
+                                              then ``L`` drain cycles after each stage
+spectral    2,048 + ``D``                     two bins into the detector
+==========  ================================  ================================================
+
+``D`` covers the seed lookups and the spectral pipeline and is planned at
+about 20 cycles. A sub-band therefore takes 24,576/``LANES`` + 4,096 +
+12 ``L`` + ``D`` cycles. The Arosa-PPE block implementation specification
+(Function) allows 24,576/``LANES`` + 5,400, which leaves 1,304 - 12 ``L`` -
+``D`` cycles at either lane count. With ``L`` = 13 and ``D`` = 20 a sub-band
+takes 10,416 cycles against 11,544 at four lanes, and 16,560 against 17,688
+at two, a margin of 1,128 cycles in both cases. ``L`` can grow to 107 before
+the budget is spent.
+
+The bench measures ``subband_cycles`` in the sustained workload run, from the
+acceptance of a sub-band's first beat to the acceptance of the first beat of
+this instance's next sub-band, with that sub-band offered without a gap and
+``pk_ready`` high. A spectral phase that waits for room in the peak list or
+the tag queue adds to this figure, which is why ``pk_ready`` is held high.
 
 Register port
 -------------
@@ -296,7 +409,7 @@ Transfers
 
 A four-phase request and acknowledge on ``cfg_clk``. The requester raises
 ``req`` with ``we``, ``addr`` and ``wdata`` stable and holds them until it
-sees ``ack``; it then lowers ``req``, and the responder lowers ``ack``.
+sees ``ack``. It then lowers ``req``, and the responder lowers ``ack``.
 ``rdata`` is valid while ``ack`` is high after a read. A new ``req`` may rise
 only after ``ack`` has fallen.
 
@@ -312,36 +425,45 @@ Register map
 Addresses are word addresses in ``addr[27:0]``. Unlisted addresses read 0
 and ignore writes.
 
-=========  ==============  ====  ===============================================  ==========
-address    name            type  fields                                           reset
-=========  ==============  ====  ===============================================  ==========
-0x000      CAP             RO    [31:16] 0x50E5, [7:0] LANES                      --
-0x001      CTRL            RW    [0] enable, [1] mode (0 magnitude, 1 absorption) 0x1
-0x002      TAG_MATCH       RW    [8:0]                                            0x000
-0x003      TAG_MASK        RW    [8:0]                                            0x007
-0x004      THRESH          RW    [3:0] k                                          0x3
-0x005      NOISE_INIT      RW    [31:0] start value of ``N`` (integer)            0x100
-0x006      NOISE_MIN       RW    [31:0] floor of ``N`` (integer)                  0x1
-0x007      PHASE_C0        RW    [31:0]                                           0
-0x008      PHASE_C1        RW    [31:0]                                           0
-0x009      PHASE_C2        RW    [31:0]                                           0
-0x00A      ROT_Q_RE        RW    [23:0] signed                                    0x7FFFFF
-0x00B      ROT_Q_IM        RW    [23:0] signed                                    0
-0x00C      CAL_A0          RW    [31:0] unsigned                                  0
-0x00D      CAL_B0          RW    [31:0] signed                                    0
-0x00E      CAL_A1          RW    [31:0] unsigned                                  0
-0x00F      CAL_B1          RW    [31:0] signed                                    0
-0x010      CAL_SELECT      RW    [0]                                              0
-0x011      STATUS          RO    see below                                        --
-0x012      SUBBANDS        RO    [31:0] sub-bands closed (wraps)                  0
-0x013      DROPPED         RO    [31:0] peaks dropped (wraps)                     0
-0x1000+    WINDOW          RW    word ``j`` part ``e``: 0x1000 + 4j + e            --
-0x2000+    TWIDDLE         RW    word ``j`` part ``e``: 0x2000 + 4j + e            --
-=========  ==============  ====  ===============================================  ==========
+=========  ==============  ====  =================================================  ==========
+address    name            type  fields                                             reset
+=========  ==============  ====  =================================================  ==========
+0x000      CAP             RO    [31:16] 0x50E5, [7:0] LANES                        --
+0x001      CTRL            RW    [0] enable, [1] mode (0 magnitude, 1 absorption)   0x1
+0x002      TAG_MATCH       RW    [8:0]                                              0x000
+0x003      TAG_MASK        RW    [8:0]                                              0x007
+0x004      THRESH          RW    [3:0] k                                            0x3
+0x005      NOISE_INIT      RW    [31:0] start value of ``N`` (integer)              0x100
+0x006      NOISE_MIN       RW    [31:0] floor of ``N`` (integer)                    0x1
+0x007      PHASE_C0        RW    [31:0]                                             0
+0x008      PHASE_C1        RW    [31:0]                                             0
+0x009      PHASE_C2        RW    [31:0]                                             0
+0x00A      ROT_Q_RE        RW    [23:0] signed                                      0x7FFFFF
+0x00B      ROT_Q_IM        RW    [23:0] signed                                      0
+0x00C      CAL_A0          RW    [31:0] unsigned                                    0
+0x00D      CAL_B0          RW    [31:0] signed                                      0
+0x00E      CAL_A1          RW    [31:0] unsigned                                    0
+0x00F      CAL_B1          RW    [31:0] signed                                      0
+0x010      CAL_SELECT      RW    [0]                                                0
+0x011      STATUS          RO    see below                                          --
+0x012      SUBBANDS        RO    [31:0] sub-bands closed (wraps)                    0
+0x013      DROPPED         RO    [31:0] peaks dropped (wraps)                       0
+0x1000+    WINDOW          RW    word ``j`` part ``e``: 0x1000 + 4j + e              --
+0x2000+    TWIDDLE         RW    word ``j`` part ``e``: 0x2000 + 4j + e              --
+=========  ==============  ====  =================================================  ==========
 
-``STATUS``: [0] busy (a sub-band is loading or in process), [2:1] phase
-(0 idle or loading, 1 FFT, 2 spectral), [3] set 0 in use, [4] set 1 in use,
-[5] ``cal_drop`` (sticky; a write of 1 to bit 5 clears it).
+``STATUS`` has these fields:
+
+=====  ==============  ======================================================
+bits   field           meaning
+=====  ==============  ======================================================
+0      busy            a sub-band is loading or in process
+2:1    phase           0 idle or loading, 1 FFT, 2 spectral
+3      set 0 in use    see Calibration sets
+4      set 1 in use    see Calibration sets
+5      ``cal_drop``    sticky, set by a dropped calibration write, cleared
+                       by a write of 1 to bit 5
+=====  ==============  ======================================================
 
 Table access
 ~~~~~~~~~~~~
@@ -364,7 +486,7 @@ Resets
 
 ``rst_n`` (``clk`` domain) and ``cfg_rst_n`` (``cfg_clk`` domain) are active
 low and asynchronous. Each passes through a synchronizer of its own for
-assertion and release alike; the logic behind it resets synchronously.
+assertion and release alike, and the logic behind it resets synchronously.
 Datapath registers have no reset. SRAM contents survive every reset.
 
 Timeline of ``rst_n`` asserted before clock edge ``E0`` (``cfg_rst_n`` alike
