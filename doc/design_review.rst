@@ -1,0 +1,203 @@
+Arosa-PPE design review
+=======================
+
+The architecture plan was reviewed before design work, from the
+requirements and the plan alone. Each finding below came with a concrete
+case that fails, and the plan and the specification were changed before any
+RTL was written. A second review of the changed plan found cases R-1 to R-5.
+The last column names the test that covers each case, as a bench run
+(``+test=NAME``) or a layout check. This table does not record results,
+which stand with the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - DR-1
+     - ``pk_ready`` rises and the collector takes a record at the next
+       edge, but the block sees ready one flop later, so the same record is
+       sent twice. Advancing without looking loses one when ready falls.
+       ``sb_out_ready`` alike.
+     - high
+     - Both ready inputs drive only the load enables of a two-entry output
+       slice at their pins. ``sb_in_ready`` is a register backed by a
+       two-entry skid buffer.
+     - Bench run with random ready on both outputs, checking each record
+       and beat exactly once. Sign-off timing of the ``pk_ready`` path.
+   * - DR-2
+     - ``rst_n`` falls during a load with 100 peaks queued and ``pk_ready``
+       low. The closed detector gate keeps the list's write pointer and the
+       threshold while the interpolator clears its read pointer, and 100
+       stale records follow the release.
+     - high
+     - The domain's synchronized reset is ORed into every clock gate
+       enable.
+     - Reset runs with a non-empty peak list in every phase. RTL assertion
+       that every gate is open during reset.
+   * - DR-3
+     - ``pk_ready`` low for 25,000 cycles. A sub-band with 300 peaks fills
+       the list, its closing record finds no room, and the next sub-band is
+       lost too. The collector never sees either end.
+     - high
+     - One entry is kept for the closing record. A peak is stored only
+       while two entries are free, and a spectral phase waits for a free
+       entry.
+     - Bench run with long ``pk_ready`` stalls and dense peaks, checking
+       one closing record per sub-band with the right dropped count.
+   * - DR-4
+     - The absorption phase follows the tag, so p0, p1 and the seeds change
+       every sub-band. Ten writes per sub-band through the chain take
+       about 32 us per round of eight instances against a 12.8 us round,
+       and a write can land in mid-pass.
+     - medium
+     - Software writes the global polynomial and ``Q`` once. The block
+       forms p0, p1 and the seeds from the tag. The live set is latched at
+       the first beat.
+     - Absorption workload over several tags against the model, with a
+       coefficient write during a pass.
+   * - DR-5
+     - ``rst_n`` falls just before an edge in mid-load. With asynchronous
+       assertion the control flops clear while ``sb_in_ready`` still reads
+       1, so the sender counts a beat that the block drops. The register
+       port behaves alike.
+     - high
+     - Both resets are asserted through the synchronizer, and the handshake
+       outputs clear one cycle before the rest of the domain. The
+       specification gives the timeline and the minimum lengths.
+     - Reset runs, each reset alone and together at minimum length, at
+       every phase of a beat and of a register access, with an access in
+       the first cycle after release.
+   * - DR-6
+     - A running threshold moved by the mean of the bins below it can only
+       fall. On a noise-only sub-band it drops below a tenth of the noise
+       mean within about 250 cycles, and every noise maximum becomes a
+       peak.
+     - high
+     - The loop moves a noise level ``N``, and the compare uses
+       ``N x 2^K`` with ``K`` a register. ``N`` starts every sub-band from
+       a register and holds when no bin is below.
+     - Bench run ``noise`` with the noise-only and rising-floor cases. The
+       peak count on noise alone stays near zero.
+   * - DR-7
+     - A busy instance holds its next beat at the west input for about
+       8,400 cycles, and all traffic to the instances east of it waits.
+       With contiguous tag ownership the row takes about 4.2 ms.
+     - medium
+     - Integration rule that an instance's sub-bands are at least six
+       positions apart in stream order. The default mask takes
+       ``tag[2:0]``.
+     - Workload run in the row's round-robin order with forwarded beats in
+       between, measuring ``subband_cycles``.
+   * - DR-8
+     - Peaks of one sub-band drain while the next one loads, and the
+       interpolator takes the new tag for ``f``, so ``m/z`` is off by
+       eight sub-bands.
+     - medium
+     - A tag queue, pushed at each spectral start and popped with the
+       closing record. Records carry the tag.
+     - Workload run with a slow ``pk_ready``, checked against the model.
+   * - DR-9
+     - Macros wall off the centre line up to about 254 um, and the path
+       from a south clock pin to the north-east port registers is about
+       375 um. A default RVT tree with one ICG level gives about 460 ps at
+       SS against the 380 ps limit.
+     - medium
+     - Planned tree with its trunk in the west channel on M5 and M7 under
+       a non-default rule, SLVT tree buffers, ICGs as cluster drivers and
+       the SRAM clock pins on the register tree. Budget 330 ps.
+     - Insertion and skew check on every routed run at SS, and the SLVT
+       share check.
+   * - R-1
+     - Beats lost in the reset of one instance misalign the sub-bands of
+       an instance further east for good, since the stream has no start
+       marker.
+     - high
+     - A matching beat whose tag differs from a partly loaded sub-band's
+       tag restarts the load (specification, Input beats).
+     - Bench run ``restart`` and the reset runs.
+   * - R-2
+     - In absorption mode the clamped bins enter the mean as zeros, and the
+       noise level can fall to zero.
+     - high
+     - Clamped bins are left out of the mean, ``NOISE_MIN`` floors ``N``,
+       and ``N`` has 8 fraction bits.
+     - Bench run ``noise`` with the ``absorption_noise`` case.
+   * - R-3
+     - Sub-bands without peaks behind a stalled peak port each push the
+       tag queue, which overflows while the peak list still has room.
+     - high
+     - A spectral phase starts only when the peak list and the tag queue
+       both have room.
+     - Bench run ``overflow`` with the ``quiet`` case.
+   * - R-4
+     - New calibration values written for the next scan are applied to the
+       peaks of the previous sub-band that are still draining.
+     - medium
+     - Two calibration sets. The set number travels in the tag queue, and
+       a write to a set in use is dropped and flagged.
+     - Bench run ``registers`` with the ``calibration`` case.
+   * - R-5
+     - A register port access to the twiddle or window table during
+       processing has no defined outcome.
+     - medium
+     - The datapath has priority, and a table access waits for a free
+       cycle (about 2,070 cycles at most). Tables change only between
+       sub-bands.
+     - Bench run ``registers``.
+
+Found after the reviews
+-----------------------
+
+These cases came up later, from the model and from working through the
+specification. Neither changes the architecture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - L-1
+     - A step-rotation chain component that reaches 2^23 wraps to -2^23,
+       and every later odd rotation of that chain is wrong.
+     - high
+     - Chain components saturate at 24 bits (specification, Spectral
+       stage).
+     - The model's rotation test with random ``p1`` and ``p2``.
+   * - L-2
+     - With a mask that gives an instance a single tag, consecutive own
+       sub-bands share a tag, so a restart never happens and lost beats
+       leave the instance misaligned.
+     - low
+     - None. The row needs 64 tags per instance, so a single-tag mask is
+       not a working configuration, and the integration notes ask for the
+       default mask or one like it.
+     - Not tested.
+
+Checked and found sound
+-----------------------
+
+The reviews recomputed the following and found no fault:
+
+* With an odd read-to-write latency the bank map gives sixteen distinct
+  banks in every cycle of all twelve stages, and one twiddle word serves
+  every cycle.
+* The window needs one word every four beats.
+* The 2x32-bit points cannot overflow, since the largest component is about
+  4096 x sqrt(2) x 2^17 = 7.6e8.
+* The cycle budget closes at 10,416 cycles for four lanes and 16,560 for
+  two (specification, Cycle budget).
+
+Three points needed no fix but shape the floorplan. The chip's M8 strap
+pitch decides the IR drop, so 40 um is fixed as the integration assumption.
+The peak list cannot stand above the twiddle SRAM on the centre line. Bank
+reads for the spectral stage must be registered at the top of each channel,
+because an unregistered read from the bottom bank takes about 750 ps.
