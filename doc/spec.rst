@@ -364,8 +364,10 @@ Calibration sets
 There are two sets, ``(CAL_A0, CAL_B0)`` and ``(CAL_A1, CAL_B1)``.
 ``CAL_SELECT`` is part of the live set. The selected set number travels with
 the sub-band through the tag queue, so every peak uses its own scan's
-values. A set is *in use* while the live set or a tag-queue entry names it
-(``STATUS`` bits 3 and 4). A write to a set in use is dropped and sets the
+values. A set is *in use* while a tag-queue entry names it, or while a
+sub-band is loading or in process (``STATUS.busy``) and its live set names
+it (``STATUS`` bits 3 and 4). After a reset neither set is in use, so both
+can be written before the first beat. A write to a set in use is dropped and sets the
 sticky bit ``STATUS.cal_drop``. Software writes the idle set and then
 switches ``CAL_SELECT``.
 
