@@ -13,6 +13,9 @@ HALF = 2048
 CYCLES = 2048
 
 V_MAX = (1 << 40) - 1
+
+# faults injected by the self-test's --break option
+FAULTS = set()
 MZ_MAX = (1 << 36) - 1
 
 REGISTER_ADDRESS = {
@@ -316,7 +319,10 @@ def absorption_rotation(tag, c0, c1, c2, q_re, q_im, tables):
         s_re, s_im = step[m - 4]
         next_re = (s_re * q_re - s_im * q_im + (1 << 22)) >> 23
         next_im = (s_re * q_im + s_im * q_re + (1 << 22)) >> 23
-        step[m] = (clamp24(next_re), clamp24(next_im))
+        if "chain" in FAULTS:
+            step[m] = (signed(next_re, 24), signed(next_im, 24))
+        else:
+            step[m] = (clamp24(next_re), clamp24(next_im))
 
     # odd bins
     for m in range(HALF):
@@ -396,6 +402,8 @@ def detect(values, clamped, k, noise_init, noise_min):
 
 def gaussian_offset(log_minus, log_centre, log_plus):
     numerator = log_plus - log_minus
+    if "offset" in FAULTS:
+        numerator = -numerator
     denominator = 2 * (2 * log_centre - log_minus - log_plus)
     if denominator <= 0:
         return 0
@@ -500,9 +508,10 @@ def address_name(address):
 def run_stream(beats, config, tables):
     """Beats are (tag, data); config entries are (when, address, data).
 
-    Writes with when = s are applied before the first beat that starts own
-    sub-band s under the registers before or after them.  Own sub-bands are
-    counted in stream order, cut-off loads included.
+    Own sub-bands are counted in stream order, cut-off loads included. Writes
+    with when = s land while sub-band s-1 is busy, so its live set holds its
+    calibration set in use. Their register values take effect before the
+    first beat that starts sub-band s under the registers before or after them.
     """
     registers = RegisterFile()
     pending = {}
@@ -592,133 +601,258 @@ def run_stream(beats, config, tables):
 
 # self-test
 
-def rotation_error(tables, p1, p2, tag_count=1, c0=0):
-    """Worst |Rot(i) - e^(-j 2 pi phi(i) / 2^32)| over sub-bands, in units of full scale."""
-    worst = 0.0
-    worst_odd = 0.0
-    for tag in range(tag_count):
-        p0, p1t, p2t = phase_terms(tag, c0, p1, p2)
-        q = cmath_q(p2t)
-        rot_re, rot_im, _ = absorption_rotation(tag, c0, p1, p2, q[0], q[1], tables)
-        i = np.arange(POINTS, dtype=object)
-        phi = np.array([(p0 + p1t * int(x) + p2t * int(x) * int(x)) & 0xFFFFFFFF for x in i], dtype=np.float64)
-        exact = np.exp(-2j * np.pi * phi / 2.0 ** 32)
-        approx = (rot_re + 1j * rot_im) / 32768.0
-        error = np.abs(approx - exact)
-        worst = max(worst, float(error.max()))
-        worst_odd = max(worst_odd, float(error[1::2].max()))
-    return worst, worst_odd
+def rotation_error(tables, c1, c2, tag=0, c0=0):
+    """Worst |Rot(i) - e^(-j 2 pi phi(i) / 2^32)| over one sub-band, all bins and odd bins, in full scale."""
+    p0, p1, p2 = phase_terms(tag, c0, c1, c2)
+    q_re, q_im = cmath_q(p2)
+    rot_re, rot_im, _ = absorption_rotation(tag, c0, c1, c2, q_re, q_im, tables)
+    phi = np.array([(p0 + p1 * i + p2 * i * i) & 0xFFFFFFFF for i in range(POINTS)], dtype=np.float64)
+    exact = np.exp(-2j * np.pi * phi / 2.0 ** 32)
+    error = np.abs((rot_re + 1j * rot_im) / 32768.0 - exact)
+    return float(error.max()), float(error[1::2].max())
 
 
 def cmath_q(p2):
+    """ROT_Q_RE and ROT_Q_IM as software writes them for p2."""
     angle = -2 * np.pi * ((16 * p2) & 0xFFFFFFFF) / 2.0 ** 32
     q_re = min((1 << 23) - 1, int(math.floor(8388608 * math.cos(angle) + 0.5)))
     q_im = min((1 << 23) - 1, int(math.floor(8388608 * math.sin(angle) + 0.5)))
     return q_re & 0xFFFFFF, q_im & 0xFFFFFF
 
 
-def selftest():
+def tone_beats(bin_offset, amplitude=20000, theta=0.0):
+    n = np.arange(POINTS)
+    phase = 2 * np.pi * bin_offset * n / POINTS + theta
+    re = np.floor(amplitude * np.cos(phase) + 0.5).astype(np.int64)
+    im = np.floor(amplitude * np.sin(phase) + 0.5).astype(np.int64)
+    return beats_from_samples(re, im)
+
+
+def selftest(breakage=None, rotation_trials=24):
     tables = Tables()
+    if breakage == "twiddle":
+        words = list(tables.twiddle_words)
+        words[37] ^= 0x7FFF << 16
+        tables = Tables(twiddle=words)
+        print("broken twiddle table: sine of entry 37 inverted")
+    elif breakage == "offset":
+        FAULTS.add("offset")
+        print("broken interpolator: Gaussian offset numerator L- - L+")
+    elif breakage == "chain":
+        FAULTS.add("chain")
+        print("broken step chains: components wrap at 24 bits")
     rng = np.random.default_rng(7)
     failures = []
 
     def check(name, condition, detail):
-        print("%-34s %s  %s" % (name, "PASS" if condition else "FAIL", detail))
+        print("%-30s %s  %s" % (name, "PASS" if condition else "FAIL", detail))
         if not condition:
             failures.append(name)
 
-    # FFT against numpy on random input
+    # FFT against numpy
     re = rng.integers(-32768, 32768, POINTS)
     im = rng.integers(-32768, 32768, POINTS)
     y_re, y_im = apodize(re, im, tables)
-    x_re, x_im, banks, _ = load_banks(y_re, y_im)
+    x_re, x_im, _, _ = load_banks(y_re, y_im)
     f_re, f_im = fft(x_re, x_im, tables)
     reference = np.fft.fft(y_re + 1j * y_im)
     error = np.abs((f_re + 1j * f_im) - reference)
-    relative = error.max() / np.abs(reference).max()
-    check("fft random vs numpy", relative < 1e-3, "max error %.1f, %.2e of peak" % (error.max(), relative))
+    rms = math.sqrt(float(np.mean(error ** 2)))
+    check("fft random vs numpy", error.max() < 2000 and rms < 300,
+          "max error %.0f, rms %.0f, peak %.3g" % (error.max(), rms, np.abs(reference).max()))
 
-    # impulse at n = 0 gives a flat spectrum
+    # impulse and tone
     re = np.zeros(POINTS, dtype=np.int64)
     im = np.zeros(POINTS, dtype=np.int64)
     re[0] = 10000
     x_re, x_im, _, _ = load_banks(re, im)
     f_re, f_im = fft(x_re, x_im, tables)
     spread = int(np.max(np.abs(f_re - 10000))) + int(np.max(np.abs(f_im)))
-    check("fft impulse flat", spread <= 2, "deviation %d" % spread)
+    check("fft impulse flat", spread <= 2, "largest deviation %d" % spread)
 
-    # single tone through every unit
-    tone_bin = 1234
-    n = np.arange(POINTS)
-    phase = 2 * np.pi * tone_bin * n / POINTS
-    re = np.floor(20000 * np.cos(phase) + 0.5).astype(np.int64)
-    im = np.floor(20000 * np.sin(phase) + 0.5).astype(np.int64)
-    beats = beats_from_samples(re, im)
     live = RegisterFile().live_set()
-    result = process_subband(beats, 0, live, tables, (1 << 30, 0))
-    values = np.array(result["values"])
+    tone_bin = 1234
     expected_i = (tone_bin + 2048) % POINTS
+    result = process_subband(tone_beats(tone_bin), 0, live, tables, (1 << 30, 0))
+    values = np.array(result["values"])
     check("tone magnitude peak", int(np.argmax(values)) == expected_i,
-          "argmax i=%d, expected %d" % (int(np.argmax(values)), expected_i))
+          "argmax i %d, expected %d" % (int(np.argmax(values)), expected_i))
     peak_indices = [p[0] for p in result["peaks"]]
-    check("tone detected", expected_i in peak_indices, "%d peaks, first %s" % (len(peak_indices), peak_indices[:5]))
+    check("tone detected once", peak_indices == [expected_i], "peaks %s" % peak_indices[:5])
 
-    # tone between bins, interpolated offset
-    fraction = 0.3
-    phase = 2 * np.pi * (tone_bin + fraction) * n / POINTS
-    re = np.floor(20000 * np.cos(phase) + 0.5).astype(np.int64)
-    im = np.floor(20000 * np.sin(phase) + 0.5).astype(np.int64)
-    result = process_subband(beats_from_samples(re, im), 0, live, tables, (1 << 30, 0))
-    best = max(result["peaks"], key=lambda p: p[2])
-    offset = gaussian_offset(best[1], best[2], best[3]) / 4096.0
-    check("tone offset", best[0] == expected_i and abs(offset - fraction) < 0.1,
-          "i=%d offset %.3f for %.3f" % (best[0], offset, fraction))
+    # Gaussian offset sign and size
+    worst_offset = 0.0
+    for fraction in (-0.4, -0.2, 0.1, 0.3):
+        result = process_subband(tone_beats(tone_bin + fraction), 0, live, tables, (1 << 30, 0))
+        best = max(result["peaks"], key=lambda p: p[2])
+        offset = (best[0] - expected_i) + gaussian_offset(best[1], best[2], best[3]) / 4096.0
+        worst_offset = max(worst_offset, abs(offset - fraction))
+    check("interpolated offset", worst_offset < 0.05, "worst error %.3f bin" % worst_offset)
 
     # log2 spot values
-    spots = [(1, 0), (2, 1 << 10), (3, (1 << 10) | 512), (V_MAX, (39 << 10) | 1023)]
-    check("log2 piecewise linear", all(log2_pl(v) == want for v, want in spots), str(spots))
+    spots = [(0, 0), (1, 0), (2, 1 << 10), (3, (1 << 10) | 512), (1000, (9 << 10) | 976),
+             (V_MAX, (39 << 10) | 1023)]
+    got = [log2_pl(value) for value, _ in spots]
+    check("log2 piecewise linear", got == [want for _, want in spots], str(got))
+
+    # calibration against floating point
+    worst_mz = 0.0
+    for tag, index in ((8, 100), (16, 2048), (100, 4000)):
+        a_value, b_value = 1638400000, -2000000000
+        result = interpolate(tag, index, 20000, 21000, 20000, a_value, b_value & 0xFFFFFFFF)
+        f = (4096 * tag + index) * 4096.0
+        exact = a_value * 2.0 ** 44 / f ** 2 + b_value * 2.0 ** 84 / f ** 4
+        worst_mz = max(worst_mz, abs(result["mz"] - exact) / exact)
+    check("calibration vs float", worst_mz < 2e-3, "worst relative error %.2e" % worst_mz)
+
+    # threshold loop on a flat spectrum
+    flat = [1000] * POINTS
+    noise, threshold = noise_trace(flat, [0] * POINTS, 3, 0x100, 1)
+    check("noise level settles", abs(noise[-1] / 256.0 - 1000) < 1 and threshold[0] == 0x100 << 3,
+          "N(2049) %.2f, T(0) %d" % (noise[-1] / 256.0, threshold[0]))
+    clamped_all = [1] * POINTS
+    noise, _ = noise_trace(flat, clamped_all, 3, 0x100, 1)
+    check("clamped bins hold N", noise[-1] == 0x100 << 8, "N(2049) %d" % noise[-1])
+
+    # peak rule on a plateau and at the edges
+    values = [0] * POINTS
+    values[0] = values[4095] = 5000
+    values[100] = values[101] = 5000
+    values[200] = 5000
+    values[199] = 5000
+    values[201] = 4000
+    peaks, _, _ = detect(values, [0] * POINTS, 0, 1, 1)
+    check("peak rule", [p[0] for p in peaks] == [100, 199], "peaks %s" % [p[0] for p in peaks])
+
+    # records round trip
+    record = peak_record(37, 4001, 0x7C00 | 5, MZ_MAX)
+    closing = closing_record(37, 4094, 5000)
+    decoded = decode_record(record), decode_record(closing)
+    check("record fields", decoded[0]["index"] == 4001 and decoded[0]["exponent"] == 31
+          and decoded[1]["stored"] == 4094 and decoded[1]["dropped"] == 4095, str(decoded))
 
     # rotation error against the exact e^(-j phi)
     worst_all = 0.0
     worst_odd = 0.0
-    for trial in range(6):
-        p1 = int(rng.integers(0, 1 << 32))
-        p2 = int(rng.integers(0, 1 << 32))
-        worst, odd = rotation_error(tables, p1, p2)
+    for trial in range(rotation_trials):
+        c1 = int(rng.integers(0, 1 << 32))
+        c2 = int(rng.integers(0, 1 << 32))
+        tag = int(rng.integers(0, 512))
+        worst, odd = rotation_error(tables, c1, c2, tag)
         worst_all = max(worst_all, worst)
         worst_odd = max(worst_odd, odd)
-    check("rotation error bound", worst_all < 4e-3,
-          "worst %.3e (odd bins %.3e)" % (worst_all, worst_odd))
+    check("rotation error", worst_all < 1.7e-3,
+          "worst %.3e of full scale over %d sub-bands (odd bins %.3e), %.3f degrees" % (
+              worst_all, rotation_trials, worst_odd, math.degrees(2 * math.asin(min(1.0, worst_all / 2)))))
 
-    # absorption of a phased tone is positive at the peak
+    # absorption of a phased tone
     c0, c1, c2 = 0x12345678, 0x00400000, 0x00000400
     p0, p1, p2 = phase_terms(0, c0, c1, c2)
     i0 = 3000
-    k0 = (i0 - 2048) % POINTS
     phi = (p0 + p1 * i0 + p2 * i0 * i0) & 0xFFFFFFFF
-    theta = 2 * np.pi * phi / 2.0 ** 32
-    phase = 2 * np.pi * k0 * n / POINTS + theta
-    re = np.floor(8000 * np.cos(phase) + 0.5).astype(np.int64)
-    im = np.floor(8000 * np.sin(phase) + 0.5).astype(np.int64)
-    live_abs = dict(live, mode=1, c0=c0, c1=c1, c2=c2)
-    live_abs["q_re"], live_abs["q_im"] = cmath_q(c2)
-    result = process_subband(beats_from_samples(re, im), 0, live_abs, tables, (1 << 30, 0))
-    mag = process_subband(beats_from_samples(re, im), 0, live, tables, (1 << 30, 0))
-    absorption = result["values"][i0]
-    magnitude = math.sqrt(mag["values"][i0] << 22)
-    check("absorption phased tone", absorption > 0.99 * magnitude,
-          "V %d against |X| %.0f" % (absorption, magnitude))
+    beats = tone_beats((i0 - 2048) % POINTS, 8000, 2 * np.pi * phi / 2.0 ** 32)
+    live_absorption = dict(live, mode=1, c0=c0, c1=c1, c2=c2)
+    live_absorption["q_re"], live_absorption["q_im"] = cmath_q(c2)
+    absorption = process_subband(beats, 0, live_absorption, tables, (1 << 30, 0))["values"][i0]
+    magnitude = math.sqrt(process_subband(beats, 0, live, tables, (1 << 30, 0))["values"][i0] << 22)
+    check("absorption phased tone", absorption > 0.99 * magnitude, "V %d against |X| %.0f" % (absorption, magnitude))
+
+    # stream: restart, live set and a dropped calibration write
+    tone = tone_beats(300)
+    beats = [(0, data) for data in tone[:700]] + [(3, 0)] * 5 + [(8, data) for data in tone]
+    beats += [(16, data) for data in tone]
+    config = [(0, REGISTER_ADDRESS["THRESH"], 2), (1, REGISTER_ADDRESS["THRESH"], 5),
+              (1, REGISTER_ADDRESS["CAL_A0"], 99), (2, REGISTER_ADDRESS["CAL_A1"], 77)]
+    stream = run_stream(beats, config, tables)
+    loads = [(load["tag"], len(load["data"]), load["live"]["k"]) for load in stream["loads"]]
+    check("stream restart and live set", loads == [(0, 700, 2), (8, 2048, 5), (16, 2048, 5)]
+          and len(stream["forwarded"]) == 5, "loads %s" % loads)
+    check("calibration write in use", [name for _, name, _ in stream["dropped_writes"]] == ["CAL_A0"]
+          and stream["cal_drop"] == 1, "dropped %s" % stream["dropped_writes"])
 
     print("selftest %s" % ("FAIL: " + ", ".join(failures) if failures else "PASS"))
     return 1 if failures else 0
 
 
+# unit dump
+
+def dump_subband(case_directory, number, out_directory):
+    """Intermediate values of one processed sub-band of a case, one file per unit."""
+    import os
+
+    def read_list(name):
+        with open(os.path.join(case_directory, name)) as handle:
+            lines = [int(line, 16) for line in handle.read().split()]
+        return lines[1:1 + lines[0]]
+
+    def read_words(name):
+        with open(os.path.join(case_directory, name)) as handle:
+            return [int(line, 16) for line in handle.read().split()]
+
+    tables = Tables(read_words("window.hex"), read_words("twiddle.hex"))
+    config = [(entry >> 64, (entry >> 32) & 0xFFFFFFFF, entry & 0xFFFFFFFF) for entry in read_list("config.hex")]
+    beats = [((entry >> 64) & 0x1FF, entry & ((1 << 64) - 1)) for entry in read_list("beats.hex")]
+    stream = run_stream(beats, config, tables)
+    processed = [load for load in stream["loads"] if load["complete"]]
+    load = processed[number]
+    tag = load["tag"]
+    live = load["live"]
+    os.makedirs(out_directory, exist_ok=True)
+
+    def write(name, lines):
+        with open(os.path.join(out_directory, name), "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+
+    def word64(re, im):
+        return "%016x" % ((int(re) & 0xFFFFFFFF) | ((int(im) & 0xFFFFFFFF) << 32))
+
+    re, im = samples_from_beats(load["data"])
+    y_re, y_im = apodize(re, im, tables)
+    x_re, x_im, _, _ = load_banks(y_re, y_im)
+    write("apodized.hex", [word64(y_re[n], y_im[n]) for n in range(POINTS)])
+    banks = bank_images(x_re, x_im)
+    write("banks_loaded.hex", ["%016x" % banks[bank][word] for bank in range(16) for word in range(256)])
+    for stage in range(12):
+        x_re, x_im = fft_stage(x_re, x_im, stage, tables)
+        banks = bank_images(x_re, x_im)
+        write("banks_stage%02d.hex" % stage, ["%016x" % banks[bank][word] for bank in range(16) for word in range(256)])
+    bin_re, bin_im = bins_in_processing_order(x_re, x_im)
+    write("bins.hex", [word64(bin_re[i], bin_im[i]) for i in range(POINTS)])
+
+    if live["mode"] == 1:
+        rot_re, rot_im, step = absorption_rotation(tag, live["c0"], live["c1"], live["c2"], live["q_re"],
+                                                   live["q_im"], tables)
+        write("rotation.hex", ["%04x%04x" % (int(rot_im[i]) & 0xFFFF, int(rot_re[i]) & 0xFFFF) for i in range(POINTS)])
+        write("steps.hex", ["%06x%06x" % (s_im & 0xFFFFFF, s_re & 0xFFFFFF) for s_re, s_im in step])
+    values, clamped = spectral_values(bin_re, bin_im, live["mode"], tag, live["c0"], live["c1"], live["c2"],
+                                      live["q_re"], live["q_im"], tables)
+    write("values.hex", ["%d %010x" % (clamped[i], values[i]) for i in range(POINTS)])
+    peaks, noise, threshold = detect(values, clamped, live["k"], live["noise_init"], live["noise_min"])
+    write("noise.hex", ["%012x %014x" % (noise[c], threshold[c]) for c in range(CYCLES)])
+    lines = []
+    for index, log_minus, log_centre, log_plus in peaks:
+        result = interpolate(tag, index, log_minus, log_centre, log_plus, *load["cal"])
+        lines.append("%03x %04x %04x %04x %04x %09x %08x %09x" % (
+            index, log_minus, log_centre, log_plus, result["d"] & 0xFFFF, result["f"], result["r"], result["mz"]))
+    write("peaks.hex", lines)
+    print("tag %d, mode %d, %d peaks written to %s" % (tag, live["mode"], len(peaks), out_directory))
+
+
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--selftest", action="store_true")
+    parser = argparse.ArgumentParser(description="Arosa-PPE reference model")
+    parser.add_argument("--selftest", action="store_true", help="run the model's own checks")
+    parser.add_argument("--break", dest="breakage", choices=["twiddle", "offset", "chain"],
+                        help="with --selftest, inject a fault to see the checks fail")
+    parser.add_argument("--rotation-trials", type=int, default=24, help="random sub-bands for the rotation bound")
+    parser.add_argument("--dump", metavar="CASE_DIR", help="write unit values of one sub-band of a case")
+    parser.add_argument("--subband", type=int, default=0, help="processed sub-band number for --dump")
+    parser.add_argument("--out", default="build/model/dump", help="output folder for --dump")
     args = parser.parse_args()
     if args.selftest:
-        return selftest()
+        return selftest(args.breakage, args.rotation_trials)
+    if args.dump:
+        dump_subband(args.dump, args.subband, args.out)
+        return 0
     parser.print_help()
     return 0
 

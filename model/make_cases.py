@@ -22,6 +22,8 @@ PHASE_C1_INSTRUMENT = 0x00123456
 PHASE_C1 = (PHASE_C1_INSTRUMENT - (1 << 31) + (1 << 19)) & 0xFFFFFFFF
 PHASE_C1_SIGNED = PHASE_C1_INSTRUMENT - (1 << 31) + (1 << 19)
 
+WORKLOAD_ABSORPTION_NOISE = 12000
+
 CAL_A = 1638400000
 CAL_B = -2000000000 & 0xFFFFFFFF
 
@@ -157,11 +159,12 @@ def case_workload(tables):
     write_phase(case)
     write_calibration(case)
     case.write(2, "CTRL", 0b11)
+    case.write(2, "NOISE_INIT", WORKLOAD_ABSORPTION_NOISE)
 
     tags = [0, 8, 16, 24]
     for number, tag in enumerate(tags):
         absorption = number >= 2
-        live = absorption_live() if absorption else live_defaults()
+        live = absorption_live(noise_init=WORKLOAD_ABSORPTION_NOISE) if absorption else live_defaults()
 
         def make(rng, tag=tag, absorption=absorption):
             tones = random_tones(rng, int(rng.integers(28, 45)), 60, 2500)
@@ -170,7 +173,11 @@ def case_workload(tables):
         case.own(tag, tuned_subband(1000 + 100 * number, tag, live, tables, 30, 120, make))
         if number < len(tags) - 1:
             case.forward(280, between_tags(tag))
-    case.notes.append("Own sub-bands 0 and 1 are in magnitude mode; CTRL = 3 (when = 2) switches 2 and 3 to absorption.")
+    case.notes.append("Own sub-bands 0 and 1 are in magnitude mode. CTRL = 3 and NOISE_INIT = %d (when = 2) switch "
+                      "2 and 3 to absorption mode, starting N near the level of their unclamped noise bins."
+                      % WORKLOAD_ABSORPTION_NOISE)
+    case.notes.append("CAL_A0 = %d and CAL_B0 = %d give mz in units of 1/1024 Th, so tag 8 lands near "
+                      "1,250 to 1,560 Th and tag 24 near 160 to 175 Th." % (CAL_A, CAL_B - (1 << 32)))
     case.notes.append("280 forwarded beats (tags own+1 to own+7) follow each own sub-band but the last, so the next "
                       "own sub-band is offered without a gap. subband_cycles is measured on this case.")
     return case
@@ -401,9 +408,11 @@ def generate(case, tables, directory):
         live = subband["live"]
         noise = subband["noise"]
         mean = sum(subband["values"]) / model.POINTS
-        lines.append("Tag %d: mode %d, K %d, cal set %d, %d peaks, N(0) %.1f, N(1024) %.1f, N(2049) %.1f, "
+        mz = [model.decode_record(record)["mz"] for record in subband["records"][:-1]]
+        mz_text = ", mz %d to %d" % (min(mz), max(mz)) if mz else ""
+        lines.append("Tag %d: mode %d, K %d, cal set %d, %d peaks%s, N(0) %.1f, N(1024) %.1f, N(2049) %.1f, "
                      "mean V %.1f." % (subband["tag"], live["mode"], live["k"], live["cal_set"],
-                                       len(subband["peaks"]), noise[0] / 256, noise[1024] / 256,
+                                       len(subband["peaks"]), mz_text, noise[0] / 256, noise[1024] / 256,
                                        noise[2049] / 256, mean))
     if result["dropped_writes"]:
         lines.append("Dropped register writes: %s. STATUS.cal_drop is 1 at the end." % ", ".join(
