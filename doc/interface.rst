@@ -171,12 +171,7 @@ forwarded. If a matching beat with the same tag arrives after
 Calibration writes
 ~~~~~~~~~~~~~~~~~~
 
-A set is in use while the live set or a tag-queue entry names it. While no
-sub-band is loading or in process (``STATUS.busy`` = 0) the live set is not
-counted as naming a set, so after a reset both sets can be written. The
-specification (Calibration sets) leaves this case open, and this is the
-reading taken here.
-
+When a set is in use is defined in the specification (Calibration sets).
 The usual sequence is to write the idle set and then switch ``CAL_SELECT``.
 The next sub-band latches the new set. The old set stays in use until the
 last sub-band that named it sends its closing record, and only then do
