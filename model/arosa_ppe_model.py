@@ -609,7 +609,7 @@ def rotation_error(tables, c1, c2, tag=0, c0=0):
     phi = np.array([(p0 + p1 * i + p2 * i * i) & 0xFFFFFFFF for i in range(POINTS)], dtype=np.float64)
     exact = np.exp(-2j * np.pi * phi / 2.0 ** 32)
     error = np.abs((rot_re + 1j * rot_im) / 32768.0 - exact)
-    return float(error.max()), float(error[1::2].max())
+    return float(error[0::2].max()), float(error[1::2].max())
 
 
 def cmath_q(p2):
@@ -732,18 +732,18 @@ def selftest(breakage=None, rotation_trials=24):
           and decoded[1]["stored"] == 4094 and decoded[1]["dropped"] == 4095, str(decoded))
 
     # rotation error against the exact e^(-j phi)
-    worst_all = 0.0
+    worst_even = 0.0
     worst_odd = 0.0
     for trial in range(rotation_trials):
         c1 = int(rng.integers(0, 1 << 32))
         c2 = int(rng.integers(0, 1 << 32))
         tag = int(rng.integers(0, 512))
-        worst, odd = rotation_error(tables, c1, c2, tag)
-        worst_all = max(worst_all, worst)
+        even, odd = rotation_error(tables, c1, c2, tag)
+        worst_even = max(worst_even, even)
         worst_odd = max(worst_odd, odd)
-    check("rotation error", worst_all < 1.7e-3,
-          "worst %.3e of full scale over %d sub-bands (odd bins %.3e), %.3f degrees" % (
-              worst_all, rotation_trials, worst_odd, math.degrees(2 * math.asin(min(1.0, worst_all / 2)))))
+    check("rotation error", worst_even < 8.0e-4 and worst_odd < 1.7e-3,
+          "worst of full scale over %d sub-bands: even bins %.3e, odd bins %.3e (%.3f degrees)" % (
+              rotation_trials, worst_even, worst_odd, math.degrees(2 * math.asin(min(1.0, worst_odd / 2)))))
 
     # absorption of a phased tone
     c0, c1, c2 = 0x12345678, 0x00400000, 0x00000400

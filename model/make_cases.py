@@ -185,6 +185,7 @@ def case_workload(tables):
 
 def case_noise_only(tables):
     case = Case("noise_only", "White noise alone, magnitude mode, K = 3, NOISE_INIT = 0x100.")
+    write_calibration(case)
     for number, tag in enumerate([0, 8]):
         rng = np.random.default_rng(2000 + number)
         case.own(tag, transient(rng, tag, [], 300))
@@ -196,6 +197,7 @@ def case_noise_only(tables):
 
 def case_rising_floor(tables):
     case = Case("rising_floor", "Noise whose power rises 20 dB across the sub-band, with six tones, magnitude mode.")
+    write_calibration(case)
     profile = 10 ** (2.0 * np.arange(model.POINTS) / model.POINTS)
     for number, tag in enumerate([0, 8]):
         rng = np.random.default_rng(3000 + number)
@@ -209,6 +211,7 @@ def case_rising_floor(tables):
 
 def case_absorption_noise(tables):
     case = Case("absorption_noise", "Absorption mode, noise only, NOISE_INIT = 16, K = 3.")
+    write_calibration(case)
     write_phase(case)
     case.write(0, "CTRL", 0b11)
     case.write(0, "NOISE_INIT", 16)
@@ -242,6 +245,7 @@ def case_dense_peaks(tables):
 
 def case_quiet(tables):
     case = Case("quiet", "Six sub-bands of low noise with K = 6, so no peaks and six closing records.")
+    write_calibration(case)
     case.write(0, "THRESH", 6)
     for number in range(6):
         tag = 8 * number
@@ -289,7 +293,7 @@ def case_restart(tables):
 def case_calibration(tables):
     case = Case("calibration", "Two calibration sets, CAL_SELECT switched between sub-bands, a write to a set in use.")
     set1_a, set1_b = 1700000000, 1500000000
-    set0_a, set0_b = 1500000000, 0
+    set0_a, set0_b = 0xFFFFFFFF, 0x7FFFFFFF
     write_calibration(case, 0, 0, CAL_A, CAL_B)
     write_calibration(case, 1, 1, set1_a, set1_b)
     case.write(1, "CAL_SELECT", 1)
@@ -298,24 +302,29 @@ def case_calibration(tables):
     case.write(3, "CAL_SELECT", 0)
 
     live = live_defaults()
-    for number, tag in enumerate([0, 8, 16, 24]):
+    low_tones = [(40.3, 1500, 4000), (150.7, 1500, 4000), (900.2, 1500, 4000)]
+    for number, tag in enumerate([0, 8, 16, 0]):
         def make(rng, tag=tag):
-            tones = random_tones(rng, 16, 150, 2000)
+            tones = random_tones(rng, 16, 150, 2000) + (low_tones if tag == 0 else [])
             return transient(rng, tag, tones, 120, absorption_phase=False)
 
         case.own(tag, tuned_subband(8000 + 100 * number, tag, live, tables, 10, 60, make))
         if number < 3:
             case.forward(40, between_tags(tag))
-    case.notes.append("Sub-band 0 uses set 0. Set 1 is written while it is idle (when = 1) and selected for "
-                      "sub-bands 1 and 2.")
+    case.notes.append("Sub-band 0 (tag 0) uses set 0, whose negative B takes mz below 0 for i below about 280, "
+                      "so those records carry mz = 0. Set 1 is written while it is idle (when = 1) and selected "
+                      "for sub-bands 1 and 2.")
     case.notes.append("CAL_A1 = 123456789 (when = 2) is written while the live set names set 1, so it is dropped "
-                      "and STATUS.cal_drop is set; sub-band 2 still uses the first set-1 values.")
-    case.notes.append("Set 0 is rewritten (when = 3) once sub-band 0 has long closed, and sub-band 3 selects it.")
+                      "and STATUS.cal_drop is set. Sub-band 2 still uses the first set-1 values.")
+    case.notes.append("Set 0 is rewritten (when = 3) with A = 0xFFFFFFFF and B = 0x7FFFFFFF once sub-band 0 has "
+                      "long closed, and sub-band 3 (tag 0 of the next scan) selects it. Its lowest peaks saturate "
+                      "the reciprocal and mz (2^36 - 1).")
     return case
 
 
 def case_threshold(tables):
     case = Case("threshold", "Floor in steps across the sub-band, K and NOISE_MIN changed between sub-bands.")
+    write_calibration(case)
     steps = np.ones(model.POINTS)
     steps[1024:2048] = 6.0
     steps[2048:3072] = 0.4
@@ -410,10 +419,12 @@ def generate(case, tables, directory):
         mean = sum(subband["values"]) / model.POINTS
         mz = [model.decode_record(record)["mz"] for record in subband["records"][:-1]]
         mz_text = ", mz %d to %d" % (min(mz), max(mz)) if mz else ""
-        lines.append("Tag %d: mode %d, K %d, cal set %d, %d peaks%s, N(0) %.1f, N(1024) %.1f, N(2049) %.1f, "
-                     "mean V %.1f." % (subband["tag"], live["mode"], live["k"], live["cal_set"],
-                                       len(subband["peaks"]), mz_text, noise[0] / 256, noise[1024] / 256,
-                                       noise[2049] / 256, mean))
+        settled = sum(noise[1024:2048]) / 1024 / 256
+        unclamped = [value for value, flag in zip(subband["values"], subband["clamped"]) if not flag]
+        lines.append("Tag %d: mode %d, K %d, cal set %d, %d peaks%s. N starts at %.1f, averages %.1f over cycles "
+                     "1024 to 2047 and ends at %.1f; mean V %.1f (unclamped bins %.1f)." % (
+                         subband["tag"], live["mode"], live["k"], live["cal_set"], len(subband["peaks"]), mz_text,
+                         noise[0] / 256, settled, noise[2049] / 256, mean, sum(unclamped) / max(1, len(unclamped))))
     if result["dropped_writes"]:
         lines.append("Dropped register writes: %s. STATUS.cal_drop is 1 at the end." % ", ".join(
             "%s (when = %d)" % (name, when) for when, name, _ in result["dropped_writes"]))
