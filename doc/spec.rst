@@ -211,8 +211,9 @@ so that ``phi(i) = p0 + p1*i + p2*i*i`` (mod 2^32). The rotation is
 
 * Even index ``i = 2m``: ``Rot = R(ne)`` with ``ne = ((phi(i) + 2^19) >> 20) mod 4096``.
   ``phi`` is stepped by exact second differences, so ``ne`` is exact.
-* Odd index ``i = 2m+1``: ``Rot = round(R(ne(m)) * s(m))``, where ``s(m)``
-  is the step rotation ``e^(-j 2 pi (p1 + p2 (4m+1)) / 2^32)`` in signed
+* Odd index ``i = 2m+1``: ``Rot = round(R(ne(m)) * s(m))``, where
+  ``R(ne(m))`` is the rotation of the even index ``2m`` in the same cycle
+  and ``s(m)`` is the step rotation ``e^(-j 2 pi (p1 + p2 (4m+1)) / 2^32)`` in signed
   24-bit components (Q1.23). The four seeds ``s(0..3)`` come from the table:
   ``s(m) = R(ns) << 8`` with ``ns = ((sigma(m) + 2^19) >> 20) mod 4096`` and
   ``sigma(m) = p1 + p2*(4m+1)`` (mod 2^32). Then
