@@ -645,7 +645,7 @@ def selftest(breakage=None, rotation_trials=24):
     failures = []
 
     def check(name, condition, detail):
-        print("%-30s %s  %s" % (name, "PASS" if condition else "FAIL", detail))
+        print("%-38s %s  %s" % (name, "PASS" if condition else "FAIL", detail))
         if not condition:
             failures.append(name)
 
@@ -660,6 +660,24 @@ def selftest(breakage=None, rotation_trials=24):
     rms = math.sqrt(float(np.mean(error ** 2)))
     check("fft random vs numpy", error.max() < 2000 and rms < 300,
           "max error %.0f, rms %.0f, peak %.3g" % (error.max(), rms, np.abs(reference).max()))
+
+    # vectorized stages against one butterfly at a time
+    scalar_re = [int(v) for v in x_re]
+    scalar_im = [int(v) for v in x_im]
+    for stage in range(12):
+        span = 1 << stage
+        for top in range(POINTS):
+            if top & span:
+                continue
+            w_re, w_im = rotation((top % span) << (11 - stage), tables)
+            b_re, b_im = scalar_re[top + span], scalar_im[top + span]
+            p_re = (b_re * int(w_re) - b_im * int(w_im) + (1 << 14)) >> 15
+            p_im = (b_re * int(w_im) + b_im * int(w_re) + (1 << 14)) >> 15
+            a_re, a_im = scalar_re[top], scalar_im[top]
+            scalar_re[top], scalar_im[top] = a_re + p_re, a_im + p_im
+            scalar_re[top + span], scalar_im[top + span] = a_re - p_re, a_im - p_im
+    check("fft bit-exact, one butterfly at a time", scalar_re == [int(v) for v in f_re]
+          and scalar_im == [int(v) for v in f_im], "12 stages, 24576 butterflies")
 
     # impulse and tone
     re = np.zeros(POINTS, dtype=np.int64)
@@ -835,6 +853,17 @@ def dump_subband(case_directory, number, out_directory):
         lines.append("%03x %04x %04x %04x %04x %09x %08x %09x" % (
             index, log_minus, log_centre, log_plus, result["d"] & 0xFFFF, result["f"], result["r"], result["mz"]))
     write("peaks.hex", lines)
+    write("index.txt", [
+        "Sub-band %d of %s: tag %d, live set %s, calibration %s." % (number, case_directory, tag, live, load["cal"]),
+        "apodized.hex      y(n) for n = 0..4095, im [63:32], re [31:0]",
+        "banks_*.hex       bank 0 words 0..255, then bank 1 and so on, after loading and after each stage",
+        "bins.hex          X by processing index i, im [63:32], re [31:0]",
+        "rotation.hex      Rot(i), im [31:16], re [15:0] (absorption mode only)",
+        "steps.hex         s(m) for m = 0..2047, im [47:24], re [23:0] (absorption mode only)",
+        "values.hex        Z and V(i)",
+        "noise.hex         N(c) and T(c) for cycles c = 0..2047",
+        "peaks.hex         i, L-, L0, L+, d, f, r and mz of each peak",
+    ])
     print("tag %d, mode %d, %d peaks written to %s" % (tag, live["mode"], len(peaks), out_directory))
 
 

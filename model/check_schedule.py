@@ -158,8 +158,9 @@ def main():
         for lanes in (4, 2):
             for stage in range(STAGES):
                 schedule = Schedule(stage, STAGE_P[stage], STAGE_Q[stage], STAGE_R[stage], lanes)
-                print("lanes %d stage %2d: pair bits %-8s anchor bit %2d (g[0]), group bits %s" % (
-                    lanes, stage, schedule.pair_bits, schedule.anchor, schedule.other_bits))
+                print("lanes %d stage %2d: pair bits %-8s group bits g[1..] on %s, bit %d = g[0] ^ bits %s" % (
+                    lanes, stage, schedule.pair_bits, schedule.other_bits, schedule.anchor,
+                    schedule.residue_others))
 
     stage_p = list(STAGE_P)
     latency = args.latency
