@@ -21,12 +21,7 @@ class Schedule:
     def __init__(self, stage, p, q, r, lanes, naive_groups=False):
         self.stage = stage
         self.r = r
-        if lanes == 4:
-            self.pair_bits = [p, q]
-        elif stage % 4 == 3:
-            self.pair_bits = [p]
-        else:
-            self.pair_bits = [bit for bit in (p, q) if bit % 4 == 3][:1] or [p]
+        self.pair_bits = [p, q] if lanes == 4 else [p]
         self.lane_bits = [stage] + self.pair_bits
         self.free_bits = [bit for bit in range(ADDRESS_BITS) if bit not in self.lane_bits]
         self.groups = 1 << len(self.free_bits)
