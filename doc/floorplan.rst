@@ -171,8 +171,9 @@ bars and joins them to the M6 straps above.
 The chip's M8 straps run east to west at a 40 um pitch for each rail and
 land on every M7 strap of the same net that they cross. The flow assumes
 VDD straps at 10 um plus multiples of 40 um above the die's south edge and
-VSS straps 20 um further north. The IR analysis feeds the block only at
-these landing points, not along the whole M7 strap.
+VSS straps 20 um further north. The IR analysis must feed the block only
+at these landing points, because a feed along the whole M7 strap would hide
+the drop along the straps.
 
 IR drop estimate
 ~~~~~~~~~~~~~~~~
