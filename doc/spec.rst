@@ -49,7 +49,7 @@ Once the 2,048th beat is in, the sub-band is processed. The next matching
 beat is held at the west input (``sb_in_ready`` low) until the banks are free
 again, which stalls the stream behind it, forwarded beats included. The chip
 must space one instance's sub-bands at least six positions apart in stream
-order; the default mask (``tag[2:0]``) spaces them eight apart.
+order. The default mask (``tag[2:0]``) spaces them eight apart.
 
 Live set
 ~~~~~~~~
@@ -152,7 +152,7 @@ Twiddle table
 The twiddle SRAM holds a quarter wave of 1,024 entries ``(C[m], S[m])``, each
 two signed 16-bit numbers. Word ``w`` (0 to 255) holds entries ``w``,
 ``w+256``, ``w+512`` and ``w+768`` in bits ``[31:0]``, ``[63:32]``,
-``[95:64]`` and ``[127:96]``; in each entry ``C`` is the low half and ``S``
+``[95:64]`` and ``[127:96]``. In each entry ``C`` is the low half and ``S``
 the high half. The intended content is
 
     ``C[m] = min(32767, round(32768 cos(2 pi m / 4096)))``,
@@ -418,8 +418,8 @@ only after ``ack`` has fallen.
 
 ``addr[31:28]`` is a hop count. Zero addresses this instance, with the
 register address in ``addr[27:0]``. Any other value is decremented and the
-access passes east on ``cfg_out``; the east answer (``ack``, ``rdata``) is
-passed back west. A local access crosses to ``clk`` through two-flop
+access passes east on ``cfg_out``, and the east answer (``ack``, ``rdata``)
+is passed back west. A local access crosses to ``clk`` through two-flop
 synchronizers in both directions.
 
 Register map
@@ -472,13 +472,13 @@ Table access
 ~~~~~~~~~~~~
 
 Part ``e`` (0 to 3) of a table word is bits ``[32e+31:32e]``. Writes of
-parts 0 to 2 go to a staging register; a write of part 3 writes the whole
-128-bit word to the SRAM. A read returns part ``e`` of the word as stored.
+parts 0 to 2 go to a staging register, and a write of part 3 writes the
+whole 128-bit word to the SRAM. A read returns part ``e`` of the word as stored.
 The datapath has priority: a table access waits for a cycle in which the
 datapath does not read that SRAM. The window SRAM is read at most once every
 four cycles, and the twiddle SRAM is free in the drain cycles between FFT
 stages, so the longest wait is the spectral phase, about 2,070 cycles
-(1.7 us). Tables may be changed only between sub-bands; an access during a
+(1.7 us). Tables may be changed only between sub-bands. An access during a
 pass never disturbs it.
 
 Clocks, resets and modes
@@ -512,8 +512,8 @@ low, so with ``rst_n`` rising before edge R0 the handshake outputs and the
 rest of the domain both leave reset at R2. A transfer offered in the first
 cycle after R2 completes normally.
 
-Minimum lengths: ``rst_n`` low for 8 ``clk`` cycles; ``cfg_rst_n`` low for
-4 ``cfg_clk`` cycles.
+The minimum lengths are 8 ``clk`` cycles for ``rst_n`` and 4 ``cfg_clk``
+cycles for ``cfg_rst_n``.
 
 A reset of one domain alone:
 
