@@ -36,8 +36,9 @@ real part in the low half and the imaginary part in the high half.
 
 A beat is *matching* when ``CTRL.enable`` is 1 and
 ``(tag & TAG_MASK) == (TAG_MATCH & TAG_MASK)``. Matching beats are consumed.
-Every other beat leaves on ``sb_out`` at most 3 cycles after it is accepted,
-unchanged, in order.
+Every other beat leaves on ``sb_out`` unchanged and in order, and is
+presented at most 3 cycles after it is accepted while ``sb_out_ready`` is
+high.
 
 The load counts matching beats. When a matching beat arrives with a tag that
 differs from the tag of a partly loaded sub-band, the partial data is
@@ -49,7 +50,10 @@ Once the 2,048th beat is in, the sub-band is processed. The next matching
 beat is held at the west input (``sb_in_ready`` low) until the banks are free
 again, which stalls the stream behind it, forwarded beats included. The chip
 must space one instance's sub-bands at least six positions apart in stream
-order. The default mask (``tag[2:0]``) spaces them eight apart.
+order at four lanes (nine at two lanes, where a sub-band takes 16,560
+cycles). The default mask (``tag[2:0]``) spaces them eight apart. The restart
+rule realigns an instance only where its consecutive sub-bands differ in tag,
+so a mask that selects a single tag has no such recovery.
 
 Live set
 ~~~~~~~~
@@ -448,7 +452,7 @@ address    name            type  fields                                         
 0x00E      CAL_A1          RW    [31:0] unsigned                                    0
 0x00F      CAL_B1          RW    [31:0] signed                                      0
 0x010      CAL_SELECT      RW    [0]                                                0
-0x011      STATUS          RO    see below                                          --
+0x011      STATUS          RO    see below (bit 5 is write 1 to clear)                                          --
 0x012      SUBBANDS        RO    [31:0] sub-bands closed (wraps)                    0
 0x013      DROPPED         RO    [31:0] peaks dropped (wraps)                       0
 0x1000+    WINDOW          RW    word ``j`` part ``e``: 0x1000 + 4j + e              --
@@ -472,14 +476,17 @@ Table access
 ~~~~~~~~~~~~
 
 Part ``e`` (0 to 3) of a table word is bits ``[32e+31:32e]``. Writes of
-parts 0 to 2 go to a staging register, and a write of part 3 writes the
+parts 0 to 2 go to one staging register that both tables share, and a write
+of part 3 writes the
 whole 128-bit word to the SRAM. A read returns part ``e`` of the word as stored.
 The datapath has priority: a table access waits for a cycle in which the
 datapath does not read that SRAM. The window SRAM is read at most once every
 four cycles, and the twiddle SRAM is free in the drain cycles between FFT
 stages, so the longest wait is the spectral phase, about 2,070 cycles
-(1.7 us). Tables may be changed only between sub-bands. An access during a
-pass never disturbs it.
+(1.62 us). An access never disturbs the datapath's own reads, and a read
+during a pass is harmless. A table write lands in the next free cycle, so a
+write during a pass changes that sub-band's results: tables must be changed
+only between sub-bands.
 
 Clocks, resets and modes
 ------------------------
