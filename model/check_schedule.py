@@ -143,7 +143,7 @@ def check_apodizer():
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--latency", type=int, default=13, help="read-to-write latency L in cycles")
+    parser.add_argument("--latency", default="1-31", help="odd read-to-write latencies L, a list (9,13) or a range")
     parser.add_argument("--break", dest="breakage", choices=["p", "groups", "latency"],
                         help="check a faulty schedule instead, to see the check fail")
     parser.add_argument("--list", action="store_true", help="print the lane bits and group anchor of every stage")
@@ -158,7 +158,11 @@ def main():
                     schedule.residue_others))
 
     stage_p = list(STAGE_P)
-    latency = args.latency
+    if "-" in args.latency:
+        low, high = (int(value) for value in args.latency.split("-"))
+        latencies = [value for value in range(low, high + 1) if value % 2]
+    else:
+        latencies = [int(value) for value in args.latency.split(",")]
     naive_groups = False
     if args.breakage == "p":
         stage_p[5] = 9
@@ -167,15 +171,16 @@ def main():
         naive_groups = True
         print("broken enumeration: group counter bits in address order, no residue-r anchor")
     elif args.breakage == "latency":
-        latency = 12
+        latencies = [12]
         print("broken latency: L = 12")
 
     failures = []
     for lanes in (4, 2):
-        lane_failures, cycles = check_fft(lanes, latency, stage_p, naive_groups)
-        print("lanes %d, L = %d: %d FFT cycles, %s" % (lanes, latency, cycles,
-                                                       "PASS" if not lane_failures else "FAIL"))
-        failures += lane_failures
+        for latency in latencies:
+            lane_failures, cycles = check_fft(lanes, latency, stage_p, naive_groups)
+            print("lanes %d, L = %2d: %5d FFT cycles, %s" % (lanes, latency, cycles,
+                                                           "PASS" if not lane_failures else "FAIL"))
+            failures += lane_failures
 
     apodizer_failures = check_apodizer()
     print("apodizer banks and window words: %s" % ("PASS" if not apodizer_failures else "FAIL"))
