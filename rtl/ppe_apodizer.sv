@@ -1,8 +1,9 @@
 // The apodizer windows the two samples of each beat and hands them to the
 // banks at their bit-reversed addresses. The first beat of every group of four
 // reads the window word that serves the group and its mirror, and the beats
-// wait three cycles for it in a delay line. Each 16 x 16 product is taken as
-// two 16 x 8 products and summed with the rounding constant in the next stage.
+// wait three cycles for it in a delay line. The samples are recoded into
+// Booth digits as the coefficients are selected, and the products leave their
+// multipliers in carry-save form to be summed with the rounding constant.
 module ppe_apodizer (
   input  logic             clk,
   input  logic             rst,
@@ -53,54 +54,82 @@ module ppe_apodizer (
   assign window_read = valid[1] && index[1][1:0] == 2'd0;
   assign window_address = index[1][10] ? ~index[1][9:2] : index[1][9:2];
 
-  // Coefficient select and partial products
-  logic [2:0]         even_part;
-  logic [15:0]        even_coefficient;
-  logic [15:0]        odd_coefficient;
-  logic signed [8:0]  even_high;
-  logic signed [8:0]  even_low;
-  logic signed [8:0]  odd_high;
-  logic signed [8:0]  odd_low;
-  logic signed [15:0] sample [4];
-  logic signed [24:0] product_high [4];
-  logic signed [24:0] product_low [4];
-  logic               product_valid;
-  logic [10:0]        product_index;
+  // Coefficient select
+  logic [2:0]  even_part;
+  logic [15:0] even_coefficient;
+  logic [15:0] odd_coefficient;
+  logic [15:0] coefficient [2];
+  logic [7:0]  sample_negative [4];
+  logic [7:0]  sample_single [4];
+  logic [7:0]  sample_double [4];
+  logic [7:0]  select_negative [4];
+  logic [7:0]  select_single [4];
+  logic [7:0]  select_double [4];
+  logic [10:0] select_index;
+  logic        select_valid;
 
   assign even_part = index[3][10] ? {~index[3][1:0], 1'b1} : {index[3][1:0], 1'b0};
   assign even_coefficient = window_word[16*even_part +: 16];
   assign odd_coefficient = window_word[16*{even_part[2:1], ~even_part[0]} +: 16];
 
-  assign even_high = {1'b0, even_coefficient[15:8]};
-  assign even_low = {1'b0, even_coefficient[7:0]};
-  assign odd_high = {1'b0, odd_coefficient[15:8]};
-  assign odd_low = {1'b0, odd_coefficient[7:0]};
-
-  assign sample[0] = data[3][15:0];
-  assign sample[1] = data[3][31:16];
-  assign sample[2] = data[3][47:32];
-  assign sample[3] = data[3][63:48];
+  for (genvar c = 0; c < 4; c++) begin : g_sample
+    ppe_fft_booth #(
+      .WIDTH (16)
+    ) u_digits (
+      .value    (data[3][16*c +: 16]),
+      .negative (sample_negative[c]),
+      .single   (sample_single[c]),
+      .double   (sample_double[c])
+    );
+  end
 
   always_ff @(posedge clk) begin
-    for (int c = 0; c < 2; c++) begin
-      product_high[c] <= sample[c] * even_high;
-      product_low[c] <= sample[c] * even_low;
-      product_high[c+2] <= sample[c+2] * odd_high;
-      product_low[c+2] <= sample[c+2] * odd_low;
-    end
-    product_index <= index[3];
+    coefficient[0] <= even_coefficient;
+    coefficient[1] <= odd_coefficient;
+    select_negative <= sample_negative;
+    select_single <= sample_single;
+    select_double <= sample_double;
+    select_index <= index[3];
+  end
+
+  // Products in carry-save form
+  logic [31:0] product_sum [4];
+  logic [31:0] product_carry [4];
+  logic [10:0] product_index;
+  logic        product_valid;
+
+  for (genvar c = 0; c < 4; c++) begin : g_product
+    ppe_fft_multiplier #(
+      .A_WIDTH (17),
+      .DIGITS  (8),
+      .P_WIDTH (32)
+    ) u_multiplier (
+      .clk      (clk),
+      .a        ({1'b0, coefficient[c/2]}),
+      .negative (select_negative[c]),
+      .single   (select_single[c]),
+      .double   (select_double[c]),
+      .sum      (product_sum[c]),
+      .carry    (product_carry[c])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    product_index <= select_index;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      select_valid <= 1'b0;
       product_valid <= 1'b0;
     end else begin
-      product_valid <= valid[3];
+      select_valid <= valid[3];
+      product_valid <= select_valid;
     end
   end
 
-  // Sum and round to 18 bits, sorted by bank half
-  logic [32:0] windowed [4];
+  // Round to 18 bits, sorted by bank half
+  logic [31:0] windowed [4];
   logic [31:0] component [4];
   logic        even_half;
   logic        point_valid;
@@ -109,8 +138,7 @@ module ppe_apodizer (
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      windowed[c] = {{8{product_high[c][24]}}, product_high[c]} << 8;
-      windowed[c] = windowed[c] + {{8{product_low[c][24]}}, product_low[c]} + 33'd8192;
+      windowed[c] = product_sum[c] + product_carry[c] + 32'd8192;
       component[c] = {{14{windowed[c][31]}}, windowed[c][31:14]};
     end
   end
@@ -137,6 +165,6 @@ module ppe_apodizer (
     write_last <= point_valid && point_last;
   end
 
-  assign busy = |valid || product_valid || point_valid || write_valid;
+  assign busy = |valid || select_valid || product_valid || point_valid || write_valid;
 
 endmodule

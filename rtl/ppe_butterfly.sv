@@ -1,13 +1,13 @@
 // One radix-2 butterfly lane. The lane picks A and B from its near and far
 // read buses and its twiddle entry from the shared word, multiplies B by W in
-// two stages and forms A + P and A - P in a third. B is split into a signed
-// high half and an unsigned low half, so each product is 16 x 17 bits. Only
-// the low 32 bits of P reach the wrapped results, so the sums are 47 bits wide.
+// two stages (carry-save products, then their sums) and forms A + P and A - P
+// in a third. Only the low 32 bits of P reach the wrapped results, so the
+// products are kept to 47 bits.
 module ppe_butterfly (
   input  logic         clk,
   input  logic [63:0]  near_a,
   input  logic [63:0]  near_b,
-  input  logic [63:0]  far,
+  input  logic [63:0]  far_data,
   input  logic         a_from_far,
   input  logic         b_from_far,
   input  logic [127:0] twiddle_word,
@@ -18,63 +18,125 @@ module ppe_butterfly (
   output logic [63:0]  out_far
 );
 
-  // Operands and twiddle
-  logic [31:0]        entry;
-  logic signed [16:0] cosine;
-  logic signed [16:0] sine;
-  logic [63:0]        a_in;
-  logic [63:0]        b_in;
-  logic signed [16:0] w_re;
-  logic signed [16:0] w_im;
-  logic               far_is_a_in;
+  // Operands and twiddle digits. W is negated by flipping the signs of its
+  // Booth digits, which also covers a cosine or sine of -32768.
+  logic [31:0] entry;
+  logic [7:0]  cosine_negative;
+  logic [7:0]  cosine_single;
+  logic [7:0]  cosine_double;
+  logic [7:0]  sine_negative;
+  logic [7:0]  sine_single;
+  logic [7:0]  sine_double;
+  logic [63:0] a_in;
+  logic [63:0] b_in;
+  logic [7:0]  w_re_negative;
+  logic [7:0]  w_re_single;
+  logic [7:0]  w_re_double;
+  logic [7:0]  w_im_negative;
+  logic [7:0]  w_im_single;
+  logic [7:0]  w_im_double;
+  logic        far_is_a_in;
 
   assign entry = twiddle_word[32*twiddle_entry +: 32];
-  assign cosine = {entry[15], entry[15:0]};
-  assign sine = {entry[31], entry[31:16]};
+
+  ppe_fft_booth #(
+    .WIDTH (16)
+  ) u_cosine_digits (
+    .value    (entry[15:0]),
+    .negative (cosine_negative),
+    .single   (cosine_single),
+    .double   (cosine_double)
+  );
+
+  ppe_fft_booth #(
+    .WIDTH (16)
+  ) u_sine_digits (
+    .value    (entry[31:16]),
+    .negative (sine_negative),
+    .single   (sine_single),
+    .double   (sine_double)
+  );
 
   always_ff @(posedge clk) begin
-    a_in <= a_from_far ? far : near_a;
-    b_in <= b_from_far ? far : near_b;
-    w_re <= twiddle_quadrant ? -sine : cosine;
-    w_im <= twiddle_quadrant ? -cosine : -sine;
+    a_in <= a_from_far ? far_data : near_a;
+    b_in <= b_from_far ? far_data : near_b;
+    if (twiddle_quadrant) begin
+      w_re_negative <= ~sine_negative;
+      w_re_single <= sine_single;
+      w_re_double <= sine_double;
+      w_im_negative <= ~cosine_negative;
+      w_im_single <= cosine_single;
+      w_im_double <= cosine_double;
+    end else begin
+      w_re_negative <= cosine_negative;
+      w_re_single <= cosine_single;
+      w_re_double <= cosine_double;
+      w_im_negative <= ~sine_negative;
+      w_im_single <= sine_single;
+      w_im_double <= sine_double;
+    end
     far_is_a_in <= a_from_far;
   end
 
-  // Partial products
-  logic signed [15:0] b_re_high;
-  logic signed [15:0] b_im_high;
-  logic signed [16:0] b_re_low;
-  logic signed [16:0] b_im_low;
-  logic signed [32:0] re_high_w_re;
-  logic signed [32:0] im_high_w_im;
-  logic signed [32:0] re_high_w_im;
-  logic signed [32:0] im_high_w_re;
-  logic signed [33:0] re_low_w_re;
-  logic signed [33:0] im_low_w_im;
-  logic signed [33:0] re_low_w_im;
-  logic signed [33:0] im_low_w_re;
-  logic [63:0]        a_product;
-  logic               far_is_a_product;
+  // Products in carry-save form
+  logic [46:0] re_w_re_sum;
+  logic [46:0] re_w_re_carry;
+  logic [46:0] im_w_im_sum;
+  logic [46:0] im_w_im_carry;
+  logic [46:0] re_w_im_sum;
+  logic [46:0] re_w_im_carry;
+  logic [46:0] im_w_re_sum;
+  logic [46:0] im_w_re_carry;
+  logic [63:0] a_product;
+  logic        far_is_a_product;
 
-  assign b_re_high = b_in[31:16];
-  assign b_im_high = b_in[63:48];
-  assign b_re_low = {1'b0, b_in[15:0]};
-  assign b_im_low = {1'b0, b_in[47:32]};
+  ppe_fft_multiplier u_re_w_re (
+    .clk      (clk),
+    .a        (b_in[31:0]),
+    .negative (w_re_negative),
+    .single   (w_re_single),
+    .double   (w_re_double),
+    .sum      (re_w_re_sum),
+    .carry    (re_w_re_carry)
+  );
+
+  ppe_fft_multiplier u_im_w_im (
+    .clk      (clk),
+    .a        (b_in[63:32]),
+    .negative (w_im_negative),
+    .single   (w_im_single),
+    .double   (w_im_double),
+    .sum      (im_w_im_sum),
+    .carry    (im_w_im_carry)
+  );
+
+  ppe_fft_multiplier u_re_w_im (
+    .clk      (clk),
+    .a        (b_in[31:0]),
+    .negative (w_im_negative),
+    .single   (w_im_single),
+    .double   (w_im_double),
+    .sum      (re_w_im_sum),
+    .carry    (re_w_im_carry)
+  );
+
+  ppe_fft_multiplier u_im_w_re (
+    .clk      (clk),
+    .a        (b_in[63:32]),
+    .negative (w_re_negative),
+    .single   (w_re_single),
+    .double   (w_re_double),
+    .sum      (im_w_re_sum),
+    .carry    (im_w_re_carry)
+  );
 
   always_ff @(posedge clk) begin
-    re_high_w_re <= b_re_high * w_re;
-    im_high_w_im <= b_im_high * w_im;
-    re_high_w_im <= b_re_high * w_im;
-    im_high_w_re <= b_im_high * w_re;
-    re_low_w_re <= b_re_low * w_re;
-    im_low_w_im <= b_im_low * w_im;
-    re_low_w_im <= b_re_low * w_im;
-    im_low_w_re <= b_im_low * w_re;
     a_product <= a_in;
     far_is_a_product <= far_is_a_in;
   end
 
-  // Product sums, rounded to nearest with ties up
+  // Product sums, rounded to nearest with ties up. The subtracted pair is
+  // inverted, and its two missing ones join the rounding constant.
   logic [46:0] sum_re;
   logic [46:0] sum_im;
   logic [31:0] p_re;
@@ -82,16 +144,8 @@ module ppe_butterfly (
   logic [63:0] a_sum;
   logic        far_is_a_sum;
 
-  assign sum_re = {re_high_w_re[30:0], 16'd0}
-                - {im_high_w_im[30:0], 16'd0}
-                + {{13{re_low_w_re[33]}}, re_low_w_re}
-                - {{13{im_low_w_im[33]}}, im_low_w_im}
-                + 47'd16384;
-  assign sum_im = {re_high_w_im[30:0], 16'd0}
-                + {im_high_w_re[30:0], 16'd0}
-                + {{13{re_low_w_im[33]}}, re_low_w_im}
-                + {{13{im_low_w_re[33]}}, im_low_w_re}
-                + 47'd16384;
+  assign sum_re = re_w_re_sum + re_w_re_carry + ~im_w_im_sum + ~im_w_im_carry + 47'd16386;
+  assign sum_im = re_w_im_sum + re_w_im_carry + im_w_re_sum + im_w_re_carry + 47'd16384;
 
   always_ff @(posedge clk) begin
     p_re <= sum_re[46:15];
