@@ -287,6 +287,13 @@ is, and undefined when none is. Then
 when cycle ``c`` had a bin below, and ``N(c+2) = N(c+1)`` otherwise. The
 subtraction is signed (49 bits).
 
+Because only bins below ``T`` enter the mean, ``N`` settles where the mean of
+the noise below ``N * 2^K`` equals ``N``. For Gaussian noise that holds near
+the noise mean for ``K`` of 2 or more. With ``K`` of 0 or 1 ``N`` sinks
+towards ``NOISE_MIN`` and most noise maxima become peaks (the model shows
+``N`` falling from 1,000 to 9 with ``K`` = 0), so software must keep ``K`` at
+2 or more.
+
 Peaks
 ~~~~~
 
