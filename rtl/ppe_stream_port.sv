@@ -71,18 +71,34 @@ module ppe_stream_port (
   logic        fifo_write;
   logic        fifo_read;
 
-  assign fifo_empty = (fifo_count == 2'd0);
+  // The control path selects the head with its own register, while the wide
+  // data select is decoded from the count, to keep the load off the
+  // critical path through ld_valid and ld_first.
+  logic       fifo_occupied;
+  logic       data_from_fifo;
+  logic [1:0] fifo_count_next;
+
+  assign fifo_empty      = !fifo_occupied;
+  assign data_from_fifo  = (fifo_count != 2'd0);
+  assign fifo_count_next = fifo_count + {1'b0, fifo_write} - {1'b0, fifo_read};
 
   // Head of line
   logic        head_valid;
   logic        head_match;
+  logic        head_first;
   logic [63:0] head_data;
   logic [8:0]  head_tag;
+  logic        arrival_first;
+  logic        stored_first;
+
+  assign arrival_first = !loading || (offer_tag != load_tag);
+  assign stored_first  = !loading || (fifo_tag[read_pointer] != load_tag);
 
   assign head_valid = !fifo_empty || arrival;
   assign head_match = fifo_empty ? arrival_match : fifo_match[read_pointer];
-  assign head_data  = fifo_empty ? offer_data : fifo_data[read_pointer];
-  assign head_tag   = fifo_empty ? offer_tag : fifo_tag[read_pointer];
+  assign head_first = fifo_empty ? arrival_first : stored_first;
+  assign head_data  = data_from_fifo ? fifo_data[read_pointer] : offer_data;
+  assign head_tag   = data_from_fifo ? fifo_tag[read_pointer] : offer_tag;
 
   // Route
   logic forward_valid;
@@ -92,7 +108,7 @@ module ppe_stream_port (
 
   assign ld_valid      = head_valid && head_match;
   assign ld_data       = head_data;
-  assign ld_first      = !loading || (head_tag != load_tag);
+  assign ld_first      = head_first;
   assign forward_valid = head_valid && !head_match;
   assign load_accept   = ld_valid && ld_ready;
   assign pop           = load_accept || (forward_valid && east_room);
@@ -111,10 +127,12 @@ module ppe_stream_port (
   always_ff @(posedge clk) begin
     if (rst) begin
       fifo_count    <= 2'd0;
+      fifo_occupied <= 1'b0;
       write_pointer <= 1'b0;
       read_pointer  <= 1'b0;
     end else begin
-      fifo_count <= fifo_count + {1'b0, fifo_write} - {1'b0, fifo_read};
+      fifo_count    <= fifo_count_next;
+      fifo_occupied <= (fifo_count_next != 2'd0);
       if (fifo_write) begin
         write_pointer <= !write_pointer;
       end
@@ -208,6 +226,7 @@ module ppe_stream_port (
     if (!rst) begin
       assert (!(fifo_write && fifo_count == 2'd2 && !fifo_read));
       assert (!(skid_valid && !sb_out_valid));
+      assert (fifo_occupied == (fifo_count != 2'd0));
     end
   end
 
