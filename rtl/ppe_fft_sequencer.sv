@@ -1,11 +1,10 @@
-// The sequencer walks the twelve FFT stages and then the spectral read,
-// one group of 2 x LANES points per cycle. A group is a base address plus a
-// mask of the address bits that vary inside it, so the crossbar can find the
-// bank and word of every point on its own. The group counter is spread over
-// the free address bits of the stage so that bank bit r follows its lowest
-// bit, and the writes of a group land LATENCY cycles (odd) after its reads
-// in the other eight banks. Each command leaves from a tap of one delay line,
-// aligned to the pipeline stage that uses it.
+// The sequencer walks the twelve FFT stages and then the spectral read, one
+// group of 2 x LANES points per cycle, sent to the crossbar as a base address
+// and a mask of the address bits that vary inside the group. The group
+// counter is spread over the free address bits of the stage so that bank bit
+// r follows its lowest bit, and the writes of a group, LATENCY (odd) cycles
+// after its reads, land in the other eight banks. Each command leaves from a
+// tap of one delay line, aligned to the pipeline stage that uses it.
 module ppe_fft_sequencer #(
   parameter int LANES = 4
 ) (
@@ -42,13 +41,16 @@ module ppe_fft_sequencer #(
 );
 
   localparam int GROUPS = 2048 / LANES;
-  localparam int LATENCY = 9;
-  localparam int TAPS = 9;
 
-  // Stage table (p, q, r), stage s in bits [4s+3:4s]
-  localparam logic [47:0] P_TABLE = {4'd8, 4'd7, 4'd11, 4'd11, 4'd8, 4'd7, 4'd7, 4'd7, 4'd4, 4'd3, 4'd3, 4'd3};
-  localparam logic [47:0] Q_TABLE = {4'd9, 4'd8, 4'd10, 4'd9, 4'd9, 4'd8, 4'd6, 4'd5, 4'd5, 4'd4, 4'd2, 4'd1};
-  localparam logic [47:0] R_TABLE = {4'd2, 4'd1, 4'd0, 4'd2, 4'd2, 4'd1, 4'd0, 4'd2, 4'd2, 4'd1, 4'd0, 4'd2};
+  // Bank read to bank write of a group: the SRAM read, the bank data, mux and
+  // lane input registers, products, sums, A + P, the write data register and
+  // the bank input register. It must stay odd and match those pipelines.
+  localparam int LATENCY = 9;
+
+  // Stage table (p, q, r), stage s in bits [4s+3:4s], padded to 16 stages
+  localparam logic [63:0] P_TABLE = {16'd0, 4'd8, 4'd7, 4'd11, 4'd11, 4'd8, 4'd7, 4'd7, 4'd7, 4'd4, 4'd3, 4'd3, 4'd3};
+  localparam logic [63:0] Q_TABLE = {16'd0, 4'd9, 4'd8, 4'd10, 4'd9, 4'd9, 4'd8, 4'd6, 4'd5, 4'd5, 4'd4, 4'd2, 4'd1};
+  localparam logic [63:0] R_TABLE = {16'd0, 4'd2, 4'd1, 4'd0, 4'd2, 4'd2, 4'd1, 4'd0, 4'd2, 4'd2, 4'd1, 4'd0, 4'd2};
 
   function automatic logic [3:0] bank_of(input logic [11:0] address);
     return address[3:0] ^ address[7:4] ^ address[11:8];
@@ -226,25 +228,25 @@ module ppe_fft_sequencer #(
   assign issue_base = issue_spectral ? {~group[10], group[9:0], 1'b0} : fft_base;
 
   // Delay line, tap k is seen k cycles after the counters
-  logic [TAPS:1]       tap_fft;
-  logic [TAPS:1]       tap_spectral;
-  logic [3:0]          tap_stage [TAPS+1];
-  logic [11:0]         tap_base [TAPS+1];
+  logic [LATENCY:1] tap_fft;
+  logic [4:1]       tap_spectral;
+  logic [3:0]       tap_stage [1:LATENCY];
+  logic [11:0]      tap_base [1:LATENCY];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       tap_fft <= '0;
       tap_spectral <= '0;
     end else begin
-      tap_fft <= {tap_fft[TAPS-1:1], issue_fft};
-      tap_spectral <= {tap_spectral[TAPS-1:1], issue_spectral};
+      tap_fft <= {tap_fft[LATENCY-1:1], issue_fft};
+      tap_spectral <= {tap_spectral[3:1], issue_spectral};
     end
   end
 
   always_ff @(posedge clk) begin
     tap_stage[1] <= stage;
     tap_base[1] <= issue_base;
-    for (int k = 2; k <= TAPS; k++) begin
+    for (int k = 2; k <= LATENCY; k++) begin
       tap_stage[k] <= tap_stage[k-1];
       tap_base[k] <= tap_base[k-1];
     end
@@ -286,8 +288,10 @@ module ppe_fft_sequencer #(
 
   // Twiddle entry and quadrant of each lane, bin half
   logic [11:0] lane_twiddle [LANES];
+  logic [11:0] base_twiddle;
   logic [3:0]  bin_bank;
 
+  assign base_twiddle = twiddle_index(tap_base[4], tap_stage[4]);
   assign bin_bank = bank_of(tap_base[4]);
 
   always_comb begin
@@ -321,14 +325,14 @@ module ppe_fft_sequencer #(
     if (rst) begin
       write_valid <= 1'b0;
     end else begin
-      write_valid <= tap_fft[TAPS];
+      write_valid <= tap_fft[LATENCY];
     end
-    write_base <= tap_base[TAPS];
-    write_mask <= stage_mask(tap_stage[TAPS], 1'b0);
+    write_base <= tap_base[LATENCY];
+    write_mask <= stage_mask(tap_stage[LATENCY], 1'b0);
     for (int lane = 0; lane < LANES; lane++) begin
-      write_bank_a[lane] <= bank_of(lane_address(lane, tap_base[TAPS], tap_stage[TAPS], 1'b0));
-      write_bank_b[lane] <= bank_of(partner_address(lane_address(lane, tap_base[TAPS], tap_stage[TAPS], 1'b0),
-                                                    tap_stage[TAPS], 1'b0));
+      write_bank_a[lane] <= bank_of(lane_address(lane, tap_base[LATENCY], tap_stage[LATENCY], 1'b0));
+      write_bank_b[lane] <= bank_of(partner_address(lane_address(lane, tap_base[LATENCY], tap_stage[LATENCY], 1'b0),
+                                                    tap_stage[LATENCY], 1'b0));
     end
   end
 
@@ -371,7 +375,7 @@ module ppe_fft_sequencer #(
       write_check <= 1'b0;
     end else begin
       read_check <= tap_fft[3];
-      write_check <= tap_fft[TAPS];
+      write_check <= tap_fft[LATENCY];
     end
   end
 
@@ -383,8 +387,8 @@ module ppe_fft_sequencer #(
       assert (banks_distinct(write_bank_a, write_bank_b));
     end
     if (!rst && tap_fft[4]) begin
-      for (int lane = 1; lane < LANES; lane++) begin
-        assert (lane_twiddle[lane][7:0] == lane_twiddle[0][7:0]);
+      for (int lane = 0; lane < LANES; lane++) begin
+        assert (lane_twiddle[lane][7:0] == base_twiddle[7:0]);
       end
     end
   end

@@ -30,9 +30,7 @@ module ppe_tables (
   logic table_busy;
   logic window_grant;
   logic twiddle_grant;
-  logic twiddle_back_end;
 
-  assign twiddle_back_end = tw_req && !fft_twiddle_read;
   assign window_grant = tbl_req && !table_busy && !tbl_twiddle && !window_read;
   assign twiddle_grant = tbl_req && !table_busy && tbl_twiddle && !fft_twiddle_read && !tw_req;
 
