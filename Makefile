@@ -1,0 +1,73 @@
+# Arosa-PPE block build
+
+include flow/config.mk
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.EXPORT_ALL_VARIABLES:
+.SECONDARY:
+.DELETE_ON_ERROR:
+
+BUILD_DIR   ?= build/$(DESIGN_TOP)
+LOG_DIR      = $(BUILD_DIR)/logs
+REPORTS_DIR  = $(BUILD_DIR)/reports
+SYNTH_NETLIST = $(BUILD_DIR)/1_synth.v
+SYNTH_STAGES = $(BUILD_DIR)/synth_stages
+SYNTH_SDC    = $(FUNC_SDC)
+COMMON_SDC   = constraints/arosa_ppe_common.sdc
+
+# RTL files, from the design description once it exists
+RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv))
+
+.PHONY: all synth floorplan pdn scan place check_floorplan clean
+
+all: place
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+pdn: $(BUILD_DIR)/3_pdn.odb
+scan: $(BUILD_DIR)/4_scan.odb
+place: $(BUILD_DIR)/5_place.odb
+
+$(BUILD_DIR) $(LOG_DIR) $(REPORTS_DIR):
+	mkdir -p $@
+
+# A stage's output goes to its log, which ends with the stage's runtime.
+define run_stage
+	start=$$(date +%s); $(2) 2>&1 | tee $(LOG_DIR)/$(1).log && \
+	echo "$(1) runtime $$(( $$(date +%s) - start )) s" | tee -a $(LOG_DIR)/$(1).log
+endef
+
+# Content stamps
+# A stage starts again only when the checkpoint before it changed in content, not just in date.
+$(BUILD_DIR)/%.sum: $(BUILD_DIR)/%
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
+# Synthesis
+$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) $(COMMON_SDC) $(SYNTH_SCRIPT) flow/config.mk | $(LOG_DIR) $(REPORTS_DIR)
+	rm -rf $(SYNTH_STAGES)
+	$(call run_stage,1_synth,$(SYNTH_RUN))
+
+# Layout stages
+# Each stage reads the checkpoint before it and writes its own.
+LAYOUT_COMMON = flow/load.tcl flow/config.mk $(FUNC_SDC) $(COMMON_SDC)
+
+$(BUILD_DIR)/2_floorplan.odb: $(SYNTH_NETLIST).sum flow/floorplan.tcl flow/pins.tcl $(LAYOUT_COMMON) | $(LOG_DIR) $(REPORTS_DIR)
+	$(call run_stage,2_floorplan,STAGE_OUTPUT=$@ $(PNR_RUN) flow/floorplan.tcl)
+
+$(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/2_floorplan.odb.sum flow/pdn.tcl $(LAYOUT_COMMON) | $(LOG_DIR) $(REPORTS_DIR)
+	$(call run_stage,3_pdn,STAGE_INPUT=$(BUILD_DIR)/2_floorplan.odb STAGE_OUTPUT=$@ $(PNR_RUN) flow/pdn.tcl)
+
+$(BUILD_DIR)/4_scan.odb: $(BUILD_DIR)/3_pdn.odb.sum flow/scan_swap.tcl $(LAYOUT_COMMON) | $(LOG_DIR) $(REPORTS_DIR)
+	$(call run_stage,4_scan,STAGE_INPUT=$(BUILD_DIR)/3_pdn.odb STAGE_OUTPUT=$@ $(PNR_RUN) flow/scan_swap.tcl)
+
+$(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/4_scan.odb.sum flow/place.tcl flow/scan_stitch.tcl flow/clock_root.tcl $(LAYOUT_COMMON) | $(LOG_DIR) $(REPORTS_DIR)
+	$(call run_stage,5_place,STAGE_INPUT=$(BUILD_DIR)/4_scan.odb STAGE_OUTPUT=$@ $(PNR_RUN) flow/place.tcl)
+
+# Floorplan and scan targets on the placed block
+check_floorplan: $(BUILD_DIR)/5_place.odb scripts/check_floorplan.tcl | $(LOG_DIR) $(REPORTS_DIR)
+	$(call run_stage,check_floorplan,STAGE_INPUT=$< $(PNR_RUN) scripts/check_floorplan.tcl)
+
+clean:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,81 @@
+# Arosa-PPE flow settings
+
+DESIGN_TOP      = arosa_ppe
+LANES           = 4
+THREADS         = 8
+
+PLATFORM_DIR    = $(FLOW_HOME)/platforms/asap7
+LIB_DIR         = $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR         = $(PLATFORM_DIR)/lef
+
+# Synthesis
+# Flops stay on RVT alone (one sequential library), the logic mixes RVT and LVT.
+SYNTH_LIBS      = $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+                  $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/fakeram_256x64.lib \
+                  $(LIB_DIR)/fakeram_256x128.lib
+# DFFHQx4 has no scan twin, and the fractional-drive cells are too weak for the long wires of
+# this block. Scan flops are left to the scan step.
+DONT_USE_CELLS  = *DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7*
+SYNTH_DONT_USE  = $(DONT_USE_CELLS) SDF*
+FUNC_SDC        = constraints/arosa_ppe_func.sdc
+SHIFT_SDC       = constraints/arosa_ppe_shift.sdc
+SIGNOFF_SDC_DIR = /opt/signoff
+
+# Layout views
+TECH_LEF        = $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS       = $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+                  $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+                  $(LEF_DIR)/fakeram_256x64.lef \
+                  $(LEF_DIR)/fakeram_256x128.lef
+SET_RC_TCL      = $(PLATFORM_DIR)/setRC.tcl
+SITE            = asap7sc7p5t
+TAP_CELL        = TAPCELL_ASAP7_75t_R
+
+# Floorplan
+# The core holds the synthesized standard cells and the 19 macros at this utilization, with a
+# height of twice the width. The die adds a margin on every side for the pins.
+CORE_UTIL       = 0.58
+CORE_ASPECT     = 2.0
+CORE_MARGIN     = 1.08
+MACRO_HALO      = 2.0
+TAP_DISTANCE    = 25
+# Gaps beside the north band macros are kept at 14 um of rows or more, so every row piece gets a tap.
+WINDOW_WEST_GAP = 18
+PEAK_LIST_GAP   = 18
+PEAK_LIST_NORTH_GAP = 16
+PIN_BAND_GAP    = 4
+BANK_PATTERN    = *bank*
+PEAK_LIST_PATTERN = *peak*
+WINDOW_PATTERN  = *win*
+TWIDDLE_PATTERN = *tw*
+PIN_LAYER_SIDE  = M4
+PIN_LAYER_TOP   = M5
+PIN_PITCH_SIDE  = 0.48
+PIN_PITCH_TOP   = 0.48
+SIGNAL_LAYERS   = M2-M7
+
+# Power grid
+# The chip's M8 straps run east to west at a 40 um pitch for each rail, VDD from CHIP_M8_VDD_Y
+# and VSS from CHIP_M8_VSS_Y above the die's south edge. The block's M7 straps cross all of them.
+CHIP_M8_PITCH   = 40
+CHIP_M8_VDD_Y   = 10
+CHIP_M8_VSS_Y   = 30
+M7_STRAP_PITCH  = 10.8
+M7_STRAP_OFFSET = 2.7
+M7_STRAP_WIDTH  = 0.544
+
+# Scan
+SCAN_CHAINS     = 16
+SCAN_CFG_CHAINS = 1
+SYNC_FIRST_PATTERN = *sync.stage1*
+
+# Placement
+PLACE_DENSITY   = 0.70

@@ -1,0 +1,268 @@
+# Floorplan: outline, macros, rows with taps, and pins
+
+source flow/pins.tcl
+
+# Views and netlist
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(SYNTH_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(SYNTH_NETLIST)
+link_design $::env(DESIGN_TOP)
+read_sdc $::env(FUNC_SDC)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# Round to a grid, down, up or to the nearest step
+proc snap {value grid {mode nearest}} {
+  switch $mode {
+    down    { set steps [expr {floor($value / $grid + 1e-9)}] }
+    up      { set steps [expr {ceil($value / $grid - 1e-9)}] }
+    nearest { set steps [expr {round($value / $grid)}] }
+  }
+  expr {$steps * $grid}
+}
+
+# Synthesized area
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+# The floorplan check holds the placed core to this area, so it travels with the database.
+odb::dbDoubleProperty_create $block synth_cell_area $cell_area
+odb::dbDoubleProperty_create $block synth_macro_area $macro_area
+
+# Outline
+# The width is a whole number of rows as well as of sites, so the height is exactly twice it.
+foreach lib [[ord::get_db] getLibs] {
+  set found [$lib findSite $::env(SITE)]
+  if {$found ne "NULL"} {
+    set site $found
+  }
+}
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+set width_step $row_height
+set core_area [expr {($cell_area + $macro_area) / $::env(CORE_UTIL)}]
+set core_width [snap [expr {sqrt($core_area / $::env(CORE_ASPECT))}] $width_step]
+set core_height [expr {$core_width * $::env(CORE_ASPECT)}]
+set margin $::env(CORE_MARGIN)
+set core_x $margin
+set core_y $margin
+initialize_floorplan -site $::env(SITE) \
+  -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+  -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.2f%%" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# Macros by role
+set bank_list {}
+set roles {}
+foreach inst $macros {
+  set name [$inst getName]
+  set cell [[$inst getMaster] getName]
+  if {$cell eq "fakeram_256x64" && [string match $::env(PEAK_LIST_PATTERN) $name]} {
+    dict lappend roles peak_list $inst
+  } elseif {$cell eq "fakeram_256x64" && [string match $::env(BANK_PATTERN) $name]} {
+    lappend bank_list $inst
+  } elseif {$cell eq "fakeram_256x128" && [string match $::env(WINDOW_PATTERN) $name]} {
+    dict lappend roles window $inst
+  } elseif {$cell eq "fakeram_256x128" && [string match $::env(TWIDDLE_PATTERN) $name]} {
+    dict lappend roles twiddle $inst
+  } else {
+    error "macro $name ($cell) has no place in the floorplan"
+  }
+}
+
+# Bank numbers
+# The indexes in a bank's name, such as g_half[1].g_bank[5], are digits of its number, each
+# with as many values as the names show (here 8 x 1 + 5 = 13).
+set digits {}
+foreach inst $bank_list {
+  set name [string map {\\ {}} [$inst getName]]
+  lappend digits [string map {[ {} ] {}} [regexp -all -inline {\[\d+\]} $name]]
+}
+if {[llength [lsort -unique [lmap number $digits { llength $number }]]] != 1} {
+  error "bank names carry different numbers of indexes"
+}
+set radix {}
+for {set position 0} {$position < [llength [lindex $digits 0]]} {incr position} {
+  lappend radix [llength [lsort -unique [lmap number $digits { lindex $number $position }]]]
+}
+set banks {}
+foreach inst $bank_list number $digits {
+  set index 0
+  foreach digit $number base $radix {
+    set index [expr {$index * $base + $digit}]
+  }
+  if {[dict exists $banks $index]} {
+    error "banks [$inst getName] and [[dict get $banks $index] getName] both map to $index"
+  }
+  dict set banks $index $inst
+}
+if {[dict size $banks] != 16 || [lindex [lsort -integer [dict keys $banks]] end] != 15} {
+  error "found banks [lsort -integer [dict keys $banks]], expected 0 to 15"
+}
+foreach role {peak_list window twiddle} {
+  if {![dict exists $roles $role] || [llength [dict get $roles $role]] != 1} {
+    error "expected exactly one $role macro"
+  }
+}
+
+# Place a macro on the site and row grid, core coordinates in um
+proc place_on_grid {inst x y orientation} {
+  global core_x core_y
+  place_macro -macro_name [$inst getName] -orientation $orientation -exact \
+    -location [list [expr {$core_x + $x}] [expr {$core_y + $y}]]
+  $inst setPlacementStatus FIRM
+}
+
+# Bank columns in the south band
+# Bank bit 3 picks the half, bit 2 the column beside the half's channel and bits 1:0 the
+# row from the south edge. The column west of each channel is mirrored so that its pins face
+# east, and both columns face the lanes in the channel between them.
+set bank_master [[lindex [dict values $banks] 0] getMaster]
+set bank_width [microns [$bank_master getWidth]]
+set bank_height [microns [$bank_master getHeight]]
+set centre [expr {$core_width / 2}]
+set column_x [list \
+  0 \
+  [snap [expr {$centre - $bank_width}] $site_width down] \
+  [snap $centre $site_width up] \
+  [snap [expr {$core_width - $bank_width}] $site_width down]]
+set row_y {0}
+for {set row 1} {$row <= 4} {incr row} {
+  lappend row_y [snap [expr {[lindex $row_y end] + $bank_height}] $row_height up]
+}
+dict for {index inst} $banks {
+  set column [expr {(($index >> 3) << 1) | (($index >> 2) & 1)}]
+  set orientation [expr {$column % 2 == 0 ? "MY" : "R0"}]
+  place_on_grid $inst [lindex $column_x $column] [lindex $row_y [expr {$index & 3}]] $orientation
+}
+set bank_top [lindex $row_y end]
+
+# Twiddle table on the centre line, on top of the two inner columns
+set twiddle [dict get $roles twiddle]
+set table_width [microns [[$twiddle getMaster] getWidth]]
+set table_height [microns [[$twiddle getMaster] getHeight]]
+set twiddle_x [snap [expr {$centre - $table_width / 2}] $site_width]
+set twiddle_y $bank_top
+place_on_grid $twiddle $twiddle_x $twiddle_y R0
+
+# Window table near the west edge, pins east towards the apodizer
+set window [dict get $roles window]
+set band_height [expr {$core_height - $bank_top}]
+set window_x [snap $::env(WINDOW_WEST_GAP) $site_width up]
+set window_y [snap [expr {$bank_top + ($band_height - $table_height) / 2}] $row_height]
+place_on_grid $window $window_x $window_y MY
+
+# Peak list near the north edge, east of the twiddle table, pins west
+set peak_list [dict get $roles peak_list]
+set peak_x [snap [expr {$twiddle_x + $table_width + $::env(PEAK_LIST_GAP)}] $site_width up]
+set peak_y [snap [expr {$core_height - $::env(PEAK_LIST_NORTH_GAP) - $bank_height}] $row_height down]
+place_on_grid $peak_list $peak_x $peak_y R0
+
+# Rows and taps
+# Rows stop a halo short of every macro, which keeps cells clear of the macro pins.
+set halo $::env(MACRO_HALO)
+tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) \
+  -endcap_master $::env(TAP_CELL) -halo_width_x $halo -halo_width_y $halo
+
+# Scan ports
+# Chains are stitched after placement, but their pins are placed here with the others.
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+  foreach {base direction} {scan_in INPUT scan_out OUTPUT} {
+    set name "$base\[$chain\]"
+    if {[$block findBTerm $name] eq "NULL"} {
+      set net [odb::dbNet_create $block $name]
+      set bterm [odb::dbBTerm_create $net $name]
+      $bterm setIoType $direction
+    }
+  }
+}
+
+# West and east pins in the north band
+# Every *_in_* pin on the west edge has its *_out_* partner at the same offset and layer on
+# the east edge, so instances abut in a row.
+set west_pins {}
+foreach pattern {sb_in_valid sb_in_ready sb_in_tag* sb_in_data* cfg_in_req cfg_in_ack cfg_in_we cfg_in_addr* cfg_in_wdata* cfg_in_rdata*} {
+  lappend west_pins {*}[ports_matching $pattern]
+}
+set east_pins [lmap name $west_pins { string map {_in_ _out_} $name }]
+set pin_start [expr {$core_y + $bank_top + $halo + $::env(PIN_BAND_GAP)}]
+set pin_end [expr {$pin_start + [llength $west_pins] * $::env(PIN_PITCH_SIDE)}]
+if {$pin_end > $core_y + $core_height} {
+  error "the [llength $west_pins] side pins do not fit in the north band"
+}
+place_pin_row $west_pins $::env(PIN_LAYER_SIDE) west $pin_start $::env(PIN_PITCH_SIDE)
+place_pin_row $east_pins $::env(PIN_LAYER_SIDE) east $pin_start $::env(PIN_PITCH_SIDE)
+
+# Peak port on the north edge, centred over the peak list
+set peak_pins [concat [ports_matching pk_valid] [ports_matching pk_ready] [ports_matching pk_data*]]
+set peak_centre [expr {$core_x + $peak_x + $bank_width / 2}]
+set peak_start [expr {$peak_centre - [llength $peak_pins] * $::env(PIN_PITCH_TOP) / 2}]
+place_pin_row $peak_pins $::env(PIN_LAYER_TOP) north $peak_start $::env(PIN_PITCH_TOP)
+
+# Clock, reset and scan pins on the south edge
+# clk sits at the foot of the west channel, where the clock trunk rises. Chains 0 to 7 leave
+# from the west channel and chains 8 to 15 from the east one.
+set west_channel [expr {$core_x + ($bank_width + [lindex $column_x 1]) / 2}]
+set east_channel [expr {$core_x + ([lindex $column_x 2] + $bank_width + [lindex $column_x 3]) / 2}]
+set pitch $::env(PIN_PITCH_TOP)
+set west_scan {}
+set east_scan {}
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+  set pair [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+  if {$chain < $::env(SCAN_CHAINS) / 2} {
+    lappend west_scan {*}$pair
+  } else {
+    lappend east_scan {*}$pair
+  }
+}
+place_pin_row $west_scan $::env(PIN_LAYER_TOP) south [expr {$west_channel - ([llength $west_scan] + 1) * $pitch}] $pitch
+place_pin_row {clk rst_n scan_en} $::env(PIN_LAYER_TOP) south $west_channel $pitch
+place_pin_row [concat {cfg_clk cfg_rst_n} $east_scan] $::env(PIN_LAYER_TOP) south $east_channel $pitch
+
+# Every port placed
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  if {[llength [$bterm getBPins]] == 0} {
+    error "port [$bterm getName] has no pin"
+  }
+}
+
+# Reports
+set report [open $::env(REPORTS_DIR)/2_floorplan.rpt w]
+puts $report [format "synthesized cell area  %.2f um2" $cell_area]
+puts $report [format "macro area             %.2f um2" $macro_area]
+puts $report [format "core                   %.3f x %.3f um" $core_width $core_height]
+puts $report [format "die                    %.3f x %.3f um" [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]]
+puts $report [format "utilization            %.2f %%" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+foreach inst $macros {
+  set box [$inst getBBox]
+  puts $report [format "%-40s %-16s %-4s %9.3f %9.3f" [$inst getName] [[$inst getMaster] getName] \
+    [$inst getOrient] [microns [$box xMin]] [microns [$box yMin]]]
+}
+close $report
+
+write_db $::env(STAGE_OUTPUT)
