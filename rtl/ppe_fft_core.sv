@@ -267,7 +267,7 @@ module ppe_fft_core #(
         .clk              (lane_clk),
         .near_a           (near_a[h][m]),
         .near_b           (near_b[h][m]),
-        .far              (far_read[1-h][m]),
+        .far_data         (far_read[1-h][m]),
         .a_from_far       (a_from_far[h][m]),
         .b_from_far       (b_from_far[h][m]),
         .twiddle_word     (twiddle_word),
