@@ -16,17 +16,17 @@ module ppe_apodizer (
   output logic [7:0]       window_address,
   input  logic [127:0]     window_word,
 
-  output logic [1:0][63:0] point,
+  output logic [1:0][35:0] point,
   output logic             write_valid,
   output logic             write_last,
   output logic [11:0]      write_base,
   output logic             busy
 );
 
-  function automatic logic [11:0] bitrev12(input logic [11:0] value);
-    logic [11:0] reversed;
-    for (int x = 0; x < 12; x++) begin
-      reversed[x] = value[11-x];
+  function automatic logic [10:0] bitrev11(input logic [10:0] value);
+    logic [10:0] reversed;
+    for (int x = 0; x < 11; x++) begin
+      reversed[x] = value[10-x];
     end
     return reversed;
   endfunction
@@ -60,11 +60,11 @@ module ppe_apodizer (
   logic [15:0] odd_coefficient;
   logic [15:0] coefficient [2];
   logic [7:0]  sample_negative [4];
-  logic [7:0]  sample_single [4];
-  logic [7:0]  sample_double [4];
+  logic [7:0]  sample_times_one [4];
+  logic [7:0]  sample_times_two [4];
   logic [7:0]  select_negative [4];
-  logic [7:0]  select_single [4];
-  logic [7:0]  select_double [4];
+  logic [7:0]  select_times_one [4];
+  logic [7:0]  select_times_two [4];
   logic [10:0] select_index;
   logic        select_valid;
 
@@ -76,10 +76,10 @@ module ppe_apodizer (
     ppe_fft_booth #(
       .WIDTH (16)
     ) u_digits (
-      .value    (data[3][16*c +: 16]),
-      .negative (sample_negative[c]),
-      .single   (sample_single[c]),
-      .double   (sample_double[c])
+      .value     (data[3][16*c +: 16]),
+      .negative  (sample_negative[c]),
+      .times_one (sample_times_one[c]),
+      .times_two (sample_times_two[c])
     );
   end
 
@@ -87,8 +87,8 @@ module ppe_apodizer (
     coefficient[0] <= even_coefficient;
     coefficient[1] <= odd_coefficient;
     select_negative <= sample_negative;
-    select_single <= sample_single;
-    select_double <= sample_double;
+    select_times_one <= sample_times_one;
+    select_times_two <= sample_times_two;
     select_index <= index[3];
   end
 
@@ -104,13 +104,13 @@ module ppe_apodizer (
       .DIGITS  (8),
       .P_WIDTH (32)
     ) u_multiplier (
-      .clk      (clk),
-      .a        ({1'b0, coefficient[c/2]}),
-      .negative (select_negative[c]),
-      .single   (select_single[c]),
-      .double   (select_double[c]),
-      .sum      (product_sum[c]),
-      .carry    (product_carry[c])
+      .clk       (clk),
+      .a         ({1'b0, coefficient[c/2]}),
+      .negative  (select_negative[c]),
+      .times_one (select_times_one[c]),
+      .times_two (select_times_two[c]),
+      .sum       (product_sum[c]),
+      .carry     (product_carry[c])
     );
   end
 
@@ -130,26 +130,27 @@ module ppe_apodizer (
 
   // Round to 18 bits, sorted by bank half
   logic [31:0] windowed [4];
-  logic [31:0] component [4];
+  logic [17:0] component [4];
   logic        even_half;
   logic        point_valid;
   logic        point_last;
-  logic [11:0] point_base;
+  logic [10:0] point_base;
+  logic [10:0] write_address;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       windowed[c] = product_sum[c] + product_carry[c] + 32'd8192;
-      component[c] = {{14{windowed[c][31]}}, windowed[c][31:14]};
+      component[c] = windowed[c][31:14];
     end
   end
 
-  // Bank bit 3 of the even sample is b[7] ^ b[3]; the odd sample sits in the other half
+  // Bank bit 3 of the even sample is b[7] ^ b[3], and the odd sample lies in the other half
   assign even_half = product_index[7] ^ product_index[3];
 
   always_ff @(posedge clk) begin
     point[even_half] <= {component[1], component[0]};
     point[!even_half] <= {component[3], component[2]};
-    point_base <= bitrev12({product_index, 1'b0});
+    point_base <= bitrev11(product_index);
     point_last <= product_index == 11'd2047;
   end
 
@@ -161,9 +162,12 @@ module ppe_apodizer (
       point_valid <= product_valid;
       write_valid <= point_valid;
     end
-    write_base <= point_base;
+    write_address <= point_base;
     write_last <= point_valid && point_last;
   end
+
+  // The even sample of a beat has address bit 11 clear
+  assign write_base = {1'b0, write_address};
 
   assign busy = |valid || select_valid || product_valid || point_valid || write_valid;
 

@@ -22,19 +22,19 @@ module ppe_butterfly (
   // Booth digits, which also covers a cosine or sine of -32768.
   logic [31:0] entry;
   logic [7:0]  cosine_negative;
-  logic [7:0]  cosine_single;
-  logic [7:0]  cosine_double;
+  logic [7:0]  cosine_times_one;
+  logic [7:0]  cosine_times_two;
   logic [7:0]  sine_negative;
-  logic [7:0]  sine_single;
-  logic [7:0]  sine_double;
+  logic [7:0]  sine_times_one;
+  logic [7:0]  sine_times_two;
   logic [63:0] a_in;
   logic [63:0] b_in;
   logic [7:0]  w_re_negative;
-  logic [7:0]  w_re_single;
-  logic [7:0]  w_re_double;
+  logic [7:0]  w_re_times_one;
+  logic [7:0]  w_re_times_two;
   logic [7:0]  w_im_negative;
-  logic [7:0]  w_im_single;
-  logic [7:0]  w_im_double;
+  logic [7:0]  w_im_times_one;
+  logic [7:0]  w_im_times_two;
   logic        far_is_a_in;
 
   assign entry = twiddle_word[32*twiddle_entry +: 32];
@@ -42,19 +42,19 @@ module ppe_butterfly (
   ppe_fft_booth #(
     .WIDTH (16)
   ) u_cosine_digits (
-    .value    (entry[15:0]),
-    .negative (cosine_negative),
-    .single   (cosine_single),
-    .double   (cosine_double)
+    .value     (entry[15:0]),
+    .negative  (cosine_negative),
+    .times_one (cosine_times_one),
+    .times_two (cosine_times_two)
   );
 
   ppe_fft_booth #(
     .WIDTH (16)
   ) u_sine_digits (
-    .value    (entry[31:16]),
-    .negative (sine_negative),
-    .single   (sine_single),
-    .double   (sine_double)
+    .value     (entry[31:16]),
+    .negative  (sine_negative),
+    .times_one (sine_times_one),
+    .times_two (sine_times_two)
   );
 
   always_ff @(posedge clk) begin
@@ -62,18 +62,18 @@ module ppe_butterfly (
     b_in <= b_from_far ? far_data : near_b;
     if (twiddle_quadrant) begin
       w_re_negative <= ~sine_negative;
-      w_re_single <= sine_single;
-      w_re_double <= sine_double;
+      w_re_times_one <= sine_times_one;
+      w_re_times_two <= sine_times_two;
       w_im_negative <= ~cosine_negative;
-      w_im_single <= cosine_single;
-      w_im_double <= cosine_double;
+      w_im_times_one <= cosine_times_one;
+      w_im_times_two <= cosine_times_two;
     end else begin
       w_re_negative <= cosine_negative;
-      w_re_single <= cosine_single;
-      w_re_double <= cosine_double;
+      w_re_times_one <= cosine_times_one;
+      w_re_times_two <= cosine_times_two;
       w_im_negative <= ~sine_negative;
-      w_im_single <= sine_single;
-      w_im_double <= sine_double;
+      w_im_times_one <= sine_times_one;
+      w_im_times_two <= sine_times_two;
     end
     far_is_a_in <= a_from_far;
   end
@@ -91,43 +91,43 @@ module ppe_butterfly (
   logic        far_is_a_product;
 
   ppe_fft_multiplier u_re_w_re (
-    .clk      (clk),
-    .a        (b_in[31:0]),
-    .negative (w_re_negative),
-    .single   (w_re_single),
-    .double   (w_re_double),
-    .sum      (re_w_re_sum),
-    .carry    (re_w_re_carry)
+    .clk       (clk),
+    .a         (b_in[31:0]),
+    .negative  (w_re_negative),
+    .times_one (w_re_times_one),
+    .times_two (w_re_times_two),
+    .sum       (re_w_re_sum),
+    .carry     (re_w_re_carry)
   );
 
   ppe_fft_multiplier u_im_w_im (
-    .clk      (clk),
-    .a        (b_in[63:32]),
-    .negative (w_im_negative),
-    .single   (w_im_single),
-    .double   (w_im_double),
-    .sum      (im_w_im_sum),
-    .carry    (im_w_im_carry)
+    .clk       (clk),
+    .a         (b_in[63:32]),
+    .negative  (w_im_negative),
+    .times_one (w_im_times_one),
+    .times_two (w_im_times_two),
+    .sum       (im_w_im_sum),
+    .carry     (im_w_im_carry)
   );
 
   ppe_fft_multiplier u_re_w_im (
-    .clk      (clk),
-    .a        (b_in[31:0]),
-    .negative (w_im_negative),
-    .single   (w_im_single),
-    .double   (w_im_double),
-    .sum      (re_w_im_sum),
-    .carry    (re_w_im_carry)
+    .clk       (clk),
+    .a         (b_in[31:0]),
+    .negative  (w_im_negative),
+    .times_one (w_im_times_one),
+    .times_two (w_im_times_two),
+    .sum       (re_w_im_sum),
+    .carry     (re_w_im_carry)
   );
 
   ppe_fft_multiplier u_im_w_re (
-    .clk      (clk),
-    .a        (b_in[63:32]),
-    .negative (w_re_negative),
-    .single   (w_re_single),
-    .double   (w_re_double),
-    .sum      (im_w_re_sum),
-    .carry    (im_w_re_carry)
+    .clk       (clk),
+    .a         (b_in[63:32]),
+    .negative  (w_re_negative),
+    .times_one (w_re_times_one),
+    .times_two (w_re_times_two),
+    .sum       (im_w_re_sum),
+    .carry     (im_w_re_carry)
   );
 
   always_ff @(posedge clk) begin

@@ -25,7 +25,7 @@ module ppe_crossbar #(
   input  logic [LANES-1:0][3:0]      write_bank_a,
   input  logic [LANES-1:0][3:0]      write_bank_b,
 
-  input  logic [63:0]                apodizer_point,
+  input  logic [35:0]                apodizer_point,
   input  logic [LANES/2-1:0][63:0]   lane_out_a,
   input  logic [LANES/2-1:0][63:0]   lane_out_b,
   input  logic [LANES/2-1:0][63:0]   far_out,
@@ -87,7 +87,8 @@ module ppe_crossbar #(
   logic [HALF_LANES-1:0][63:0] own_a_data;
   logic [HALF_LANES-1:0][63:0] own_b_data;
   logic [HALF_LANES-1:0][63:0] far_data;
-  logic [63:0]                 apodizer_data;
+  logic [35:0]                 apodizer_data;
+  logic [63:0]                 apodizer_extended;
 
   always_ff @(posedge clk) begin
     own_a_data <= lane_out_a;
@@ -95,6 +96,8 @@ module ppe_crossbar #(
     far_data <= far_out;
     apodizer_data <= apodizer_point;
   end
+
+  assign apodizer_extended = {{14{apodizer_data[35]}}, apodizer_data[35:18], {14{apodizer_data[17]}}, apodizer_data[17:0]};
 
   // Write data select
   logic [63:0] write_data [8];
@@ -115,7 +118,7 @@ module ppe_crossbar #(
     end
 
     always_comb begin
-      write_data[j] = {64{write_apodizer}} & apodizer_data;
+      write_data[j] = {64{write_apodizer}} & apodizer_extended;
       for (int m = 0; m < HALF_LANES; m++) begin
         write_data[j] = write_data[j] | ({64{hit_a[m]}} & own_a_data[m]);
         write_data[j] = write_data[j] | ({64{hit_b[m]}} & own_b_data[m]);

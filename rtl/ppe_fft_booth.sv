@@ -5,8 +5,8 @@ module ppe_fft_booth #(
 ) (
   input  logic [WIDTH-1:0]  value,
   output logic [DIGITS-1:0] negative,
-  output logic [DIGITS-1:0] single,
-  output logic [DIGITS-1:0] double
+  output logic [DIGITS-1:0] times_one,
+  output logic [DIGITS-1:0] times_two
 );
 
   logic signed [WIDTH:0]    shifted;
@@ -20,8 +20,8 @@ module ppe_fft_booth #(
 
     assign triplet = extended[2*k +: 3];
     assign negative[k] = triplet[2];
-    assign single[k] = triplet[1] ^ triplet[0];
-    assign double[k] = (triplet == 3'b100) || (triplet == 3'b011);
+    assign times_one[k] = triplet[1] ^ triplet[0];
+    assign times_two[k] = (triplet == 3'b100) || (triplet == 3'b011);
   end
 
 endmodule

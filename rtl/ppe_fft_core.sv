@@ -96,7 +96,7 @@ module ppe_fft_core #(
   logic             window_read;
   logic [7:0]       window_address;
   logic [127:0]     window_word;
-  logic [1:0][63:0] apodizer_point;
+  logic [1:0][35:0] apodizer_point;
   logic             apodizer_write;
   logic             apodizer_last;
   logic [11:0]      apodizer_base;

@@ -259,9 +259,10 @@ module ppe_fft_sequencer #(
     end else begin
       read_valid <= issue_fft || issue_spectral;
     end
-    read_base <= issue_base;
     read_mask <= stage_mask(stage, issue_spectral);
   end
+
+  assign read_base = tap_base[1];
 
   // Twiddle word, read one cycle after the banks
   logic [11:0] group_twiddle;
@@ -269,13 +270,10 @@ module ppe_fft_sequencer #(
   assign group_twiddle = twiddle_index(tap_base[2], tap_stage[2]);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      twiddle_read <= 1'b0;
-    end else begin
-      twiddle_read <= tap_fft[2];
-    end
     twiddle_address <= group_twiddle[7:0];
   end
+
+  assign twiddle_read = tap_fft[3];
 
   // Read mux selects
   always_ff @(posedge clk) begin
@@ -366,24 +364,11 @@ module ppe_fft_sequencer #(
     return distinct;
   endfunction
 
-  logic read_check;
-  logic write_check;
-
   always_ff @(posedge clk) begin
-    if (rst) begin
-      read_check <= 1'b0;
-      write_check <= 1'b0;
-    end else begin
-      read_check <= tap_fft[3];
-      write_check <= tap_fft[LATENCY];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_check) begin
+    if (!rst && tap_fft[4]) begin
       assert (banks_distinct(read_bank_a, read_bank_b));
     end
-    if (write_check) begin
+    if (!rst && write_valid) begin
       assert (banks_distinct(write_bank_a, write_bank_b));
     end
     if (!rst && tap_fft[4]) begin
