@@ -46,7 +46,7 @@ foreach path_end [find_timing_paths -path_delay max -sort_by_slack -group_path_c
     if {[get_property $pin direction] ne "output"} continue
     incr outputs
     if {$outputs == 1} continue
-    if {[regexp {^(BUF|INV|HB)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+    if {[regexp {^(BUF|INV|CKINV|HB)} [get_property [get_cells -of_objects $pin] ref_name]]} {
       incr buffers
     } else {
       incr levels

@@ -336,7 +336,7 @@ proc next_in_chain {net} {
       set cell [[$inst getMaster] getName]
       if {[regexp {^SDF[HL]x} $cell] && [[$iterm getMTerm] getName] eq "SI"} {
         lappend found [list flop $inst]
-      } elseif {[regexp {^(BUF|INV|HB)} $cell]} {
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $cell]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
