@@ -1,7 +1,7 @@
 # Arosa-PPE flow settings
 
 DESIGN_TOP      = arosa_ppe
-LANES           = 4
+LANES           = 2
 THREADS         = 8
 
 PLATFORM_DIR    = $(FLOW_HOME)/platforms/asap7

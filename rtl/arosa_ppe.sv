@@ -1,6 +1,6 @@
 // Arosa-PPE top level
 module arosa_ppe #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic        clk,
   input  logic        cfg_clk,

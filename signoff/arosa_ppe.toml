@@ -27,3 +27,50 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by location after synthesis"
+
+# Ports that the locked budgets leave open
+# The shift mode keeps the functional budgets, and the func mode gives the scan ports the shift
+# budget, so that every port is constrained in both modes.
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "cfg_clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*rst_n"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "sb_*"
+modes = ["shift"]
+input_ns = [0.0, 0.312]
+output_ns = [0.0, 0.312]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "pk_*"
+modes = ["shift"]
+input_ns = [0.0, 0.508]
+output_ns = [0.0, 0.508]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 12.0
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
