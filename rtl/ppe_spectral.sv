@@ -1,0 +1,474 @@
+// Spectral stage: magnitude or absorption value of two bins a cycle.
+// After fft_done it forms p0 and p1 from the tag, reads the four step seeds from the twiddle
+// table and waits for room before pulsing spec_go. In absorption mode the even bin is rotated by
+// R(ne) from one twiddle word a cycle, with phi stepped by exact second differences, and the odd
+// bin by R(ne) times the step rotation; bins wait in a delay line until the rotation is looked up.
+module ppe_spectral (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         fft_done,
+  input  logic         room,
+  output logic         spec_go,
+  output logic         active,
+  input  logic [8:0]   live_tag,
+  input  logic         live_mode,
+  input  logic [3:0]   live_k,
+  input  logic [31:0]  live_noise_init,
+  input  logic [31:0]  live_noise_min,
+  input  logic [31:0]  live_c0,
+  input  logic [31:0]  live_c1,
+  input  logic [31:0]  live_c2,
+  input  logic [23:0]  live_q_re,
+  input  logic [23:0]  live_q_im,
+  output logic [3:0]   shift,
+  output logic [31:0]  noise_init,
+  output logic [31:0]  noise_min,
+  input  logic         bin_valid,
+  input  logic [11:0]  bin_index,
+  input  logic [63:0]  bin_even,
+  input  logic [63:0]  bin_odd,
+  output logic         tw_req,
+  output logic [7:0]   tw_addr,
+  input  logic [127:0] tw_data,
+  output logic         out_valid,
+  output logic [39:0]  out_value_even,
+  output logic         out_clamped_even,
+  output logic [39:0]  out_value_odd,
+  output logic         out_clamped_odd
+);
+
+  typedef enum logic [3:0] {
+    SETUP_IDLE,
+    SETUP_PRODUCT,
+    SETUP_POLYNOMIAL,
+    SETUP_SEED_BASE,
+    SETUP_SEEDS,
+    SETUP_WAIT,
+    SETUP_READY,
+    SPECTRAL_RUN,
+    SPECTRAL_DRAIN
+  } state_t;
+
+  state_t state;
+
+  // Live set
+  logic        mode;
+  logic [8:0]  tag_bits;
+  logic [7:0]  tag_square_bits;
+  logic [31:0] c0;
+  logic [31:0] c1;
+  logic [31:0] c2;
+  logic [23:0] q_re;
+  logic [23:0] q_im;
+
+  // Setup products
+  logic [3:0]  counter;
+  logic [19:0] c1_shifted;
+  logic [18:0] c2_shifted;
+  logic [7:0]  c2_low_shifted;
+  logic [19:0] c1_tag;
+  logic [18:0] c2_tag;
+  logic [7:0]  c2_tag_square;
+  logic [31:0] p0;
+  logic [31:0] p1;
+
+  // Phase
+  logic [31:0] phase;
+  logic [31:0] phase_step;
+  logic [10:0] pair_count;
+  logic [2:0]  seeds_captured;
+
+  // Lookup pipeline
+  logic        lookup_request;
+  logic        lookup_seed;
+  logic [11:0] lookup_index;
+  logic [3:0]  lookup_select [3];
+  logic        lookup_is_seed [5];
+  logic        lookup_valid [5];
+  logic [31:0] entry;
+  logic [1:0]  quadrant;
+  logic signed [15:0] cosine;
+  logic signed [15:0] sine;
+  logic signed [16:0] rotation_re;
+  logic signed [16:0] rotation_im;
+
+  // Bin pipeline
+  logic [9:0]   valid;
+  logic [63:0]  even_delay [5];
+  logic [63:0]  odd_delay [7];
+  logic [23:0]  step_re;
+  logic [23:0]  step_im;
+  logic signed [48:0] even_re_product;
+  logic signed [48:0] even_im_product;
+  logic signed [34:0] even_value;
+  logic signed [40:0] odd_rr;
+  logic signed [40:0] odd_ii;
+  logic signed [40:0] odd_ri;
+  logic signed [40:0] odd_ir;
+  logic signed [41:0] odd_sum_re;
+  logic signed [41:0] odd_sum_im;
+  logic signed [18:0] odd_scaled_re;
+  logic signed [18:0] odd_scaled_im;
+  logic signed [15:0] odd_rotation_re;
+  logic signed [15:0] odd_rotation_im;
+  logic signed [47:0] odd_re_product;
+  logic signed [47:0] odd_im_product;
+  logic signed [33:0] odd_value;
+  logic [62:0]  even_squares [2];
+  logic [62:0]  odd_squares [2];
+  logic [63:0]  even_power;
+  logic [63:0]  odd_power;
+  logic signed [49:0] even_sum;
+  logic signed [48:0] odd_product_sum;
+  logic        bin_index_matches;
+  logic [39:0]  even_result [2];
+  logic         even_clamped [2];
+
+  // Setup sequence
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= SETUP_IDLE;
+      spec_go <= 1'b0;
+    end else begin
+      spec_go <= 1'b0;
+      case (state)
+        SETUP_IDLE: begin
+          if (fft_done) begin
+            state <= SETUP_PRODUCT;
+          end
+        end
+        SETUP_PRODUCT: begin
+          if (counter == 4'd8) begin
+            state <= SETUP_POLYNOMIAL;
+          end
+        end
+        SETUP_POLYNOMIAL: begin
+          state <= SETUP_SEED_BASE;
+        end
+        SETUP_SEED_BASE: begin
+          state <= SETUP_SEEDS;
+        end
+        SETUP_SEEDS: begin
+          if (counter == 4'd3) begin
+            state <= SETUP_WAIT;
+          end
+        end
+        SETUP_WAIT: begin
+          if (seeds_captured == 3'd4) begin
+            state <= SETUP_READY;
+          end
+        end
+        SETUP_READY: begin
+          if (room) begin
+            state <= SPECTRAL_RUN;
+            spec_go <= 1'b1;
+          end
+        end
+        SPECTRAL_RUN: begin
+          if (bin_valid && pair_count == 11'd2047) begin
+            state <= SPECTRAL_DRAIN;
+          end
+        end
+        SPECTRAL_DRAIN: begin
+          if (valid == '0) begin
+            state <= SETUP_IDLE;
+          end
+        end
+        default: begin
+          state <= SETUP_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign active = state != SETUP_IDLE;
+
+  always_ff @(posedge clk) begin
+    if (state != SETUP_PRODUCT && state != SETUP_SEEDS) begin
+      counter <= '0;
+    end else begin
+      counter <= counter + 4'd1;
+    end
+  end
+
+  // Latch the live set
+  always_ff @(posedge clk) begin
+    if (state == SETUP_IDLE) begin
+      mode <= live_mode;
+      shift <= live_k;
+      noise_init <= live_noise_init;
+      noise_min <= live_noise_min;
+      c0 <= live_c0;
+      c1 <= live_c1;
+      c2 <= live_c2;
+      q_re <= live_q_re;
+      q_im <= live_q_im;
+      tag_bits <= live_tag;
+      tag_square_bits <= live_tag[7:0] * live_tag[7:0];
+      c1_shifted <= live_c1[19:0];
+      c2_shifted <= live_c2[18:0];
+      c2_low_shifted <= live_c2[7:0];
+      c1_tag <= '0;
+      c2_tag <= '0;
+      c2_tag_square <= '0;
+    end else if (state == SETUP_PRODUCT) begin
+      tag_bits <= tag_bits >> 1;
+      tag_square_bits <= tag_square_bits >> 1;
+      c1_shifted <= c1_shifted << 1;
+      c2_shifted <= c2_shifted << 1;
+      c2_low_shifted <= c2_low_shifted << 1;
+      if (tag_bits[0]) begin
+        c1_tag <= c1_tag + c1_shifted;
+        c2_tag <= c2_tag + c2_shifted;
+      end
+      if (tag_square_bits[0]) begin
+        c2_tag_square <= c2_tag_square + c2_low_shifted;
+      end
+    end
+  end
+
+  // p0 = c0 + (c1 << 12) t + (c2 << 24) t^2, p1 = c1 + (c2 << 13) t, modulo 2^32
+  always_ff @(posedge clk) begin
+    if (state == SETUP_POLYNOMIAL) begin
+      p0 <= c0 + {c1_tag, 12'd0} + {c2_tag_square, 24'd0};
+      p1 <= c1 + {c2_tag, 13'd0};
+    end
+  end
+
+  // The phase register holds phi + 2^19, so ne is its top twelve bits. Seeds step sigma by
+  // 4 p2 from p1 + p2; even bins step phi by 2 p1 + 4 p2 + 8 p2 c.
+  always_ff @(posedge clk) begin
+    if (state == SETUP_SEED_BASE) begin
+      phase <= p1 + c2 + 32'h0008_0000;
+      phase_step <= c2 << 2;
+    end else if (state == SETUP_SEEDS) begin
+      phase <= phase + phase_step;
+    end else if (state == SETUP_WAIT) begin
+      phase <= p0 + 32'h0008_0000;
+      phase_step <= (p1 << 1) + (c2 << 2);
+    end else if (state == SPECTRAL_RUN && bin_valid) begin
+      phase <= phase + phase_step;
+      phase_step <= phase_step + (c2 << 3);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (spec_go) begin
+      pair_count <= '0;
+    end else if (bin_valid) begin
+      pair_count <= pair_count + 11'd1;
+    end
+  end
+
+  // Twiddle lookup: request, wait, word, entry, rotation
+  assign lookup_seed = state == SETUP_SEEDS;
+  assign lookup_request = lookup_seed || (state == SPECTRAL_RUN && bin_valid && mode);
+  assign lookup_index = phase[31:20];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tw_req <= 1'b0;
+      for (int s = 0; s < 5; s++) begin
+        lookup_valid[s] <= 1'b0;
+      end
+    end else begin
+      tw_req <= lookup_request;
+      lookup_valid[0] <= lookup_request;
+      for (int s = 1; s < 5; s++) begin
+        lookup_valid[s] <= lookup_valid[s - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tw_addr <= lookup_index[7:0];
+    lookup_select[0] <= lookup_index[11:8];
+    lookup_select[1] <= lookup_select[0];
+    lookup_select[2] <= lookup_select[1];
+    lookup_is_seed[0] <= lookup_seed;
+    for (int s = 1; s < 5; s++) begin
+      lookup_is_seed[s] <= lookup_is_seed[s - 1];
+    end
+    entry <= tw_data[32 * lookup_select[2][1:0] +: 32];
+    quadrant <= lookup_select[2][3:2];
+  end
+
+  assign cosine = entry[15:0];
+  assign sine = entry[31:16];
+
+  always_ff @(posedge clk) begin
+    case (quadrant)
+      2'd0: begin
+        rotation_re <= 17'(cosine);
+        rotation_im <= -17'(sine);
+      end
+      2'd1: begin
+        rotation_re <= -17'(sine);
+        rotation_im <= -17'(cosine);
+      end
+      2'd2: begin
+        rotation_re <= -17'(cosine);
+        rotation_im <= 17'(sine);
+      end
+      default: begin
+        rotation_re <= 17'(sine);
+        rotation_im <= 17'(cosine);
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seeds_captured <= '0;
+    end else if (state == SETUP_IDLE) begin
+      seeds_captured <= '0;
+    end else if (lookup_valid[4] && lookup_is_seed[4]) begin
+      seeds_captured <= seeds_captured + 3'd1;
+    end
+  end
+
+  // Step rotation
+  ppe_spectral_step u_step (
+    .clk        (clk),
+    .rst        (rst),
+    .seed_valid (lookup_valid[4] && lookup_is_seed[4]),
+    .seed       ({rotation_im[15:0], 8'd0, rotation_re[15:0], 8'd0}),
+    .start      (spec_go),
+    .advance    (valid[4]),
+    .factor_re  (q_re),
+    .factor_im  (q_im),
+    .step_re    (step_re),
+    .step_im    (step_im)
+  );
+
+  // Bin pipeline: stage 1 takes the bins, stage 5 meets the rotation, stage 10 is the output
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid <= '0;
+    end else begin
+      valid <= {valid[8:0], state == SPECTRAL_RUN && bin_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    even_delay[0] <= bin_even;
+    odd_delay[0] <= bin_odd;
+    for (int s = 1; s < 5; s++) begin
+      even_delay[s] <= even_delay[s - 1];
+    end
+    for (int s = 1; s < 7; s++) begin
+      odd_delay[s] <= odd_delay[s - 1];
+    end
+  end
+
+  // Even bin: Re(X R(ne)), stages 5 to 7
+  always_ff @(posedge clk) begin
+    even_re_product <= $signed(even_delay[4][31:0]) * rotation_re;
+    even_im_product <= $signed(even_delay[4][63:32]) * rotation_im;
+    even_value <= 35'(even_sum >>> 15);
+  end
+
+  assign even_sum = 50'(even_re_product) - 50'(even_im_product) + 50'sd16384;
+
+  // Odd rotation: clamp16(round(R(ne) s(m))), stages 5 to 7
+  always_ff @(posedge clk) begin
+    odd_rr <= rotation_re * $signed(step_re);
+    odd_ii <= rotation_im * $signed(step_im);
+    odd_ri <= rotation_re * $signed(step_im);
+    odd_ir <= rotation_im * $signed(step_re);
+  end
+
+  assign odd_sum_re = 42'(odd_rr) - 42'(odd_ii) + 42'sd4194304;
+  assign odd_sum_im = 42'(odd_ri) + 42'(odd_ir) + 42'sd4194304;
+  assign odd_scaled_re = odd_sum_re[41:23];
+  assign odd_scaled_im = odd_sum_im[41:23];
+
+  always_ff @(posedge clk) begin
+    if (odd_scaled_re > 19'sd32767) begin
+      odd_rotation_re <= 16'sd32767;
+    end else if (odd_scaled_re < -19'sd32768) begin
+      odd_rotation_re <= -16'sd32768;
+    end else begin
+      odd_rotation_re <= odd_scaled_re[15:0];
+    end
+    if (odd_scaled_im > 19'sd32767) begin
+      odd_rotation_im <= 16'sd32767;
+    end else if (odd_scaled_im < -19'sd32768) begin
+      odd_rotation_im <= -16'sd32768;
+    end else begin
+      odd_rotation_im <= odd_scaled_im[15:0];
+    end
+  end
+
+  // Odd bin: Re(X Rot), stages 7 to 9
+  always_ff @(posedge clk) begin
+    odd_re_product <= $signed(odd_delay[6][31:0]) * odd_rotation_re;
+    odd_im_product <= $signed(odd_delay[6][63:32]) * odd_rotation_im;
+    odd_value <= 34'(odd_product_sum >>> 15);
+  end
+
+  assign odd_product_sum = 49'(odd_re_product) - 49'(odd_im_product) + 49'sd16384;
+
+  // Magnitude: squares of the even bin at stage 5, of the odd bin at stage 7
+  ppe_spectral_square u_square_even_re (
+    .clk    (clk),
+    .value  (even_delay[4][31:0]),
+    .square (even_squares[0])
+  );
+
+  ppe_spectral_square u_square_even_im (
+    .clk    (clk),
+    .value  (even_delay[4][63:32]),
+    .square (even_squares[1])
+  );
+
+  ppe_spectral_square u_square_odd_re (
+    .clk    (clk),
+    .value  (odd_delay[6][31:0]),
+    .square (odd_squares[0])
+  );
+
+  ppe_spectral_square u_square_odd_im (
+    .clk    (clk),
+    .value  (odd_delay[6][63:32]),
+    .square (odd_squares[1])
+  );
+
+  assign even_power = 64'(even_squares[0]) + 64'(even_squares[1]);
+  assign odd_power = 64'(odd_squares[0]) + 64'(odd_squares[1]);
+
+  // Spectral values; an absorption value is below 2^33, so only the magnitude can saturate
+  always_ff @(posedge clk) begin
+    if (mode) begin
+      even_result[0] <= even_value[34] ? 40'd0 : 40'(even_value[33:0]);
+      even_clamped[0] <= even_value[34];
+    end else begin
+      even_result[0] <= even_power[63:62] != 2'b00 ? 40'hFF_FFFF_FFFF : even_power[61:22];
+      even_clamped[0] <= 1'b0;
+    end
+    even_result[1] <= even_result[0];
+    even_clamped[1] <= even_clamped[0];
+    out_value_even <= even_result[1];
+    out_clamped_even <= even_clamped[1];
+    if (mode) begin
+      out_value_odd <= odd_value[33] ? 40'd0 : 40'(odd_value[32:0]);
+      out_clamped_odd <= odd_value[33];
+    end else begin
+      out_value_odd <= odd_power[63:62] != 2'b00 ? 40'hFF_FFFF_FFFF : odd_power[61:22];
+      out_clamped_odd <= 1'b0;
+    end
+  end
+
+  assign out_valid = valid[9];
+
+  assign bin_index_matches = bin_index == {pair_count, 1'b0};
+
+  // Protocol rules
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      bins_in_order: assert (!(state == SPECTRAL_RUN && bin_valid) || bin_index_matches);
+      bins_only_when_running: assert (!(bin_valid && state != SPECTRAL_RUN));
+    end
+  end
+
+endmodule
