@@ -67,6 +67,7 @@ module ppe_back_end (
   logic [11:0] record_dropped;
   logic        tag_pop;
   logic        spectral_room;
+  logic        start;
 
   // Clock gates
   ppe_clock_gate u_spectral_gate (
@@ -94,6 +95,7 @@ module ppe_back_end (
     .fft_done         (fft_done),
     .room             (spectral_room),
     .spec_go          (spec_go),
+    .start            (start),
     .active           (spectral_active),
     .live_tag         (live_tag),
     .live_mode        (live_mode),
@@ -125,7 +127,7 @@ module ppe_back_end (
   ppe_peak_detector u_detector (
     .clk          (spectral_clk),
     .rst          (rst),
-    .start        (spec_go),
+    .start        (start),
     .shift        (shift),
     .noise_init   (noise_init),
     .noise_min    (noise_min),
@@ -155,7 +157,7 @@ module ppe_back_end (
   ppe_tag_queue u_tag_queue (
     .clk           (clk),
     .rst           (rst),
-    .push          (spec_go),
+    .push          (start),
     .push_tag      (live_tag),
     .push_cal_set  (live_cal_set),
     .front_advance (front_advance),

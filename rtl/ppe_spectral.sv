@@ -9,6 +9,7 @@ module ppe_spectral (
   input  logic         fft_done,
   input  logic         room,
   output logic         spec_go,
+  output logic         start,
   output logic         active,
   input  logic [8:0]   live_tag,
   input  logic         live_mode,
@@ -93,13 +94,14 @@ module ppe_spectral (
   logic signed [16:0] rotation_im;
 
   // Bin pipeline
-  logic [9:0]   valid;
-  logic [63:0]  even_delay [5];
-  logic [63:0]  odd_delay [7];
-  logic [23:0]  step_re;
-  logic [23:0]  step_im;
+  logic [10:0]        valid;
+  logic [63:0]        even_delay [6];
+  logic [63:0]        odd_delay [8];
+  logic [23:0]        step_re;
+  logic [23:0]        step_im;
   logic signed [48:0] even_re_product;
   logic signed [48:0] even_im_product;
+  logic signed [49:0] even_sum;
   logic signed [34:0] even_value;
   logic signed [40:0] odd_rr;
   logic signed [40:0] odd_ii;
@@ -113,24 +115,26 @@ module ppe_spectral (
   logic signed [15:0] odd_rotation_im;
   logic signed [47:0] odd_re_product;
   logic signed [47:0] odd_im_product;
-  logic signed [33:0] odd_value;
-  logic [62:0]  even_squares [2];
-  logic [62:0]  odd_squares [2];
-  logic [63:0]  even_power;
-  logic [63:0]  odd_power;
-  logic signed [49:0] even_sum;
   logic signed [48:0] odd_product_sum;
-  logic        bin_index_matches;
-  logic [39:0]  even_result [2];
-  logic         even_clamped [2];
+  logic signed [33:0] odd_value;
+  logic [62:0]        even_squares [2];
+  logic [62:0]        odd_squares [2];
+  logic [63:0]        even_power;
+  logic [63:0]        odd_power;
+  logic [39:0]        even_result [2];
+  logic               even_clamped [2];
+  logic               bin_index_matches;
 
-  // Setup sequence
+  // Setup sequence. The spec_go pin gets a register of its own, apart from the start pulse
+  // that loads the detector, so that its path to the core stays short.
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= SETUP_IDLE;
       spec_go <= 1'b0;
+      start <= 1'b0;
     end else begin
       spec_go <= 1'b0;
+      start <= 1'b0;
       case (state)
         SETUP_IDLE: begin
           if (fft_done) begin
@@ -162,6 +166,7 @@ module ppe_spectral (
           if (room) begin
             state <= SPECTRAL_RUN;
             spec_go <= 1'b1;
+            start <= 1'b1;
           end
         end
         SPECTRAL_RUN: begin
@@ -253,7 +258,7 @@ module ppe_spectral (
   end
 
   always_ff @(posedge clk) begin
-    if (spec_go) begin
+    if (start) begin
       pair_count <= '0;
     end else if (bin_valid) begin
       pair_count <= pair_count + 11'd1;
@@ -333,7 +338,7 @@ module ppe_spectral (
     .rst        (rst),
     .seed_valid (lookup_valid[4] && lookup_is_seed[4]),
     .seed       ({rotation_im[15:0], 8'd0, rotation_re[15:0], 8'd0}),
-    .start      (spec_go),
+    .start      (start),
     .advance    (valid[4]),
     .factor_re  (q_re),
     .factor_im  (q_im),
@@ -341,42 +346,82 @@ module ppe_spectral (
     .step_im    (step_im)
   );
 
-  // Bin pipeline: stage 1 takes the bins, stage 5 meets the rotation, stage 10 is the output
+  // Bin pipeline: stage 1 takes the bins, stage 5 meets the rotation, stage 11 is the output
   always_ff @(posedge clk) begin
     if (rst) begin
       valid <= '0;
     end else begin
-      valid <= {valid[8:0], state == SPECTRAL_RUN && bin_valid};
+      valid <= {valid[9:0], state == SPECTRAL_RUN && bin_valid};
     end
   end
 
   always_ff @(posedge clk) begin
     even_delay[0] <= bin_even;
     odd_delay[0] <= bin_odd;
-    for (int s = 1; s < 5; s++) begin
+    for (int s = 1; s < 6; s++) begin
       even_delay[s] <= even_delay[s - 1];
     end
-    for (int s = 1; s < 7; s++) begin
+    for (int s = 1; s < 8; s++) begin
       odd_delay[s] <= odd_delay[s - 1];
     end
   end
 
-  // Even bin: Re(X R(ne)), stages 5 to 7
-  always_ff @(posedge clk) begin
-    even_re_product <= $signed(even_delay[4][31:0]) * rotation_re;
-    even_im_product <= $signed(even_delay[4][63:32]) * rotation_im;
-    even_value <= 35'(even_sum >>> 15);
-  end
+  // Even bin: Re(X R(ne)), products in stages 5 and 6, rounded sum in stage 7. The narrow
+  // factor takes the digit side of each product, which keeps the fan-out of the wide one low.
+  ppe_spectral_product #(.A_WIDTH(17), .B_WIDTH(32), .DIGIT_WIDTH(6)) u_even_re (
+    .clk     (clk),
+    .enable  (1'b1),
+    .a       (rotation_re),
+    .b       ($signed(even_delay[4][31:0])),
+    .product (even_re_product)
+  );
+
+  ppe_spectral_product #(.A_WIDTH(17), .B_WIDTH(32), .DIGIT_WIDTH(6)) u_even_im (
+    .clk     (clk),
+    .enable  (1'b1),
+    .a       (rotation_im),
+    .b       ($signed(even_delay[4][63:32])),
+    .product (even_im_product)
+  );
 
   assign even_sum = 50'(even_re_product) - 50'(even_im_product) + 50'sd16384;
 
-  // Odd rotation: clamp16(round(R(ne) s(m))), stages 5 to 7
   always_ff @(posedge clk) begin
-    odd_rr <= rotation_re * $signed(step_re);
-    odd_ii <= rotation_im * $signed(step_im);
-    odd_ri <= rotation_re * $signed(step_im);
-    odd_ir <= rotation_im * $signed(step_re);
+    even_value <= 35'(even_sum >>> 15);
   end
+
+  // Odd rotation: clamp16(round(R(ne) s(m))), products in stages 5 and 6, clamp in stage 7
+  ppe_spectral_product #(.A_WIDTH(17), .B_WIDTH(24), .DIGIT_WIDTH(6)) u_odd_rr (
+    .clk     (clk),
+    .enable  (1'b1),
+    .a       (rotation_re),
+    .b       ($signed(step_re)),
+    .product (odd_rr)
+  );
+
+  ppe_spectral_product #(.A_WIDTH(17), .B_WIDTH(24), .DIGIT_WIDTH(6)) u_odd_ii (
+    .clk     (clk),
+    .enable  (1'b1),
+    .a       (rotation_im),
+    .b       ($signed(step_im)),
+    .product (odd_ii)
+  );
+
+  ppe_spectral_product #(.A_WIDTH(17), .B_WIDTH(24), .DIGIT_WIDTH(6)) u_odd_ri (
+    .clk     (clk),
+    .enable  (1'b1),
+    .a       (rotation_re),
+    .b       ($signed(step_im)),
+    .product (odd_ri)
+  );
+
+  ppe_spectral_product #(.A_WIDTH(17), .B_WIDTH(24), .DIGIT_WIDTH(6)) u_odd_ir (
+    .clk     (clk),
+    .enable  (1'b1),
+    .a       (rotation_im),
+    .b       ($signed(step_re)),
+    .product (odd_ir)
+  );
 
   assign odd_sum_re = 42'(odd_rr) - 42'(odd_ii) + 42'sd4194304;
   assign odd_sum_im = 42'(odd_ri) + 42'(odd_ir) + 42'sd4194304;
@@ -400,37 +445,48 @@ module ppe_spectral (
     end
   end
 
-  // Odd bin: Re(X Rot), stages 7 to 9
-  always_ff @(posedge clk) begin
-    odd_re_product <= $signed(odd_delay[6][31:0]) * odd_rotation_re;
-    odd_im_product <= $signed(odd_delay[6][63:32]) * odd_rotation_im;
-    odd_value <= 34'(odd_product_sum >>> 15);
-  end
+  // Odd bin: Re(X Rot), products in stages 8 and 9, rounded sum with the output register
+  ppe_spectral_product #(.A_WIDTH(16), .B_WIDTH(32), .DIGIT_WIDTH(6)) u_odd_re (
+    .clk     (clk),
+    .enable  (1'b1),
+    .a       (odd_rotation_re),
+    .b       ($signed(odd_delay[7][31:0])),
+    .product (odd_re_product)
+  );
+
+  ppe_spectral_product #(.A_WIDTH(16), .B_WIDTH(32), .DIGIT_WIDTH(6)) u_odd_im (
+    .clk     (clk),
+    .enable  (1'b1),
+    .a       (odd_rotation_im),
+    .b       ($signed(odd_delay[7][63:32])),
+    .product (odd_im_product)
+  );
 
   assign odd_product_sum = 49'(odd_re_product) - 49'(odd_im_product) + 49'sd16384;
+  assign odd_value = 34'(odd_product_sum >>> 15);
 
-  // Magnitude: squares of the even bin at stage 5, of the odd bin at stage 7
+  // Magnitude: squares of the even bin from stage 6, of the odd bin from stage 8
   ppe_spectral_square u_square_even_re (
     .clk    (clk),
-    .value  (even_delay[4][31:0]),
+    .value  (even_delay[5][31:0]),
     .square (even_squares[0])
   );
 
   ppe_spectral_square u_square_even_im (
     .clk    (clk),
-    .value  (even_delay[4][63:32]),
+    .value  (even_delay[5][63:32]),
     .square (even_squares[1])
   );
 
   ppe_spectral_square u_square_odd_re (
     .clk    (clk),
-    .value  (odd_delay[6][31:0]),
+    .value  (odd_delay[7][31:0]),
     .square (odd_squares[0])
   );
 
   ppe_spectral_square u_square_odd_im (
     .clk    (clk),
-    .value  (odd_delay[6][63:32]),
+    .value  (odd_delay[7][63:32]),
     .square (odd_squares[1])
   );
 
@@ -459,7 +515,7 @@ module ppe_spectral (
     end
   end
 
-  assign out_valid = valid[9];
+  assign out_valid = valid[10];
 
   assign bin_index_matches = bin_index == {pair_count, 1'b0};
 

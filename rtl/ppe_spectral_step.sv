@@ -23,7 +23,6 @@ module ppe_spectral_step (
   logic signed [48:0] sum_re;
   logic signed [48:0] sum_im;
   logic [47:0]        rounded;
-  logic [47:0]        delayed;
 
   // Seed queue, s(0) first
   always_ff @(posedge clk) begin
@@ -45,25 +44,52 @@ module ppe_spectral_step (
     end
   end
 
-  // Ring: current value, products, rounded value, wait
+  // Ring: current value, partial products, products, rounded value
   always_ff @(posedge clk) begin
     if (start || (advance && seeds_left != 2'd0)) begin
       step_re <= seeds[0][23:0];
       step_im <= seeds[0][47:24];
     end else if (advance) begin
-      step_re <= delayed[23:0];
-      step_im <= delayed[47:24];
+      step_re <= rounded[23:0];
+      step_im <= rounded[47:24];
     end
   end
 
+  ppe_spectral_product #(.A_WIDTH(24), .B_WIDTH(24), .DIGIT_WIDTH(6)) u_product_rr (
+    .clk     (clk),
+    .enable  (advance),
+    .a       ($signed(step_re)),
+    .b       ($signed(factor_re)),
+    .product (product_rr)
+  );
+
+  ppe_spectral_product #(.A_WIDTH(24), .B_WIDTH(24), .DIGIT_WIDTH(6)) u_product_ii (
+    .clk     (clk),
+    .enable  (advance),
+    .a       ($signed(step_im)),
+    .b       ($signed(factor_im)),
+    .product (product_ii)
+  );
+
+  ppe_spectral_product #(.A_WIDTH(24), .B_WIDTH(24), .DIGIT_WIDTH(6)) u_product_ri (
+    .clk     (clk),
+    .enable  (advance),
+    .a       ($signed(step_re)),
+    .b       ($signed(factor_im)),
+    .product (product_ri)
+  );
+
+  ppe_spectral_product #(.A_WIDTH(24), .B_WIDTH(24), .DIGIT_WIDTH(6)) u_product_ir (
+    .clk     (clk),
+    .enable  (advance),
+    .a       ($signed(step_im)),
+    .b       ($signed(factor_re)),
+    .product (product_ir)
+  );
+
   always_ff @(posedge clk) begin
     if (advance) begin
-      product_rr <= $signed(step_re) * $signed(factor_re);
-      product_ii <= $signed(step_im) * $signed(factor_im);
-      product_ri <= $signed(step_re) * $signed(factor_im);
-      product_ir <= $signed(step_im) * $signed(factor_re);
       rounded <= {sum_im[46:23], sum_re[46:23]};
-      delayed <= rounded;
     end
   end
 
