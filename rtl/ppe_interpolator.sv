@@ -1,7 +1,8 @@
 // Peak interpolator: Gaussian offset, reciprocal of the frequency and m/z calibration.
 // The front fits each peak-list entry and forms r = 2^52 / f on the divider, then leaves the
 // entry in a handoff register. The back runs four products on an iterative multiplier, rounds
-// m/z and sends the record. The two halves overlap, so an entry is taken every 30 cycles at most.
+// m/z and sends the record. The two halves overlap, so with pk_ready high an entry is taken
+// every 31 cycles.
 module ppe_interpolator (
   input  logic        clk,
   input  logic        rst,
