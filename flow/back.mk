@@ -1,0 +1,65 @@
+# Clock tree, routing and finishing stages, included by the Makefile
+
+# Corners
+# Hold is repaired at both corners. The SRAM models have one view, which serves both.
+FAST_LIBS = $(subst _SS_,_FF_,$(filter-out %fakeram_256x64.lib %fakeram_256x128.lib,$(SYNTH_LIBS))) \
+            $(filter %fakeram_256x64.lib %fakeram_256x128.lib,$(SYNTH_LIBS))
+
+# Clock tree
+# Tree buffers are SLVT while every other cell keeps the Vt that synthesis gave it.
+CLOCK_TREE_SLOW_LIBS = $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz
+CLOCK_TREE_FAST_LIBS = $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_FF_nldm_220122.lib.gz
+CLOCK_TREE_LEF       = $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+CLOCK_TREE_BUFFERS   = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+CLOCK_TREE_CELLS     = *_ASAP7_75t_SL
+CLOCK_TRUNK_LAYERS   = M5-M7
+SETUP_MARGIN         = 0
+HOLD_MARGIN          = 10
+
+# Routing
+ROUTING_ADJUSTMENT   = 0.25
+
+# Finishing
+# Each Vt has its own fillers, so that a gap takes the implant of the cells beside it.
+FILL_CELLS           = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+EXTRACTION_RULES     = $(PLATFORM_DIR)/rcx_patterns.rules
+GDS_TECH             = $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS             = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+                       $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                       $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+BLACK_BOXES          = fakeram_256x64 fakeram_256x128
+IMAGE_TOOL           = openroad -exit -no_splash -no_init
+
+.PHONY: cts route finish gds layout_image check_clock
+
+cts: $(BUILD_DIR)/6_cts.odb
+route: $(BUILD_DIR)/7_route.odb
+finish: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.png
+gds: $(BUILD_DIR)/final.gds
+layout_image: $(BUILD_DIR)/final.png
+
+BACK_COMMON = flow/corners.tcl flow/back.mk $(LAYOUT_COMMON)
+
+$(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/5_place.odb.sum flow/cts.tcl $(BACK_COMMON) | $(LOG_DIR) $(REPORTS_DIR)
+	$(call run_stage,6_cts,STAGE_INPUT=$(BUILD_DIR)/5_place.odb STAGE_OUTPUT=$@ $(PNR_RUN) flow/cts.tcl)
+
+$(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/6_cts.odb.sum flow/route.tcl $(BACK_COMMON) | $(LOG_DIR) $(REPORTS_DIR)
+	$(call run_stage,7_route,STAGE_INPUT=$(BUILD_DIR)/6_cts.odb STAGE_OUTPUT=$@ $(PNR_RUN) flow/route.tcl)
+
+# The final database, its DEF (the sign-off input) and netlist come from one run.
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/7_route.odb.sum flow/finish.tcl $(BACK_COMMON) | $(LOG_DIR) $(REPORTS_DIR)
+	$(call run_stage,8_finish,STAGE_INPUT=$(BUILD_DIR)/7_route.odb STAGE_OUTPUT=$@ $(PNR_RUN) flow/finish.tcl)
+
+$(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)/final.odb
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def scripts/gds_merge.py | $(LOG_DIR)
+	$(call run_stage,9_gds,$(PYTHON_EXE) scripts/gds_merge.py --tech $(GDS_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(CLOCK_TREE_LEF) --gds $(CELL_GDS) \
+	  --black-box $(BLACK_BOXES) --top $(DESIGN_TOP) --def $< --out $@)
+
+$(BUILD_DIR)/final.png: $(BUILD_DIR)/final.def scripts/layout_image.tcl | $(LOG_DIR)
+	$(call run_stage,layout_image,QT_QPA_PLATFORM=offscreen STAGE_INPUT=$< STAGE_OUTPUT=$@ $(IMAGE_TOOL) scripts/layout_image.tcl)
+
+# Clock insertion and skew at SS on the routed block
+check_clock: $(BUILD_DIR)/final.odb scripts/clock_report.tcl flow/corners.tcl | $(LOG_DIR) $(REPORTS_DIR)
+	$(call run_stage,check_clock,STAGE_INPUT=$< $(PNR_RUN) scripts/clock_report.tcl)

@@ -1,0 +1,42 @@
+# Finishing: fill, final database, DEF and netlist, timing on extracted parasitics
+
+set ::clock_tree_built 1
+source flow/corners.tcl
+
+set reports $::env(REPORTS_DIR)
+
+# Fill
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Every row site must now hold a cell, a tap or a filler.
+set row_area 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + wide([$box dx]) * [$box dy]}]
+}
+set cell_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set cell_area [expr {$cell_area + wide([$master getWidth]) * [$master getHeight]}]
+}
+set empty [expr {double($row_area - $cell_area) / $dbu / $dbu}]
+puts [format "Fill: %.3f um2 of row area left empty" $empty]
+if {$row_area != $cell_area} {
+  error [format "rows are not filled: %.3f um2 empty" $empty]
+}
+
+# Final views
+# The DEF is the sign-off input. It and the database are written before extraction.
+set output $::env(STAGE_OUTPUT)
+write_db $output
+write_def [file rootname $output].def
+write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL)] [file rootname $output].v
+
+# Timing on the extracted routes
+extract_parasitics -for_timing -ext_model_file $::env(EXTRACTION_RULES)
+report_stage 8_final
+report_wire_length -summary -detailed_route > $reports/8_final_wire_length.rpt
+report_cell_usage -verbose > $reports/8_final_cells.rpt

@@ -1,0 +1,63 @@
+# Routing: global route, repair on the routes, detailed route
+
+set ::clock_tree_built 1
+source flow/corners.tcl
+
+set reports $::env(REPORTS_DIR)
+
+# Layers
+# Signals stay on M2 to M7. Clock nets that reach no register or SRAM pin, the trunk and its
+# branches, stay on M5 to M7.
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_TRUNK_LAYERS)
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_ADJUSTMENT)
+
+# Global route
+global_route -congestion_iterations 100 -congestion_report_file $reports/7_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 7_global_route
+
+# Repair on the global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/7_congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_stage 7_global_route_repaired
+
+# Detailed route
+detailed_route -output_drc $reports/7_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+check_antennas -report_file $reports/7_route_antenna.rpt
+report_wire_length -summary -detailed_route
+report_wire_length -summary -detailed_route > $reports/7_route_wire_length.rpt
+
+# Congestion and router violations
+proc count_markers {file} {
+  set count 0
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+  }
+  close $channel
+  return $count
+}
+set summary [open $reports/7_route_summary.rpt w]
+foreach {label file} [list \
+  "congested gcells after global route" $reports/7_congestion.rpt \
+  "congested gcells after repair" $reports/7_congestion_repaired.rpt \
+  "router violations" $reports/7_route_drc.rpt] {
+  set line [format "%-38s %6d" $label [count_markers $file]]
+  puts $line
+  puts $summary $line
+}
+close $summary
+
+write_db $::env(STAGE_OUTPUT)
+
+# Timing on the extracted routes
+extract_parasitics -for_timing -ext_model_file $::env(EXTRACTION_RULES)
+report_stage 7_route
