@@ -341,15 +341,25 @@ cycles, while the next sub-band loads. For a peak at index ``i`` of sub-band
    ``d = sign(num) * floor((|num| << 12) / den)``, then limited to
    -2048..2048. ``d`` is the offset in 1/4096 of a bin.
 2. Frequency. ``fq = (F << 12) + d`` with ``F = 4096 t + i`` (33 bits),
-   and ``f = max(fq, 2^20)``.
-3. Reciprocal (the divider). ``r = min(2^32 - 1, floor(2^52 / f))``.
+   and ``f = max(fq, 2^29)``.
+3. Reciprocal (the divider). The frequency is normalized first, so that the
+   reciprocal keeps 32 significant bits at every tag: ``e = floor(log2 f)``
+   (29 to 32), ``fn = f << (32 - e)`` (``2^32 <= fn < 2^33``) and
+   ``r = min(2^32 - 1, floor(2^64 / fn))``.
 4. Calibration with set ``(A, B)`` of the sub-band (``A`` unsigned 32-bit,
    ``B`` signed 32-bit): ``r2 = (r*r) >> 32``, ``r4 = (r2*r2) >> 32``,
-   ``z = A*r2 + B*r4`` (signed), and
-   ``mz = min(2^36 - 1, max(0, (z + 2^27) >>> 28))``.
+   ``za = A*r2``, ``zb = B*r4`` (signed),
+   ``z = (za << (2e - 58)) + zb`` and
+   ``mz = min(2^36 - 1, max(0, (z + 2^(4e - 89)) >>> (4e - 88)))``.
 
-So ``mz`` is ``A/f^2 + B/f^4`` in the units that software chose for ``A`` and
-``B``, rounded to 36 bits.
+So ``mz`` is ``A * 2^62 / f^2 + B * 2^120 / f^4`` in the units that software
+chose for ``A`` and ``B``, rounded to 36 bits. ``r2`` keeps at least 30
+significant bits and ``r4`` at least 28 at every tag, so the rounding of
+``mz`` dominates its error (below 1e-8 relative over the tags where ``mz``
+does not saturate). The floor on ``f`` (tag 32) lies far below any useful
+frequency: with ``A`` near 2^32 every lower frequency saturates anyway. For
+example, ``A`` = 3,000,000,000 and ``B`` = -1,500,000,000 give
+``mz`` = 744,140,625 at ``F`` = 2^20 bins.
 
 Peak records
 ~~~~~~~~~~~~
