@@ -63,11 +63,13 @@ set width_step $row_height
 set core_area [expr {($cell_area + $macro_area) / $::env(CORE_UTIL)}]
 set core_width [snap [expr {sqrt($core_area / $::env(CORE_ASPECT))}] $width_step]
 set core_height [expr {$core_width * $::env(CORE_ASPECT)}]
+# The margin above and below the core is twice the side margin, so the die keeps the 2:1 outline
+# that abutment in the row relies on.
 set margin $::env(CORE_MARGIN)
 set core_x $margin
-set core_y $margin
+set core_y [expr {$margin * $::env(CORE_ASPECT)}]
 initialize_floorplan -site $::env(SITE) \
-  -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+  -die_area [list 0 0 [expr {$core_width + 2 * $core_x}] [expr {$core_height + 2 * $core_y}]] \
   -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 

@@ -38,6 +38,10 @@ set aspect [expr {$core_height / $core_width}]
 if {abs($aspect - $::env(CORE_ASPECT)) > 0.001 * $::env(CORE_ASPECT)} {
   miss [format "core is %.3f x %.3f um, aspect %.4f instead of %s" $core_width $core_height $aspect $::env(CORE_ASPECT)]
 }
+set die_aspect [expr {double([$die dy]) / [$die dx]}]
+if {abs($die_aspect - $::env(CORE_ASPECT)) > 0.001 * $::env(CORE_ASPECT)} {
+  miss [format "die is %.3f x %.3f um, aspect %.4f instead of %s" [microns [$die dx]] [microns [$die dy]] $die_aspect $::env(CORE_ASPECT)]
+}
 
 # Utilization
 # The synthesized areas travel in the database. A DEF carries none, so they are read from the
