@@ -20,7 +20,7 @@ COMMON_SDC   = constraints/arosa_ppe_common.sdc
 # RTL files, from the design description once it exists
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv))
 
-.PHONY: all synth floorplan pdn scan place check_floorplan clean
+.PHONY: all synth floorplan pdn scan place check_floorplan ci clean
 
 all: place
 
@@ -68,6 +68,10 @@ $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/4_scan.odb.sum flow/place.tcl flow/scan_s
 # Floorplan and scan targets on the placed block
 check_floorplan: $(BUILD_DIR)/5_place.odb scripts/check_floorplan.tcl | $(LOG_DIR) $(REPORTS_DIR)
 	$(call run_stage,check_floorplan,STAGE_INPUT=$< $(PNR_RUN) scripts/check_floorplan.tcl)
+
+# Continuous integration
+ci:
+	scripts/ci_steps.sh
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# Continuous integration steps; each runs to the end, and the summary line counts them
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+logs=build/ci
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@" > "$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "--- $name passed ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name FAILED ($((SECONDS - start)) s); last lines of $logs/$name.log:"
+    tail -n 25 "$logs/$name.log"
+  fi
+}
+
+signoff_step() {
+  local out=$1
+  shift
+  signoff run signoff/arosa_ppe.toml --out "$out" "$@"
+}
+
+# Function: lock, design description and the testbench on the RTL
+step function signoff_step build/ci/signoff_function --only "${CI_FUNCTION_CHECKS:-lock,design,bench}"
+
+# Flow at full size, as far as it goes
+step flow make ${CI_FLOW_TARGET:-place}
+
+# Constraints and taps on the placed block
+step early signoff_step build/ci/signoff_early --early build/arosa_ppe/5_place.def
+
+# Floorplan and scan targets
+step floorplan make check_floorplan
+
+for extra in ${CI_EXTRA_TARGETS:-}; do
+  step "$extra" make "$extra"
+done
+
+echo
+if ((failed)); then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+((failed == 0))
