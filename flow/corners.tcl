@@ -99,6 +99,22 @@ proc clock_network {port} {
   return $nets
 }
 
+# Hold padding at scan inputs
+# Hold repair leaves some scan-in pins short of the hold margin, a few ps from a launch on a
+# gated branch. A buffer goes in front of each such pin whose setup slack has room for it.
+proc pad_hold {margin} {
+  set padded 0
+  foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 \
+    -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    if {[get_property $pin is_port] || [get_property $pin slack_max] < $::env(HOLD_PAD_SETUP_ROOM)} continue
+    insert_buffer -buffer_cell $::env(HOLD_PAD_CELL) -load_pins [list $pin] -buffer_name hold_pad -net_name hold_pad
+    incr padded
+  }
+  puts "Hold padding: $padded buffers"
+  return $padded
+}
+
 # Timing summary of a stage at both corners
 proc report_stage {stage} {
   set file [open $::env(REPORTS_DIR)/${stage}_timing.rpt w]

@@ -111,6 +111,7 @@ report_stage 6_cts_tree
 # Repair
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+pad_hold $::env(HOLD_MARGIN)
 
 detailed_placement
 check_placement -verbose

@@ -21,6 +21,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+pad_hold $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/7_congestion_repaired.rpt
