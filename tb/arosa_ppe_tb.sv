@@ -1666,7 +1666,7 @@ module arosa_ppe_tb;
           end
         end
         REG_STATUS: begin
-          if (value[2:0] != 3'b0 || value[5]) fail($sformatf("%s: STATUS reads 0x%08h", context_text, value));
+          if (value[5:0] != 6'b0) fail($sformatf("%s: STATUS reads 0x%08h", context_text, value));
         end
         REG_SUBBANDS, REG_DROPPED: begin
           if (value != 32'h0) fail($sformatf("%s: %s reads 0x%08h", context_text, register_name(address), value));
@@ -1769,42 +1769,44 @@ module arosa_ppe_tb;
     check_table_word(1'b1, word, "table staging restored");
   endtask
 
-  // During the first pass: coefficient writes, calibration set writes and table accesses, all undone
-  // before the second sub-band's first beat.
+  // During the first pass: coefficient and calibration set writes while the FFT runs, then table accesses
+  // in the spectral phase, all undone before the second sub-band's first beat.
   task automatic disturb_pass();
     logic [31:0] saved [REGISTER_COUNT];
+    logic [31:0] changed [REGISTER_COUNT];
     logic [31:0] status;
-    logic [31:0] value;
     int live_set;
     int idle_set;
     int phase_seen;
-    int waited;
+    int polls;
     int coefficients [10] = '{REG_CTRL, REG_THRESH, REG_NOISE_INIT, REG_NOISE_MIN, REG_PHASE_C0, REG_PHASE_C1,
                               REG_PHASE_C2, REG_ROT_Q_RE, REG_ROT_Q_IM, REG_CAL_SELECT};
 
     while (loads_finished < 1) @(negedge clk);
     for (int address = 0; address < REGISTER_COUNT; address++) saved[address] = shadow[address];
-    live_set = int'(shadow[REG_CAL_SELECT][0]);
+    live_set = int'(saved[REG_CAL_SELECT][0]);
     idle_set = 1 - live_set;
 
-    register_read(REG_STATUS, status);
-    if (!status[0]) fail($sformatf("STATUS reads 0x%08h during the first pass, busy is low", status));
-
-    // Coefficients of the live set
+    // Live set registers, written in the FFT
     foreach (coefficients[index]) begin
-      logic [31:0] changed;
-      changed = saved[coefficients[index]] ^ 32'h0055_AA5A;
-      if (coefficients[index] == REG_CTRL) changed = saved[REG_CTRL] ^ 32'h2;
-      if (coefficients[index] == REG_THRESH) changed = saved[REG_THRESH] ^ 32'h5;
-      if (coefficients[index] == REG_CAL_SELECT) changed = saved[REG_CAL_SELECT] ^ 32'h1;
-      register_write(coefficients[index], changed);
-      expect_register(coefficients[index], changed, field_mask(coefficients[index]), "coefficient write in a pass");
+      changed[coefficients[index]] = saved[coefficients[index]] ^ 32'h0055_AA5A;
     end
-
-    // Calibration sets
+    changed[REG_CTRL] = saved[REG_CTRL] ^ 32'h2;
+    changed[REG_THRESH] = saved[REG_THRESH] ^ 32'h5;
+    changed[REG_CAL_SELECT] = saved[REG_CAL_SELECT] ^ 32'h1;
+    foreach (coefficients[index]) begin
+      register_write(coefficients[index], changed[coefficients[index]]);
+    end
     register_read(REG_STATUS, status);
-    if (!status[3 + live_set]) begin
-      fail($sformatf("STATUS reads 0x%08h during the first pass, set %0d is in use", status, live_set));
+    if (status[2:0] != 3'b011) begin
+      note($sformatf("STATUS reads 0x%08h after the coefficient writes, not busy in the FFT", status));
+    end
+    check_table_word(1'b0, 17, "window read in the FFT");
+
+    // Calibration sets, while the live set still names one of them
+    register_read(REG_STATUS, status);
+    if (status[2:0] != 3'b011 || !status[3 + live_set]) begin
+      fail($sformatf("STATUS reads 0x%08h in the FFT of the first pass, set %0d is in use", status, live_set));
     end
     begin
       logic [31:0] previous_value;
@@ -1826,23 +1828,26 @@ module arosa_ppe_tb;
       note($sformatf("STATUS 0x%08h: set %0d is still named by the tag queue, idle set write skipped", status, idle_set));
     end
 
-    // Table accesses in the FFT and then in the spectral phase
-    check_table_word(1'b0, 17, "window read in a pass");
-    check_table_word(1'b1, 64, "twiddle read in a pass");
-    write_table_word(1'b1, 65, table_shadow[1][65]);
-    phase_seen = 0;
-    waited = 0;
-    while (phase_seen != 2 && waited < 400) begin
+    // Table accesses in the spectral phase
+    register_read(REG_STATUS, status);
+    phase_seen = int'(status[2:1]);
+    polls = 0;
+    while (phase_seen != 2 && polls < 400) begin
       register_read(REG_STATUS, status);
       phase_seen = int'(status[2:1]);
-      waited++;
+      polls++;
     end
     if (phase_seen != 2) begin
       fail("STATUS never showed the spectral phase during the first pass");
     end else begin
       check_table_word(1'b1, 200, "twiddle read in the spectral phase");
       check_table_word(1'b0, 255, "window read in the spectral phase");
+      write_table_word(1'b1, 65, table_shadow[1][65]);
       write_table_word(1'b0, 3, table_shadow[0][3]);
+    end
+    foreach (coefficients[index]) begin
+      expect_register(coefficients[index], changed[coefficients[index]], field_mask(coefficients[index]),
+                      "coefficient written in a pass");
     end
 
     foreach (coefficients[index]) begin
@@ -1992,6 +1997,26 @@ module arosa_ppe_tb;
     note($sformatf("both resets swept over %0d clk cycles of a register write", span + 1));
   endtask
 
+  // rst_n clears the staging register, so part 3 alone then writes zeros below it.
+  task automatic check_staging_reset();
+    logic [127:0] original;
+    logic [127:0] expected;
+    int word;
+    word = 77;
+    original = table_shadow[0][word];
+    for (int part = 0; part < 3; part++) begin
+      register_write(WINDOW_BASE + 4 * word + part, ~original[32 * part +: 32]);
+    end
+    pulse_rst_n(8);
+    wait_clk_release();
+    shadow_reset();
+    expected = {~original[127:96], 96'b0};
+    register_write(WINDOW_BASE + 4 * word + 3, expected[127:96]);
+    table_shadow[0][word] = expected;
+    check_table_word(1'b0, word, "part 3 written after rst_n cleared the staging register");
+    write_table_word(1'b0, word, original);
+  endtask
+
   // Waits for a point of the second sub-band picked by phase: 0 load, 1 FFT, 2 spectral.
   task automatic wait_phase(input int phase);
     logic [31:0] status;
@@ -2050,6 +2075,7 @@ module arosa_ppe_tb;
     sweep_cfg_rst_n_crossing(1'b0);
     sweep_cfg_rst_n_crossing(1'b1);
     sweep_both_crossing();
+    check_staging_reset();
 
     first_phase = int'(seed % 3);
     second_phase = int'((seed + 1) % 3);
