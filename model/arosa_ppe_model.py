@@ -417,13 +417,22 @@ def interpolate(tag, index, log_minus, log_centre, log_plus, cal_a, cal_b):
     """m/z of one peak, with the intermediate values for unit comparison."""
     offset = gaussian_offset(log_minus, log_centre, log_plus)
     fine_bin = 4096 * tag + index
-    frequency = max((fine_bin << 12) + offset, 1 << 20)
-    reciprocal = min((1 << 32) - 1, (1 << 52) // frequency)
+    frequency = max((fine_bin << 12) + offset, 1 << 29)
+
+    # normalized reciprocal
+    exponent = frequency.bit_length() - 1
+    normalized = frequency << (32 - exponent)
+    reciprocal = min((1 << 32) - 1, (1 << 64) // normalized)
     r2 = (reciprocal * reciprocal) >> 32
     r4 = (r2 * r2) >> 32
-    z = (cal_a & 0xFFFFFFFF) * r2 + signed(cal_b, 32) * r4
-    mz = min(MZ_MAX, max(0, (z + (1 << 27)) >> 28))
-    return {"d": offset, "f": frequency, "r": reciprocal, "r2": r2, "r4": r4, "z": z, "mz": mz}
+
+    # calibration, scaled back by the exponent
+    za = (cal_a & 0xFFFFFFFF) * r2
+    zb = signed(cal_b, 32) * r4
+    z = (za << (2 * exponent - 58)) + zb
+    shift = 4 * exponent - 88
+    mz = min(MZ_MAX, max(0, (z + (1 << (shift - 1))) >> shift))
+    return {"d": offset, "f": frequency, "e": exponent, "r": reciprocal, "r2": r2, "r4": r4, "z": z, "mz": mz}
 
 
 # records
@@ -713,15 +722,22 @@ def selftest(breakage=None, rotation_trials=24):
     got = [log2_pl(value) for value, _ in spots]
     check("log2 piecewise linear", got == [want for _, want in spots], str(got))
 
-    # calibration against floating point
+    # calibration against floating point, one tag per exponent
+    a_value, b_value = 3000000000, -1500000000
     worst_mz = 0.0
-    for tag, index in ((8, 100), (16, 2048), (100, 4000)):
-        a_value, b_value = 1638400000, -2000000000
+    exponents = set()
+    for tag, index in ((32, 1), (40, 100), (63, 4095), (64, 0), (100, 4000), (200, 7), (256, 0), (511, 4094)):
         result = interpolate(tag, index, 20000, 21000, 20000, a_value, b_value & 0xFFFFFFFF)
-        f = (4096 * tag + index) * 4096.0
-        exact = a_value * 2.0 ** 44 / f ** 2 + b_value * 2.0 ** 84 / f ** 4
+        f = float(result["f"])
+        exact = a_value * 2.0 ** 62 / f ** 2 + b_value * 2.0 ** 120 / f ** 4
         worst_mz = max(worst_mz, abs(result["mz"] - exact) / exact)
-    check("calibration vs float", worst_mz < 2e-3, "worst relative error %.2e" % worst_mz)
+        exponents.add(result["e"])
+    check("calibration vs float", worst_mz < 1e-8 and exponents == {29, 30, 31, 32},
+          "worst relative error %.2e over exponents %s" % (worst_mz, sorted(exponents)))
+    spot = interpolate(256, 0, 20000, 21000, 20000, a_value, b_value & 0xFFFFFFFF)["mz"]
+    floor = interpolate(8, 100, 20000, 21000, 20000, a_value, b_value & 0xFFFFFFFF)
+    check("calibration spot values", spot == 744140625 and floor["f"] == 1 << 29 and floor["mz"] == 16 * (a_value + b_value),
+          "mz %d at F = 2^20, %d at the floor of f" % (spot, floor["mz"]))
 
     # threshold loop on a flat spectrum
     flat = [1000] * POINTS

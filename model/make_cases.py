@@ -24,8 +24,15 @@ PHASE_C1_SIGNED = PHASE_C1_INSTRUMENT - (1 << 31) + (1 << 19)
 
 WORKLOAD_ABSORPTION_NOISE = 12000
 
-CAL_A = 1638400000
-CAL_B = -2000000000 & 0xFFFFFFFF
+# Calibration in the normalized units of the Interpolator section. Below tag 32 the frequency
+# stays at its floor of 2^29, where r is clamped to 2^32 - 1, so a set gives one mz, just under
+# 16 (A + B), for every peak of those tags.
+CAL_A = 3000000000
+CAL_B = -1500000000 & 0xFFFFFFFF
+
+
+def floor_mz(a, b):
+    return model.interpolate(0, 1, 0, 0, 0, a, b)["mz"]
 
 
 def rotation_q(p2):
@@ -176,8 +183,9 @@ def case_workload(tables):
     case.notes.append("Own sub-bands 0 and 1 are in magnitude mode. CTRL = 3 and NOISE_INIT = %d (when = 2) switch "
                       "2 and 3 to absorption mode, starting N near the level of their unclamped noise bins."
                       % WORKLOAD_ABSORPTION_NOISE)
-    case.notes.append("CAL_A0 = %d and CAL_B0 = %d give mz in units of 1/1024 Th, so tag 8 lands near "
-                      "1,250 to 1,560 Th and tag 24 near 160 to 175 Th." % (CAL_A, CAL_B - (1 << 32)))
+    case.notes.append("CAL_A0 = %d and CAL_B0 = %d. All tags of this case lie below 32, where f stays at its "
+                      "floor of 2^29, so every peak record carries mz = %d." % (
+                          CAL_A, CAL_B - (1 << 32), floor_mz(CAL_A, CAL_B)))
     case.notes.append("280 forwarded beats (tags own+1 to own+7) follow each own sub-band but the last, so the next "
                       "own sub-band is offered without a gap. subband_cycles is measured on this case.")
     return case
@@ -292,9 +300,10 @@ def case_restart(tables):
 
 def case_calibration(tables):
     case = Case("calibration", "Two calibration sets, CAL_SELECT switched between sub-bands, a write to a set in use.")
-    set1_a, set1_b = 1700000000, 1500000000
+    set0_low_a, set0_low_b = 1000000000, -2000000000 & 0xFFFFFFFF
+    set1_a, set1_b = 3090000000, -1455000000 & 0xFFFFFFFF
     set0_a, set0_b = 0xFFFFFFFF, 0x7FFFFFFF
-    write_calibration(case, 0, 0, CAL_A, CAL_B)
+    write_calibration(case, 0, 0, set0_low_a, set0_low_b)
     write_calibration(case, 1, 1, set1_a, set1_b)
     case.write(1, "CAL_SELECT", 1)
     case.write(2, "CAL_A1", 123456789)
@@ -311,14 +320,17 @@ def case_calibration(tables):
         case.own(tag, tuned_subband(8000 + 100 * number, tag, live, tables, 10, 60, make))
         if number < 3:
             case.forward(40, between_tags(tag))
-    case.notes.append("Sub-band 0 (tag 0) uses set 0, whose negative B takes mz below 0 for i below about 280, "
-                      "so those records carry mz = 0. Set 1 is written while it is idle (when = 1) and selected "
-                      "for sub-bands 1 and 2.")
+    case.notes.append("Every tag of this case lies below 32, where f stays at its floor of 2^29 and a set gives "
+                      "one mz, just under 16 (A + B), for every peak. Sub-band 0 (tag 0) uses set 0 with "
+                      "A = %d and B = %d, so z is negative and its records carry mz = %d. Set 1 (A = %d, B = %d) "
+                      "is written while it is idle (when = 1) and selected for sub-bands 1 and 2, which carry "
+                      "mz = %d." % (set0_low_a, set0_low_b - (1 << 32), floor_mz(set0_low_a, set0_low_b),
+                                    set1_a, set1_b - (1 << 32), floor_mz(set1_a, set1_b)))
     case.notes.append("CAL_A1 = 123456789 (when = 2) is written while the live set names set 1, so it is dropped "
                       "and STATUS.cal_drop is set. Sub-band 2 still uses the first set-1 values.")
     case.notes.append("Set 0 is rewritten (when = 3) with A = 0xFFFFFFFF and B = 0x7FFFFFFF once sub-band 0 has "
-                      "long closed, and sub-band 3 (tag 0 of the next scan) selects it. Its lowest peaks saturate "
-                      "the reciprocal and mz (2^36 - 1).")
+                      "long closed, and sub-band 3 (tag 0 of the next scan) selects it. 16 (A + B) lies above "
+                      "2^36 - 1, so its records carry the saturated mz = %d." % floor_mz(set0_a, set0_b))
     return case
 
 
