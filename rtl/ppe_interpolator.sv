@@ -1,8 +1,9 @@
-// Peak interpolator: Gaussian offset, reciprocal of the frequency and m/z calibration.
-// The front fits each peak-list entry and forms r = 2^52 / f on the divider, then leaves the
-// entry in a handoff register. The back runs four products on an iterative multiplier, rounds
-// m/z and sends the record. The two halves overlap, so with pk_ready high an entry is taken
-// every 31 cycles.
+// Peak interpolator: Gaussian offset, normalized reciprocal of the frequency and m/z calibration.
+// The front fits each peak-list entry, shifts the frequency so that its leading one sits at bit 32
+// and forms r = 2^64 / fn on the divider, then leaves the entry and its exponent in a handoff
+// register. The back runs four products on an iterative multiplier and passes the sum, aligned by
+// the exponent, to a record stage that rounds m/z and sends the record. The three parts overlap,
+// so that an entry can be taken every 30 cycles.
 module ppe_interpolator (
   input  logic        clk,
   input  logic        rst,
@@ -29,6 +30,7 @@ module ppe_interpolator (
     FRONT_SIGN,
     FRONT_OFFSET,
     FRONT_FREQUENCY,
+    FRONT_NORMALIZE,
     FRONT_RECIPROCAL,
     FRONT_HANDOFF
   } front_state_t;
@@ -39,12 +41,12 @@ module ppe_interpolator (
     BACK_LINEAR,
     BACK_FOURTH,
     BACK_CORRECTION,
-    BACK_ROUND,
-    BACK_RECORD
+    BACK_HANDOVER
   } back_state_t;
 
   front_state_t front_state;
   back_state_t  back_state;
+  logic         back_done;
 
   // Front
   logic               entry_closing;
@@ -59,8 +61,9 @@ module ppe_interpolator (
   logic               offset_negative;
   logic [11:0]        offset_magnitude;
   logic signed [34:0] frequency_offset;
-  logic [33:0]        frequency;
-  logic [31:0]        reciprocal;
+  logic [32:0]        frequency;
+  logic [1:0]         exponent;
+  logic [32:0]        normalized;
   logic               hand_load;
 
   // Divider
@@ -78,6 +81,7 @@ module ppe_interpolator (
   logic        hand_cal_set;
   logic [11:0] hand_index;
   logic [5:0]  hand_log_top;
+  logic [1:0]  hand_exponent;
   logic [31:0] hand_reciprocal;
   logic [23:0] hand_counts;
   logic        hand_take;
@@ -90,9 +94,19 @@ module ppe_interpolator (
   logic signed [65:0] multiplier_product;
   logic [31:0]        reciprocal_square;
   logic [31:0]        reciprocal_fourth;
-  logic signed [65:0] mass_sum;
-  logic signed [65:0] mass_rounded;
+  logic signed [71:0] mass_sum;
+  logic signed [44:0] mass_aligned;
+  logic signed [45:0] mass_rounded;
   logic [35:0]        mass;
+
+  // Record stage
+  logic        round_valid;
+  logic        record_ready;
+  logic        record_closing_q;
+  logic [8:0]  record_tag;
+  logic [11:0] record_index;
+  logic [5:0]  record_log_top;
+  logic [23:0] record_counts;
   logic [31:0]        cal_a;
   logic [31:0]        cal_b;
 
@@ -103,8 +117,23 @@ module ppe_interpolator (
   // Offset and frequency terms
   assign numerator_magnitude = numerator[16] ? 17'(-numerator) : 17'(numerator);
   assign frequency_offset = $signed({2'b00, entry_tag, entry_index, 12'd0}) + (offset_negative ? -35'(offset_magnitude) : 35'(offset_magnitude));
-  assign frequency = frequency_offset < 35'sd1048576 ? 34'd1048576 : frequency_offset[33:0];
-  assign reciprocal = divider_quotient[33:32] != 2'b00 ? 32'hFFFF_FFFF : divider_quotient[31:0];
+
+  // Exponent e - 29 of f, which lies in 2^29 .. 2^33 - 1
+  always_comb begin
+    if (frequency[32]) begin
+      exponent = 2'd3;
+      normalized = frequency;
+    end else if (frequency[31]) begin
+      exponent = 2'd2;
+      normalized = {frequency[31:0], 1'b0};
+    end else if (frequency[30]) begin
+      exponent = 2'd1;
+      normalized = {frequency[30:0], 2'b00};
+    end else begin
+      exponent = 2'd0;
+      normalized = {frequency[29:0], 3'b000};
+    end
+  end
 
   // The offset divides |num| << 12 by den; quotients of 2048 and more are cut to 2048 before
   // the divider is started, so it needs only six steps.
@@ -116,11 +145,13 @@ module ppe_interpolator (
     if (front_state == FRONT_SIGN) begin
       divider_start = denominator > 20'sd0 && {numerator_magnitude, 1'b0} < 18'(denominator);
     end
-    if (front_state == FRONT_FREQUENCY) begin
+    // The dividend 2^64 starts as 2^32 with sixteen steps. That start equals the divisor when
+    // fn = 2^32, and every digit then comes out as 3, which gives the clamp to 2^32 - 1.
+    if (front_state == FRONT_NORMALIZE) begin
       divider_start = 1'b1;
-      divider_remainder = 36'd262144;
-      divider_divisor = frequency;
-      divider_steps = 5'd17;
+      divider_remainder = 36'h1_0000_0000;
+      divider_divisor = 34'(normalized);
+      divider_steps = 5'd16;
     end
   end
 
@@ -157,6 +188,9 @@ module ppe_interpolator (
           end
         end
         FRONT_FREQUENCY: begin
+          front_state <= FRONT_NORMALIZE;
+        end
+        FRONT_NORMALIZE: begin
           front_state <= FRONT_RECIPROCAL;
         end
         FRONT_RECIPROCAL: begin
@@ -184,7 +218,7 @@ module ppe_interpolator (
       entry_counts <= entry_data[23:0];
       entry_tag <= front_tag;
       entry_cal_set <= front_cal_set;
-      numerator <= 17'(entry_data[47:32]) - 17'(entry_data[15:0]);
+      numerator <= 17'(entry_data[15:0]) - 17'(entry_data[47:32]);
       denominator <= 20'({entry_data[31:16], 2'b00}) - 20'({entry_data[47:32], 1'b0}) - 20'({entry_data[15:0], 1'b0});
     end
     if (front_state == FRONT_SIGN) begin
@@ -193,6 +227,9 @@ module ppe_interpolator (
     end
     if (front_state == FRONT_OFFSET && divider_done) begin
       offset_magnitude <= divider_quotient[11:0];
+    end
+    if (front_state == FRONT_FREQUENCY) begin
+      frequency <= frequency_offset < 35'sd536870912 ? 33'd536870912 : frequency_offset[32:0];
     end
   end
 
@@ -214,7 +251,8 @@ module ppe_interpolator (
       hand_cal_set <= entry_cal_set;
       hand_index <= entry_index;
       hand_log_top <= entry_log_top;
-      hand_reciprocal <= reciprocal;
+      hand_exponent <= exponent;
+      hand_reciprocal <= divider_quotient[31:0];
       hand_counts <= entry_counts;
     end
   end
@@ -264,7 +302,7 @@ module ppe_interpolator (
       case (back_state)
         BACK_IDLE: begin
           if (hand_valid) begin
-            back_state <= hand_closing ? BACK_RECORD : BACK_SQUARE;
+            back_state <= hand_closing ? BACK_HANDOVER : BACK_SQUARE;
             multiplier_start <= !hand_closing;
           end
         end
@@ -288,14 +326,11 @@ module ppe_interpolator (
         end
         BACK_CORRECTION: begin
           if (multiplier_done) begin
-            back_state <= BACK_ROUND;
+            back_state <= BACK_HANDOVER;
           end
         end
-        BACK_ROUND: begin
-          back_state <= BACK_RECORD;
-        end
-        BACK_RECORD: begin
-          if (record_room) begin
+        BACK_HANDOVER: begin
+          if (back_done) begin
             back_state <= BACK_IDLE;
           end
         end
@@ -306,8 +341,10 @@ module ppe_interpolator (
     end
   end
 
-  // Products and rounding
-  assign mass_rounded = (mass_sum + 66'sd134217728) >>> 28;
+  // Products, scaled by the exponent. A r2 goes up by 2e - 58 bits, and the sum is rounded at
+  // bit 4e - 88 in two steps: a shift on handover that keeps one bit below it, then an add of one
+  // in the record stage.
+  assign mass_rounded = 46'(mass_aligned) + 46'sd1;
 
   always_ff @(posedge clk) begin
     if (multiplier_done) begin
@@ -316,41 +353,84 @@ module ppe_interpolator (
           reciprocal_square <= multiplier_product[63:32];
         end
         BACK_LINEAR: begin
-          mass_sum <= multiplier_product;
+          mass_sum <= 72'(multiplier_product) <<< {hand_exponent, 1'b0};
         end
         BACK_FOURTH: begin
           reciprocal_fourth <= multiplier_product[63:32];
         end
         default: begin
-          mass_sum <= mass_sum + multiplier_product;
+          mass_sum <= mass_sum + 72'(multiplier_product);
         end
       endcase
     end
-    if (back_state == BACK_ROUND) begin
-      if (mass_rounded < 66'sd0) begin
+    if (back_done) begin
+      case (hand_exponent)
+        2'd0: begin
+          mass_aligned <= 45'(mass_sum >>> 27);
+        end
+        2'd1: begin
+          mass_aligned <= 45'(mass_sum >>> 31);
+        end
+        2'd2: begin
+          mass_aligned <= 45'(mass_sum >>> 35);
+        end
+        default: begin
+          mass_aligned <= 45'(mass_sum >>> 39);
+        end
+      endcase
+    end
+    if (round_valid) begin
+      if (mass_rounded[45]) begin
         mass <= '0;
-      end else if (mass_rounded > 66'sd68719476735) begin
+      end else if (mass_rounded[44:37] != 8'd0) begin
         mass <= '1;
       end else begin
-        mass <= mass_rounded[35:0];
+        mass <= mass_rounded[36:1];
       end
     end
   end
 
-  // Record
-  assign record_valid = back_state == BACK_RECORD && record_room;
-  assign hand_take = record_valid;
-  assign record_closing = hand_closing;
-  assign record_dropped = hand_counts[11:0];
+  // Handover to the record stage, which rounds in its first cycle and then waits for room
+  assign back_done = back_state == BACK_HANDOVER && !round_valid && (!record_ready || record_valid);
+  assign hand_take = back_done;
 
-  always_comb begin
-    if (hand_closing) begin
-      record_data = {1'b1, hand_tag, hand_counts[23:12], hand_counts[11:0], 30'd0};
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      round_valid <= 1'b0;
+      record_ready <= 1'b0;
     end else begin
-      record_data = {1'b0, hand_tag, hand_index, hand_log_top, mass};
+      round_valid <= back_done;
+      if (round_valid) begin
+        record_ready <= 1'b1;
+      end else if (record_valid) begin
+        record_ready <= 1'b0;
+      end
     end
   end
 
-  assign busy = entry_valid || front_state != FRONT_IDLE || hand_valid || back_state != BACK_IDLE;
+  always_ff @(posedge clk) begin
+    if (back_done) begin
+      record_closing_q <= hand_closing;
+      record_tag <= hand_tag;
+      record_index <= hand_index;
+      record_log_top <= hand_log_top;
+      record_counts <= hand_counts;
+    end
+  end
+
+  // Record
+  assign record_valid = record_ready && record_room;
+  assign record_closing = record_closing_q;
+  assign record_dropped = record_counts[11:0];
+
+  always_comb begin
+    if (record_closing_q) begin
+      record_data = {1'b1, record_tag, record_counts[23:12], record_counts[11:0], 30'd0};
+    end else begin
+      record_data = {1'b0, record_tag, record_index, record_log_top, mass};
+    end
+  end
+
+  assign busy = entry_valid || front_state != FRONT_IDLE || hand_valid || back_state != BACK_IDLE || round_valid || record_ready;
 
 endmodule

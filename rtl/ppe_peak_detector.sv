@@ -1,8 +1,9 @@
 // Peak detector: running noise threshold, peak rule and peak-list entries.
-// Each cycle compares its two bins with T = (N << K) >> 8 and forms the mean of those below;
-// the next cycle moves N a sixteenth of the way to that mean and decides the peaks, which need
-// one bin of look-ahead. Peaks get three log2 values and are stored while the list has two free
-// entries; the closing entry carries the stored and dropped counts.
+// An input stage registers the two bins with their half sum and slope flags. The next cycle
+// compares the bins with T = (N << K) >> 8 and picks the mean of those below, and the cycle
+// after moves N a sixteenth of the way to that mean and decides the peaks, which need one bin
+// of look-ahead. Peaks get three log2 values and are stored while the list has two free entries;
+// the closing entry carries the stored and dropped counts.
 module ppe_peak_detector (
   input  logic        clk,
   input  logic        rst,
@@ -21,19 +22,37 @@ module ppe_peak_detector (
   output logic        busy
 );
 
+  // Input stage
+  logic        input_valid;
+  logic [10:0] input_pair;
+  logic [39:0] input_even;
+  logic [39:0] input_odd;
+  logic [39:0] input_compare_even;
+  logic [39:0] input_compare_odd;
+  logic        input_clamped_even;
+  logic        input_clamped_odd;
+  logic [39:0] input_half_sum;
+  logic signed [40:0] input_even_over_floor;
+  logic signed [40:0] input_odd_over_floor;
+  logic signed [40:0] input_half_over_floor;
+  logic        input_rise_even;
+  logic        input_rise_odd;
+  logic [40:0] pair_sum;
+  logic [35:0] floor_scaled;
+
   // Compare stage
   logic [47:0] noise;
   logic [63:0] threshold_wide;
   logic [55:0] threshold;
   logic        below_even;
   logic        below_odd;
-  logic [40:0] pair_sum;
 
   logic        compare_valid;
   logic [10:0] compare_pair;
   logic [39:0] compare_even;
   logic [39:0] compare_odd;
   logic [39:0] mean;
+  logic signed [40:0] mean_over_floor;
   logic        any_below;
   logic        above_even;
   logic        above_odd;
@@ -49,7 +68,7 @@ module ppe_peak_detector (
   logic        peak_even;
   logic        peak_odd;
   logic [53:0] blend;
-  logic [53:0] blend_over_floor;
+  logic [54:0] blend_over_floor;
   logic        closing_due;
   logic [39:0] triple [3];
 
@@ -63,19 +82,19 @@ module ppe_peak_detector (
   logic [11:0] stored;
   logic [11:0] dropped;
 
-  // Threshold and mean
-  assign threshold_wide = {16'd0, noise} << shift;
-  assign threshold = threshold_wide[63:8];
-  assign below_even = !clamped_even && 56'(value_even) < threshold;
-  assign below_odd = !clamped_odd && 56'(value_odd) < threshold;
+  // Input stage. The values are kept twice, so that the threshold compares and the mean
+  // select each have their own copy, and the candidates for the floor test of N are formed here.
   assign pair_sum = 41'(value_even) + 41'(value_odd);
+  assign floor_scaled = {noise_min, 4'd0};
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      input_valid <= 1'b0;
       compare_valid <= 1'b0;
       pair_count <= '0;
     end else begin
-      compare_valid <= bin_valid;
+      input_valid <= bin_valid;
+      compare_valid <= input_valid;
       if (start) begin
         pair_count <= '0;
       end else if (bin_valid) begin
@@ -86,34 +105,62 @@ module ppe_peak_detector (
 
   always_ff @(posedge clk) begin
     if (bin_valid) begin
-      compare_pair <= pair_count;
-      compare_even <= value_even;
-      compare_odd <= value_odd;
+      input_pair <= pair_count;
+      input_even <= value_even;
+      input_odd <= value_odd;
+      input_compare_even <= value_even;
+      input_compare_odd <= value_odd;
+      input_clamped_even <= clamped_even;
+      input_clamped_odd <= clamped_odd;
+      input_half_sum <= pair_sum[40:1];
+      input_even_over_floor <= $signed({1'b0, value_even}) - $signed(41'(floor_scaled));
+      input_odd_over_floor <= $signed({1'b0, value_odd}) - $signed(41'(floor_scaled));
+      input_half_over_floor <= $signed({1'b0, pair_sum[40:1]}) - $signed(41'(floor_scaled));
+      input_rise_even <= value_even > input_odd;
+      input_rise_odd <= value_odd > value_even;
+    end
+  end
+
+  // Threshold and mean
+  assign threshold_wide = {16'd0, noise} << shift;
+  assign threshold = threshold_wide[63:8];
+  assign below_even = !input_clamped_even && 56'(input_compare_even) < threshold;
+  assign below_odd = !input_clamped_odd && 56'(input_compare_odd) < threshold;
+
+  always_ff @(posedge clk) begin
+    if (input_valid) begin
+      compare_pair <= input_pair;
+      compare_even <= input_even;
+      compare_odd <= input_odd;
       any_below <= below_even || below_odd;
-      above_even <= 56'(value_even) > threshold;
-      above_odd <= 56'(value_odd) > threshold;
-      rise_even <= value_even > compare_odd;
-      rise_odd <= value_odd > value_even;
+      above_even <= 56'(input_compare_even) > threshold;
+      above_odd <= 56'(input_compare_odd) > threshold;
+      rise_even <= input_rise_even;
+      rise_odd <= input_rise_odd;
       if (below_even && below_odd) begin
-        mean <= pair_sum[40:1];
+        mean <= input_half_sum;
+        mean_over_floor <= input_half_over_floor;
       end else if (below_even) begin
-        mean <= value_even;
+        mean <= input_even;
+        mean_over_floor <= input_even_over_floor;
       end else begin
-        mean <= value_odd;
+        mean <= input_odd;
+        mean_over_floor <= input_odd_over_floor;
       end
     end
   end
 
-  // Noise level: N + ((M << 8) - N) >>> 4 is written as (15 N + (M << 8)) >> 4, and the floor
-  // test uses its own sum so that it does not wait for the first one.
+  // Noise level: N + ((M << 8) - N) >>> 4 is written as (15 N + (M << 8)) >> 4. The floor test
+  // 15 N + (M << 8) < NOISE_MIN << 12 takes M - 16 NOISE_MIN from the compare stage, so that
+  // both sums have three terms.
   assign blend = ({6'd0, noise} << 4) - {6'd0, noise} + {6'd0, mean, 8'd0};
-  assign blend_over_floor = ({6'd0, noise} << 4) - {6'd0, noise} + {6'd0, mean, 8'd0} - {10'd0, noise_min, 12'd0};
+  assign blend_over_floor = ({7'd0, noise} << 4) - {7'd0, noise} + 55'($signed({mean_over_floor, 8'd0}));
 
   always_ff @(posedge clk) begin
     if (start) begin
       noise <= {8'd0, noise_init, 8'd0};
     end else if (compare_valid && any_below) begin
-      noise <= blend_over_floor[53] ? {8'd0, noise_min, 8'd0} : blend[51:4];
+      noise <= blend_over_floor[54] ? {8'd0, noise_min, 8'd0} : blend[51:4];
     end
   end
 
@@ -206,7 +253,7 @@ module ppe_peak_detector (
   // Protocol rules
   always_ff @(posedge clk) begin
     if (!rst) begin
-      bins_back_to_back: assert (!(compare_valid && compare_pair != 11'd2047 && !bin_valid));
+      bins_back_to_back: assert (!(compare_valid && compare_pair != 11'd2047 && !input_valid));
       one_peak_a_cycle: assert (!(peak_even && peak_odd));
     end
   end

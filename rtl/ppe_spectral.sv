@@ -90,13 +90,13 @@ module ppe_spectral (
   logic [1:0]  quadrant;
   logic signed [15:0] cosine;
   logic signed [15:0] sine;
-  logic signed [16:0] rotation_re;
-  logic signed [16:0] rotation_im;
+  logic signed [16:0] rotation_re [3];
+  logic signed [16:0] rotation_im [3];
 
   // Bin pipeline
-  logic [10:0]        valid;
+  logic [11:0]        valid;
   logic [63:0]        even_delay [6];
-  logic [63:0]        odd_delay [8];
+  logic [63:0]        odd_delay [9];
   logic [23:0]        step_re;
   logic [23:0]        step_im;
   logic signed [48:0] even_re_product;
@@ -121,8 +121,8 @@ module ppe_spectral (
   logic [62:0]        odd_squares [2];
   logic [63:0]        even_power;
   logic [63:0]        odd_power;
-  logic [39:0]        even_result [2];
-  logic               even_clamped [2];
+  logic [39:0]        even_result [3];
+  logic               even_clamped [3];
   logic               bin_index_matches;
 
   // Setup sequence. The spec_go pin gets a register of its own, apart from the start pulse
@@ -301,25 +301,30 @@ module ppe_spectral (
   assign cosine = entry[15:0];
   assign sine = entry[31:16];
 
+  // The rotation is kept in three copies, for the even bin and the seeds, for the odd rotation's
+  // rr and ii products and for its ri and ir products. One register drove about a hundred digit
+  // gates and missed the clock.
   always_ff @(posedge clk) begin
-    case (quadrant)
-      2'd0: begin
-        rotation_re <= 17'(cosine);
-        rotation_im <= -17'(sine);
-      end
-      2'd1: begin
-        rotation_re <= -17'(sine);
-        rotation_im <= -17'(cosine);
-      end
-      2'd2: begin
-        rotation_re <= -17'(cosine);
-        rotation_im <= 17'(sine);
-      end
-      default: begin
-        rotation_re <= 17'(sine);
-        rotation_im <= 17'(cosine);
-      end
-    endcase
+    for (int n = 0; n < 3; n++) begin
+      case (quadrant)
+        2'd0: begin
+          rotation_re[n] <= 17'(cosine);
+          rotation_im[n] <= -17'(sine);
+        end
+        2'd1: begin
+          rotation_re[n] <= -17'(sine);
+          rotation_im[n] <= -17'(cosine);
+        end
+        2'd2: begin
+          rotation_re[n] <= -17'(cosine);
+          rotation_im[n] <= 17'(sine);
+        end
+        default: begin
+          rotation_re[n] <= 17'(sine);
+          rotation_im[n] <= 17'(cosine);
+        end
+      endcase
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -337,7 +342,7 @@ module ppe_spectral (
     .clk        (clk),
     .rst        (rst),
     .seed_valid (lookup_valid[4] && lookup_is_seed[4]),
-    .seed       ({rotation_im[15:0], 8'd0, rotation_re[15:0], 8'd0}),
+    .seed       ({rotation_im[0][15:0], 8'd0, rotation_re[0][15:0], 8'd0}),
     .start      (start),
     .advance    (valid[4]),
     .factor_re  (q_re),
@@ -346,12 +351,12 @@ module ppe_spectral (
     .step_im    (step_im)
   );
 
-  // Bin pipeline: stage 1 takes the bins, stage 5 meets the rotation, stage 11 is the output
+  // Bin pipeline: stage 1 takes the bins, stage 5 meets the rotation, stage 12 is the output
   always_ff @(posedge clk) begin
     if (rst) begin
       valid <= '0;
     end else begin
-      valid <= {valid[9:0], state == SPECTRAL_RUN && bin_valid};
+      valid <= {valid[10:0], state == SPECTRAL_RUN && bin_valid};
     end
   end
 
@@ -361,7 +366,7 @@ module ppe_spectral (
     for (int s = 1; s < 6; s++) begin
       even_delay[s] <= even_delay[s - 1];
     end
-    for (int s = 1; s < 8; s++) begin
+    for (int s = 1; s < 9; s++) begin
       odd_delay[s] <= odd_delay[s - 1];
     end
   end
@@ -371,7 +376,7 @@ module ppe_spectral (
   ppe_spectral_product #(.A_WIDTH(17), .B_WIDTH(32), .DIGIT_WIDTH(6)) u_even_re (
     .clk     (clk),
     .enable  (1'b1),
-    .a       (rotation_re),
+    .a       (rotation_re[0]),
     .b       ($signed(even_delay[4][31:0])),
     .product (even_re_product)
   );
@@ -379,7 +384,7 @@ module ppe_spectral (
   ppe_spectral_product #(.A_WIDTH(17), .B_WIDTH(32), .DIGIT_WIDTH(6)) u_even_im (
     .clk     (clk),
     .enable  (1'b1),
-    .a       (rotation_im),
+    .a       (rotation_im[0]),
     .b       ($signed(even_delay[4][63:32])),
     .product (even_im_product)
   );
@@ -394,7 +399,7 @@ module ppe_spectral (
   ppe_spectral_product #(.A_WIDTH(17), .B_WIDTH(24), .DIGIT_WIDTH(6)) u_odd_rr (
     .clk     (clk),
     .enable  (1'b1),
-    .a       (rotation_re),
+    .a       (rotation_re[1]),
     .b       ($signed(step_re)),
     .product (odd_rr)
   );
@@ -402,7 +407,7 @@ module ppe_spectral (
   ppe_spectral_product #(.A_WIDTH(17), .B_WIDTH(24), .DIGIT_WIDTH(6)) u_odd_ii (
     .clk     (clk),
     .enable  (1'b1),
-    .a       (rotation_im),
+    .a       (rotation_im[1]),
     .b       ($signed(step_im)),
     .product (odd_ii)
   );
@@ -410,7 +415,7 @@ module ppe_spectral (
   ppe_spectral_product #(.A_WIDTH(17), .B_WIDTH(24), .DIGIT_WIDTH(6)) u_odd_ri (
     .clk     (clk),
     .enable  (1'b1),
-    .a       (rotation_re),
+    .a       (rotation_re[2]),
     .b       ($signed(step_im)),
     .product (odd_ri)
   );
@@ -418,13 +423,14 @@ module ppe_spectral (
   ppe_spectral_product #(.A_WIDTH(17), .B_WIDTH(24), .DIGIT_WIDTH(6)) u_odd_ir (
     .clk     (clk),
     .enable  (1'b1),
-    .a       (rotation_im),
+    .a       (rotation_im[2]),
     .b       ($signed(step_re)),
     .product (odd_ir)
   );
 
   assign odd_sum_re = 42'(odd_rr) - 42'(odd_ii) + 42'sd4194304;
   assign odd_sum_im = 42'(odd_ri) + 42'(odd_ir) + 42'sd4194304;
+
   assign odd_scaled_re = odd_sum_re[41:23];
   assign odd_scaled_im = odd_sum_im[41:23];
 
@@ -445,8 +451,9 @@ module ppe_spectral (
     end
   end
 
-  // Odd bin: Re(X Rot), products in stages 8 and 9, rounded sum with the output register
-  ppe_spectral_product #(.A_WIDTH(16), .B_WIDTH(32), .DIGIT_WIDTH(6)) u_odd_re (
+  // Odd bin: Re(X Rot), products in stages 8 and 9, rounded sum in stage 10. Digits of four bits
+  // keep the partial products of the rotation shallow.
+  ppe_spectral_product #(.A_WIDTH(16), .B_WIDTH(32), .DIGIT_WIDTH(4)) u_odd_re (
     .clk     (clk),
     .enable  (1'b1),
     .a       (odd_rotation_re),
@@ -454,7 +461,7 @@ module ppe_spectral (
     .product (odd_re_product)
   );
 
-  ppe_spectral_product #(.A_WIDTH(16), .B_WIDTH(32), .DIGIT_WIDTH(6)) u_odd_im (
+  ppe_spectral_product #(.A_WIDTH(16), .B_WIDTH(32), .DIGIT_WIDTH(4)) u_odd_im (
     .clk     (clk),
     .enable  (1'b1),
     .a       (odd_rotation_im),
@@ -463,9 +470,12 @@ module ppe_spectral (
   );
 
   assign odd_product_sum = 49'(odd_re_product) - 49'(odd_im_product) + 49'sd16384;
-  assign odd_value = 34'(odd_product_sum >>> 15);
 
-  // Magnitude: squares of the even bin from stage 6, of the odd bin from stage 8
+  always_ff @(posedge clk) begin
+    odd_value <= 34'(odd_product_sum >>> 15);
+  end
+
+  // Magnitude: squares of the even bin from stage 6, of the odd bin from stage 9
   ppe_spectral_square u_square_even_re (
     .clk    (clk),
     .value  (even_delay[5][31:0]),
@@ -480,13 +490,13 @@ module ppe_spectral (
 
   ppe_spectral_square u_square_odd_re (
     .clk    (clk),
-    .value  (odd_delay[7][31:0]),
+    .value  (odd_delay[8][31:0]),
     .square (odd_squares[0])
   );
 
   ppe_spectral_square u_square_odd_im (
     .clk    (clk),
-    .value  (odd_delay[7][63:32]),
+    .value  (odd_delay[8][63:32]),
     .square (odd_squares[1])
   );
 
@@ -502,10 +512,12 @@ module ppe_spectral (
       even_result[0] <= even_power[63:62] != 2'b00 ? 40'hFF_FFFF_FFFF : even_power[61:22];
       even_clamped[0] <= 1'b0;
     end
-    even_result[1] <= even_result[0];
-    even_clamped[1] <= even_clamped[0];
-    out_value_even <= even_result[1];
-    out_clamped_even <= even_clamped[1];
+    for (int s = 1; s < 3; s++) begin
+      even_result[s] <= even_result[s - 1];
+      even_clamped[s] <= even_clamped[s - 1];
+    end
+    out_value_even <= even_result[2];
+    out_clamped_even <= even_clamped[2];
     if (mode) begin
       out_value_odd <= odd_value[33] ? 40'd0 : 40'(odd_value[32:0]);
       out_clamped_odd <= odd_value[33];
@@ -515,7 +527,7 @@ module ppe_spectral (
     end
   end
 
-  assign out_valid = valid[10];
+  assign out_valid = valid[11];
 
   assign bin_index_matches = bin_index == {pair_count, 1'b0};
 
