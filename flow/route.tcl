@@ -26,6 +26,16 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/7_congestion_repaired.rpt
 estimate_parasitics -global_routing
+
+# Hold on the updated routes
+# The routes of the repaired nets differ from their estimates, and fast-corner hold loses
+# several ps with them, so hold is repaired once more before the detailed route.
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+pad_hold $::env(HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 report_stage 7_global_route_repaired
 
 # Detailed route
