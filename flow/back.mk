@@ -49,10 +49,9 @@ $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/6_cts.odb.sum flow/route.tcl $(BACK_COMMO
 	$(call run_stage,7_route,STAGE_INPUT=$(BUILD_DIR)/6_cts.odb STAGE_OUTPUT=$@ $(PNR_RUN) flow/route.tcl)
 
 # The final database, its DEF (the sign-off input) and netlist come from one run.
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/7_route.odb.sum flow/finish.tcl $(BACK_COMMON) | $(LOG_DIR) $(REPORTS_DIR)
-	$(call run_stage,8_finish,STAGE_INPUT=$(BUILD_DIR)/7_route.odb STAGE_OUTPUT=$@ $(PNR_RUN) flow/finish.tcl)
-
-$(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)/final.odb
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/7_route.odb.sum flow/finish.tcl \
+  $(BACK_COMMON) | $(LOG_DIR) $(REPORTS_DIR)
+	$(call run_stage,8_finish,STAGE_INPUT=$(BUILD_DIR)/7_route.odb STAGE_OUTPUT=$(BUILD_DIR)/final.odb $(PNR_RUN) flow/finish.tcl)
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def scripts/gds_merge.py | $(LOG_DIR)
 	$(call run_stage,9_gds,$(PYTHON_EXE) scripts/gds_merge.py --tech $(GDS_TECH) \

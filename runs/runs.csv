@@ -1,0 +1,11 @@
+run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+back_01,2026-12-25,global route,-77.6,-35647.7,1.0,417,,30899,"four lanes; detailed route stopped: no access point for 1782 SRAM pins off the M4 tracks (back_01_sram_pins_off_track.rst)"
+back_02,2026-12-25,global route,-80.2,-37415.0,1.4,55,,27823,"two lanes; detailed route stopped at the same 1782 SRAM pins"
+back_03,2026-12-25,detailed route,-79.5,-35552.9,3.2,33,0,27709,"scratch floorplan with macros on M4 tracks; trunk rule 2x width and spacing written as taper (back_02_trunk_rule.rst)"
+back_04,2026-12-25,detailed route,-78.8,-32748.4,5.3,32,3,27775,"scratch floorplan; trunk rule at 0.12/0.16 um width left 3 rectangle-only violations"
+back_05,2026-12-25,final,-75.8,-33432.9,4.1,31,0,27821,"scratch floorplan; trunk rule 2x spacing only; clk insertion 266.5 ps skew 30.8 ps at SS"
+back_06,2026-12-25,final,-76.1,-33514.2,10.0,41,0,27820,"scratch floorplan; scan-in pins padded to the 10 ps hold margin (back_03_hold_margin.rst)"
+back_07,2026-12-25,global route,9.6,0.0,10.0,21,,29253,"current RTL on the main checkpoint; detailed route stopped at 1515 SRAM pins off the M4 tracks"
+back_08,2026-12-25,final,13.5,0.0,2.6,36,4,29016,"scratch floorplan with macro y on the M4 pitch; inner bank columns 0.020 um apart leave 4 M4 spacing violations"
+back_09,2026-12-25,final,-2.2,-2.2,4.3,22,0,29282,"scratch floorplan with the inner columns apart; clk insertion 275.1 ps skew 25.6 ps at SS"
+back_10,2026-12-25,final,-0.5,-0.5,5.7,27,0,29158,"second hold repair on the updated global routes, 10 ps setup margin; clk insertion 275.7 ps skew 26.9 ps at SS; GDS written"
