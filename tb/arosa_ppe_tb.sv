@@ -616,6 +616,29 @@ module arosa_ppe_tb;
     end
   endtask
 
+  // The stream and its records played again after themselves, for a case whose writes are all at when = 0
+  task automatic repeat_case(input int times);
+    for (int entry = 0; entry < config_count; entry++) begin
+      if (config_when(entry) != 0) begin
+        fail($sformatf("case %s cannot be repeated: it has writes during the stream", case_name));
+        return;
+      end
+    end
+    if (beat_count * times >= BEAT_CAPACITY || record_count * times >= RECORD_CAPACITY) begin
+      fail($sformatf("case %s repeated %0d times does not fit the bench", case_name, times));
+      return;
+    end
+    for (int copy = 1; copy < times; copy++) begin
+      for (int index = 1; index <= beat_count; index++) beat_file[copy * beat_count + index] = beat_file[index];
+      for (int index = 1; index <= record_count; index++) record_file[copy * record_count + index] = record_file[index];
+    end
+    beat_count *= times;
+    record_count *= times;
+    prescan_case();
+    expect_calibration();
+    note($sformatf("case %s played %0d times: %0d own sub-bands", case_name, times, load_count));
+  endtask
+
   task automatic load_case(input string name);
     string directory;
     case_name = name;
@@ -716,6 +739,20 @@ module arosa_ppe_tb;
     return address ^ 32'h5A5A_0000;
   endfunction
 
+  function automatic string access_kind(bit write);
+    string kind;
+    if (write) kind = "write";
+    else kind = "read";
+    return kind;
+  endfunction
+
+  function automatic string table_name(bit twiddle);
+    string name;
+    if (twiddle) name = "twiddle";
+    else name = "window";
+    return name;
+  endfunction
+
   task automatic cfg_acquire();
     while (cfg_lock) @(negedge cfg_clk);
     cfg_lock = 1'b1;
@@ -757,7 +794,7 @@ module arosa_ppe_tb;
       waited++;
       if (waited > cfg_timeout) begin
         fail($sformatf("register port: no cfg_in_ack %0d cfg_clk cycles after a %s of 0x%08h",
-                       waited, write ? "write" : "read", address));
+                       waited, access_kind(write), address));
         cfg_in_req = 1'b0;
         return;
       end
@@ -842,15 +879,15 @@ module arosa_ppe_tb;
             east_wdata = cfg_out_wdata;
             east_accesses++;
             if (east_expected.size() == 0) begin
-              fail($sformatf("cfg_out: unexpected %s of 0x%08h", cfg_out_we ? "write" : "read", cfg_out_addr));
+              fail($sformatf("cfg_out: unexpected %s of 0x%08h", access_kind(cfg_out_we), cfg_out_addr));
             end else begin
               east_access_t expected;
               expected = east_expected.pop_front();
               if (expected.write != cfg_out_we || expected.address != cfg_out_addr
                   || (expected.write && expected.data != cfg_out_wdata)) begin
                 fail($sformatf("cfg_out: %s of 0x%08h data 0x%08h, expected %s of 0x%08h data 0x%08h",
-                               cfg_out_we ? "write" : "read", cfg_out_addr, cfg_out_wdata,
-                               expected.write ? "write" : "read", expected.address, expected.data));
+                               access_kind(cfg_out_we), cfg_out_addr, cfg_out_wdata,
+                               access_kind(expected.write), expected.address, expected.data));
               end
             end
             east_delay = random_below(4);
@@ -1411,7 +1448,7 @@ module arosa_ppe_tb;
     read_table_word(twiddle, word, value);
     if (value !== table_shadow[twiddle][word]) begin
       fail($sformatf("%s: %s word %0d reads 0x%032h, written 0x%032h", context_text,
-                     twiddle ? "twiddle" : "window", word, value, table_shadow[twiddle][word]));
+                     table_name(twiddle), word, value, table_shadow[twiddle][word]));
     end
   endtask
 
@@ -1533,12 +1570,15 @@ module arosa_ppe_tb;
     repeat (2) @(negedge cfg_clk);
   endtask
 
-  // FIGURE subband_cycles counts only pairs whose second first beat waited at the input,
-  // since only then does the interval measure the block and not the stream.
+  // FIGURE subband_cycles counts only pairs whose second sub-band was held at the input, since only
+  // then does the interval measure the block and not the stream. The first beat of the next sub-band
+  // can be taken into the skid buffer before the banks are free, so the interval is taken both between
+  // first beats and between last beats, and the larger one counts.
   task automatic report_throughput();
     logic [31:0] cap;
     int lanes;
     longint worst;
+    longint worst_first;
     int measured;
     int limit;
     register_read(REG_CAP, cap);
@@ -1548,22 +1588,28 @@ module arosa_ppe_tb;
       fail($sformatf("CAP reads 0x%08h", cap));
     end
     worst = 0;
+    worst_first = 0;
     measured = 0;
     for (int load = 1; load < segment_loads; load++) begin
       if (load_complete[load - 1] && load_complete[load]
-          && load_accept_cycle[load] > load_offer_cycle[load] + 1) begin
-        longint interval;
-        interval = load_accept_cycle[load] - load_accept_cycle[load - 1];
+          && (load_accept_cycle[load] > load_offer_cycle[load] + 1
+              || load_end_cycle[load] - load_accept_cycle[load] > BEATS_PER_SUBBAND + 1)) begin
+        longint first_interval;
+        longint last_interval;
+        first_interval = load_accept_cycle[load] - load_accept_cycle[load - 1];
+        last_interval = load_end_cycle[load] - load_end_cycle[load - 1];
         measured++;
-        if (interval > worst) worst = interval;
+        if (first_interval > worst_first) worst_first = first_interval;
+        if (first_interval > worst) worst = first_interval;
+        if (last_interval > worst) worst = last_interval;
       end
     end
     if (measured == 0) begin
-      fail("subband_cycles: no own sub-band was offered before the block could take it, nothing measured");
+      fail("subband_cycles: no own sub-band was held at the input, nothing measured");
       return;
     end
     $display("FIGURE subband_cycles %0d", worst);
-    note($sformatf("subband_cycles from %0d sub-band pairs", measured));
+    note($sformatf("subband_cycles from %0d sub-band pairs, largest interval between first beats %0d", measured, worst_first));
     limit = lanes > 0 ? 24576 / lanes + 5400 : 0;
     if (worst > limit) begin
       fail($sformatf("subband_cycles %0d is over the limit of %0d at %0d lanes", worst, limit, lanes));
@@ -1606,11 +1652,13 @@ module arosa_ppe_tb;
 
   // The peak port is held until the input has been refused for longer than a sub-band takes,
   // or until well after the last beat went in.
-  task automatic stalled_case(input string name);
+  task automatic stalled_case(input string name, input int repeats, input bit expect_stall);
     longint stalled_since;
     longint ended_at;
     int taken_before;
+    bit stalled;
     load_case(name);
+    if (repeats > 1) repeat_case(repeats);
     load_tables();
     records_subset = 1'b1;
     pk_hold_low = 1'b1;
@@ -1620,6 +1668,7 @@ module arosa_ppe_tb;
     start_stream();
     stalled_since = -1;
     ended_at = -1;
+    stalled = 1'b0;
     forever begin
       @(negedge clk);
       if (!stream_running) begin
@@ -1627,13 +1676,19 @@ module arosa_ppe_tb;
         if (cycle - ended_at > 25000) break;
       end else if (sb_in_valid && !sb_in_ready) begin
         if (stalled_since < 0) stalled_since = cycle;
-        if (cycle - stalled_since > 20000) break;
+        if (cycle - stalled_since > 20000) begin
+          stalled = 1'b1;
+          break;
+        end
       end else begin
         stalled_since = -1;
       end
     end
-    note($sformatf("%s: pk_ready released with %0d of %0d sub-bands taken in, the input %s", name, loads_accepted,
-                   load_count, stream_running ? "refused" : "done"));
+    if (expect_stall && !stalled) begin
+      fail($sformatf("%s: with pk_ready low the input never stalled, all %0d sub-bands went in", name, loads_accepted));
+    end
+    note($sformatf("%s: pk_ready released with %0d of %0d sub-bands taken in%s", name, loads_accepted,
+                   load_count, stalled ? ", the input refused for 20000 cycles" : ""));
     if (records_taken != taken_before) fail($sformatf("%s: records left while pk_ready was low", name));
     pk_hold_low = 1'b0;
     finish_segment(60000, name);
@@ -1641,9 +1696,9 @@ module arosa_ppe_tb;
   endtask
 
   task automatic test_overflow();
-    stalled_case("dense_peaks");
+    stalled_case("dense_peaks", 1, 1'b0);
     reset_between_cases();
-    stalled_case("quiet");
+    stalled_case("quiet", 2, 1'b1);
   endtask
 
   task automatic test_restart();
@@ -1964,11 +2019,12 @@ module arosa_ppe_tb;
       cfg_transfer(1'b0, address, 32'h0, value, completed);
       cfg_release();
       if ((value & mask) !== written) begin
-        fail($sformatf("cfg_rst_n at cycle %0d of a %s access: read 0x%08h after writing 0x%08h", offset,
-                       hop ? "passed-on" : "local", value, written));
+        fail($sformatf("cfg_rst_n at cycle %0d of an access with hop count %0d: read 0x%08h after writing 0x%08h",
+                       offset, hop, value, written));
       end
     end
-    note($sformatf("cfg_rst_n swept over %0d cfg_clk cycles of a %s write", span + 2, hop ? "passed-on" : "local"));
+    if (hop) note($sformatf("cfg_rst_n swept over %0d cfg_clk cycles of a passed-on write", span + 2));
+    else note($sformatf("cfg_rst_n swept over %0d cfg_clk cycles of a local write", span + 2));
   endtask
 
   task automatic sweep_both_crossing();
@@ -2026,7 +2082,7 @@ module arosa_ppe_tb;
     while ((phase == 0 ? loads_accepted : loads_finished) < 2) begin
       @(negedge clk);
       if (cycle - start > 60000) begin
-        fail($sformatf("the second sub-band was not %s within 60000 cycles", phase == 0 ? "started" : "loaded"));
+        fail($sformatf("the second sub-band did not reach phase %0d within 60000 cycles", phase));
         return;
       end
     end
