@@ -46,6 +46,9 @@ CORE_UTIL       = 0.58
 CORE_ASPECT     = 2.0
 CORE_MARGIN     = 1.08
 MACRO_HALO      = 2.0
+# SRAM pins lie on M4 tracks when the macro's y origin is a multiple of the M4 pitch (0.048 um).
+# 2.16 um is also eight rows, so macros stay on the row grid too.
+MACRO_Y_PITCH   = 2.16
 TAP_DISTANCE    = 25
 # Gaps beside the north band macros are kept at 14 um of rows or more, so every row piece gets a tap.
 WINDOW_WEST_GAP = 18

@@ -131,11 +131,16 @@ foreach role {peak_list window twiddle} {
   }
 }
 
-# Place a macro on the site and row grid, core coordinates in um
+# Place a macro on the site grid, core coordinates in um
+# The SRAM pins sit on the M4 tracks only when the macro's y origin is a whole number of M4
+# pitches from the die's edge, so y is rounded up to a step that is whole in M4 pitches and
+# in rows; else the router finds no access point for half of the pins.
 proc place_on_grid {inst x y orientation} {
   global core_x core_y
+  set pin_pitch $::env(MACRO_Y_PITCH)
+  set die_y [expr {ceil(($core_y + $y) / $pin_pitch - 1e-6) * $pin_pitch}]
   place_macro -macro_name [$inst getName] -orientation $orientation -exact \
-    -location [list [expr {$core_x + $x}] [expr {$core_y + $y}]]
+    -location [list [expr {$core_x + $x}] $die_y]
   $inst setPlacementStatus FIRM
 }
 
@@ -147,14 +152,16 @@ set bank_master [[lindex [dict values $banks] 0] getMaster]
 set bank_width [microns [$bank_master getWidth]]
 set bank_height [microns [$bank_master getHeight]]
 set centre [expr {$core_width / 2}]
+# The two inner columns stand back to back at the centre line, one site apart at least, so that
+# their own M4 shapes keep the spacing rule.
 set column_x [list \
   0 \
-  [snap [expr {$centre - $bank_width}] $site_width down] \
+  [expr {[snap [expr {$centre - $bank_width}] $site_width down] - $site_width}] \
   [snap $centre $site_width up] \
   [snap [expr {$core_width - $bank_width}] $site_width down]]
 set row_y {0}
 for {set row 1} {$row <= 4} {incr row} {
-  lappend row_y [snap [expr {[lindex $row_y end] + $bank_height}] $row_height up]
+  lappend row_y [snap [expr {[lindex $row_y end] + $bank_height}] $::env(MACRO_Y_PITCH) up]
 }
 dict for {index inst} $banks {
   set column [expr {(($index >> 3) << 1) | (($index >> 2) & 1)}]
@@ -258,7 +265,7 @@ set report [open $::env(REPORTS_DIR)/2_floorplan.rpt w]
 puts $report [format "synthesized cell area  %.2f um2" $cell_area]
 puts $report [format "macro area             %.2f um2" $macro_area]
 puts $report [format "core                   %.3f x %.3f um" $core_width $core_height]
-puts $report [format "die                    %.3f x %.3f um" [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]]
+puts $report [format "die                    %.3f x %.3f um" [expr {$core_width + 2 * $core_x}] [expr {$core_height + 2 * $core_y}]]
 puts $report [format "utilization            %.2f %%" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 foreach inst $macros {
   set box [$inst getBBox]

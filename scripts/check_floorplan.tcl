@@ -209,7 +209,7 @@ foreach inst $macros {
       miss "peak list $name must sit east of the centre line near the north edge, pins west"
     }
   } elseif {$cell eq "fakeram_256x128" && [string match $::env(TWIDDLE_PATTERN) $name]} {
-    if {$low > $centre || $high < $centre || $bottom < $band_bottom || $bottom - $band_bottom > 1 || [$inst getOrient] ne "R0"} {
+    if {$low > $centre || $high < $centre || $bottom < $band_bottom || $bottom - $band_bottom > $::env(MACRO_Y_PITCH) || [$inst getOrient] ne "R0"} {
       miss "twiddle table $name must sit on the centre line on top of the inner columns, pins west"
     }
   } elseif {$cell eq "fakeram_256x128" && [string match $::env(WINDOW_PATTERN) $name]} {
