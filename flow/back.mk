@@ -48,8 +48,8 @@ $(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/5_place.odb.sum flow/cts.tcl $(BACK_COMMON)
 $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/6_cts.odb.sum flow/route.tcl $(BACK_COMMON) | $(LOG_DIR) $(REPORTS_DIR)
 	$(call run_stage,7_route,STAGE_INPUT=$(BUILD_DIR)/6_cts.odb STAGE_OUTPUT=$@ $(PNR_RUN) flow/route.tcl)
 
-# The final database, its DEF (the sign-off input) and netlist come from one run.
-$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/7_route.odb.sum flow/finish.tcl \
+# The final database, its DEF (the sign-off input), netlist and parasitics come from one run.
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef &: $(BUILD_DIR)/7_route.odb.sum flow/finish.tcl \
   $(BACK_COMMON) | $(LOG_DIR) $(REPORTS_DIR)
 	$(call run_stage,8_finish,STAGE_INPUT=$(BUILD_DIR)/7_route.odb STAGE_OUTPUT=$(BUILD_DIR)/final.odb $(PNR_RUN) flow/finish.tcl)
 
@@ -62,5 +62,5 @@ $(BUILD_DIR)/final.png: $(BUILD_DIR)/final.def scripts/layout_image.tcl | $(LOG_
 	$(call run_stage,layout_image,QT_QPA_PLATFORM=offscreen STAGE_INPUT=$< STAGE_OUTPUT=$@ $(IMAGE_TOOL) scripts/layout_image.tcl)
 
 # Clock insertion and skew at SS on the routed block
-check_clock: $(BUILD_DIR)/final.odb scripts/clock_report.tcl flow/corners.tcl | $(LOG_DIR) $(REPORTS_DIR)
+check_clock: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef scripts/clock_report.tcl flow/corners.tcl | $(LOG_DIR) $(REPORTS_DIR)
 	$(call run_stage,check_clock,STAGE_INPUT=$< $(PNR_RUN) scripts/clock_report.tcl)

@@ -36,7 +36,11 @@ write_def [file rootname $output].def
 write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL)] [file rootname $output].v
 
 # Timing on the extracted routes
-extract_parasitics -for_timing -ext_model_file $::env(EXTRACTION_RULES)
+# One set of extraction rules serves both corners.
+set spef [file rootname $output].spef
+extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+write_spef $spef
+read_spef $spef
 report_stage 8_final
 report_wire_length -summary -detailed_route > $reports/8_final_wire_length.rpt
 report_cell_usage -verbose > $reports/8_final_cells.rpt

@@ -70,5 +70,9 @@ close $summary
 write_db $::env(STAGE_OUTPUT)
 
 # Timing on the extracted routes
-extract_parasitics -for_timing -ext_model_file $::env(EXTRACTION_RULES)
+# One set of extraction rules serves both corners.
+set spef [file rootname $::env(STAGE_OUTPUT)].spef
+extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+write_spef $spef
+read_spef $spef
 report_stage 7_route

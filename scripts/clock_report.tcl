@@ -32,7 +32,8 @@ foreach clock [all_clocks] {
   }
 }
 
-extract_parasitics -for_timing -ext_model_file $::env(EXTRACTION_RULES)
+# Parasitics extracted from the same database by the finishing stage
+read_spef [file rootname $::env(STAGE_INPUT)].spef
 
 # Late arrival of the rising clock edge at every register and SRAM clock pin, slow corner
 # Skew is the spread of these late arrivals, so the gap between the early and late derates is
