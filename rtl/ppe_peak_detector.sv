@@ -39,6 +39,7 @@ module ppe_peak_detector (
   logic        input_rise_odd;
   logic [40:0] pair_sum;
   logic [35:0] floor_scaled;
+  logic signed [41:0] half_over_floor;
 
   // Compare stage
   logic [47:0] noise;
@@ -87,6 +88,9 @@ module ppe_peak_detector (
   assign pair_sum = 41'(value_even) + 41'(value_odd);
   assign floor_scaled = {noise_min, 4'd0};
 
+  // The mean of both bins less the floor is (V0 + V1 - 2 F) >> 1 in one three-term sum
+  assign half_over_floor = $signed({2'b00, value_even}) + $signed({2'b00, value_odd}) - $signed({5'd0, floor_scaled, 1'b0});
+
   always_ff @(posedge clk) begin
     if (rst) begin
       input_valid <= 1'b0;
@@ -115,7 +119,7 @@ module ppe_peak_detector (
       input_half_sum <= pair_sum[40:1];
       input_even_over_floor <= $signed({1'b0, value_even}) - $signed(41'(floor_scaled));
       input_odd_over_floor <= $signed({1'b0, value_odd}) - $signed(41'(floor_scaled));
-      input_half_over_floor <= $signed({1'b0, pair_sum[40:1]}) - $signed(41'(floor_scaled));
+      input_half_over_floor <= 41'(half_over_floor >>> 1);
       input_rise_even <= value_even > input_odd;
       input_rise_odd <= value_odd > value_even;
     end

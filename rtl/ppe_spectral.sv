@@ -74,8 +74,11 @@ module ppe_spectral (
   logic [31:0] p1;
 
   // Phase
+  logic [31:0] seed_phase;
   logic [31:0] phase;
   logic [31:0] phase_step;
+  logic [31:0] phase_advanced;
+  logic [31:0] phase_step_advanced;
   logic [10:0] pair_count;
   logic [2:0]  seeds_captured;
 
@@ -90,17 +93,21 @@ module ppe_spectral (
   logic [1:0]  quadrant;
   logic signed [15:0] cosine;
   logic signed [15:0] sine;
-  logic signed [16:0] rotation_re [3];
-  logic signed [16:0] rotation_im [3];
+  logic signed [16:0] rotation_re [4];
+  logic signed [16:0] rotation_im [4];
 
   // Bin pipeline
-  logic [11:0]        valid;
+  logic [13:0]        valid;
   logic [63:0]        even_delay [6];
-  logic [63:0]        odd_delay [9];
+  logic [63:0]        odd_delay [10];
   logic [23:0]        step_re;
   logic [23:0]        step_im;
-  logic signed [48:0] even_re_product;
-  logic signed [48:0] even_im_product;
+  logic signed [33:0] even_re_low;
+  logic signed [32:0] even_re_high;
+  logic signed [33:0] even_im_low;
+  logic signed [32:0] even_im_high;
+  logic signed [35:0] even_low;
+  logic signed [34:0] even_high;
   logic signed [49:0] even_sum;
   logic signed [34:0] even_value;
   logic signed [40:0] odd_rr;
@@ -111,18 +118,22 @@ module ppe_spectral (
   logic signed [41:0] odd_sum_im;
   logic signed [18:0] odd_scaled_re;
   logic signed [18:0] odd_scaled_im;
-  logic signed [15:0] odd_rotation_re;
-  logic signed [15:0] odd_rotation_im;
-  logic signed [47:0] odd_re_product;
-  logic signed [47:0] odd_im_product;
+  logic signed [15:0] odd_rotation_re [2];
+  logic signed [15:0] odd_rotation_im [2];
+  logic signed [32:0] odd_re_low;
+  logic signed [31:0] odd_re_high;
+  logic signed [32:0] odd_im_low;
+  logic signed [31:0] odd_im_high;
+  logic signed [34:0] odd_low;
+  logic signed [33:0] odd_high;
   logic signed [48:0] odd_product_sum;
   logic signed [33:0] odd_value;
   logic [62:0]        even_squares [2];
   logic [62:0]        odd_squares [2];
   logic [63:0]        even_power;
   logic [63:0]        odd_power;
-  logic [39:0]        even_result [3];
-  logic               even_clamped [3];
+  logic [39:0]        even_result [4];
+  logic               even_clamped [4];
   logic               bin_index_matches;
 
   // Setup sequence. The spec_go pin gets a register of its own, apart from the start pulse
@@ -240,20 +251,28 @@ module ppe_spectral (
     end
   end
 
-  // The phase register holds phi + 2^19, so ne is its top twelve bits. Seeds step sigma by
+  // The phase registers hold phi + 2^19, so ne is their top twelve bits. Seeds step sigma by
   // 4 p2 from p1 + p2; even bins step phi by 2 p1 + 4 p2 + 8 p2 c.
   always_ff @(posedge clk) begin
     if (state == SETUP_SEED_BASE) begin
-      phase <= p1 + c2 + 32'h0008_0000;
-      phase_step <= c2 << 2;
+      seed_phase <= p1 + c2 + 32'h0008_0000;
     end else if (state == SETUP_SEEDS) begin
-      phase <= phase + phase_step;
-    end else if (state == SETUP_WAIT) begin
+      seed_phase <= seed_phase + (c2 << 2);
+    end
+  end
+
+  // The bin phase has its own adders, so that bin_valid, which comes from the far side of the
+  // core, only enables the registers.
+  assign phase_advanced = phase + phase_step;
+  assign phase_step_advanced = phase_step + (c2 << 3);
+
+  always_ff @(posedge clk) begin
+    if (state == SETUP_WAIT) begin
       phase <= p0 + 32'h0008_0000;
       phase_step <= (p1 << 1) + (c2 << 2);
     end else if (state == SPECTRAL_RUN && bin_valid) begin
-      phase <= phase + phase_step;
-      phase_step <= phase_step + (c2 << 3);
+      phase <= phase_advanced;
+      phase_step <= phase_step_advanced;
     end
   end
 
@@ -268,7 +287,7 @@ module ppe_spectral (
   // Twiddle lookup: request, wait, word, entry, rotation
   assign lookup_seed = state == SETUP_SEEDS;
   assign lookup_request = lookup_seed || (state == SPECTRAL_RUN && bin_valid && mode);
-  assign lookup_index = phase[31:20];
+  assign lookup_index = lookup_seed ? seed_phase[31:20] : phase[31:20];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -301,11 +320,11 @@ module ppe_spectral (
   assign cosine = entry[15:0];
   assign sine = entry[31:16];
 
-  // The rotation is kept in three copies, for the even bin and the seeds, for the odd rotation's
-  // rr and ii products and for its ri and ir products. One register drove about a hundred digit
-  // gates and missed the clock.
+  // The rotation is kept in four copies: for the low halves of the even bin and the seeds, for
+  // its high halves, for the odd rotation's rr and ii products and for its ri and ir products.
+  // One register drove about a hundred digit gates and missed the clock.
   always_ff @(posedge clk) begin
-    for (int n = 0; n < 3; n++) begin
+    for (int n = 0; n < 4; n++) begin
       case (quadrant)
         2'd0: begin
           rotation_re[n] <= 17'(cosine);
@@ -351,12 +370,12 @@ module ppe_spectral (
     .step_im    (step_im)
   );
 
-  // Bin pipeline: stage 1 takes the bins, stage 5 meets the rotation, stage 12 is the output
+  // Bin pipeline. Stage 1 takes the bins, stage 5 meets the rotation and stage 14 is the output.
   always_ff @(posedge clk) begin
     if (rst) begin
       valid <= '0;
     end else begin
-      valid <= {valid[10:0], state == SPECTRAL_RUN && bin_valid};
+      valid <= {valid[12:0], state == SPECTRAL_RUN && bin_valid};
     end
   end
 
@@ -366,40 +385,66 @@ module ppe_spectral (
     for (int s = 1; s < 6; s++) begin
       even_delay[s] <= even_delay[s - 1];
     end
-    for (int s = 1; s < 9; s++) begin
+    for (int s = 1; s < 10; s++) begin
       odd_delay[s] <= odd_delay[s - 1];
     end
   end
 
-  // Even bin: Re(X R(ne)), products in stages 5 and 6, rounded sum in stage 7. The narrow
-  // factor takes the digit side of each product, which keeps the fan-out of the wide one low.
-  ppe_spectral_product #(.A_WIDTH(17), .B_WIDTH(32), .DIGIT_WIDTH(6)) u_even_re (
+  // Each component of a bin is split into an unsigned low and a signed high half, and each half
+  // gets its own product. A rotation bit then drives sixteen digit gates, not thirty-two, and the
+  // partial products carry over 23 bits instead of 38.
+
+  // Even bin: Re(X R(ne)), half products in stages 6 and 7, half sums in stage 8 and the
+  // rounded value in stage 9
+  ppe_spectral_product #(.A_WIDTH(17), .B_WIDTH(17), .DIGIT_WIDTH(6)) u_even_re_low (
     .clk     (clk),
     .enable  (1'b1),
     .a       (rotation_re[0]),
-    .b       ($signed(even_delay[4][31:0])),
-    .product (even_re_product)
+    .b       ($signed({1'b0, even_delay[4][15:0]})),
+    .product (even_re_low)
   );
 
-  ppe_spectral_product #(.A_WIDTH(17), .B_WIDTH(32), .DIGIT_WIDTH(6)) u_even_im (
+  ppe_spectral_product #(.A_WIDTH(17), .B_WIDTH(16), .DIGIT_WIDTH(6)) u_even_re_high (
+    .clk     (clk),
+    .enable  (1'b1),
+    .a       (rotation_re[1]),
+    .b       ($signed(even_delay[4][31:16])),
+    .product (even_re_high)
+  );
+
+  ppe_spectral_product #(.A_WIDTH(17), .B_WIDTH(17), .DIGIT_WIDTH(6)) u_even_im_low (
     .clk     (clk),
     .enable  (1'b1),
     .a       (rotation_im[0]),
-    .b       ($signed(even_delay[4][63:32])),
-    .product (even_im_product)
+    .b       ($signed({1'b0, even_delay[4][47:32]})),
+    .product (even_im_low)
   );
 
-  assign even_sum = 50'(even_re_product) - 50'(even_im_product) + 50'sd16384;
+  ppe_spectral_product #(.A_WIDTH(17), .B_WIDTH(16), .DIGIT_WIDTH(6)) u_even_im_high (
+    .clk     (clk),
+    .enable  (1'b1),
+    .a       (rotation_im[1]),
+    .b       ($signed(even_delay[4][63:48])),
+    .product (even_im_high)
+  );
+
+  always_ff @(posedge clk) begin
+    even_low <= 36'(even_re_low) - 36'(even_im_low) + 36'sd16384;
+    even_high <= 35'(even_re_high) - 35'(even_im_high);
+  end
+
+  assign even_sum = 50'(even_low) + (50'(even_high) <<< 16);
 
   always_ff @(posedge clk) begin
     even_value <= 35'(even_sum >>> 15);
   end
 
-  // Odd rotation: clamp16(round(R(ne) s(m))), products in stages 5 and 6, clamp in stage 7
+  // Odd rotation: clamp16(round(R(ne) s(m))), products in stages 6 and 7, sums in stage 8 and
+  // clamp in stage 9
   ppe_spectral_product #(.A_WIDTH(17), .B_WIDTH(24), .DIGIT_WIDTH(6)) u_odd_rr (
     .clk     (clk),
     .enable  (1'b1),
-    .a       (rotation_re[1]),
+    .a       (rotation_re[2]),
     .b       ($signed(step_re)),
     .product (odd_rr)
   );
@@ -407,7 +452,7 @@ module ppe_spectral (
   ppe_spectral_product #(.A_WIDTH(17), .B_WIDTH(24), .DIGIT_WIDTH(6)) u_odd_ii (
     .clk     (clk),
     .enable  (1'b1),
-    .a       (rotation_im[1]),
+    .a       (rotation_im[2]),
     .b       ($signed(step_im)),
     .product (odd_ii)
   );
@@ -415,7 +460,7 @@ module ppe_spectral (
   ppe_spectral_product #(.A_WIDTH(17), .B_WIDTH(24), .DIGIT_WIDTH(6)) u_odd_ri (
     .clk     (clk),
     .enable  (1'b1),
-    .a       (rotation_re[2]),
+    .a       (rotation_re[3]),
     .b       ($signed(step_im)),
     .product (odd_ri)
   );
@@ -423,7 +468,7 @@ module ppe_spectral (
   ppe_spectral_product #(.A_WIDTH(17), .B_WIDTH(24), .DIGIT_WIDTH(6)) u_odd_ir (
     .clk     (clk),
     .enable  (1'b1),
-    .a       (rotation_im[2]),
+    .a       (rotation_im[3]),
     .b       ($signed(step_re)),
     .product (odd_ir)
   );
@@ -431,51 +476,78 @@ module ppe_spectral (
   assign odd_sum_re = 42'(odd_rr) - 42'(odd_ii) + 42'sd4194304;
   assign odd_sum_im = 42'(odd_ri) + 42'(odd_ir) + 42'sd4194304;
 
-  assign odd_scaled_re = odd_sum_re[41:23];
-  assign odd_scaled_im = odd_sum_im[41:23];
-
   always_ff @(posedge clk) begin
-    if (odd_scaled_re > 19'sd32767) begin
-      odd_rotation_re <= 16'sd32767;
-    end else if (odd_scaled_re < -19'sd32768) begin
-      odd_rotation_re <= -16'sd32768;
-    end else begin
-      odd_rotation_re <= odd_scaled_re[15:0];
-    end
-    if (odd_scaled_im > 19'sd32767) begin
-      odd_rotation_im <= 16'sd32767;
-    end else if (odd_scaled_im < -19'sd32768) begin
-      odd_rotation_im <= -16'sd32768;
-    end else begin
-      odd_rotation_im <= odd_scaled_im[15:0];
+    odd_scaled_re <= odd_sum_re[41:23];
+    odd_scaled_im <= odd_sum_im[41:23];
+  end
+
+  // Two copies of the odd rotation, for the low and the high halves of the odd bin
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 2; n++) begin
+      if (odd_scaled_re > 19'sd32767) begin
+        odd_rotation_re[n] <= 16'sd32767;
+      end else if (odd_scaled_re < -19'sd32768) begin
+        odd_rotation_re[n] <= -16'sd32768;
+      end else begin
+        odd_rotation_re[n] <= odd_scaled_re[15:0];
+      end
+      if (odd_scaled_im > 19'sd32767) begin
+        odd_rotation_im[n] <= 16'sd32767;
+      end else if (odd_scaled_im < -19'sd32768) begin
+        odd_rotation_im[n] <= -16'sd32768;
+      end else begin
+        odd_rotation_im[n] <= odd_scaled_im[15:0];
+      end
     end
   end
 
-  // Odd bin: Re(X Rot), products in stages 8 and 9, rounded sum in stage 10. Digits of four bits
-  // keep the partial products of the rotation shallow.
-  ppe_spectral_product #(.A_WIDTH(16), .B_WIDTH(32), .DIGIT_WIDTH(4)) u_odd_re (
+  // Odd bin: Re(X Rot), half products in stages 10 and 11, half sums in stage 12 and the
+  // rounded value in stage 13
+  ppe_spectral_product #(.A_WIDTH(16), .B_WIDTH(17), .DIGIT_WIDTH(6)) u_odd_re_low (
     .clk     (clk),
     .enable  (1'b1),
-    .a       (odd_rotation_re),
-    .b       ($signed(odd_delay[7][31:0])),
-    .product (odd_re_product)
+    .a       (odd_rotation_re[0]),
+    .b       ($signed({1'b0, odd_delay[8][15:0]})),
+    .product (odd_re_low)
   );
 
-  ppe_spectral_product #(.A_WIDTH(16), .B_WIDTH(32), .DIGIT_WIDTH(4)) u_odd_im (
+  ppe_spectral_product #(.A_WIDTH(16), .B_WIDTH(16), .DIGIT_WIDTH(6)) u_odd_re_high (
     .clk     (clk),
     .enable  (1'b1),
-    .a       (odd_rotation_im),
-    .b       ($signed(odd_delay[7][63:32])),
-    .product (odd_im_product)
+    .a       (odd_rotation_re[1]),
+    .b       ($signed(odd_delay[8][31:16])),
+    .product (odd_re_high)
   );
 
-  assign odd_product_sum = 49'(odd_re_product) - 49'(odd_im_product) + 49'sd16384;
+  ppe_spectral_product #(.A_WIDTH(16), .B_WIDTH(17), .DIGIT_WIDTH(6)) u_odd_im_low (
+    .clk     (clk),
+    .enable  (1'b1),
+    .a       (odd_rotation_im[0]),
+    .b       ($signed({1'b0, odd_delay[8][47:32]})),
+    .product (odd_im_low)
+  );
+
+  ppe_spectral_product #(.A_WIDTH(16), .B_WIDTH(16), .DIGIT_WIDTH(6)) u_odd_im_high (
+    .clk     (clk),
+    .enable  (1'b1),
+    .a       (odd_rotation_im[1]),
+    .b       ($signed(odd_delay[8][63:48])),
+    .product (odd_im_high)
+  );
+
+  always_ff @(posedge clk) begin
+    odd_low <= 35'(odd_re_low) - 35'(odd_im_low) + 35'sd16384;
+    odd_high <= 34'(odd_re_high) - 34'(odd_im_high);
+  end
+
+  assign odd_product_sum = 49'(odd_low) + (49'(odd_high) <<< 16);
 
   always_ff @(posedge clk) begin
     odd_value <= 34'(odd_product_sum >>> 15);
   end
 
-  // Magnitude: squares of the even bin from stage 6, of the odd bin from stage 9
+  // Magnitude: squares of the even bin from stage 6 and of the odd bin from stage 10, summed
+  // in a stage of their own
   ppe_spectral_square u_square_even_re (
     .clk    (clk),
     .value  (even_delay[5][31:0]),
@@ -490,18 +562,20 @@ module ppe_spectral (
 
   ppe_spectral_square u_square_odd_re (
     .clk    (clk),
-    .value  (odd_delay[8][31:0]),
+    .value  (odd_delay[9][31:0]),
     .square (odd_squares[0])
   );
 
   ppe_spectral_square u_square_odd_im (
     .clk    (clk),
-    .value  (odd_delay[8][63:32]),
+    .value  (odd_delay[9][63:32]),
     .square (odd_squares[1])
   );
 
-  assign even_power = 64'(even_squares[0]) + 64'(even_squares[1]);
-  assign odd_power = 64'(odd_squares[0]) + 64'(odd_squares[1]);
+  always_ff @(posedge clk) begin
+    even_power <= 64'(even_squares[0]) + 64'(even_squares[1]);
+    odd_power <= 64'(odd_squares[0]) + 64'(odd_squares[1]);
+  end
 
   // Spectral values; an absorption value is below 2^33, so only the magnitude can saturate
   always_ff @(posedge clk) begin
@@ -512,12 +586,12 @@ module ppe_spectral (
       even_result[0] <= even_power[63:62] != 2'b00 ? 40'hFF_FFFF_FFFF : even_power[61:22];
       even_clamped[0] <= 1'b0;
     end
-    for (int s = 1; s < 3; s++) begin
+    for (int s = 1; s < 4; s++) begin
       even_result[s] <= even_result[s - 1];
       even_clamped[s] <= even_clamped[s - 1];
     end
-    out_value_even <= even_result[2];
-    out_clamped_even <= even_clamped[2];
+    out_value_even <= even_result[3];
+    out_clamped_even <= even_clamped[3];
     if (mode) begin
       out_value_odd <= odd_value[33] ? 40'd0 : 40'(odd_value[32:0]);
       out_clamped_odd <= odd_value[33];
@@ -527,7 +601,7 @@ module ppe_spectral (
     end
   end
 
-  assign out_valid = valid[11];
+  assign out_valid = valid[13];
 
   assign bin_index_matches = bin_index == {pair_count, 1'b0};
 
