@@ -1,0 +1,55 @@
+# The project's own checks, on the layout and netlists that the flow leaves in BUILD_DIR
+
+include tools/checks.mk
+
+CHECKS_DIR = build/checks
+SCAN_DIR   = $(CHECKS_DIR)/scan
+XPROP_DIR  = $(CHECKS_DIR)/xprop
+EQUIV_DIR  = $(CHECKS_DIR)/equiv
+
+# Inputs
+# The routed block once it exists, else the placed one. The checks read what the flow has left
+# and never start a flow stage, so a missing input fails the check instead of rebuilding.
+LAYOUT_DB     = $(firstword $(wildcard $(BUILD_DIR)/final.odb) $(BUILD_DIR)/5_place.odb)
+LAYOUT_DEF    = $(firstword $(wildcard $(BUILD_DIR)/final.def) $(BUILD_DIR)/5_place.def)
+FINAL_NETLIST = $(wildcard $(BUILD_DIR)/final.v)
+EQUIV_LIBS    = $(SYNTH_LIBS) $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*)
+
+.PHONY: checks check_scan check_x check_slvt check_pins check_util equiv
+
+checks: check_scan check_x check_slvt check_pins check_util equiv
+
+$(CHECKS_DIR) $(SCAN_DIR) $(XPROP_DIR):
+	mkdir -p $@
+
+# Scan
+# The chains are traced from the layout, which also gives the netlist that is shifted.
+SCAN_TRACE = STAGE_INPUT=$(LAYOUT_DB) SCAN_DIR=$(SCAN_DIR) $(PNR_RUN) scripts/scan_shift_sim.tcl
+
+check_scan: | $(SCAN_DIR) $(LOG_DIR)
+	$(call run_stage,check_scan_trace,$(SCAN_TRACE))
+	$(call run_stage,check_scan,scripts/scan_shift_sim.sh $(SCAN_DIR))
+
+# Unknown outputs after reset
+check_x: | $(XPROP_DIR) $(LOG_DIR)
+	$(call run_stage,check_x,scripts/x_check.sh $(XPROP_DIR))
+
+# Layout targets
+check_slvt: | $(LOG_DIR)
+	$(call run_stage,check_slvt,STAGE_INPUT=$(LAYOUT_DB) $(PNR_RUN) scripts/slvt_share.tcl)
+
+check_pins: | $(LOG_DIR)
+	$(call run_stage,check_pins,STAGE_INPUT=$(LAYOUT_DB) $(PNR_RUN) scripts/pin_check.tcl)
+
+check_util: | $(CHECKS_DIR) $(LOG_DIR)
+	$(call run_stage,check_util,STAGE_INPUT=$(LAYOUT_DEF) CHECKS_DIR=$(CHECKS_DIR) $(PNR_RUN) scripts/utilization.tcl)
+
+# Equivalence of the last netlist with the RTL
+# Before the finishing stage writes final.v, the netlist comes from the placed database.
+equiv: | $(CHECKS_DIR) $(SCAN_DIR) $(LOG_DIR)
+ifeq ($(FINAL_NETLIST),)
+	$(call run_stage,check_scan_trace,$(SCAN_TRACE))
+	$(call run_stage,equiv,$(EQUIV_RUN) $(SCAN_DIR)/scan_netlist.v $(EQUIV_DIR))
+else
+	$(call run_stage,equiv,$(EQUIV_RUN) $(FINAL_NETLIST) $(EQUIV_DIR))
+endif

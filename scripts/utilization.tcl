@@ -1,0 +1,76 @@
+# Utilization: synthesized cell area plus macro area over the core area
+
+set target 58.0
+set tolerance 1.0
+
+# Synthesized netlist, with the core of the layout
+# The netlist is linked against the LEF views, and only the head of the layout DEF (outline,
+# rows and tracks) is read onto it, so no cell that the layout added is counted.
+foreach file [list $::env(SYNTH_NETLIST) $::env(STAGE_INPUT)] {
+  if {![file exists $file]} {
+    error "no input $file"
+  }
+}
+if {[file extension $::env(STAGE_INPUT)] ne ".def"} {
+  error "the core is read from a DEF, not from $::env(STAGE_INPUT)"
+}
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+  read_lef $lef
+}
+read_verilog $::env(SYNTH_NETLIST)
+link_design $::env(DESIGN_TOP)
+set head $::env(CHECKS_DIR)/utilization_head.def
+set source [open $::env(STAGE_INPUT)]
+set target_file [open $head w]
+set rows 0
+while {[gets $source line] >= 0} {
+  if {[regexp {^COMPONENTS } $line]} break
+  if {[regexp {^ROW } $line]} {
+    incr rows
+  }
+  puts $target_file $line
+}
+puts $target_file "END DESIGN"
+close $source
+close $target_file
+if {$rows == 0} {
+  puts "FAIL: no rows ahead of the components in $::env(STAGE_INPUT)"
+  exit 1
+}
+read_def -floorplan_initialize $head
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+# Areas
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+set macros 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    incr macros
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / ($dbu * $dbu)}]
+if {$cells == 0 || $core_area <= 0} {
+  puts "FAIL: no cells or no core"
+  exit 1
+}
+
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+puts [format "cells %d, %.2f um2; macros %d, %.2f um2; core %.3f x %.3f um, %.2f um2" \
+  $cells $cell_area $macros $macro_area [expr {[$core dx] / $dbu}] [expr {[$core dy] / $dbu}] $core_area]
+puts [format "utilization %.2f%% (target %.0f%% +-%.0f)" $utilization $target $tolerance]
+if {abs($utilization - $target) > $tolerance} {
+  puts "utilization: fail"
+  exit 1
+}
+puts "utilization: pass"
