@@ -860,7 +860,6 @@ module arosa_ppe_tb;
 
   int east_state = 0;
   int east_delay = 0;
-  int east_accesses = 0;
   logic east_write = 1'b0;
   logic [31:0] east_address = '0;
   logic [31:0] east_wdata = '0;
@@ -877,7 +876,6 @@ module arosa_ppe_tb;
             east_write = cfg_out_we;
             east_address = cfg_out_addr;
             east_wdata = cfg_out_wdata;
-            east_accesses++;
             if (east_expected.size() == 0) begin
               fail($sformatf("cfg_out: unexpected %s of 0x%08h", access_kind(cfg_out_we), cfg_out_addr));
             end else begin
@@ -1000,12 +998,10 @@ module arosa_ppe_tb;
   int record_skipped = 0;
   int records_taken = 0;
   longint records_dropped_total = 0;
-  longint last_record_cycle = 0;
 
   function automatic void take_record(logic [63:0] record);
     int group;
     records_taken++;
-    last_record_cycle = cycle;
     if (!records_open || record_group >= record_group_limit) begin
       fail($sformatf("pk_data: unexpected record 0x%016h", record));
       return;
@@ -1201,7 +1197,6 @@ module arosa_ppe_tb;
   longint load_accept_cycle [LOAD_CAPACITY];
   longint load_end_cycle [LOAD_CAPACITY];
   int beats_accepted = 0;
-  longint last_accept_cycle = 0;
 
   // Writes for load s, retried after a cfg_rst_n as software would retry them
   task automatic apply_config(input int load, input int epoch);
@@ -1308,7 +1303,6 @@ module arosa_ppe_tb;
         if (sb_in_ready) break;
       end
       beats_accepted++;
-      last_accept_cycle = cycle + 1;
 
       if (own) begin
         if (starts) begin
@@ -1934,6 +1928,14 @@ module arosa_ppe_tb;
     finish_segment(40000, "registers");
     check_counters(segment_groups, 0, "registers");
     expect_register(REG_STATUS, 32'h0, 32'h7, "after the last sub-band");
+
+    // Resets across a crossing at the functional cfg_clk period
+    sweep_rst_n_crossing();
+    sweep_cfg_rst_n_crossing(1'b0);
+    pulse_rst_n(8);
+    wait_clk_release();
+    shadow_reset();
+    check_reset_values("after traffic and a rst_n");
   endtask
 
   // Resets in each cycle of a register access crossing
@@ -2032,7 +2034,7 @@ module arosa_ppe_tb;
     logic [31:0] value;
     register_write(REG_NOISE_INIT, 32'h77);
     span = cycle - cfg_request_cycle;
-    for (int offset = 0; offset <= span; offset += 2) begin
+    for (int offset = 0; offset <= span; offset++) begin
       start_background_write(REG_NOISE_INIT, random_word());
       while (cycle < cfg_request_cycle + offset) @(negedge clk);
       fork
