@@ -40,6 +40,22 @@ report_stage 7_global_route_repaired
 
 # Detailed route
 detailed_route -output_drc $reports/7_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+# Hold on the extracted routes
+# The detailed route takes a few ps of the fast-corner hold that the global routes showed, so
+# hold is repaired on the extracted parasitics and the changed nets are routed again.
+set spef [file rootname $::env(STAGE_OUTPUT)].spef
+extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+write_spef $spef
+read_spef $spef
+report_stage 7_detailed_route
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+pad_hold $::env(HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $reports/7_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
 check_antennas -report_file $reports/7_route_antenna.rpt
 report_wire_length -summary -detailed_route
 report_wire_length -summary -detailed_route > $reports/7_route_wire_length.rpt
@@ -71,7 +87,6 @@ write_db $::env(STAGE_OUTPUT)
 
 # Timing on the extracted routes
 # One set of extraction rules serves both corners.
-set spef [file rootname $::env(STAGE_OUTPUT)].spef
 extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
 write_spef $spef
 read_spef $spef
