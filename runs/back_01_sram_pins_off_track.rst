@@ -38,27 +38,23 @@ router left four violations there, one for each pair of facing banks.
 Fix
 ---
 
-Both faults belong to the floorplan and are not fixed in it yet. To measure
-the clock tree and routing meanwhile, we ran the layout stages on a scratch
-copy of the floorplan script (not committed) that rounds each macro's y
-origin up to a multiple of 0.048 um and moves the column west of the centre
-line one site further west. The floorplan needs the same two rules: macro
-origins on the M4 pitch, and the inner columns either abutted or at least
-the M4 spacing apart.
+Both faults belong to the floorplan. To measure the clock tree and routing
+meanwhile, we ran the layout stages on a scratch copy of the floorplan
+script (not committed) that rounds each macro's y origin up to a multiple of
+0.048 um and moves the column west of the centre line one site further west.
+The floorplan has since taken the same two rules (SRAM origins on a 2.16 um
+step, which is whole M4 pitches and whole rows, and the inner columns one
+site apart), and the main flow now routes clean (back_04_first_clean_route).
 
-==========================================  =========  =========  =========
+==========================================  =========  =========  ==============
 run                                         back_07    back_08    back_09
-==========================================  =========  =========  =========
+==========================================  =========  =========  ==============
 floorplan                                   committed  y rounded  y rounded,
                                                                   columns apart
 SRAM pins without access                    1,515      0          0
 router violations                           stopped    4          0
 setup WNS at SS after routing (ps)          --         13.5       -2.2
-==========================================  =========  =========  =========
-
-Not checked
------------
+==========================================  =========  =========  ==============
 
 The scratch databases were not given to the sign-off command, whose
-configuration reads the main flow's ``final.def``. The main flow still stops
-in the detailed route.
+configuration reads the main flow's ``final.def``.

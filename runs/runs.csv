@@ -9,3 +9,5 @@ back_07,2026-12-25,global route,9.6,0.0,10.0,21,,29253,"current RTL on the main 
 back_08,2026-12-25,final,13.5,0.0,2.6,36,4,29016,"scratch floorplan with macro y on the M4 pitch; inner bank columns 0.020 um apart leave 4 M4 spacing violations"
 back_09,2026-12-25,final,-2.2,-2.2,4.3,22,0,29282,"scratch floorplan with the inner columns apart; clk insertion 275.1 ps skew 25.6 ps at SS"
 back_10,2026-12-25,final,-0.5,-0.5,5.7,27,0,29158,"second hold repair on the updated global routes, 10 ps setup margin; clk insertion 275.7 ps skew 26.9 ps at SS; GDS written"
+back_11,2026-12-25,final,14.9,0.0,6.2,33,0,30053,"main checkpoint with SRAM origins on the M4 pitch; first clean route; clk insertion 299.8 ps skew 41.9 ps at SS (back_04_first_clean_route.rst)"
+back_12,2026-12-25,final,14.9,0.0,13.8,33,0,30119,"hold repaired again on the extracted routes; clk insertion 299.9 ps skew 41.9 ps at SS; GDS written"
