@@ -34,12 +34,11 @@ module ppe_peak_detector (
   logic [39:0] input_half_sum;
   logic signed [40:0] input_even_over_floor;
   logic signed [40:0] input_odd_over_floor;
-  logic signed [40:0] input_half_over_floor;
   logic        input_rise_even;
   logic        input_rise_odd;
   logic [40:0] pair_sum;
   logic [35:0] floor_scaled;
-  logic signed [41:0] half_over_floor;
+  logic signed [40:0] half_over_floor;
 
   // Compare stage
   logic [47:0] noise;
@@ -84,12 +83,11 @@ module ppe_peak_detector (
   logic [11:0] dropped;
 
   // Input stage. The values are kept twice, so that the threshold compares and the mean
-  // select each have their own copy, and the candidates for the floor test of N are formed here.
+  // select each have their own copy, and two of the candidates for the floor test of N are
+  // formed here.
   assign pair_sum = 41'(value_even) + 41'(value_odd);
   assign floor_scaled = {noise_min, 4'd0};
 
-  // The mean of both bins less the floor is (V0 + V1 - 2 F) >> 1 in one three-term sum
-  assign half_over_floor = $signed({2'b00, value_even}) + $signed({2'b00, value_odd}) - $signed({5'd0, floor_scaled, 1'b0});
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -119,13 +117,14 @@ module ppe_peak_detector (
       input_half_sum <= pair_sum[40:1];
       input_even_over_floor <= $signed({1'b0, value_even}) - $signed(41'(floor_scaled));
       input_odd_over_floor <= $signed({1'b0, value_odd}) - $signed(41'(floor_scaled));
-      input_half_over_floor <= 41'(half_over_floor >>> 1);
       input_rise_even <= value_even > input_odd;
       input_rise_odd <= value_odd > value_even;
     end
   end
 
-  // Threshold and mean
+  // Threshold and mean. The half sum less the floor is formed here from its register, while the
+  // threshold compare decides which candidate is taken.
+  assign half_over_floor = $signed({1'b0, input_half_sum}) - $signed(41'(floor_scaled));
   assign threshold_wide = {16'd0, noise} << shift;
   assign threshold = threshold_wide[63:8];
   assign below_even = !input_clamped_even && 56'(input_compare_even) < threshold;
@@ -143,7 +142,7 @@ module ppe_peak_detector (
       rise_odd <= input_rise_odd;
       if (below_even && below_odd) begin
         mean <= input_half_sum;
-        mean_over_floor <= input_half_over_floor;
+        mean_over_floor <= half_over_floor;
       end else if (below_even) begin
         mean <= input_even;
         mean_over_floor <= input_even_over_floor;

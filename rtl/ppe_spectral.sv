@@ -3,6 +3,7 @@
 // table and waits for room before pulsing spec_go. In absorption mode the even bin is rotated by
 // R(ne) from one twiddle word a cycle, with phi stepped by exact second differences, and the odd
 // bin by R(ne) times the step rotation; bins wait in a delay line until the rotation is looked up.
+// Both modes use the same bin multipliers, since a sub-band has one mode.
 module ppe_spectral (
   input  logic         clk,
   input  logic         rst,
@@ -93,23 +94,32 @@ module ppe_spectral (
   logic [1:0]  quadrant;
   logic signed [15:0] cosine;
   logic signed [15:0] sine;
-  logic signed [16:0] rotation_re [4];
-  logic signed [16:0] rotation_im [4];
+  logic signed [16:0] rotation_value_re;
+  logic signed [16:0] rotation_value_im;
+  logic signed [16:0] rotation_negated_im;
+  logic signed [16:0] rotation_re [2];
+  logic signed [16:0] rotation_im [2];
+  logic signed [16:0] even_factor_re [2];
+  logic signed [16:0] even_factor_im [2];
 
   // Bin pipeline
-  logic [13:0]        valid;
-  logic [63:0]        even_delay [6];
-  logic [63:0]        odd_delay [10];
+  logic [14:0]        valid;
+  logic [63:0]        even_delay [5];
+  logic [63:0]        odd_delay [9];
   logic [23:0]        step_re;
   logic [23:0]        step_im;
   logic signed [33:0] even_re_low;
   logic signed [32:0] even_re_high;
+  logic signed [32:0] even_re_cross;
   logic signed [33:0] even_im_low;
   logic signed [32:0] even_im_high;
+  logic signed [32:0] even_im_cross;
   logic signed [35:0] even_low;
   logic signed [34:0] even_high;
-  logic signed [49:0] even_sum;
-  logic signed [34:0] even_value;
+  logic signed [34:0] even_cross;
+  logic signed [53:0] even_partial;
+  logic signed [34:0] even_high_delay;
+  logic signed [65:0] even_power;
   logic signed [40:0] odd_rr;
   logic signed [40:0] odd_ii;
   logic signed [40:0] odd_ri;
@@ -118,20 +128,22 @@ module ppe_spectral (
   logic signed [41:0] odd_sum_im;
   logic signed [18:0] odd_scaled_re;
   logic signed [18:0] odd_scaled_im;
-  logic signed [15:0] odd_rotation_re [2];
-  logic signed [15:0] odd_rotation_im [2];
-  logic signed [32:0] odd_re_low;
-  logic signed [31:0] odd_re_high;
-  logic signed [32:0] odd_im_low;
-  logic signed [31:0] odd_im_high;
-  logic signed [34:0] odd_low;
-  logic signed [33:0] odd_high;
-  logic signed [48:0] odd_product_sum;
-  logic signed [33:0] odd_value;
-  logic [62:0]        even_squares [2];
-  logic [62:0]        odd_squares [2];
-  logic [63:0]        even_power;
-  logic [63:0]        odd_power;
+  logic signed [15:0] odd_clamped_re;
+  logic signed [16:0] odd_negated_im;
+  logic signed [16:0] odd_factor_re [2];
+  logic signed [16:0] odd_factor_im [2];
+  logic signed [33:0] odd_re_low;
+  logic signed [32:0] odd_re_high;
+  logic signed [32:0] odd_re_cross;
+  logic signed [33:0] odd_im_low;
+  logic signed [32:0] odd_im_high;
+  logic signed [32:0] odd_im_cross;
+  logic signed [35:0] odd_low;
+  logic signed [34:0] odd_high;
+  logic signed [34:0] odd_cross;
+  logic signed [53:0] odd_partial;
+  logic signed [34:0] odd_high_delay;
+  logic signed [65:0] odd_power;
   logic [39:0]        even_result [4];
   logic               even_clamped [4];
   logic               bin_index_matches;
@@ -320,29 +332,38 @@ module ppe_spectral (
   assign cosine = entry[15:0];
   assign sine = entry[31:16];
 
-  // The rotation is kept in four copies: for the low halves of the even bin and the seeds, for
-  // its high halves, for the odd rotation's rr and ii products and for its ri and ir products.
-  // One register drove about a hundred digit gates and missed the clock.
+  always_comb begin
+    case (quadrant)
+      2'd0: begin
+        rotation_value_re = 17'(cosine);
+        rotation_value_im = -17'(sine);
+        rotation_negated_im = 17'(sine);
+      end
+      2'd1: begin
+        rotation_value_re = -17'(sine);
+        rotation_value_im = -17'(cosine);
+        rotation_negated_im = 17'(cosine);
+      end
+      2'd2: begin
+        rotation_value_re = -17'(cosine);
+        rotation_value_im = 17'(sine);
+        rotation_negated_im = -17'(sine);
+      end
+      default: begin
+        rotation_value_re = 17'(sine);
+        rotation_value_im = 17'(cosine);
+        rotation_negated_im = -17'(cosine);
+      end
+    endcase
+  end
+
+  // Two copies of the rotation feed the odd rotation's rr and ii products and its ri and ir
+  // products, and the first also the seeds. One register drove about a hundred digit gates and
+  // missed the clock.
   always_ff @(posedge clk) begin
-    for (int n = 0; n < 4; n++) begin
-      case (quadrant)
-        2'd0: begin
-          rotation_re[n] <= 17'(cosine);
-          rotation_im[n] <= -17'(sine);
-        end
-        2'd1: begin
-          rotation_re[n] <= -17'(sine);
-          rotation_im[n] <= -17'(cosine);
-        end
-        2'd2: begin
-          rotation_re[n] <= -17'(cosine);
-          rotation_im[n] <= 17'(sine);
-        end
-        default: begin
-          rotation_re[n] <= 17'(sine);
-          rotation_im[n] <= 17'(cosine);
-        end
-      endcase
+    for (int n = 0; n < 2; n++) begin
+      rotation_re[n] <= rotation_value_re;
+      rotation_im[n] <= rotation_value_im;
     end
   end
 
@@ -370,36 +391,54 @@ module ppe_spectral (
     .step_im    (step_im)
   );
 
-  // Bin pipeline. Stage 1 takes the bins, stage 5 meets the rotation and stage 14 is the output.
+  // Bin pipeline. Stage 1 takes the bins, stage 5 meets the rotation and stage 15 is the output.
   always_ff @(posedge clk) begin
     if (rst) begin
       valid <= '0;
     end else begin
-      valid <= {valid[12:0], state == SPECTRAL_RUN && bin_valid};
+      valid <= {valid[13:0], state == SPECTRAL_RUN && bin_valid};
     end
   end
 
   always_ff @(posedge clk) begin
     even_delay[0] <= bin_even;
     odd_delay[0] <= bin_odd;
-    for (int s = 1; s < 6; s++) begin
+    for (int s = 1; s < 5; s++) begin
       even_delay[s] <= even_delay[s - 1];
     end
-    for (int s = 1; s < 10; s++) begin
+    for (int s = 1; s < 9; s++) begin
       odd_delay[s] <= odd_delay[s - 1];
     end
   end
 
-  // Each component of a bin is split into an unsigned low and a signed high half, and each half
-  // gets its own product. A rotation bit then drives sixteen digit gates, not thirty-two, and the
-  // partial products carry over 23 bits instead of 38.
+  // Each component of a bin is split into an unsigned low half L and a signed high half H, and
+  // three products are formed: a factor times L, a factor times H, and H times L. In absorption
+  // mode the factors are the rotation, negated for the imaginary part so that the real and the
+  // imaginary products always add, and the cross product is not used. In magnitude mode the
+  // factors are L and H, which gives the square as H^2 2^32 + 2 H L 2^16 + L^2. A factor bit
+  // drives seventeen digit gates, and the partial products carry over 23 bits.
 
-  // Even bin: Re(X R(ne)), half products in stages 6 and 7, half sums in stage 8 and the
-  // rounded value in stage 9
+  // Even factors, loaded beside the fifth bin register
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 2; n++) begin
+      if (mode) begin
+        even_factor_re[n] <= rotation_value_re;
+        even_factor_im[n] <= rotation_negated_im;
+      end else if (n == 0) begin
+        even_factor_re[n] <= $signed({1'b0, even_delay[3][15:0]});
+        even_factor_im[n] <= $signed({1'b0, even_delay[3][47:32]});
+      end else begin
+        even_factor_re[n] <= 17'($signed(even_delay[3][31:16]));
+        even_factor_im[n] <= 17'($signed(even_delay[3][63:48]));
+      end
+    end
+  end
+
+  // Even bin products in stages 6 and 7
   ppe_spectral_product #(.A_WIDTH(17), .B_WIDTH(17), .DIGIT_WIDTH(6)) u_even_re_low (
     .clk     (clk),
     .enable  (1'b1),
-    .a       (rotation_re[0]),
+    .a       (even_factor_re[0]),
     .b       ($signed({1'b0, even_delay[4][15:0]})),
     .product (even_re_low)
   );
@@ -407,15 +446,23 @@ module ppe_spectral (
   ppe_spectral_product #(.A_WIDTH(17), .B_WIDTH(16), .DIGIT_WIDTH(6)) u_even_re_high (
     .clk     (clk),
     .enable  (1'b1),
-    .a       (rotation_re[1]),
+    .a       (even_factor_re[1]),
     .b       ($signed(even_delay[4][31:16])),
     .product (even_re_high)
+  );
+
+  ppe_spectral_product #(.A_WIDTH(16), .B_WIDTH(17), .DIGIT_WIDTH(6)) u_even_re_cross (
+    .clk     (clk),
+    .enable  (!mode),
+    .a       ($signed(even_delay[4][31:16])),
+    .b       ($signed({1'b0, even_delay[4][15:0]})),
+    .product (even_re_cross)
   );
 
   ppe_spectral_product #(.A_WIDTH(17), .B_WIDTH(17), .DIGIT_WIDTH(6)) u_even_im_low (
     .clk     (clk),
     .enable  (1'b1),
-    .a       (rotation_im[0]),
+    .a       (even_factor_im[0]),
     .b       ($signed({1'b0, even_delay[4][47:32]})),
     .product (even_im_low)
   );
@@ -423,20 +470,31 @@ module ppe_spectral (
   ppe_spectral_product #(.A_WIDTH(17), .B_WIDTH(16), .DIGIT_WIDTH(6)) u_even_im_high (
     .clk     (clk),
     .enable  (1'b1),
-    .a       (rotation_im[1]),
+    .a       (even_factor_im[1]),
     .b       ($signed(even_delay[4][63:48])),
     .product (even_im_high)
   );
 
+  ppe_spectral_product #(.A_WIDTH(16), .B_WIDTH(17), .DIGIT_WIDTH(6)) u_even_im_cross (
+    .clk     (clk),
+    .enable  (!mode),
+    .a       ($signed(even_delay[4][63:48])),
+    .b       ($signed({1'b0, even_delay[4][47:32]})),
+    .product (even_im_cross)
+  );
+
+  // Even half sums in stage 8. Stage 9 adds the high half (absorption) or the cross product
+  // (magnitude) to the low half, and stage 10 adds H^2 in magnitude mode.
   always_ff @(posedge clk) begin
-    even_low <= 36'(even_re_low) - 36'(even_im_low) + 36'sd16384;
-    even_high <= 35'(even_re_high) - 35'(even_im_high);
+    even_low <= 36'(even_re_low) + 36'(even_im_low) + (mode ? 36'sd16384 : 36'sd0);
+    even_high <= 35'(even_re_high) + 35'(even_im_high);
+    even_cross <= 35'(even_re_cross) + 35'(even_im_cross);
   end
 
-  assign even_sum = 50'(even_low) + (50'(even_high) <<< 16);
-
   always_ff @(posedge clk) begin
-    even_value <= 35'(even_sum >>> 15);
+    even_partial <= 54'(even_low) + (mode ? 54'(even_high) <<< 16 : 54'(even_cross) <<< 17);
+    even_high_delay <= even_high;
+    even_power <= (mode ? 66'sd0 : 66'(even_high_delay) <<< 32) + 66'(even_partial);
   end
 
   // Odd rotation: clamp16(round(R(ne) s(m))), products in stages 6 and 7, sums in stage 8 and
@@ -444,7 +502,7 @@ module ppe_spectral (
   ppe_spectral_product #(.A_WIDTH(17), .B_WIDTH(24), .DIGIT_WIDTH(6)) u_odd_rr (
     .clk     (clk),
     .enable  (1'b1),
-    .a       (rotation_re[2]),
+    .a       (rotation_re[0]),
     .b       ($signed(step_re)),
     .product (odd_rr)
   );
@@ -452,7 +510,7 @@ module ppe_spectral (
   ppe_spectral_product #(.A_WIDTH(17), .B_WIDTH(24), .DIGIT_WIDTH(6)) u_odd_ii (
     .clk     (clk),
     .enable  (1'b1),
-    .a       (rotation_im[2]),
+    .a       (rotation_im[0]),
     .b       ($signed(step_im)),
     .product (odd_ii)
   );
@@ -460,7 +518,7 @@ module ppe_spectral (
   ppe_spectral_product #(.A_WIDTH(17), .B_WIDTH(24), .DIGIT_WIDTH(6)) u_odd_ri (
     .clk     (clk),
     .enable  (1'b1),
-    .a       (rotation_re[3]),
+    .a       (rotation_re[1]),
     .b       ($signed(step_im)),
     .product (odd_ri)
   );
@@ -468,7 +526,7 @@ module ppe_spectral (
   ppe_spectral_product #(.A_WIDTH(17), .B_WIDTH(24), .DIGIT_WIDTH(6)) u_odd_ir (
     .clk     (clk),
     .enable  (1'b1),
-    .a       (rotation_im[3]),
+    .a       (rotation_im[1]),
     .b       ($signed(step_re)),
     .product (odd_ir)
   );
@@ -481,109 +539,110 @@ module ppe_spectral (
     odd_scaled_im <= odd_sum_im[41:23];
   end
 
-  // Two copies of the odd rotation, for the low and the high halves of the odd bin
+  // The imaginary part is clamped and negated in one step
+  always_comb begin
+    if (odd_scaled_re > 19'sd32767) begin
+      odd_clamped_re = 16'sd32767;
+    end else if (odd_scaled_re < -19'sd32768) begin
+      odd_clamped_re = -16'sd32768;
+    end else begin
+      odd_clamped_re = odd_scaled_re[15:0];
+    end
+    if (odd_scaled_im > 19'sd32767) begin
+      odd_negated_im = -17'sd32767;
+    end else if (odd_scaled_im < -19'sd32768) begin
+      odd_negated_im = 17'sd32768;
+    end else begin
+      odd_negated_im = 17'(-odd_scaled_im);
+    end
+  end
+
+  // Odd factors, loaded beside the ninth bin register
   always_ff @(posedge clk) begin
     for (int n = 0; n < 2; n++) begin
-      if (odd_scaled_re > 19'sd32767) begin
-        odd_rotation_re[n] <= 16'sd32767;
-      end else if (odd_scaled_re < -19'sd32768) begin
-        odd_rotation_re[n] <= -16'sd32768;
+      if (mode) begin
+        odd_factor_re[n] <= 17'(odd_clamped_re);
+        odd_factor_im[n] <= odd_negated_im;
+      end else if (n == 0) begin
+        odd_factor_re[n] <= $signed({1'b0, odd_delay[7][15:0]});
+        odd_factor_im[n] <= $signed({1'b0, odd_delay[7][47:32]});
       end else begin
-        odd_rotation_re[n] <= odd_scaled_re[15:0];
-      end
-      if (odd_scaled_im > 19'sd32767) begin
-        odd_rotation_im[n] <= 16'sd32767;
-      end else if (odd_scaled_im < -19'sd32768) begin
-        odd_rotation_im[n] <= -16'sd32768;
-      end else begin
-        odd_rotation_im[n] <= odd_scaled_im[15:0];
+        odd_factor_re[n] <= 17'($signed(odd_delay[7][31:16]));
+        odd_factor_im[n] <= 17'($signed(odd_delay[7][63:48]));
       end
     end
   end
 
-  // Odd bin: Re(X Rot), half products in stages 10 and 11, half sums in stage 12 and the
-  // rounded value in stage 13
-  ppe_spectral_product #(.A_WIDTH(16), .B_WIDTH(17), .DIGIT_WIDTH(6)) u_odd_re_low (
+  // Odd bin products in stages 10 and 11
+  ppe_spectral_product #(.A_WIDTH(17), .B_WIDTH(17), .DIGIT_WIDTH(6)) u_odd_re_low (
     .clk     (clk),
     .enable  (1'b1),
-    .a       (odd_rotation_re[0]),
+    .a       (odd_factor_re[0]),
     .b       ($signed({1'b0, odd_delay[8][15:0]})),
     .product (odd_re_low)
   );
 
-  ppe_spectral_product #(.A_WIDTH(16), .B_WIDTH(16), .DIGIT_WIDTH(6)) u_odd_re_high (
+  ppe_spectral_product #(.A_WIDTH(17), .B_WIDTH(16), .DIGIT_WIDTH(6)) u_odd_re_high (
     .clk     (clk),
     .enable  (1'b1),
-    .a       (odd_rotation_re[1]),
+    .a       (odd_factor_re[1]),
     .b       ($signed(odd_delay[8][31:16])),
     .product (odd_re_high)
   );
 
-  ppe_spectral_product #(.A_WIDTH(16), .B_WIDTH(17), .DIGIT_WIDTH(6)) u_odd_im_low (
+  ppe_spectral_product #(.A_WIDTH(16), .B_WIDTH(17), .DIGIT_WIDTH(6)) u_odd_re_cross (
+    .clk     (clk),
+    .enable  (!mode),
+    .a       ($signed(odd_delay[8][31:16])),
+    .b       ($signed({1'b0, odd_delay[8][15:0]})),
+    .product (odd_re_cross)
+  );
+
+  ppe_spectral_product #(.A_WIDTH(17), .B_WIDTH(17), .DIGIT_WIDTH(6)) u_odd_im_low (
     .clk     (clk),
     .enable  (1'b1),
-    .a       (odd_rotation_im[0]),
+    .a       (odd_factor_im[0]),
     .b       ($signed({1'b0, odd_delay[8][47:32]})),
     .product (odd_im_low)
   );
 
-  ppe_spectral_product #(.A_WIDTH(16), .B_WIDTH(16), .DIGIT_WIDTH(6)) u_odd_im_high (
+  ppe_spectral_product #(.A_WIDTH(17), .B_WIDTH(16), .DIGIT_WIDTH(6)) u_odd_im_high (
     .clk     (clk),
     .enable  (1'b1),
-    .a       (odd_rotation_im[1]),
+    .a       (odd_factor_im[1]),
     .b       ($signed(odd_delay[8][63:48])),
     .product (odd_im_high)
   );
 
+  ppe_spectral_product #(.A_WIDTH(16), .B_WIDTH(17), .DIGIT_WIDTH(6)) u_odd_im_cross (
+    .clk     (clk),
+    .enable  (!mode),
+    .a       ($signed(odd_delay[8][63:48])),
+    .b       ($signed({1'b0, odd_delay[8][47:32]})),
+    .product (odd_im_cross)
+  );
+
+  // Odd half sums in stage 12, partial sum in stage 13 and power in stage 14
   always_ff @(posedge clk) begin
-    odd_low <= 35'(odd_re_low) - 35'(odd_im_low) + 35'sd16384;
-    odd_high <= 34'(odd_re_high) - 34'(odd_im_high);
+    odd_low <= 36'(odd_re_low) + 36'(odd_im_low) + (mode ? 36'sd16384 : 36'sd0);
+    odd_high <= 35'(odd_re_high) + 35'(odd_im_high);
+    odd_cross <= 35'(odd_re_cross) + 35'(odd_im_cross);
   end
 
-  assign odd_product_sum = 49'(odd_low) + (49'(odd_high) <<< 16);
-
   always_ff @(posedge clk) begin
-    odd_value <= 34'(odd_product_sum >>> 15);
+    odd_partial <= 54'(odd_low) + (mode ? 54'(odd_high) <<< 16 : 54'(odd_cross) <<< 17);
+    odd_high_delay <= odd_high;
+    odd_power <= (mode ? 66'sd0 : 66'(odd_high_delay) <<< 32) + 66'(odd_partial);
   end
 
-  // Magnitude: squares of the even bin from stage 6 and of the odd bin from stage 10, summed
-  // in a stage of their own
-  ppe_spectral_square u_square_even_re (
-    .clk    (clk),
-    .value  (even_delay[5][31:0]),
-    .square (even_squares[0])
-  );
-
-  ppe_spectral_square u_square_even_im (
-    .clk    (clk),
-    .value  (even_delay[5][63:32]),
-    .square (even_squares[1])
-  );
-
-  ppe_spectral_square u_square_odd_re (
-    .clk    (clk),
-    .value  (odd_delay[9][31:0]),
-    .square (odd_squares[0])
-  );
-
-  ppe_spectral_square u_square_odd_im (
-    .clk    (clk),
-    .value  (odd_delay[9][63:32]),
-    .square (odd_squares[1])
-  );
-
-  always_ff @(posedge clk) begin
-    even_power <= 64'(even_squares[0]) + 64'(even_squares[1]);
-    odd_power <= 64'(odd_squares[0]) + 64'(odd_squares[1]);
-  end
-
-  // Spectral values; an absorption value is below 2^33, so only the magnitude can saturate
+  // Spectral values. In absorption mode the power register holds the rounding sum, whose bits
+  // from 15 up are u. An absorption value is below 2^33, so only the magnitude can saturate.
   always_ff @(posedge clk) begin
     if (mode) begin
-      even_result[0] <= even_value[34] ? 40'd0 : 40'(even_value[33:0]);
-      even_clamped[0] <= even_value[34];
+      even_result[0] <= even_power[65] ? 40'd0 : 40'(even_power[48:15]);
+      even_clamped[0] <= even_power[65];
     end else begin
-      even_result[0] <= even_power[63:62] != 2'b00 ? 40'hFF_FFFF_FFFF : even_power[61:22];
+      even_result[0] <= even_power[65:62] != 4'd0 ? 40'hFF_FFFF_FFFF : even_power[61:22];
       even_clamped[0] <= 1'b0;
     end
     for (int s = 1; s < 4; s++) begin
@@ -593,15 +652,15 @@ module ppe_spectral (
     out_value_even <= even_result[3];
     out_clamped_even <= even_clamped[3];
     if (mode) begin
-      out_value_odd <= odd_value[33] ? 40'd0 : 40'(odd_value[32:0]);
-      out_clamped_odd <= odd_value[33];
+      out_value_odd <= odd_power[65] ? 40'd0 : 40'(odd_power[48:15]);
+      out_clamped_odd <= odd_power[65];
     end else begin
-      out_value_odd <= odd_power[63:62] != 2'b00 ? 40'hFF_FFFF_FFFF : odd_power[61:22];
+      out_value_odd <= odd_power[65:62] != 4'd0 ? 40'hFF_FFFF_FFFF : odd_power[61:22];
       out_clamped_odd <= 1'b0;
     end
   end
 
-  assign out_valid = valid[13];
+  assign out_valid = valid[14];
 
   assign bin_index_matches = bin_index == {pair_count, 1'b0};
 
