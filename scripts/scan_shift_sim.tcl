@@ -46,6 +46,10 @@ proc driver_of {net} {
 }
 
 set chains [expr {$::env(SCAN_CHAINS)}]
+set ports [llength [lsearch -all -glob [lmap bterm [$block getBTerms] { $bterm getName }] {scan_out\[*\]}]]
+if {$ports != $chains} {
+  fail "$ports scan_out ports for $chains chains"
+}
 set lengths {}
 set parities {}
 set chained 0
@@ -130,7 +134,9 @@ if {![file exists $report]} {
       continue
     }
     incr rows
-    if {$chain >= $chains || [lindex $lengths $chain] != $count} {
+    if {$chain >= $chains} {
+      fail "$report lists chain $chain, beyond the $chains traced"
+    } elseif {[lindex $lengths $chain] != $count} {
       fail "chain $chain: report gives $count flops, the layout [lindex $lengths $chain]"
     }
   }
