@@ -8,9 +8,10 @@ XPROP_DIR  = $(CHECKS_DIR)/xprop
 EQUIV_DIR  = $(CHECKS_DIR)/equiv
 
 # Inputs
-# The routed block once it exists, else the placed one. The checks read what the flow has left
+# The latest checkpoint of the layout, from placement on. The checks read what the flow has left
 # and never start a flow stage, so a missing input fails the check instead of rebuilding.
-LAYOUT_DB     = $(firstword $(wildcard $(BUILD_DIR)/final.odb) $(BUILD_DIR)/5_place.odb)
+LAYOUT_DB     = $(firstword $(wildcard $(BUILD_DIR)/final.odb $(BUILD_DIR)/7_route.odb $(BUILD_DIR)/6_cts.odb) \
+                  $(BUILD_DIR)/5_place.odb)
 LAYOUT_DEF    = $(firstword $(wildcard $(BUILD_DIR)/final.def) $(BUILD_DIR)/5_place.def)
 FINAL_NETLIST = $(wildcard $(BUILD_DIR)/final.v)
 EQUIV_LIBS    = $(SYNTH_LIBS) $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*)
@@ -45,7 +46,7 @@ check_util: | $(CHECKS_DIR) $(LOG_DIR)
 	$(call run_stage,check_util,STAGE_INPUT=$(LAYOUT_DEF) CHECKS_DIR=$(CHECKS_DIR) $(PNR_RUN) scripts/utilization.tcl)
 
 # Equivalence of the last netlist with the RTL
-# Before the finishing stage writes final.v, the netlist comes from the placed database.
+# Before the finishing stage writes final.v, the netlist comes from the latest checkpoint.
 equiv: | $(CHECKS_DIR) $(SCAN_DIR) $(LOG_DIR)
 ifeq ($(FINAL_NETLIST),)
 	$(call run_stage,check_scan_trace,$(SCAN_TRACE))
