@@ -3,29 +3,29 @@ module ppe_divider (
   input  logic        clk,
   input  logic        rst,
   input  logic        start,
-  input  logic [35:0] remainder_start,
-  input  logic [33:0] divisor,
+  input  logic [32:0] remainder_start,
+  input  logic [32:0] divisor,
   input  logic [4:0]  steps,
   output logic        done,
-  output logic [33:0] quotient
+  output logic [31:0] quotient
 );
 
-  logic [33:0] divisor_q;
-  logic [35:0] divisor_triple;
-  logic [35:0] remainder;
+  logic [32:0] divisor_q;
+  logic [34:0] divisor_triple;
+  logic [32:0] remainder;
   logic [4:0]  steps_left;
   logic        preparing;
   logic        running;
-  logic [37:0] shifted;
-  logic [37:0] less_one;
-  logic [37:0] less_two;
-  logic [37:0] less_three;
+  logic [35:0] shifted;
+  logic [35:0] less_one;
+  logic [35:0] less_two;
+  logic [35:0] less_three;
 
   // Trial subtractions of one, two and three divisors
-  assign shifted = {remainder, 2'b00};
-  assign less_one = shifted - 38'(divisor_q);
-  assign less_two = shifted - {3'b000, divisor_q, 1'b0};
-  assign less_three = shifted - 38'(divisor_triple);
+  assign shifted = {1'b0, remainder, 2'b00};
+  assign less_one = shifted - 36'(divisor_q);
+  assign less_two = shifted - {2'b00, divisor_q, 1'b0};
+  assign less_three = shifted - 36'(divisor_triple);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -46,6 +46,8 @@ module ppe_divider (
     end
   end
 
+  // The remainder stays below the divisor, or equal to it when the reciprocal is clamped, so
+  // 33 bits hold it.
   always_ff @(posedge clk) begin
     if (start) begin
       divisor_q <= divisor;
@@ -53,21 +55,21 @@ module ppe_divider (
       steps_left <= steps;
       quotient <= '0;
     end else if (preparing) begin
-      divisor_triple <= 36'(divisor_q) + {1'b0, divisor_q, 1'b0};
+      divisor_triple <= 35'(divisor_q) + {1'b0, divisor_q, 1'b0};
     end else if (running) begin
       steps_left <= steps_left - 5'd1;
-      if (!less_three[37]) begin
-        remainder <= less_three[35:0];
-        quotient <= {quotient[31:0], 2'd3};
-      end else if (!less_two[37]) begin
-        remainder <= less_two[35:0];
-        quotient <= {quotient[31:0], 2'd2};
-      end else if (!less_one[37]) begin
-        remainder <= less_one[35:0];
-        quotient <= {quotient[31:0], 2'd1};
+      if (!less_three[35]) begin
+        remainder <= less_three[32:0];
+        quotient <= {quotient[29:0], 2'd3};
+      end else if (!less_two[35]) begin
+        remainder <= less_two[32:0];
+        quotient <= {quotient[29:0], 2'd2};
+      end else if (!less_one[35]) begin
+        remainder <= less_one[32:0];
+        quotient <= {quotient[29:0], 2'd1};
       end else begin
-        remainder <= shifted[35:0];
-        quotient <= {quotient[31:0], 2'd0};
+        remainder <= shifted[32:0];
+        quotient <= {quotient[29:0], 2'd0};
       end
     end
   end

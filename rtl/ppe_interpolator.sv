@@ -68,11 +68,11 @@ module ppe_interpolator (
 
   // Divider
   logic        divider_start;
-  logic [35:0] divider_remainder;
-  logic [33:0] divider_divisor;
+  logic [32:0] divider_remainder;
+  logic [32:0] divider_divisor;
   logic [4:0]  divider_steps;
   logic        divider_done;
-  logic [33:0] divider_quotient;
+  logic [31:0] divider_quotient;
 
   // Handoff
   logic        hand_valid;
@@ -139,8 +139,8 @@ module ppe_interpolator (
   // the divider is started, so it needs only six steps.
   always_comb begin
     divider_start = 1'b0;
-    divider_remainder = 36'(numerator_magnitude);
-    divider_divisor = 34'(denominator);
+    divider_remainder = 33'(numerator_magnitude);
+    divider_divisor = 33'(denominator);
     divider_steps = 5'd6;
     if (front_state == FRONT_SIGN) begin
       divider_start = denominator > 20'sd0 && {numerator_magnitude, 1'b0} < 18'(denominator);
@@ -149,8 +149,8 @@ module ppe_interpolator (
     // fn = 2^32, and every digit then comes out as 3, which gives the clamp to 2^32 - 1.
     if (front_state == FRONT_NORMALIZE) begin
       divider_start = 1'b1;
-      divider_remainder = 36'h1_0000_0000;
-      divider_divisor = 34'(normalized);
+      divider_remainder = 33'h1_0000_0000;
+      divider_divisor = normalized;
       divider_steps = 5'd16;
     end
   end
@@ -252,7 +252,7 @@ module ppe_interpolator (
       hand_index <= entry_index;
       hand_log_top <= entry_log_top;
       hand_exponent <= exponent;
-      hand_reciprocal <= divider_quotient[31:0];
+      hand_reciprocal <= divider_quotient;
       hand_counts <= entry_counts;
     end
   end
