@@ -1818,9 +1818,9 @@ module arosa_ppe_tb;
     check_table_word(1'b1, word, "table staging restored");
   endtask
 
-  // During the first pass: coefficient and calibration set writes while the FFT runs, then table accesses
-  // in the spectral phase, all undone before the second sub-band's first beat.
-  task automatic disturb_pass();
+  // During one pass: coefficient and calibration set writes while the FFT runs, then table accesses
+  // in the spectral phase, all undone before the next sub-band's first beat.
+  task automatic disturb_pass(input int pass);
     logic [31:0] saved [REGISTER_COUNT];
     logic [31:0] changed [REGISTER_COUNT];
     logic [31:0] status;
@@ -1831,7 +1831,7 @@ module arosa_ppe_tb;
     int coefficients [10] = '{REG_CTRL, REG_THRESH, REG_NOISE_INIT, REG_NOISE_MIN, REG_PHASE_C0, REG_PHASE_C1,
                               REG_PHASE_C2, REG_ROT_Q_RE, REG_ROT_Q_IM, REG_CAL_SELECT};
 
-    while (loads_finished < 1) @(negedge clk);
+    while (loads_finished < pass + 1) @(negedge clk);
     for (int address = 0; address < REGISTER_COUNT; address++) saved[address] = shadow[address];
     live_set = int'(saved[REG_CAL_SELECT][0]);
     idle_set = 1 - live_set;
@@ -1848,14 +1848,14 @@ module arosa_ppe_tb;
     end
     register_read(REG_STATUS, status);
     if (status[2:0] != 3'b011) begin
-      note($sformatf("STATUS reads 0x%08h after the coefficient writes, not busy in the FFT", status));
+      note($sformatf("STATUS reads 0x%08h after the coefficient writes, not busy in the FFT of pass %0d", status, pass));
     end
     check_table_word(1'b0, 17, "window read in the FFT");
 
     // Calibration sets, while the live set still names one of them
     register_read(REG_STATUS, status);
     if (status[2:0] != 3'b011 || !status[3 + live_set]) begin
-      fail($sformatf("STATUS reads 0x%08h in the FFT of the first pass, set %0d is in use", status, live_set));
+      fail($sformatf("STATUS reads 0x%08h in the FFT of pass %0d, set %0d is in use", status, pass, live_set));
     end
     begin
       logic [31:0] previous_value;
@@ -1887,7 +1887,7 @@ module arosa_ppe_tb;
       polls++;
     end
     if (phase_seen != 2) begin
-      fail("STATUS never showed the spectral phase during the first pass");
+      fail($sformatf("STATUS never showed the spectral phase during pass %0d", pass));
     end else begin
       check_table_word(1'b1, 200, "twiddle read in the spectral phase");
       check_table_word(1'b0, 255, "window read in the spectral phase");
@@ -1902,7 +1902,7 @@ module arosa_ppe_tb;
     foreach (coefficients[index]) begin
       register_write(coefficients[index], saved[coefficients[index]]);
     end
-    load_hold[1] = 1'b0;
+    load_hold[pass + 1] = 1'b0;
   endtask
 
   task automatic test_registers();
@@ -1920,11 +1920,12 @@ module arosa_ppe_tb;
     check_staging();
     check_unlisted_addresses();
 
-    open_segment(2);
+    // The third sub-band is the first in absorption mode.
+    open_segment(4);
     write_initial_config();
-    load_hold[1] = 1'b1;
+    load_hold[3] = 1'b1;
     start_stream();
-    disturb_pass();
+    disturb_pass(2);
     finish_segment(40000, "registers");
     check_counters(segment_groups, 0, "registers");
     expect_register(REG_STATUS, 32'h0, 32'h7, "after the last sub-band");
