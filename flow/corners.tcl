@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # SLVT cells for the tree buffers
-# Their LEF goes in ahead of the Liberty files, or their views are barred for want of a master.
+# Their LEF goes in ahead of the Liberty files, since cells without a LEF master become dont-use.
 set have_slvt 0
 foreach lib [[ord::get_db] getLibs] {
   if {[$lib findMaster [lindex $::env(CLOCK_TREE_BUFFERS) 0]] ne "NULL"} {

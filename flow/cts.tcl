@@ -4,6 +4,7 @@ source flow/corners.tcl
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_TRUNK_LAYERS)
 
+# Clock ports
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -31,8 +32,8 @@ foreach entry $sram_pins {
 puts "Clock tree: [llength $sram_pins] SRAM clock pins taken off the tree"
 
 # Tree
-# The tree is built with SLVT buffers only. The builder's own non-default rules stay off, the
-# trunk gets the double rule below once the tree stands.
+# The tree is built with SLVT buffers only. The builder's own non-default rules stay off,
+# because the trunk gets its rule below once the tree stands.
 unset_dont_use $::env(CLOCK_TREE_CELLS)
 clock_tree_synthesis -root_buf [lindex $::env(CLOCK_TREE_BUFFERS) 0] -buf_list $::env(CLOCK_TREE_BUFFERS) \
   -sink_clustering_enable -apply_ndr none
@@ -80,7 +81,8 @@ foreach entry $sram_pins {
 
 # Trunk rule
 # Nets of the tree that reach no register or SRAM are the trunk and its branches. They get
-# double width and spacing.
+# double spacing at the minimum width, since the layers' width tables allow no wire of twice the
+# minimum width.
 create_ndr -name clock_trunk -spacing *2
 set trunk_count 0
 foreach port $clock_ports {

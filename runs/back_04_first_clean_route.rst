@@ -59,3 +59,8 @@ reads the main flow's ``final.def``, which this scratch run does not write.
 Clock pin slew was not measured at the typical corner, and the tree
 builder's own figure is 46.5 ps at SS at the registers. The SDC sets no
 clock-path slew limit, so the clock check does not read slews.
+
+The finishing stage's own check that every row site holds a cell has not
+been seen to fail. On the bad inputs tried (fillers of one site left out,
+fillers of one Vt left out) the filler placement stopped first with an
+error of its own.
