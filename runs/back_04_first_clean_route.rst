@@ -41,9 +41,9 @@ skew within the 60 ps limit. The latest sink is an SRAM clock pin, which
 hangs on the nearest register leaf and so sees that leaf's wire on top of
 its own. The trunk rises from the clock pin in the west channel, with the
 root buffer next to the pin and the next level at mid-height of the
-channel. The four unit clock gates sit three levels down the tree, each with
-a subtree of its own, so they are not the cluster drivers that the plan
-describes. The 588 SLVT tree buffers are 0.6% of the 101,609 cells (fill,
+channel. The four unit clock gates sit three to six levels down the tree,
+each driving two to five tree buffers, so they are not the cluster drivers
+that the plan describes. The 588 SLVT tree buffers are 0.6% of the 101,609 cells (fill,
 taps and SRAMs not counted).
 
 The clock check was also run on the placed database, where it failed as it
