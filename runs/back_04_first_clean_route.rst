@@ -37,9 +37,12 @@ The clock check on the final database:
   cfg_clk     269      172.3      181.8        9.4        24  pass
 
 The insertion delay is within the 330 ps budget of the clocking plan and the
-skew within the 60 ps limit. The latest sink is an SRAM clock pin, which
-hangs on the nearest register leaf and so sees that leaf's wire on top of
-its own. The trunk rises from the clock pin in the west channel, with the
+skew within the 60 ps limit. The latest sink is an SRAM clock pin, only
+1.4 ps after the latest register, and the registers alone spread over
+40.5 ps, so the SRAM pins hung on the register leaves add almost nothing to
+the skew. In a scratch reading of the same database, the registers at the
+stream and peak ports were between 9.3 ps before and 13.6 ps after the mean
+arrival at SS. The trunk rises from the clock pin in the west channel, with the
 root buffer next to the pin and the next level at mid-height of the
 channel. The four unit clock gates sit three to six levels down the tree,
 each driving two to five tree buffers, so they are not the cluster drivers
