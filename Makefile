@@ -75,3 +75,7 @@ ci:
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# Clock tree, routing and finishing, then the project's own checks
+include flow/back.mk
+include scripts/checks.mk
