@@ -93,7 +93,7 @@ module x_check_tb;
   // Handshake outputs and scan_out must be known in every cycle. A payload port must be known
   // while its handshake offers it, because datapath registers have no reset and may hold X
   // while their port is idle.
-  int idle_payload = 0;
+  int idle_unknown [string];
   int offered_beats = 0;
   int offered_requests = 0;
   int offered_answers = 0;
@@ -141,9 +141,14 @@ module x_check_tb;
     if ($isunknown(scan_out)) begin
       report("scan_out", $sformatf("%b", scan_out), "");
     end
-    if (rst_n && cfg_rst_n && $isunknown({sb_out_data, sb_out_tag, pk_data, cfg_in_rdata, cfg_out_we,
-                                          cfg_out_addr, cfg_out_wdata})) begin
-      idle_payload++;
+    if (rst_n && cfg_rst_n) begin
+      if ($isunknown(sb_out_data)) idle_unknown["sb_out_data"]++;
+      if ($isunknown(sb_out_tag)) idle_unknown["sb_out_tag"]++;
+      if ($isunknown(pk_data)) idle_unknown["pk_data"]++;
+      if ($isunknown(cfg_in_rdata)) idle_unknown["cfg_in_rdata"]++;
+      if ($isunknown(cfg_out_we)) idle_unknown["cfg_out_we"]++;
+      if ($isunknown(cfg_out_addr)) idle_unknown["cfg_out_addr"]++;
+      if ($isunknown(cfg_out_wdata)) idle_unknown["cfg_out_wdata"]++;
     end
   end
 
@@ -219,7 +224,9 @@ module x_check_tb;
     $display("%t: local read", $realtime);
     repeat (CHECK_CYCLES) @(posedge clk);
 
-    $display("payload ports unknown while idle in %0d clk cycles", idle_payload);
+    foreach (idle_unknown[name]) begin
+      $display("%s unknown while idle in %0d clk cycles", name, idle_unknown[name]);
+    end
     $display("offered under a handshake: %0d beat cycles, %0d request cycles, %0d answer cycles",
              offered_beats, offered_requests, offered_answers);
     if (offered_beats == 0 || offered_requests == 0 || offered_answers == 0) begin
