@@ -25,6 +25,7 @@ module ppe_peak_detector (
   // Input stage
   logic        input_valid;
   logic [10:0] input_pair;
+  logic        input_first;
   logic [39:0] input_even;
   logic [39:0] input_odd;
   logic [39:0] input_compare_even;
@@ -49,6 +50,7 @@ module ppe_peak_detector (
 
   logic        compare_valid;
   logic [10:0] compare_pair;
+  logic        compare_first;
   logic [39:0] compare_even;
   logic [39:0] compare_odd;
   logic [39:0] mean;
@@ -108,6 +110,7 @@ module ppe_peak_detector (
   always_ff @(posedge clk) begin
     if (bin_valid) begin
       input_pair <= pair_count;
+      input_first <= pair_count == 11'd0;
       input_even <= value_even;
       input_odd <= value_odd;
       input_compare_even <= value_even;
@@ -133,6 +136,7 @@ module ppe_peak_detector (
   always_ff @(posedge clk) begin
     if (input_valid) begin
       compare_pair <= input_pair;
+      compare_first <= input_first;
       compare_even <= input_even;
       compare_odd <= input_odd;
       any_below <= below_even || below_odd;
@@ -167,9 +171,10 @@ module ppe_peak_detector (
     end
   end
 
-  // Peak rule at indices 2c and 2c-1 of pair c
-  assign peak_even = compare_valid && compare_pair != 11'd0 && above_even && rise_even && !rise_odd;
-  assign peak_odd = compare_valid && compare_pair != 11'd0 && previous_above_odd && previous_rise_odd && !rise_even;
+  // Peak rule at indices 2c and 2c-1 of pair c. The first pair is flagged a stage ahead,
+  // because the peak select drives the log2 inputs and has no time for an 11-bit compare.
+  assign peak_even = compare_valid && !compare_first && above_even && rise_even && !rise_odd;
+  assign peak_odd = compare_valid && !compare_first && previous_above_odd && previous_rise_odd && !rise_even;
 
   always_ff @(posedge clk) begin
     if (compare_valid) begin
