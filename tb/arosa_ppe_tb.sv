@@ -1185,6 +1185,7 @@ module arosa_ppe_tb;
   bit stream_running = 1'b0;
   int gap_percent = 0;
   int gap_max = 0;
+  int withdraw_percent = 0;
   int loads_accepted = 0;
   int loads_finished = 0;
   int segment_loads = 0;
@@ -1249,6 +1250,7 @@ module arosa_ppe_tb;
       bit own;
       bit starts;
       bit offered;
+      int withdrawn;
       beat = beat_at(position);
       own = beat_own[position];
       starts = own && (load + 1 < load_count) && load_first_beat[load + 1] == position;
@@ -1288,6 +1290,7 @@ module arosa_ppe_tb;
       end
 
       offered = 1'b0;
+      withdrawn = 0;
       forever begin
         @(negedge clk);
         if (epoch != stream_epoch) begin
@@ -1295,12 +1298,18 @@ module arosa_ppe_tb;
           stream_running = 1'b0;
           return;
         end
+        if (withdrawn > 0) begin
+          withdrawn--;
+          drive_idle();
+          continue;
+        end
         sb_in_valid = 1'b1;
         sb_in_data = beat[63:0];
         sb_in_tag = beat[72:64];
         if (starts && !offered) load_offer_cycle[load + 1] = cycle;
         offered = 1'b1;
         if (sb_in_ready) break;
+        if (withdraw_percent > 0 && random_below(100) < withdraw_percent) withdrawn = 1 + random_below(3);
       end
       beats_accepted++;
 
@@ -1465,19 +1474,24 @@ module arosa_ppe_tb;
 
   // Resets
 
+  // Both edges of a pulse fall at a random point of the half cycle before a rising clock edge.
   task automatic pulse_rst_n(input int low_cycles);
     @(negedge clk);
+    #(real'(random_below(90)) * clk_ns / 200.0 * 1ns);
     rst_n = 1'b0;
     repeat (3) @(negedge clk);
     close_traffic();
     repeat (low_cycles - 3) @(negedge clk);
+    #(real'(random_below(90)) * clk_ns / 200.0 * 1ns);
     rst_n = 1'b1;
   endtask
 
   task automatic pulse_cfg_rst_n(input int low_cycles);
     @(negedge cfg_clk);
+    #(real'(random_below(90)) * cfg_ns / 200.0 * 1ns);
     cfg_rst_n = 1'b0;
     repeat (low_cycles) @(negedge cfg_clk);
+    #(real'(random_below(90)) * cfg_ns / 200.0 * 1ns);
     cfg_rst_n = 1'b1;
   endtask
 
@@ -1640,6 +1654,7 @@ module arosa_ppe_tb;
     out_stall_max = 200;
     gap_percent = 10;
     gap_max = 6;
+    withdraw_percent = 20;
     run_case_segment(3, "backpressure", 60000);
     check_counters(segment_groups, 0, "backpressure");
   endtask
