@@ -20,7 +20,7 @@ COMMON_SDC   = constraints/arosa_ppe_common.sdc
 # RTL files, from the design description once it exists
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv))
 
-.PHONY: all synth floorplan pdn scan place check_floorplan ci clean
+.PHONY: all synth floorplan pdn scan place check_floorplan power_sources check_power_sources signoff ci clean
 
 all: place
 
@@ -68,6 +68,23 @@ $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/4_scan.odb.sum flow/place.tcl flow/scan_s
 # Floorplan and scan targets on the placed block
 check_floorplan: $(BUILD_DIR)/5_place.odb scripts/check_floorplan.tcl | $(LOG_DIR) $(REPORTS_DIR)
 	$(call run_stage,check_floorplan,STAGE_INPUT=$< $(PNR_RUN) scripts/check_floorplan.tcl)
+
+# Sign-off feed points
+# The committed list must match the grid that the flow built; power_sources writes it anew.
+power_sources: $(BUILD_DIR)/3_pdn.odb
+	python3 scripts/power_sources.py $(REPORTS_DIR)/3_pdn_landing.rpt signoff/arosa_ppe.power.toml
+
+check_power_sources: $(BUILD_DIR)/3_pdn.odb
+	python3 scripts/power_sources.py $(REPORTS_DIR)/3_pdn_landing.rpt $(BUILD_DIR)/power_sources.toml
+	cmp $(BUILD_DIR)/power_sources.toml signoff/arosa_ppe.power.toml
+
+# Full sign-off: the layout to GDS, the sign-off command, then the project's own checks
+SIGNOFF_OUT ?= build/signoff/arosa_ppe
+signoff: finish check_power_sources
+	status=0; \
+	signoff run signoff/arosa_ppe.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) -k checks check_clock check_floorplan || status=1; \
+	exit $$status
 
 # Continuous integration
 ci:

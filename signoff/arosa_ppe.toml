@@ -1,5 +1,5 @@
 # Sign-off configuration of the arosa_ppe level
-include = "signoff/arosa_ppe.limits.toml"
+include = ["signoff/arosa_ppe.limits.toml", "signoff/arosa_ppe.power.toml"]
 design = "design.json"
 patience = 3
 
