@@ -23,7 +23,6 @@
     "rtl/ppe_regfile.sv",
     "rtl/ppe_reset_sync.sv",
     "rtl/ppe_spectral.sv",
-    "rtl/ppe_spectral_square.sv",
     "rtl/ppe_spectral_product.sv",
     "rtl/ppe_spectral_step.sv",
     "rtl/ppe_sram_256x128.sv",

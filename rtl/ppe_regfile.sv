@@ -183,10 +183,27 @@ module ppe_regfile #(
     end
   end
 
+  logic tag_capture;
+
   // Live set
+  // The stream port registers the new tag on the first beat's edge, so the tag is taken one
+  // cycle after the rest of the live set.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_capture <= 1'b0;
+    end else begin
+      tag_capture <= load_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag_capture) begin
+      live_tag <= load_tag;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (load_start) begin
-      live_tag        <= load_tag;
       live_mode       <= ctrl_mode;
       live_k          <= thresh_k;
       live_noise_init <= noise_init;
