@@ -168,7 +168,9 @@ def case_workload(tables):
     case.write(2, "CTRL", 0b11)
     case.write(2, "NOISE_INIT", WORKLOAD_ABSORPTION_NOISE)
 
-    tags = [0, 8, 16, 24]
+    # A stretch of the scan above tag 256, so that the peaks reach the divider and the calibration
+    # with their own frequency (below tag 32 f stays at its floor).
+    tags = [256, 264, 272, 280]
     for number, tag in enumerate(tags):
         absorption = number >= 2
         live = absorption_live(noise_init=WORKLOAD_ABSORPTION_NOISE) if absorption else live_defaults()
@@ -183,9 +185,8 @@ def case_workload(tables):
     case.notes.append("Own sub-bands 0 and 1 are in magnitude mode. CTRL = 3 and NOISE_INIT = %d (when = 2) switch "
                       "2 and 3 to absorption mode, starting N near the level of their unclamped noise bins."
                       % WORKLOAD_ABSORPTION_NOISE)
-    case.notes.append("CAL_A0 = %d and CAL_B0 = %d. All tags of this case lie below 32, where f stays at its "
-                      "floor of 2^29, so every peak record carries mz = %d." % (
-                          CAL_A, CAL_B - (1 << 32), floor_mz(CAL_A, CAL_B)))
+    case.notes.append("CAL_A0 = %d and CAL_B0 = %d. The own tags 256 to 280 lie far above the floor of f "
+                      "(tag 32), so every peak's mz follows its own frequency." % (CAL_A, CAL_B - (1 << 32)))
     case.notes.append("280 forwarded beats (tags own+1 to own+7) follow each own sub-band but the last, so the next "
                       "own sub-band is offered without a gap. subband_cycles is measured on this case.")
     return case
