@@ -126,11 +126,14 @@ module arosa_ppe_tb;
     $finish;
   endfunction
 
+  // Past the limit failures are counted but not printed, so the run still reaches its figures.
   function automatic void fail(string message);
     error_count++;
-    $display("BENCH FAIL at %0.3f ns: %s", now_ns(), message);
-    if (error_count >= ERROR_LIMIT) begin
-      finish_run();
+    if (error_count <= ERROR_LIMIT) begin
+      $display("BENCH FAIL at %0.3f ns: %s", now_ns(), message);
+    end
+    if (error_count == ERROR_LIMIT) begin
+      $display("note at %0.3f ns: further failures are counted, not printed", now_ns());
     end
   endfunction
 
