@@ -32,7 +32,11 @@ foreach lib [concat $::env(FAST_LIBS) $::env(CLOCK_TREE_FAST_LIBS)] {
 proc read_constraints {} {
   read_sdc $::env(FUNC_SDC)
   unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports {scan_en scan_in*}]
+  # The scan inputs keep their hold check, so that hold repair also covers the shift paths into
+  # the scan flops; their setup belongs to the 10 ns shift clock and is cut here.
+  unset_path_exceptions -from [get_ports scan_in*]
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -from [get_ports scan_en]
   set_false_path -to [get_ports scan_out*]
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]

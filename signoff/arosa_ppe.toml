@@ -74,3 +74,33 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.u_sync.stage1"]
+reason = "asynchronous reset input, asserted and released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset_sync.u_sync.stage1", "u_cfg_cdc.u_cfg_active_sync.stage1"]
+reason = "asynchronous reset input; the clk side also synchronizes it to hold off new accesses during a cfg_clk reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_chain.local_req", "u_cfg_cdc.clk_ack"]
+reason = "four-phase request and acknowledge of a local register access, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_chain.local_we", "u_cfg_chain.local_addr", "u_cfg_chain.local_wdata"]
+to = ["u_cfg_cdc.access_we", "u_cfg_cdc.access_addr", "u_cfg_cdc.access_wdata"]
+reason = "access held stable on cfg_clk from before the request rises until the acknowledge is seen; taken on clk when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.response_data"]
+to = ["u_cfg_chain.cfg_in_rdata"]
+reason = "read data held on clk while the acknowledge is high; taken on cfg_clk when the synchronized acknowledge rises"
