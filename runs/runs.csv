@@ -11,3 +11,5 @@ back_09,2026-12-25,final,-2.2,-2.2,4.3,22,0,29282,"scratch floorplan with the in
 back_10,2026-12-25,final,-0.5,-0.5,5.7,27,0,29158,"second hold repair on the updated global routes, 10 ps setup margin; clk insertion 275.7 ps skew 26.9 ps at SS; GDS written"
 back_11,2026-12-25,final,14.9,0.0,6.2,33,0,30053,"main checkpoint with SRAM origins on the M4 pitch; first clean route; clk insertion 299.8 ps skew 41.9 ps at SS (back_04_first_clean_route.rst)"
 back_12,2026-12-25,final,14.9,0.0,13.8,33,0,30119,"hold repaired again on the extracted routes; clk insertion 299.9 ps skew 41.9 ps at SS; GDS written"
+main_01,2026-12-25,placement,-207.7,-56200,,,,,"four lanes, first whole synthesis: 93,921 cells synthesized, 102,145 placed (main_01_lanes.rst)"
+main_02,2026-12-25,placement,-85.0,-31330.7,,,,27096,"two lanes: 74,881 cells synthesized; LANES set to 2 (main_01_lanes.rst)"
