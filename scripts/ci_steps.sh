@@ -31,21 +31,24 @@ signoff_step() {
   signoff run signoff/arosa_ppe.toml --out "$out" "$@"
 }
 
-# Function: lock, design description and the testbench on the RTL
-step function signoff_step build/ci/signoff_function --only "${CI_FUNCTION_CHECKS:-lock,design,bench}"
+# Function: lock, design description, the testbench on the RTL, mutants and coverage
+step function signoff_step build/ci/signoff_function --only lock,design,bench,mutants,coverage
 
-# Flow at full size, as far as it goes
-step flow make ${CI_FLOW_TARGET:-place}
+# Flow at full size through detailed routing, fill and the GDS
+step flow make finish
 
 # Constraints and taps on the placed block
 step early signoff_step build/ci/signoff_early --early build/arosa_ppe/5_place.def
 
+# Routed block: constraints that match nothing or leave endpoints open, macros, supplies,
+# router violations and open nets, slack in both modes at both corners
+step layout signoff_step build/ci/signoff_layout --only constrained,sdc,exceptions,macros,grid,routing,slack
+
 # Floorplan and scan targets
 step floorplan make check_floorplan
 
-for extra in ${CI_EXTRA_TARGETS:-}; do
-  step "$extra" make "$extra"
-done
+# Last netlist of the flow against the RTL
+step equivalence make equiv
 
 echo
 if ((failed)); then
