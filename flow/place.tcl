@@ -12,9 +12,9 @@ source flow/scan_stitch.tcl
 # Timing-driven placement
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
 
-# Input buffers
-# Sign-off wants a buffer between each switching input and the logic behind it.
-buffer_ports -inputs
+# Port buffers
+# Sign-off wants a buffer between each switching port and the logic behind it.
+buffer_ports -inputs -outputs
 
 # Repair
 # The scan enable reaches every flop, so this is also where it gets its buffer tree.

@@ -1106,6 +1106,7 @@ module arosa_ppe_tb;
   // Peak port and stream output, sampled and driven at the clk negedge
 
   bit clk_checks_armed = 1'b0;
+  bit clk_started = 1'b0;
   logic pk_valid_last = 1'b0;
   logic pk_ready_last = 1'b0;
   logic [63:0] pk_data_last = '0;
@@ -1157,7 +1158,7 @@ module arosa_ppe_tb;
     end
 
     // A beat is checked against the 3-cycle limit only when sb_out_ready has been high since well before it entered.
-    if (sb_out_valid && !(out_valid_last && !out_ready_last) && forward_expected.size() > 0) begin
+    if (clk_started && sb_out_valid && !(out_valid_last && !out_ready_last) && forward_expected.size() > 0) begin
       longint latency;
       latency = cycle - forward_expected[0].accepted;
       if (forward_expected[0].accepted - 8 > out_ready_low_cycle) begin
@@ -1169,8 +1170,10 @@ module arosa_ppe_tb;
       end
     end
 
-    if (pk_valid && pk_ready) take_record(pk_data);
-    if (sb_out_valid && sb_out_ready) take_forward(sb_out_tag, sb_out_data);
+    // Outputs are judged only once the first reset has acted: before it they hold the power-up state.
+    if (clk_active()) clk_started = 1'b1;
+    if (clk_started && pk_valid && pk_ready) take_record(pk_data);
+    if (clk_started && sb_out_valid && sb_out_ready) take_forward(sb_out_tag, sb_out_data);
 
     clk_checks_armed = clk_active();
     pk_valid_last = pk_valid;
