@@ -231,14 +231,20 @@ module ppe_regfile #(
     end
   end
 
-  // Table staging
+  // Table staging. Each part writes a fixed slice, because a part-select at a
+  // variable base turns into a negative-base part-select in the netlist that
+  // Yosys writes, and Verilator reads that select as if its base were zero.
   logic [95:0] staging;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       staging <= 96'd0;
     end else if (access_valid && access_we && table_space && (part != 2'd3)) begin
-      staging[32*part +: 32] <= access_wdata;
+      case (part)
+        2'd0:    staging[31:0] <= access_wdata;
+        2'd1:    staging[63:32] <= access_wdata;
+        default: staging[95:64] <= access_wdata;
+      endcase
     end
   end
 
