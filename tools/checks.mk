@@ -10,7 +10,9 @@ SIM_SEED          = --seed
 SIM_NETLIST_FLAGS = -nospecify
 
 # Equivalence
-# tools/equiv.sh writes the reference and the job from tools/equiv.yaml.in and runs the proof.
-EQUIV_RUN         = tools/equiv.sh
-EQUIV_THREADS     = 4
-EQUIV_WALL_S      = 3600
+# tools/equiv.sh writes the reference and both jobs from tools/equiv_*.yaml.in and runs the proofs.
+# The two budgets add up to 14 minutes, so the check fits its share of the CI run.
+EQUIV_RUN            = tools/equiv.sh
+EQUIV_THREADS        = 4
+EQUIV_RTL_WALL_S     = 600
+EQUIV_NETLIST_WALL_S = 240

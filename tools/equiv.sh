@@ -3,11 +3,22 @@
 set -euo pipefail
 
 netlist=$1
-work=$2
-for file in "$netlist" tools/equiv.yaml.in; do
+synth_netlist=$2
+work=$3
+for file in "$netlist" "$synth_netlist" "$SYNTH_STAGES/ladder.txt" "$SYNTH_STAGES/hints.lec" \
+    tools/equiv_rtl.yaml.in tools/equiv_netlist.yaml.in; do
   if [[ ! -f $file ]]; then
     echo "equiv: no $file" >&2
     exit 1
+  fi
+done
+
+# Age of the synthesized netlist
+# A netlist synthesized from older RTL can end with no answer (exit 2) rather than a
+# difference, so RTL files newer than the netlist are named before the proof starts.
+for file in $RTL_FILES; do
+  if [[ $file -nt $synth_netlist ]]; then
+    echo "equiv: $file is newer than $synth_netlist, which may not be synthesized from it"
   fi
 done
 
@@ -15,7 +26,7 @@ done
 # real folder with every input one level below.
 mkdir -p "$work"
 work=$(readlink -f "$work")
-rm -rf "$work/in"
+rm -rf "$work/in" "$work"/*.json "$work"/*.log "$work"/*.yaml "$work"/*.out
 mkdir -p "$work/in"
 
 # Reference from the RTL, without the scan outputs that layout adds
@@ -33,8 +44,9 @@ if grep -Eq '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings"; th
   golden_x=dont_care
 fi
 
-# Netlist copy with scan_out made an internal wire
-python3 - "$netlist" "$work/in/net.v" <<'PYTHON'
+# Netlist copies with scan_out made an internal wire
+strip_scan_out() {
+  python3 - "$1" "$2" <<'PYTHON'
 import re
 import sys
 
@@ -43,31 +55,62 @@ header_end = text.index(");")
 header = text[:header_end]
 ports, count = re.subn(r",\s*scan_out\b|\bscan_out\s*,", "", header, count=1)
 if count != 1:
-    sys.exit("equiv: scan_out is not in the netlist's port list")
-body, count = re.subn(r"\boutput\s+(\[15:0\]\s+)scan_out\s*;", r"wire \1scan_out;", text[header_end:], count=1)
+    sys.exit(f"equiv: scan_out is not in the port list of {sys.argv[1]}")
+body = text[header_end:]
+replacement = r"wire \1scan_out;"
+if re.search(r"\bwire\s+\[15:0\]\s+scan_out\s*;", body):
+    replacement = ""
+body, count = re.subn(r"\boutput\s+(\[15:0\]\s+)scan_out\s*;", replacement, body, count=1)
 if count != 1:
-    sys.exit("equiv: no output declaration of scan_out in the netlist")
+    sys.exit(f"equiv: no output declaration of scan_out in {sys.argv[1]}")
 open(sys.argv[2], "w").write(ports + body)
 PYTHON
+}
+strip_scan_out "$synth_netlist" "$work/in/synth.v"
+strip_scan_out "$netlist" "$work/in/last.v"
 
 # Synthesis stages as search hints
 cp -r "$SYNTH_STAGES" "$work/in/stages"
 
-# Job
+# Jobs
 libs=$(printf "'%s', " $EQUIV_LIBS)
-sed -e "s|@TOP@|$DESIGN_TOP|g" -e "s|@LIBS@|${libs%, }|" -e "s|@GOLDEN_X@|$golden_x|" \
-  -e "s|@THREADS@|$EQUIV_THREADS|" -e "s|@WALL@|$EQUIV_WALL_S|" tools/equiv.yaml.in > "$work/job.yaml"
+for job in rtl netlist; do
+  sed -e "s|@TOP@|$DESIGN_TOP|g" -e "s|@LIBS@|${libs%, }|" -e "s|@GOLDEN_X@|$golden_x|" \
+    -e "s|@THREADS@|$EQUIV_THREADS|" tools/equiv_$job.yaml.in > "$work/$job.yaml"
+done
+sed -i "s|@WALL@|$EQUIV_RTL_WALL_S|" "$work/rtl.yaml"
+sed -i "s|@WALL@|$EQUIV_NETLIST_WALL_S|" "$work/netlist.yaml"
 
-# Proof
-# Only exit 0 is a proof. 1 is a difference, 2 no answer within the budget, and 3 to 5 a
-# refused input or a tool that could not run.
-status=0
-(cd "$work" && eqcheck --config job.yaml) > "$work/equiv.log" 2>&1 || status=$?
-tail -n 20 "$work/equiv.log"
-case $status in
-  0) echo "equiv: pass ($netlist, golden_x $golden_x)" ;;
-  1) echo "equiv: fail, the netlist differs from the RTL" ;;
-  2) echo "equiv: fail, no answer (undecided, or the budget of ${EQUIV_WALL_S} s ran out)" ;;
-  *) echo "equiv: fail, exit $status (input refused or tool error)" ;;
-esac
-exit $(( status == 0 ? 0 : 1 ))
+# Proofs
+# The last netlist is paired with the synthesized one register by register, and the synthesized
+# netlist is proved against the RTL with the stage files that were written with it. Only exit 0
+# is a proof. 1 is a difference, 2 no answer within the budget, and 3 to 5 a refused input or a
+# tool that could not run. Both jobs run, so a failing run reports on each.
+prove() {
+  local job=$1
+  local what=$2
+  local status=0
+  local start=$SECONDS
+  (cd "$work" && eqcheck --config "$job.yaml") > "$work/$job.out" 2>&1 || status=$?
+  grep -E 'Verdict|diagnosis' "$work/$job.out" | cut -c 1-400 || true
+  local wall=$(( SECONDS - start ))
+  case $status in
+    0) echo "equiv: $job pass in $wall s, $what" ;;
+    1) echo "equiv: $job fail in $wall s, a difference, $what" ;;
+    2) echo "equiv: $job fail in $wall s, no answer (undecided, or the budget ran out), $what" ;;
+    *) echo "equiv: $job fail in $wall s, exit $status (input refused or tool error), $what" ;;
+  esac
+  return $status
+}
+
+rtl_status=0
+netlist_status=0
+prove rtl "synthesized netlist ($synth_netlist) against the RTL" || rtl_status=$?
+prove netlist "last netlist ($netlist) against the synthesized netlist" || netlist_status=$?
+
+if (( rtl_status == 0 && netlist_status == 0 )); then
+  echo "equiv: pass, $netlist equals the RTL with scan_en at 0 (golden_x $golden_x)"
+  exit 0
+fi
+echo "equiv: fail (synthesized netlist exit $rtl_status, last netlist exit $netlist_status)"
+exit 1
