@@ -46,11 +46,12 @@ check_util: | $(CHECKS_DIR) $(LOG_DIR)
 	$(call run_stage,check_util,STAGE_INPUT=$(LAYOUT_DEF) CHECKS_DIR=$(CHECKS_DIR) $(PNR_RUN) scripts/utilization.tcl)
 
 # Equivalence of the last netlist with the RTL
-# Before the finishing stage writes final.v, the netlist comes from the latest checkpoint.
+# Before the finishing stage writes final.v, the netlist comes from the latest checkpoint. It is
+# proved through the synthesized netlist, so both must come from the same run of the flow.
 equiv: | $(CHECKS_DIR) $(SCAN_DIR) $(LOG_DIR)
 ifeq ($(FINAL_NETLIST),)
 	$(call run_stage,check_scan_trace,$(SCAN_TRACE))
-	$(call run_stage,equiv,$(EQUIV_RUN) $(SCAN_DIR)/scan_netlist.v $(EQUIV_DIR))
+	$(call run_stage,equiv,$(EQUIV_RUN) $(SCAN_DIR)/scan_netlist.v $(SYNTH_NETLIST) $(EQUIV_DIR))
 else
-	$(call run_stage,equiv,$(EQUIV_RUN) $(FINAL_NETLIST) $(EQUIV_DIR))
+	$(call run_stage,equiv,$(EQUIV_RUN) $(FINAL_NETLIST) $(SYNTH_NETLIST) $(EQUIV_DIR))
 endif
