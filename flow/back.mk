@@ -66,3 +66,7 @@ $(BUILD_DIR)/final.png: $(BUILD_DIR)/final.def scripts/layout_image.tcl | $(LOG_
 # Clock insertion and skew at SS on the routed block
 check_clock: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef scripts/clock_report.tcl flow/corners.tcl | $(LOG_DIR) $(REPORTS_DIR)
 	$(call run_stage,check_clock,STAGE_INPUT=$< $(PNR_RUN) scripts/clock_report.tcl)
+
+# Small picture for the README, from the same script
+readme_image: $(BUILD_DIR)/final.def scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=240 STAGE_INPUT=$< STAGE_OUTPUT=doc/layout.png $(IMAGE_TOOL) scripts/layout_image.tcl
