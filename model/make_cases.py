@@ -24,6 +24,10 @@ PHASE_C1_SIGNED = PHASE_C1_INSTRUMENT - (1 << 31) + (1 << 19)
 
 WORKLOAD_ABSORPTION_NOISE = 12000
 
+# A steep quadratic phase for the low-level case. Its Q = e^(-j 2 pi 16 c2 / 2^32) turns by
+# 0.30 rad a step, so ROT_Q_RE (0x7A1EAA) is well below 1.0 and most of its bits toggle.
+STEEP_C2 = 13000000
+
 # Calibration in the normalized units of the Interpolator section. Below tag 32 the frequency
 # stays at its floor of 2^29, where r is clamped to 2^32 - 1, so a set gives one mz, just under
 # 16 (A + B), for every peak of those tags.
@@ -357,8 +361,45 @@ def case_threshold(tables):
     return case
 
 
+def case_levels(tables):
+    case = Case("levels", "Spectral values at both ends of their range, above tag 32 so that mz follows each fit.")
+    write_calibration(case)
+    q_re, q_im = rotation_q(STEEP_C2)
+    case.write(1, "CTRL", 0b11)
+    case.write(1, "THRESH", 2)
+    case.write(1, "NOISE_INIT", 16)
+    case.write(1, "NOISE_MIN", 2)
+    case.write(1, "PHASE_C0", PHASE_C0)
+    case.write(1, "PHASE_C1", PHASE_C1)
+    case.write(1, "PHASE_C2", STEEP_C2)
+    case.write(1, "ROT_Q_RE", q_re)
+    case.write(1, "ROT_Q_IM", q_im)
+
+    # full-scale tone, magnitude mode
+    rng = np.random.default_rng(11000)
+    tones = [(1500.0, 30000, 1e7), (2600.3, 3000, 3000)] + random_tones(rng, 10, 100, 2000)
+    case.own(328, transient(rng, 328, tones, 40, absorption_phase=False))
+    case.forward(40, between_tags(328))
+
+    # noise a few LSBs above zero, absorption mode
+    for number, tag in enumerate([336, 344]):
+        rng = np.random.default_rng(11100 + number)
+        case.own(tag, transient(rng, tag, [], 4))
+        if number == 0:
+            case.forward(40, between_tags(tag))
+
+    case.notes.append("Sub-band 0 (tag 328, magnitude mode) holds an undamped tone at full scale on index 1500, "
+                      "whose value and both neighbours lie above 2^32.")
+    case.notes.append("CTRL = 3, THRESH = 2, NOISE_INIT = 16, NOISE_MIN = 2 and PHASE_C2 = %d with its Q "
+                      "(ROT_Q_RE = 0x%06X, ROT_Q_IM = 0x%06X) are written with when = 1. Sub-bands 1 and 2 "
+                      "(tags 336 and 344) are noise of 4 LSB RMS in absorption mode, so their values are a few "
+                      "hundred and every bit of them reaches the logarithms, the fit and mz."
+                      % (STEEP_C2, q_re, q_im))
+    return case
+
+
 CASES = [case_workload, case_noise_only, case_rising_floor, case_absorption_noise, case_dense_peaks,
-         case_quiet, case_restart, case_calibration, case_threshold]
+         case_quiet, case_restart, case_calibration, case_threshold, case_levels]
 
 
 # output
