@@ -27,8 +27,9 @@ which stand with the runs.
      - Both ready inputs drive only the load enables of a two-entry output
        slice at their pins. ``sb_in_ready`` is a register backed by a
        two-entry skid buffer.
-     - Bench run with random ready on both outputs, checking each record
-       and beat exactly once. Sign-off timing of the ``pk_ready`` path.
+     - Bench run ``backpressure`` (seeds 1 and 2) with random ready on
+       both outputs, checking each record and beat exactly once. Sign-off
+       timing of the ``pk_ready`` path.
    * - DR-2
      - ``rst_n`` falls during a load with 100 peaks queued and ``pk_ready``
        low. The closed detector gate keeps the list's write pointer and the
@@ -37,8 +38,10 @@ which stand with the runs.
      - high
      - The domain's synchronized reset is ORed into every clock gate
        enable.
-     - Reset runs with a non-empty peak list in every phase. RTL assertion
-       that every gate is open during reset.
+     - Bench run ``resets``, whose seeds 1 to 3 apply ``rst_n`` in each
+       of the three phases with records held in the peak list. The RTL
+       assertion that every gate is open during reset was not written,
+       so this rests on the wrapper's OR and the reset runs.
    * - DR-3
      - ``pk_ready`` low for 25,000 cycles. A sub-band with 300 peaks fills
        the list, its closing record finds no room, and the next sub-band is
@@ -47,8 +50,9 @@ which stand with the runs.
      - One entry is kept for the closing record. A peak is stored only
        while two entries are free, and a spectral phase waits for a free
        entry.
-     - Bench run with long ``pk_ready`` stalls and dense peaks, checking
-       one closing record per sub-band with the right dropped count.
+     - Bench run ``overflow`` with the ``dense_peaks`` case and a long
+       ``pk_ready`` stall, checking one closing record per sub-band with
+       the right dropped count.
    * - DR-4
      - The absorption phase follows the tag, so p0, p1 and the seeds change
        every sub-band. Ten writes per sub-band through the chain take
@@ -58,8 +62,9 @@ which stand with the runs.
      - Software writes the global polynomial and ``Q`` once. The block
        forms p0, p1 and the seeds from the tag. The live set is latched at
        the first beat.
-     - Absorption workload over several tags against the model, with a
-       coefficient write during a pass.
+     - Bench run ``workload`` (two absorption sub-bands at tags 272 and
+       280 against the model) and bench run ``registers`` (coefficient
+       writes during a pass).
    * - DR-5
      - ``rst_n`` falls just before an edge in mid-load. With asynchronous
        assertion the control flops clear while ``sb_in_ready`` still reads
@@ -69,9 +74,9 @@ which stand with the runs.
      - Both resets are asserted through the synchronizer, and the handshake
        outputs clear one cycle before the rest of the domain. The
        specification gives the timeline and the minimum lengths.
-     - Reset runs, each reset alone and together at minimum length, at
-       every phase of a beat and of a register access, with an access in
-       the first cycle after release.
+     - Bench run ``resets`` (seeds 1 to 3), each reset alone and together
+       at minimum length, at every phase of a beat and of a register
+       access, with an access in the first cycle after release.
    * - DR-6
      - A running threshold moved by the mean of the bins below it can only
        fall. On a noise-only sub-band it drops below a tenth of the noise
@@ -91,8 +96,8 @@ which stand with the runs.
      - Integration rule that an instance's sub-bands are at least six
        positions apart in stream order. The default mask takes
        ``tag[2:0]``.
-     - Workload run in the row's round-robin order with forwarded beats in
-       between, measuring ``subband_cycles``.
+     - Bench run ``workload`` in the row's round-robin order with
+       forwarded beats in between, measuring ``subband_cycles``.
    * - DR-8
      - Peaks of one sub-band drain while the next one loads, and the
        interpolator takes the new tag for ``f``, so ``m/z`` is off by
@@ -100,7 +105,9 @@ which stand with the runs.
      - medium
      - A tag queue, pushed at each spectral start and popped with the
        closing record. Records carry the tag.
-     - Workload run with a slow ``pk_ready``, checked against the model.
+     - Bench run ``backpressure``, whose ``pk_ready`` is high in about a
+       fifth of the cycles with stalls of up to 3,000 cycles, so records
+       drain behind the next load, checked against the model.
    * - DR-9
      - Macros wall off the centre line up to about 254 um, and the path
        from a south clock pin to the north-east port registers is about
@@ -109,9 +116,12 @@ which stand with the runs.
      - medium
      - Planned tree with its trunk in the west channel on M5 and M7 under
        a non-default rule, SLVT tree buffers, ICGs as cluster drivers and
-       the SRAM clock pins on the register tree. Budget 330 ps.
-     - Insertion and skew check on every routed run at SS, and the SLVT
-       share check.
+       the SRAM clock pins on the register tree. Budget 330 ps. As built,
+       the trunk rule is double spacing at the minimum width and the ICGs
+       sit three to five buffers down the tree (Arosa-PPE floorplan,
+       clocking and power, Clocking).
+     - Clock check (``make check_clock``) on every routed run at SS, and
+       the SLVT share check (``make check_slvt``).
    * - R-1
      - Beats lost in the reset of one instance misalign the sub-bands of
        an instance further east for good, since the stream has no start
@@ -119,7 +129,7 @@ which stand with the runs.
      - high
      - A matching beat whose tag differs from a partly loaded sub-band's
        tag restarts the load (specification, Input beats).
-     - Bench run ``restart`` and the reset runs.
+     - Bench runs ``restart`` and ``resets``.
    * - R-2
      - In absorption mode the clamped bins enter the mean as zeros, and the
        noise level can fall to zero.
@@ -140,7 +150,9 @@ which stand with the runs.
      - medium
      - Two calibration sets. The set number travels in the tag queue, and
        a write to a set in use is dropped and flagged.
-     - Bench run ``registers`` with the ``calibration`` case.
+     - Bench run ``threshold`` with the ``calibration`` case (a write to
+       the set in use between sub-bands), and bench run ``registers`` (a
+       write to the set in use and to the idle set during a pass).
    * - R-5
      - A register port access to the twiddle or window table during
        processing has no defined outcome.
@@ -148,13 +160,15 @@ which stand with the runs.
      - The datapath has priority, and a table access waits for a free
        cycle (about 2,070 cycles at most). Tables change only between
        sub-bands.
-     - Bench run ``registers``.
+     - Bench run ``registers``, with table reads and writes in the
+       spectral phase of a pass.
 
 Found after the reviews
 -----------------------
 
-These cases came up later, from the model and from working through the
-specification. Neither changes the architecture.
+These cases came up later, from the model, from working through the
+specification and from the lane count of the first synthesis. None changes
+the architecture.
 
 .. list-table::
    :header-rows: 1
@@ -181,6 +195,17 @@ specification. Neither changes the architecture.
        not a working configuration, and the integration notes ask for the
        default mask or one like it.
      - Not tested.
+   * - L-3
+     - At the two lanes that were built, a sub-band takes 16,757 cycles in
+       the workload run, more than the 16,384 cycles of the eight stream
+       positions that the default mask leaves. The row stalls for about
+       373 cycles in every round of eight sub-bands.
+     - low
+     - None in the design. A scan's 64 sub-bands still clear in about
+       0.84 ms against the 1 ms budget, and the specification states the
+       spacing of nine positions at two lanes (Input beats).
+     - Bench run ``workload`` measures ``subband_cycles``. The stall of a
+       whole row is not simulated, since the bench holds one instance.
 
 Checked and found sound
 -----------------------
@@ -194,7 +219,8 @@ The reviews recomputed the following and found no fault:
 * The 2x32-bit points cannot overflow, since the largest component is about
   4096 x sqrt(2) x 2^17 = 7.6e8.
 * The cycle budget closes at 10,416 cycles for four lanes and 16,560 for
-  two (specification, Cycle budget).
+  two (specification, Cycle budget). The built RTL at two lanes later
+  measured 16,757 cycles against the 17,688 allowed.
 
 Three points needed no fix but shape the floorplan. The chip's M8 strap
 pitch decides the IR drop, so 40 um is fixed as the integration assumption.
