@@ -20,8 +20,10 @@ and every rounding "to nearest, ties up" is ``(x + 2^(n-1)) >>> n``.
 Parameter
 ---------
 
-``LANES`` on ``arosa_ppe`` sets the number of butterfly lanes: 4 (planned) or
-2. The value can be read in register ``CAP``.
+``LANES`` on ``arosa_ppe`` sets the number of butterfly lanes: 4 or 2. The
+block is built with 2, the count chosen at the first synthesis (run record
+Lane count at the first synthesis). The value can be read in register
+``CAP``.
 
 Sub-band data flow
 ------------------
@@ -50,8 +52,8 @@ Once the 2,048th beat is in, the sub-band is processed. The next matching
 beat is held at the west input (``sb_in_ready`` low) until the banks are free
 again, which stalls the stream behind it, forwarded beats included. The chip
 must space one instance's sub-bands at least six positions apart in stream
-order at four lanes (nine at two lanes, where a sub-band takes 16,560
-cycles). The default mask (``tag[2:0]``) spaces them eight apart. The restart
+order at four lanes (nine at two lanes, where the workload measures 16,757
+cycles a sub-band). The default mask (``tag[2:0]``) spaces them eight apart. The restart
 rule realigns an instance only where its consecutive sub-bands differ in tag,
 so a mask that selects a single tag has no such recovery.
 
@@ -333,7 +335,8 @@ Interpolator
 ~~~~~~~~~~~~
 
 The interpolator takes one peak-list entry at a time, at least one every 32
-cycles, while the next sub-band loads. For a peak at index ``i`` of sub-band
+cycles, while the next sub-band loads. The RTL is built to take one every
+30 cycles. For a peak at index ``i`` of sub-band
 ``t`` with logarithms ``L-``, ``L0``, ``L+``:
 
 1. Gaussian offset. ``num = L+ - L-`` (signed, so a peak that leans towards ``i+1`` gives ``d > 0``) and
@@ -410,14 +413,17 @@ FFT         12 x (2048/``LANES`` + ``L``)     ``LANES`` butterflies with one twi
 spectral    2,048 + ``D``                     two bins into the detector
 ==========  ================================  ================================================
 
-``D`` covers the seed lookups and the spectral pipeline and is planned at
-about 20 cycles. A sub-band therefore takes 24,576/``LANES`` + 4,096 +
+``D`` covers the seed lookups, the spectral pipeline and the handovers
+between phases. A sub-band therefore takes 24,576/``LANES`` + 4,096 +
 12 ``L`` + ``D`` cycles. The Arosa-PPE block implementation specification
 (Function) allows 24,576/``LANES`` + 5,400, which leaves 1,304 - 12 ``L`` -
-``D`` cycles at either lane count. With ``L`` = 13 and ``D`` = 20 a sub-band
-takes 10,416 cycles against 11,544 at four lanes, and 16,560 against 17,688
-at two, a margin of 1,128 cycles in both cases. ``L`` can grow to 107 before
-the budget is spent.
+``D`` cycles at either lane count.
+
+The RTL has ``L`` = 9. At two lanes the bench's workload run measures
+16,757 cycles per sub-band against 17,688 (signoff-2), a margin of 931
+cycles. That puts ``D`` at 265 cycles, where about 20 were planned. Four
+lanes were not simulated, and with the same ``L`` and ``D`` they would take
+about 10,613 cycles against 11,544.
 
 The bench measures ``subband_cycles`` in the sustained workload run, from the
 acceptance of a sub-band's first beat to the acceptance of the first beat of
