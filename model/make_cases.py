@@ -27,6 +27,8 @@ WORKLOAD_ABSORPTION_NOISE = 12000
 # A steep quadratic phase for the low-level case. Its Q = e^(-j 2 pi 16 c2 / 2^32) turns by
 # 0.30 rad a step, so ROT_Q_RE (0x7A1EAA) is well below 1.0 and most of its bits toggle.
 STEEP_C2 = 13000000
+LEVELS_CAL_A1 = 2900000000
+LEVELS_CAL_B1 = -1200000000 & 0xFFFFFFFF
 
 # Calibration in the normalized units of the Interpolator section. Below tag 32 the frequency
 # stays at its floor of 2^29, where r is clamped to 2^32 - 1, so a set gives one mz, just under
@@ -388,6 +390,19 @@ def case_levels(tables):
         if number == 0:
             case.forward(40, between_tags(tag))
 
+    # a few tones with the other calibration set
+    write_calibration(case, 0, 1, LEVELS_CAL_A1, LEVELS_CAL_B1)
+    case.write(3, "CTRL", 0b01)
+    case.write(3, "THRESH", 4)
+    case.write(3, "CAL_SELECT", 1)
+    live = live_defaults(k=4, cal_set=1)
+
+    def make(rng):
+        return transient(rng, 352, random_tones(rng, 5, 800, 2500), 40, absorption_phase=False)
+
+    case.forward(40, between_tags(344))
+    case.own(352, tuned_subband(11200, 352, live, tables, 2, 6, make))
+
     case.notes.append("Sub-band 0 (tag 328, magnitude mode) holds an undamped tone at full scale on index 1500, "
                       "whose value and both neighbours lie above 2^32.")
     case.notes.append("CTRL = 3, THRESH = 2, NOISE_INIT = 16, NOISE_MIN = 2 and PHASE_C2 = %d with its Q "
@@ -395,6 +410,10 @@ def case_levels(tables):
                       "(tags 336 and 344) are noise of 4 LSB RMS in absorption mode, so their values are a few "
                       "hundred and every bit of them reaches the logarithms, the fit and mz."
                       % (STEEP_C2, q_re, q_im))
+    case.notes.append("Sub-band 3 (tag 352) is back in magnitude mode with K = 4 and CAL_SELECT = 1 (when = 3), "
+                      "a few tones and set 1 (A = %d, B = %d). With pk_ready held low from the start, all four "
+                      "sub-bands fit in the peak list, so the tag queue alone then names both sets."
+                      % (LEVELS_CAL_A1, LEVELS_CAL_B1 - (1 << 32)))
     return case
 
 
