@@ -1192,6 +1192,8 @@ module arosa_ppe_tb;
   int gap_percent = 0;
   int gap_max = 0;
   int withdraw_percent = 0;
+  int hold_position = -1;
+  bit stream_held = 1'b0;
   int loads_accepted = 0;
   int loads_finished = 0;
   int segment_loads = 0;
@@ -1283,6 +1285,18 @@ module arosa_ppe_tb;
           drive_idle();
         end
       end
+
+      while (position == hold_position) begin
+        stream_held = 1'b1;
+        @(negedge clk);
+        if (epoch != stream_epoch) begin
+          stream_held = 1'b0;
+          stream_running = 1'b0;
+          return;
+        end
+        drive_idle();
+      end
+      stream_held = 1'b0;
 
       if (gap_percent > 0 && random_below(100) < gap_percent) begin
         repeat (1 + random_below(gap_max)) begin
@@ -1665,6 +1679,93 @@ module arosa_ppe_tb;
     check_counters(segment_groups, 0, "backpressure");
   endtask
 
+  function automatic int load_cal_set(int load);
+    int selected;
+    selected = 0;
+    for (int when = 0; when <= load; when++) begin
+      for (int entry = 0; entry < config_count; entry++) begin
+        if (config_when(entry) == when && int'(config_address(entry)) == REG_CAL_SELECT) begin
+          selected = int'(config_data(entry) & 32'h1);
+        end
+      end
+    end
+    return selected;
+  endfunction
+
+  // With pk_ready held low from the start, the first sub-band's closing record cannot leave while it has more
+  // peaks than the port and the interpolator hold, which we take to be at most PORT_SLACK entries. A sub-band
+  // whose entries overflow the list leaves it full, so the next one must wait for its spectral phase.
+  localparam int PORT_SLACK = 8;
+
+  task automatic check_waiting_state(input string name);
+    logic [31:0] status;
+    logic [31:0] previous_value;
+    logic [1:0] expected;
+    int entries;
+    int full_after;
+    int last_set;
+    int address;
+    int polls;
+
+    if (record_group != 0 || group_count == 0 || group_total[0] <= PORT_SLACK) begin
+      fail($sformatf("%s: no sub-band is surely left waiting for pk_ready, the state cannot be checked", name));
+      return;
+    end
+    entries = 0;
+    full_after = -1;
+    for (int group = 0; group < segment_groups && full_after < 0; group++) begin
+      entries += group_total[group] + 1;
+      if (entries > 256 + PORT_SLACK) full_after = group;
+    end
+    if (full_after < 0 && entries > 256) begin
+      fail($sformatf("%s: %0d list entries may or may not fill the peak list, the state cannot be checked", name, entries));
+      return;
+    end
+
+    // The list is full and a later sub-band must wait in the banks
+    if (full_after >= 0 && full_after + 1 < segment_groups) begin
+      for (int check = 0; check < 20; check++) begin
+        register_read(REG_STATUS, status);
+        if (status[0] !== 1'b1) begin
+          fail($sformatf("%s: STATUS reads 0x%08h, but sub-band %0d should wait for room in the full peak list",
+                         name, status, full_after + 1));
+          return;
+        end
+        repeat (100) @(negedge clk);
+      end
+      return;
+    end
+
+    // Everything processed, so only the tag queue holds sets in use. The write goes to the last sub-band's set.
+    expected = 2'b00;
+    last_set = 0;
+    for (int load = 0; load < load_count; load++) begin
+      if (load_group[load] >= 0 && load_group[load] < segment_groups) begin
+        expected[load_cal_set(load)] = 1'b1;
+        last_set = load_cal_set(load);
+      end
+    end
+    polls = 0;
+    do begin
+      register_read(REG_STATUS, status);
+      polls++;
+    end while (status[0] && polls < 2000);
+    if (status[0]) begin
+      fail($sformatf("%s: STATUS 0x%08h still busy after the stream ended", name, status));
+      return;
+    end
+    if (status[4:3] !== expected) begin
+      fail($sformatf("%s: STATUS reads 0x%08h with %0d sub-bands waiting for pk_ready, expected sets in use %b",
+                     name, status, segment_groups, expected));
+    end
+    address = last_set == 0 ? REG_CAL_B0 : REG_CAL_B1;
+    register_read(address, previous_value);
+    register_write(address, ~previous_value);
+    expect_register(address, previous_value, 32'hFFFF_FFFF, "write to a set named only by the tag queue");
+    expect_register(REG_STATUS, 32'h20, 32'h20, "cal_drop after a write to a queued set");
+    register_write(REG_STATUS, 32'h20);
+  endtask
+
   // The peak port is held until the input has been refused for longer than a sub-band takes,
   // or until well after the last beat went in.
   task automatic stalled_case(input string name, input int repeats, input bit expect_stall);
@@ -1705,6 +1806,7 @@ module arosa_ppe_tb;
     note($sformatf("%s: pk_ready released with %0d of %0d sub-bands taken in%s", name, loads_accepted,
                    load_count, stalled ? ", the input refused for 20000 cycles" : ""));
     if (records_taken != taken_before) fail($sformatf("%s: records left while pk_ready was low", name));
+    if (!stalled) check_waiting_state(name);
     pk_hold_low = 1'b0;
     finish_segment(60000, name);
     check_case_end(name);
@@ -1714,6 +1816,8 @@ module arosa_ppe_tb;
     stalled_case("dense_peaks", 1, 1'b0);
     reset_between_cases();
     stalled_case("quiet", 2, 1'b1);
+    reset_between_cases();
+    stalled_case("levels", 1, 1'b0);
   endtask
 
   task automatic test_restart();
@@ -1787,6 +1891,48 @@ module arosa_ppe_tb;
     end
     check_table_word(1'b0, 0, "after writes to unlisted addresses");
     check_table_word(1'b1, 0, "after writes to unlisted addresses");
+  endtask
+
+  // Write fields parked on the west pins with cfg_in_req low, also across a cfg_rst_n, must not reach a register.
+  task automatic check_idle_bus();
+    logic [31:0] saved_value;
+    register_read(REG_NOISE_MIN, saved_value);
+    cfg_acquire();
+    @(negedge cfg_clk);
+    cfg_in_req = 1'b0;
+    cfg_in_we = 1'b1;
+    cfg_in_addr = REG_NOISE_MIN;
+    cfg_in_wdata = ~saved_value;
+    repeat (40) @(negedge cfg_clk);
+    pulse_cfg_rst_n(4);
+    wait_cfg_release();
+    repeat (40) @(negedge cfg_clk);
+    cfg_in_we = random_word();
+    cfg_in_addr = random_word();
+    cfg_in_wdata = random_word();
+    cfg_release();
+    expect_register(REG_NOISE_MIN, saved_value, 32'hFFFF_FFFF, "write fields held with cfg_in_req low");
+  endtask
+
+  // The stream stops three beats short of a full load: the block is busy loading with its live set.
+  task automatic check_held_load(input int load);
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    while (!stream_held) begin
+      @(negedge clk);
+      if (cycle - start > 60000) begin
+        fail($sformatf("the stream never reached beat %0d", hold_position));
+        hold_position = -1;
+        return;
+      end
+    end
+    repeat (20) @(negedge clk);
+    register_read(REG_STATUS, status);
+    if (status[2:0] !== 3'b001 || status[3 + load_cal_set(load)] !== 1'b1) begin
+      fail($sformatf("STATUS reads 0x%08h with sub-band %0d three beats short of complete", status, load));
+    end
+    hold_position = -1;
   endtask
 
   task automatic check_hop_accesses();
@@ -1940,12 +2086,15 @@ module arosa_ppe_tb;
     check_table_word(1'b1, 255, "table read-back");
     check_staging();
     check_unlisted_addresses();
+    check_idle_bus();
 
     // The third sub-band is the first in absorption mode.
     open_segment(4);
     write_initial_config();
     load_hold[3] = 1'b1;
+    hold_position = load_first_beat[1] + BEATS_PER_SUBBAND - 3;
     start_stream();
+    check_held_load(1);
     disturb_pass(2);
     finish_segment(40000, "registers");
     check_counters(segment_groups, 0, "registers");
@@ -2234,7 +2383,7 @@ module arosa_ppe_tb;
     case (test_name)
       "workload": test_workload();
       "noise": begin
-        names = '{"noise_only", "rising_floor", "absorption_noise"};
+        names = '{"noise_only", "rising_floor", "absorption_noise", "levels"};
         test_cases(names);
       end
       "threshold": begin
