@@ -11,9 +11,12 @@ twiddle and peak list SRAMs. The outline is twice as tall as it is wide, so
 eight instances abut east to west in a row, and the stream and register
 pins on the west and east edges meet their neighbours' directly.
 
-Numbers marked *planned* wait for the first synthesis. They are given with
-their formula so that they can be filled in from that run. The flow
-settings that carry these numbers are in ``flow/config.mk``.
+The figures below come from the layout that the sign-off run signoff-2
+reads. Sizes and macro positions are those of the floorplan report
+(``2_floorplan.rpt``), landing points those of the power grid report
+(``3_pdn_landing.rpt``), and clock figures those of the clock check
+(``make check_clock``) unless a row names signoff-2 itself. The flow
+settings that carry them are in ``flow/config.mk``.
 
 Sizes
 -----
@@ -27,68 +30,89 @@ core area, and the specification starts it at 58%.
 quantity                           formula                                              value
 =================================  ===================================================  ====================
 macro area ``A_m``                 17 x 702.24 + 2 x 1,404.48                           14,747.0 um2
-cell area ``A_c``                  cell area of the synthesized netlist                 9,000 um2, planned
-core area                          (``A_c`` + ``A_m``) / 0.58                           40,943 um2, planned
-core width ``W``                   sqrt(core area / 2), rounded to 0.27 um              143.10 um, planned
-core height                        2 ``W``                                              286.20 um, planned
-die                                core plus 1.08 um on every side                      145.26 x 288.36 um,
-                                                                                        planned
-bank columns                       4 x 42 um, each bank rounded up to the 0.27 um rows  168.48 um tall
-channel width                      (``W`` - 4 x 16.72) / 2, about                       38.1 um, planned
-north band height                  core height - 168.48                                 117.72 um, planned
+cell area ``A_c``                  cell area of the synthesized netlist                 12,083.2 um2
+core area before rounding          (``A_c`` + ``A_m``) / 0.58                           46,259 um2
+core width ``W``                   sqrt(core area / 2), rounded to the 0.27 um rows     152.010 um
+core height                        2 ``W``                                              304.020 um
+utilization                        (``A_c`` + ``A_m``) / (2 ``W`` x ``W``)              58.06%
+die                                core plus 1.08 um east and west, 2.16 um north and   154.170 x 308.340 um
+                                   south
+bank columns                       4 banks on a 2.16 um step, 43.2 um each              172.80 um tall
+channel width                      between the faces of two columns                     42.46 um west,
+                                                                                        42.52 um east
+north band height                  core height - 172.80                                 131.22 um
 =================================  ===================================================  ====================
 
-The planned cell area is an estimate for the synthesized netlist of about
-70,000 cells. The width is rounded to whole rows so that the height is exactly
-twice the width. Because the die adds the same margin on all four sides,
-its own ratio is 1.985 rather than 2.
+The plan expected about 9,000 um2 of cells. The synthesized netlist came out
+a third larger, mostly in the spectral stage, whose products are built from
+digit partial products to meet the 781 ps period (run record Lane count at
+the first synthesis). The width is rounded to whole rows, so the core
+height is exactly twice the width. The margin above and below the core is
+twice the side margin, so the die is exactly 2:1 as well, and a row of
+eight instances is 1,233.36 um long.
 
-With the macros at 36% of the core, the standard cells fill only about 34%
-of the area that is left to them. That low density is deliberate, because
-the crossbar is bound by wiring rather than by cells.
+With the macros at 32% of the core, the synthesized cells fill about 38% of
+the area that is left to them. That low density is deliberate, because the
+crossbar is bound by wiring rather than by cells. After placement, the
+clock tree and repair, signoff-2 counts 98,356 placed cells (taps and
+fill aside) with 14,526 um2 of cell area. With the 194 um2 of tap cells
+and the macros, the placed core is 63.76% full.
 
 Macro placement
 ---------------
 
+The floorplan script finds each macro by its cell and instance name and
+places it from the synthesized areas, so the positions follow the netlist
+rather than fixed coordinates. Bank ``g_half[h].g_bank[b]`` is bank
+8h + b. Bank bit 3 selects the half, bit 2 the column within the half, and
+bits 1:0 the row from the south edge. Coordinates are the lower left corner
+of the macro, from the die's south-west corner.
+
+============================  ===============  ======================  ======  ===========
+macro                         role             origin x, y (um)        orient  pins face
+============================  ===============  ======================  ======  ===========
+``fakeram_256x64`` x 4        banks 0 to 3     1.080, rows below       MY      east
+``fakeram_256x64`` x 4        banks 4 to 7     60.264, rows below      R0      west
+``fakeram_256x64`` x 4        banks 8 to 11    77.112, rows below      MY      east
+``fakeram_256x64`` x 4        banks 12 to 15   136.350, rows below     R0      west
+``fakeram_256x128``           twiddle table    68.742, 174.960         R0      west
+``fakeram_256x128``           window table     19.116, 198.720         MY      east
+``fakeram_256x64``            peak list        103.464, 248.400        R0      west
+============================  ===============  ======================  ======  ===========
+
+The four bank rows start at y = 2.160, 45.360, 88.560 and 131.760 um. Each
+channel is flanked by the eight banks of one half, whose pins all face the
+lane between them. Only stages 3, 7 and 11 of the FFT send one read and one
+write bus per lane across the centre, over the inner columns on M6.
+
+Two rules of the floorplan come from the router rather than from the plan
+(run record Detailed route stopped at the SRAM pins):
+
+* Every macro's y origin is a multiple of 2.16 um, which is 45 M4 pitches
+  and eight rows. The SRAM signal pins are M4 bars that lie on the M4
+  tracks only at such an origin. On the 0.27 um row grid about half of the
+  macros put their pins half a pitch off the tracks, and the router found
+  no access point for 1,782 of them. This is also why the banks stand
+  43.2 um apart rather than 42 um.
+* The two inner columns stand back to back at the centre line, 0.128 um
+  apart (one 0.054 um site at least). At 0.020 um their own M4 shapes broke
+  the spacing rule.
+
 Every macro keeps a 2 um halo in which no row is placed, so cells stay
-clear of its pins.
-
-============================  ======================  =================================  ===========
-macro                         role                    place                              pins face
-============================  ======================  =================================  ===========
-``fakeram_256x64`` x 4        banks 0 to 3            column 0, against the west edge    east
-``fakeram_256x64`` x 4        banks 4 to 7            column 1, west of the centre line  west
-``fakeram_256x64`` x 4        banks 8 to 11           column 2, east of the centre line  east
-``fakeram_256x64`` x 4        banks 12 to 15          column 3, against the east edge    west
-``fakeram_256x128``           twiddle table           on the centre line, directly       west
-                                                      above columns 1 and 2
-``fakeram_256x128``           window table            north band, 18 um from the west    east
-                                                      edge, centred in the band
-``fakeram_256x64``            peak list               north band, 18 um east of the      west
-                                                      twiddle table, 16 um below the
-                                                      north edge
-============================  ======================  =================================  ===========
-
-Bank bit 3 selects the half, bit 2 the column within the half, and bits 1:0
-the row from the south edge. Each channel is therefore flanked by the eight
-banks of one half, whose pins all face the lanes between them. Only stages
-3, 7 and 11 of the FFT send one read and one write bus per lane across the
-centre, over the inner columns on M6.
-
-The inner columns and the twiddle table wall off the centre line from the
-south edge to about 254 um, so no cell can sit there. The peak list cannot
-stand on top of the twiddle table, because 168.48 + 84 + 42 um and the
-halos exceed the planned core height. It sits east of the twiddle table
-instead. The 18 um gaps beside the window and the peak list keep every row
-piece long enough to carry a tap cell.
+clear of its pins. The inner columns and the twiddle table wall off the
+centre line from the south edge up to y = 258.96 um, so no cell can sit
+there. Stacked on the twiddle table, the peak list would end 2.8 um below
+the core's north edge, with no rows left above it for the peak port. It
+sits east of the twiddle table instead, 18 um from it and 16 um below the
+core's north edge. The 18 um gaps beside the window and the peak list keep
+every row piece long enough to carry a tap cell.
 
 Channels and the north band
 ---------------------------
 
-Each channel holds two butterfly lanes and their half of the crossbar, about
-18,000 of the 70,000 synthesized cells. With 34 um of rows between the
-halos over 168 um of height, a channel offers about 5,700 um2 of rows, of
-which the planned cells use about 40%. Spectral reads from the banks are
+At two lanes each channel holds one butterfly lane and its half of the
+crossbar. A channel offers about 38.5 um of rows between the halos over
+172.8 um of height, about 6,600 um2. Spectral reads from the banks are
 registered at the top of each channel, because an unregistered read from
 the bottom bank to the north band would take about 750 ps.
 
@@ -107,17 +131,23 @@ because the macro's clock-to-output takes 218 ps of the 781 ps period.
 Pins
 ----
 
+Positions are pin centres from the die's south-west corner. The pin check
+(``make check_pins``) finds all 174 chained pairs at equal offsets and
+layers on the final database.
+
 =================================  =======  =======  ======  ============================================
-group                              edge     layer    pitch   position
+group                              edge     layer    pitch   position (um)
 =================================  =======  =======  ======  ============================================
-stream and register port, 174      west     M4       0.48    one row from 175.56 um above the die's south
-pins                                                         edge (bank top, halo and 4 um), 83.52 um long
+stream and register port, 174      west     M4       0.48    y = 180.972 to 264.012, which is the bank
+pins                                                         top (174.96), the 2 um halo and 4 um more
 partners of the west pins          east     M4       0.48    same offsets as on the west edge
-peak port, 66 pins                 north    M5       0.48    centred over the peak list
-``clk``, ``rst_n``, ``scan_en``    south    M5       0.48    from the centre of the west channel
-scan chains 0 to 7, 16 pins        south    M5       0.48    just west of ``clk``
-``cfg_clk``, ``cfg_rst_n``,        south    M5       0.48    from the centre of the east channel
-chains 8 to 15, 18 pins
+peak port, 66 pins                 north    M5       0.48    x = 95.964 to 127.164, centred over the
+                                                             peak list
+``clk``, ``rst_n``, ``scan_en``    south    M5       0.48    x = 39.036, 39.516 and 39.996, in the
+                                                             middle of the west channel
+scan chains 0 to 7, 16 pins        south    M5       0.48    x = 30.876 to 38.076, just west of ``clk``
+``cfg_clk``, ``cfg_rst_n``,        south    M5       0.48    x = 115.068 to 123.228, in the middle of
+chains 8 to 15, 18 pins                                      the east channel
 =================================  =======  =======  ======  ============================================
 
 The west row runs in this order from south to north: ``sb_in_valid``,
@@ -132,24 +162,26 @@ macro.
 Routing layers
 --------------
 
-=====  ==========  ======  ================================================
-layer  direction   pitch   use
-=====  ==========  ======  ================================================
+=====  ==========  ======  ================================================  ==============
+layer  direction   pitch   use                                               routed wire
+=====  ==========  ======  ================================================  ==============
 M1     vertical    36 nm   cell pins, rails
-M2     horizontal  36 nm   rails, local signals
-M3     vertical    36 nm   local signals
-M4     horizontal  48 nm   signals, SRAM pins, west and east block pins
-M5     vertical    48 nm   signals, straps, clock trunk, north and south
+M2     horizontal  36 nm   rails, local signals                              97.6 mm
+M3     vertical    36 nm   local signals                                     159.7 mm
+M4     horizontal  48 nm   signals, SRAM pins, west and east block pins      129.0 mm
+M5     vertical    48 nm   signals, straps, clock nets, north and south      118.0 mm
                            block pins
-M6     horizontal  64 nm   signals, straps, buses across the centre line
-M7     vertical    64 nm   signals, straps that carry the chip's feed,
-                           clock trunk
+M6     horizontal  64 nm   signals, straps, buses across the centre line,    99.3 mm
+                           clock nets
+M7     vertical    64 nm   signals, straps that carry the chip's feed,       71.7 mm
+                           clock nets
 M8     horizontal          the chip's grid, not used by the block
 M9     vertical            the chip's grid, not used by the block
-=====  ==========  ======  ================================================
+=====  ==========  ======  ================================================  ==============
 
-Signals are routed on M2 to M7. The SRAMs block M1 to M4 over their whole
-area, so only M5 to M7 pass over them.
+Signals are routed on M2 to M7, and clock nets on M5 to M7. The routed wire
+lengths are those that signoff-2 reads from the final layout. The SRAMs
+block M1 to M4 over their whole area, so only M5 to M7 pass over them.
 
 Power grid
 ----------
@@ -164,54 +196,74 @@ M6     strap              0.288 um   4.32 um                     M5, M7
 M7     strap              0.544 um   10.8 um                     M6, the chip's M8
 =====  =================  =========  ==========================  ==========================
 
-The M7 straps run the full core height and are the block's supply pins.
-Over each SRAM a grid of its own puts M5 straps on the macro's M4 supply
-bars and joins them to the M6 straps above.
+The M7 straps run the full core height (y = 2.15 to 306.19 um) and are the
+block's supply pins, 14 of each net. VDD straps lie at x = 9.18 um plus
+multiples of 10.8 um, and VSS straps 5.4 um west of them. Over each SRAM a
+grid of its own puts M5 straps on the macro's M4 supply bars and joins them
+to the M6 straps above, with a 1 um halo so that the core straps still reach
+the last rail beside each macro. The vias from M6 to M7 are placed at a cut
+pitch of 0.34 x 0.08 um, because the default via arrays put cuts closer
+than the V6 spacing rule allows.
 
 The chip's M8 straps run east to west at a 40 um pitch for each rail and
 land on every M7 strap of the same net that they cross. The flow assumes
-VDD straps at 10 um plus multiples of 40 um above the die's south edge and
-VSS straps 20 um further north. The IR analysis must feed the block only
-at these landing points, because a feed along the whole M7 strap would hide
-the drop along the straps.
+VDD straps at y = 10 um plus multiples of 40 um and VSS straps 20 um
+further north. On the built grid that gives 112 VDD landing points (eight
+heights from 10 to 290 um) and 98 VSS landing points (seven heights from
+30 to 270 um). Sign-off feeds VDD and VSS only at these points
+(``signoff/arosa_ppe.power.toml``, generated from the landing report),
+because a feed along the whole M7 strap would hide the drop along the
+straps.
 
-IR drop estimate
-~~~~~~~~~~~~~~~~
+IR drop
+~~~~~~~
 
-The limit is 2% per rail, which is 14 mV at the typical 0.7 V. The estimate
-assumes 100 mW in total, of which 30.5 mW is the specification's SRAM power
-(17 x 1.5 mW and 2 x 2.5 mW), and spreads it evenly over the planned core.
-That gives 3.5 uA/um2 and 37.7 uA for each micron of one M7 strap, since
-each strap serves 10.8 um of width. The drop scales with power, so the
-power check's figure for the workload replaces the 100 mW when it exists.
+The limit is 2% per rail, which is 14 mV at the typical 0.7 V. Signoff-2
+feeds the grid only at the landing points and finds these worst static
+drops on the workload power of 118.0 mW at TT:
 
-Layer resistances are those of the ASAP7 platform (M7 0.40 ohm/sq, so
-0.74 ohm/um for a 0.544 um strap). A strap fed at both ends of a span ``P``
-drops ``r i P^2 / 8`` at the middle. The end of a strap beyond the last
-landing, of length ``c``, drops ``r i c^2 / 2``, which equals the mid-span
-drop when ``c`` is ``P / 2`` = 20 um. M6, M5 and the rails add about 0.4 mV
-between the M7 straps. The M5 straps also carry part of the north-south
+=====  ===========  ======  ==========================================
+rail   drop (mV)    drop    worst point
+=====  ===========  ======  ==========================================
+VDD    6.96         0.99%   clock buffer in the west channel
+                            (57.6, 65.1 um)
+VSS    7.71         1.10%   bank 12 in the south-east corner
+                            (144.7, 22.9 um)
+=====  ===========  ======  ==========================================
+
+In that power the 19 SRAMs take about 3.6 mW each from their Liberty
+models, more than the specification's 1.5 and 2.5 mW, so these drops are
+estimates that rest on the macro models.
+
+The hand estimate below shows where the drop arises. It spreads the
+workload power that signoff-2 reports (118.0 mW) evenly over the core,
+which gives 3.65 uA/um2 and 39.4 uA for each micron of one M7
+strap, since each strap serves 10.8 um of width. Layer resistances are
+those of the ASAP7 platform (M7 0.40 ohm/sq, so 0.74 ohm/um for a 0.544 um
+strap). A strap fed at both ends of a span ``P`` drops ``r i P^2 / 8`` at
+the middle. The end of a strap beyond the last landing, of length ``c``,
+drops ``r i c^2 / 2``. The M5 straps also carry part of the north-south
 current, and with ideal vias they would halve the M7 resistance, so the
 table gives both bounds.
 
 ===================================================  ============  ============
 worst point                                          M7 alone      M7 with M5
 ===================================================  ============  ============
-middle of a 40 um span                               0.85%         0.46%
-middle of a 100 um span (for comparison)             5.0%          2.6%
-VSS, south end, 28.9 um past the last landing        1.7%          0.9%
-VDD, north end, 37.3 um past the last landing        2.8%          1.5%
+middle of a 40 um span                               0.83%         0.41%
+middle of a 100 um span (for comparison)             5.2%          2.6%
+VDD, north end, 16.2 um past the last landing        0.54%         0.27%
+VSS, south end, 27.8 um past the first landing       1.6%          0.80%
+VSS, north end, 36.2 um past the last landing        2.7%          1.4%
 ===================================================  ============  ============
 
-At 40 um the spans meet the limit with room to spare, and a 100 um pitch
-would not. The risk is at the strap ends. With the planned core height the
-north end of every VDD strap lies 37.3 um beyond its last landing, and
-without the M5 share that end exceeds 2%. Either the chip places a VDD and a
-VSS strap within 20 um of the block's north and south edges, or the block
-widens its M7 straps toward those edges. The actual offsets depend on the
-final core height, so this is settled once the first synthesis fixes it.
-The IR check on the routed block decides, and these figures are estimates
-from hand calculation, not from a run.
+By hand the north end of every VSS strap, 36.2 um beyond its last
+landing, is the weakest point, and at 40 um the spans meet the limit with
+room to spare where a 100 um pitch would not. The sign-off analysis also
+spreads current through M5, M6 and the SRAM grids, and it places the worst
+VSS drop in the south instead, below the first VSS landing at 30 um, where
+the banks draw most of the power. Both ends are within the limit in
+signoff-2. A VSS strap of the chip within 20 um of the block's north or
+south edge would shorten them.
 
 Clocking
 --------
@@ -219,23 +271,39 @@ Clocking
 ``clk`` drives everything except the register port chain and the request
 side of its crossing, which run on ``cfg_clk``. The ``clk`` tree is
 planned rather than left to the defaults, because the centre line is
-walled off by macros from the south edge to about 254 um. The longest path
-from the clock pin to a sink, at the north-east port registers, is about
-370 um, and a default RVT tree with one ICG level was estimated at about
-460 ps at SS.
+walled off by macros from the south edge to 259 um. The longest path from
+the clock pin to a sink, at the north-east port registers, is about 370 um,
+and a default RVT tree with one ICG level was estimated at about 460 ps at
+SS.
 
-The clock pin sits on the south edge at the foot of the west channel. The
-trunk rises in that channel on M5 and M7 under a non-default rule of double
-width and spacing. It feeds the west lanes on its way, sends a branch
-across the inner columns on M6 at mid-height into the east channel, and
-spreads over the north band from the top of the channel. Tree buffers are
-SLVT ``BUFx12f`` or ``BUFx16f``, while the flops stay on RVT. The unit ICGs
-act as the drivers of their clusters rather than as an extra level, and the
-SRAM clock pins hang on the same branches as the registers that capture
-their read data.
+The clock pin sits on the south edge in the middle of the west channel.
+The root buffer stands next to the pin, and the trunk rises in that
+channel to its top at about 156 um. Every ``clk`` sink is reached through
+that point, from where the tree spreads back down both channels, crossing
+the inner columns into the east channel, and over the north band. Clock
+nets are routed on M5 to M7. Tree buffers are SLVT
+``BUFx16f`` or ``BUFx12f``, while the flops stay on RVT. The SRAM clock
+pins are taken off the net before the tree is built, because the tree
+builder would give them a tree of their own well ahead of the registers,
+and each is then hung on the register leaf whose driver is nearest (3.5 to
+29.3 um away).
 
-The budget below is an allotment for the SS corner with the 5% late derate.
-The clock tree run measures the real figures.
+The build departs from the plan in two points:
+
+* The trunk, taken as the tree nets that reach no register or SRAM, has a
+  rule of double spacing at the minimum width, not double width and
+  spacing. The layers' width tables allow no wire of twice the minimum
+  width, and a rule at the next legal widths left router violations (run
+  record Clock trunk routing rule). The trunk's resistance is therefore
+  that of a minimum-width wire.
+* The four unit clock gates sit three to five tree buffers below the
+  clock pin and each drives one to three tree buffers, read from the final
+  database. They are not the cluster drivers that the plan describes, and
+  the insertion delay below still meets the budget.
+
+The budget below was the allotment for the SS corner with the 5% late
+derate. The clock check measures the built tree at SS on the extracted
+routes.
 
 ========================================================  ===========
 part of the path                                          budget (ps)
@@ -245,18 +313,31 @@ trunk and branches, about 370 um with SLVT repeaters      150
 ICG as cluster driver                                     60
 cluster wiring and the last buffer level                  75
 5% late derate on the above                               15
-total, planned                                            330
+total budget                                              330
 limit in the specification                                380
 ========================================================  ===========
 
-Skew must stay within 60 ps. The port registers on the west, east and north
-edges are at the far ends of the tree, and the sign-off clock check holds
-registers on port paths close to the mean arrival (for ASAP7, 5% of the
-period or 30 ps). Their clusters are therefore balanced to the mean rather
-than to the longest branch. Clock pin slews must also meet the sign-off
-clock check's 60 ps at the typical corner, which the tree is built to meet
-at SS. The SLVT tree buffers count toward the specification's 28% share of
-SLVT cells, and at a few hundred buffers they use little of it.
+=============  =======  ===========  ==============  =========  ============
+clock          sinks    earliest     insertion       skew       tree
+                        (ps)         (latest, ps)    (ps)       buffers
+=============  =======  ===========  ==============  =========  ============
+``clk``        15,114   249.2        284.9           35.7       576
+``cfg_clk``    269      174.4        181.0           6.5        30
+=============  =======  ===========  ==============  =========  ============
+
+Both clocks are within the specification's 380 ps and 60 ps. In signoff-2
+the mean ``clk`` arrival at SS is 245.1 ps and the clock skew 32.4 ps. The
+registers at the ``clk`` ports lie within 9.1 ps of the mean arrival
+(39.1 ps allowed), and the worst clock pin slew at TT is 48.8 ps against
+60 ps. All 606 tree buffers are SLVT, which is 0.62%
+of the 98,356 cells that the SLVT share check counts on the final database
+(fill, taps and macros not counted), against the specification's 28%.
+
+The port registers on the west, east and north edges are at the far ends
+of the tree, and the sign-off clock check holds registers on port paths
+close to the mean arrival (for ASAP7, 5% of the period or 30 ps). Their
+clusters are therefore balanced to the mean rather than to the longest
+branch.
 
 ``cfg_clk`` has a small tree of its own from the south edge to the register
 port chain along the west and east pin strips, with 10 ns of period.
@@ -264,9 +345,11 @@ port chain along the west and east pin strips, with 10 ns of period.
 Scan
 ~~~~
 
-Scan is full, with sixteen chains. Fifteen run on ``clk`` and one on
-``cfg_clk``. The flops are swapped for scan flops after the floorplan, and
-the chains are stitched by location after the first global placement, so
-each chain stays within its own part of the block. In the ``shift`` mode
-``scan_en`` is held at 1 and both clocks run at 10 ns. ``scan_en`` gets a
-buffer tree of its own, since it reaches every flop.
+Scan is full, with sixteen chains and 15,364 scan flops. The flops are
+swapped for scan flops after the floorplan, and the chains are stitched by
+location after the first global placement, so each chain stays within its
+own part of the block. Chains 0 to 14 run on ``clk`` with 1,006 or 1,007
+flops each, and chain 15 runs on ``cfg_clk`` with 269 (scan chain report
+``5_scan_chains.rpt``). In the ``shift`` mode ``scan_en`` is held at 1 and
+both clocks run at 10 ns. ``scan_en`` reaches every flop and is buffered by
+the placement's design repair.
