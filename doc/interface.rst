@@ -11,9 +11,10 @@ Arosa-PPE specification, and this document adds what can be seen at each
 port and register over time, including every case where two requests meet.
 
 Every output comes from a register at its pin, and every input goes into a
-register at its pin. The two exceptions are ``sb_out_ready`` and
-``pk_ready``, which drive only the load enables of a two-entry output slice
-next to their pins.
+register at its pin, with one buffer between the pin and the register that
+the layout adds. The two exceptions are ``sb_out_ready`` and ``pk_ready``,
+which drive only the load enables of a two-entry output slice next to their
+pins.
 
 Ports
 -----
@@ -69,6 +70,19 @@ which drives 12 fF because it sees the collector bus.
 
 Each ``sb_in_*`` and ``cfg_in_*`` pin has its ``sb_out_*`` or ``cfg_out_*``
 partner at the same offset and on the same layer of the opposite edge.
+
+In signoff-2 (``func`` mode, extracted parasitics, 5% OCV) every port meets
+its budget. The tightest paths are at the peak port:
+
+======  =============================  ===============================  ===============================
+corner  worst setup, block-wide        worst output setup               worst output hold
+======  =============================  ===============================  ===============================
+SS      14.9 ps, ``pk_ready`` into     50.5 ps, ``pk_valid``            111.7 ps, ``pk_data[14]``
+        the output slice
+TT      86.3 ps, same path             117.8 ps, ``pk_valid``           76.8 ps, ``pk_data[14]``
+FF      124.3 ps, same path            154.2 ps, ``pk_valid``           55.0 ps, ``sb_out_data[21]``
+======  =============================  ===============================  ===============================
+
 
 Transfers
 ---------
@@ -215,8 +229,9 @@ The stream port keeps stream order. Once a sub-band is complete, its next
 matching beat waits at the west input with ``sb_in_ready`` low until the
 banks are free, and every beat behind it waits too, forwarded beats
 included. A forwarded beat never overtakes an own beat, nor the reverse.
-This is why the chip spaces one instance's sub-bands at least six positions
-apart (Arosa-PPE integration notes, Sub-band stream). Whether a matching
+This is why the chip spaces one instance's sub-bands at least nine positions
+apart at the two lanes that were built, or six at four lanes (Arosa-PPE
+integration notes, Sub-band stream). Whether a matching
 beat can be taken while the east output is stalled is left to the design,
 and the order is unaffected either way.
 
