@@ -7,8 +7,9 @@ case that fails, and the plan and the specification were changed before any
 RTL was written. A second review of the changed plan found cases R-1 to R-5.
 The last column names the test that covers each case, as a bench run
 (``+test=NAME``) or a layout check. This table does not record results,
-which stand with the runs. Note that the ``overflow`` run, which covers DR-3
-and R-3, failed in the sign-off run signoff-2, so those two cases are open.
+which stand with the runs. Every run named here passed in the sign-off run
+signoff-3. The ``overflow`` run failed in signoff-2, which read a copy of
+the testbench that was still being extended.
 
 .. list-table::
    :header-rows: 1

@@ -13,3 +13,7 @@ back_11,2026-12-25,final,14.9,0.0,6.2,33,0,30053,"main checkpoint with SRAM orig
 back_12,2026-12-25,final,14.9,0.0,13.8,33,0,30119,"hold repaired again on the extracted routes; clk insertion 299.9 ps skew 41.9 ps at SS; GDS written"
 main_01,2026-12-25,placement,-207.7,-56200,,,,,"four lanes, first whole synthesis: 93,921 cells synthesized, 102,145 placed (main_01_lanes.rst)"
 main_02,2026-12-25,placement,-85.0,-31330.7,,,,27096,"two lanes: 74,881 cells synthesized; LANES set to 2 (main_01_lanes.rst)"
+main_03,2026-12-25,final,12.9,0.0,15.5,27,0,29467,"RTL frozen at 4cdb41f; port buffers and shift hold repair in the flow; clk insertion 284.9 ps skew 35.7 ps at SS (signoff_01_first_whole_runs.rst)"
+signoff-1,2026-12-25,sign-off,15.1,0.0,-64.3,,0,,"FAIL: port buffers, shift hold on scan_in, unlisted crossings; function checks could not read the design (signoff_01_first_whole_runs.rst)"
+signoff-2,2026-12-25,sign-off,14.9,0.0,15.0,,0,,"FAIL: bench overflow run on a testbench being edited, coverage with it; every layout check passed"
+signoff-3,2026-12-25,sign-off,14.9,0.0,15.0,,0,,"SIGNOFF PASS on the committed state; IR 0.995% VDD 1.102% VSS; 98,356 placed cells (runs/signoff_03_excerpt.txt)"

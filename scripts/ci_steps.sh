@@ -28,7 +28,7 @@ step() {
 signoff_step() {
   local out=$1
   shift
-  signoff run signoff/arosa_ppe.toml --out "$out" "$@"
+  signoff run signoff/arosa_ppe.toml -j 8 --out "$out" "$@"
 }
 
 # Function: lock, design description, the testbench on the RTL, mutants and coverage
