@@ -81,3 +81,9 @@ load_ff = 4.0
 figure = "subband_overrun_cycles"
 value = "bench_subband_cycles - (24576 / bench_lanes + 5400)"
 max = 0
+
+# Outline fixed at RTL freeze: die 154.17 x 308.34 um, from 58% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 47536.0
+max = 47537.5
