@@ -20,7 +20,7 @@ COMMON_SDC   = constraints/arosa_ppe_common.sdc
 # RTL files, from the design description once it exists
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv))
 
-.PHONY: all synth floorplan pdn scan place check_floorplan power_sources check_power_sources signoff ci clean
+.PHONY: all synth floorplan pdn scan place check_floorplan check_floorplan_moved power_sources check_power_sources signoff ci clean
 
 all: place
 
@@ -68,6 +68,10 @@ $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/4_scan.odb.sum flow/place.tcl flow/scan_s
 # Floorplan and scan targets on the placed block
 check_floorplan: $(BUILD_DIR)/5_place.odb scripts/check_floorplan.tcl | $(LOG_DIR) $(REPORTS_DIR)
 	$(call run_stage,check_floorplan,STAGE_INPUT=$< $(PNR_RUN) scripts/check_floorplan.tcl)
+
+# The same check on a copy whose outline has moved, which it must fail
+check_floorplan_moved: $(BUILD_DIR)/5_place.odb tests/floorplan/moved_outline.sh | $(LOG_DIR)
+	$(call run_stage,check_floorplan_moved,tests/floorplan/moved_outline.sh $(BUILD_DIR)/5_place.def $(BUILD_DIR)/faults)
 
 # Sign-off feed points
 # The committed list must match the grid that the flow built; power_sources writes it anew.

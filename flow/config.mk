@@ -40,11 +40,17 @@ SITE            = asap7sc7p5t
 TAP_CELL        = TAPCELL_ASAP7_75t_R
 
 # Floorplan
-# The core holds the synthesized standard cells and the 19 macros at this utilization, with a
-# height of twice the width. The die adds a margin on every side for the pins.
+# The outline was fixed at RTL freeze: the core held the synthesized standard cells and the 19
+# macros at 58% utilization, with a height of twice the width. The die adds a margin on every
+# side for the pins, twice as wide above and below, so that it is 154.17 x 308.34 um.
+CORE_WIDTH      = 152.01
+CORE_HEIGHT     = 304.02
 CORE_UTIL       = 0.58
 CORE_ASPECT     = 2.0
 CORE_MARGIN     = 1.08
+DIE_WIDTH       = 154.17
+DIE_HEIGHT      = 308.34
+PIN_ORDER       = flow/arosa_ppe.pin_order
 MACRO_HALO      = 2.0
 # SRAM pins lie on M4 tracks when the macro's y origin is a multiple of the M4 pitch (0.048 um).
 # 2.16 um is also eight rows, so macros stay on the row grid too.
@@ -54,15 +60,10 @@ TAP_DISTANCE    = 25
 WINDOW_WEST_GAP = 18
 PEAK_LIST_GAP   = 18
 PEAK_LIST_NORTH_GAP = 16
-PIN_BAND_GAP    = 4
 BANK_PATTERN    = *bank*
 PEAK_LIST_PATTERN = *peak*
 WINDOW_PATTERN  = *win*
 TWIDDLE_PATTERN = *tw*
-PIN_LAYER_SIDE  = M4
-PIN_LAYER_TOP   = M5
-PIN_PITCH_SIDE  = 0.48
-PIN_PITCH_TOP   = 0.48
 SIGNAL_LAYERS   = M2-M7
 
 # Power grid

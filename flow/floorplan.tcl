@@ -50,7 +50,9 @@ odb::dbDoubleProperty_create $block synth_cell_area $cell_area
 odb::dbDoubleProperty_create $block synth_macro_area $macro_area
 
 # Outline
-# The width is a whole number of rows as well as of sites, so the height is exactly twice it.
+# The core and die were fixed at RTL freeze, from 58% utilization of the synthesized area. The
+# margin above and below the core is twice the side margin, so the die keeps the 2:1 outline that
+# abutment in the row relies on.
 foreach lib [[ord::get_db] getLibs] {
   set found [$lib findSite $::env(SITE)]
   if {$found ne "NULL"} {
@@ -59,12 +61,8 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
-set width_step $row_height
-set core_area [expr {($cell_area + $macro_area) / $::env(CORE_UTIL)}]
-set core_width [snap [expr {sqrt($core_area / $::env(CORE_ASPECT))}] $width_step]
-set core_height [expr {$core_width * $::env(CORE_ASPECT)}]
-# The margin above and below the core is twice the side margin, so the die keeps the 2:1 outline
-# that abutment in the row relies on.
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
 set margin $::env(CORE_MARGIN)
 set core_x $margin
 set core_y [expr {$margin * $::env(CORE_ASPECT)}]
@@ -210,47 +208,12 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   }
 }
 
-# West and east pins in the north band
-# Every *_in_* pin on the west edge has its *_out_* partner at the same offset and layer on
-# the east edge, so instances abut in a row.
-set west_pins {}
-foreach pattern {sb_in_valid sb_in_ready sb_in_tag* sb_in_data* cfg_in_req cfg_in_ack cfg_in_we cfg_in_addr* cfg_in_wdata* cfg_in_rdata*} {
-  lappend west_pins {*}[ports_matching $pattern]
+# Pins from the pin order file
+# Pins move only through that file, which is also delivered with the block.
+foreach row [read_pin_order $::env(PIN_ORDER)] {
+  lassign $row edge layer first pitch names
+  place_pin_row $names $layer $edge $first $pitch
 }
-set east_pins [lmap name $west_pins { string map {_in_ _out_} $name }]
-set pin_start [expr {$core_y + $bank_top + $halo + $::env(PIN_BAND_GAP)}]
-set pin_end [expr {$pin_start + [llength $west_pins] * $::env(PIN_PITCH_SIDE)}]
-if {$pin_end > $core_y + $core_height} {
-  error "the [llength $west_pins] side pins do not fit in the north band"
-}
-place_pin_row $west_pins $::env(PIN_LAYER_SIDE) west $pin_start $::env(PIN_PITCH_SIDE)
-place_pin_row $east_pins $::env(PIN_LAYER_SIDE) east $pin_start $::env(PIN_PITCH_SIDE)
-
-# Peak port on the north edge, centred over the peak list
-set peak_pins [concat [ports_matching pk_valid] [ports_matching pk_ready] [ports_matching pk_data*]]
-set peak_centre [expr {$core_x + $peak_x + $bank_width / 2}]
-set peak_start [expr {$peak_centre - [llength $peak_pins] * $::env(PIN_PITCH_TOP) / 2}]
-place_pin_row $peak_pins $::env(PIN_LAYER_TOP) north $peak_start $::env(PIN_PITCH_TOP)
-
-# Clock, reset and scan pins on the south edge
-# clk sits at the foot of the west channel, where the clock trunk rises. Chains 0 to 7 leave
-# from the west channel and chains 8 to 15 from the east one.
-set west_channel [expr {$core_x + ($bank_width + [lindex $column_x 1]) / 2}]
-set east_channel [expr {$core_x + ([lindex $column_x 2] + $bank_width + [lindex $column_x 3]) / 2}]
-set pitch $::env(PIN_PITCH_TOP)
-set west_scan {}
-set east_scan {}
-for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
-  set pair [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
-  if {$chain < $::env(SCAN_CHAINS) / 2} {
-    lappend west_scan {*}$pair
-  } else {
-    lappend east_scan {*}$pair
-  }
-}
-place_pin_row $west_scan $::env(PIN_LAYER_TOP) south [expr {$west_channel - ([llength $west_scan] + 1) * $pitch}] $pitch
-place_pin_row {clk rst_n scan_en} $::env(PIN_LAYER_TOP) south $west_channel $pitch
-place_pin_row [concat {cfg_clk cfg_rst_n} $east_scan] $::env(PIN_LAYER_TOP) south $east_channel $pitch
 
 # Every port placed
 foreach bterm [$block getBTerms] {

@@ -38,6 +38,18 @@ set aspect [expr {$core_height / $core_width}]
 if {abs($aspect - $::env(CORE_ASPECT)) > 0.001 * $::env(CORE_ASPECT)} {
   miss [format "core is %.3f x %.3f um, aspect %.4f instead of %s" $core_width $core_height $aspect $::env(CORE_ASPECT)]
 }
+# The outline is frozen, so the die and the core must not move.
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+if {abs($core_width - $::env(CORE_WIDTH)) > 1e-6 || abs($core_height - $::env(CORE_HEIGHT)) > 1e-6} {
+  miss [format "core is %.3f x %.3f um, frozen at %s x %s um" $core_width $core_height $::env(CORE_WIDTH) $::env(CORE_HEIGHT)]
+}
+if {[$die xMin] != 0 || [$die yMin] != 0 || abs($die_width - $::env(DIE_WIDTH)) > 1e-6 || abs($die_height - $::env(DIE_HEIGHT)) > 1e-6} {
+  miss [format "die is %.3f x %.3f um at (%.3f, %.3f), frozen at %s x %s um from the origin" \
+    $die_width $die_height [microns [$die xMin]] [microns [$die yMin]] $::env(DIE_WIDTH) $::env(DIE_HEIGHT)]
+}
+puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um at (%.3f, %.3f)" \
+  $die_width $die_height $core_width $core_height $core_x $core_y]
 set die_aspect [expr {double([$die dy]) / [$die dx]}]
 if {abs($die_aspect - $::env(CORE_ASPECT)) > 0.001 * $::env(CORE_ASPECT)} {
   miss [format "die is %.3f x %.3f um, aspect %.4f instead of %s" [microns [$die dx]] [microns [$die dy]] $die_aspect $::env(CORE_ASPECT)]
