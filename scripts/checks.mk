@@ -16,7 +16,7 @@ LAYOUT_DEF    = $(firstword $(wildcard $(BUILD_DIR)/final.def) $(BUILD_DIR)/5_pl
 FINAL_NETLIST = $(wildcard $(BUILD_DIR)/final.v)
 EQUIV_LIBS    = $(SYNTH_LIBS) $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*)
 
-.PHONY: checks check_scan check_x check_slvt check_pins check_util equiv
+.PHONY: checks check_scan check_x check_slvt check_pins check_pins_bad check_util equiv
 
 checks: check_scan check_x check_slvt check_pins check_util equiv
 
@@ -39,8 +39,14 @@ check_x: | $(XPROP_DIR) $(LOG_DIR)
 check_slvt: | $(LOG_DIR)
 	$(call run_stage,check_slvt,STAGE_INPUT=$(LAYOUT_DB) $(PNR_RUN) scripts/slvt_share.tcl)
 
-check_pins: | $(LOG_DIR)
-	$(call run_stage,check_pins,STAGE_INPUT=$(LAYOUT_DB) $(PNR_RUN) scripts/pin_check.tcl)
+# Pins of the LEF abstract against the routed DEF and the pin order file
+check_pins: $(HANDOFF_DIR)/$(DESIGN_TOP).lef | $(LOG_DIR)
+	$(call run_stage,check_pins,python3 scripts/pin_check.py --top $(DESIGN_TOP) --lef $< \
+	  --def $(BUILD_DIR)/final.def --pin-order $(PIN_ORDER))
+
+# The same check on bad copies (a moved pin, a swapped order, a wrong size), each of which it must fail
+check_pins_bad: $(HANDOFF_DIR)/$(DESIGN_TOP).lef | $(LOG_DIR)
+	$(call run_stage,check_pins_bad,tests/pins/bad_inputs.sh $< $(BUILD_DIR)/final.def $(PIN_ORDER) $(BUILD_DIR)/faults)
 
 check_util: | $(CHECKS_DIR) $(LOG_DIR)
 	$(call run_stage,check_util,STAGE_INPUT=$(LAYOUT_DEF) CHECKS_DIR=$(CHECKS_DIR) $(PNR_RUN) scripts/utilization.tcl)
@@ -55,3 +61,4 @@ ifeq ($(FINAL_NETLIST),)
 else
 	$(call run_stage,equiv,$(EQUIV_RUN) $(FINAL_NETLIST) $(SYNTH_NETLIST) $(EQUIV_DIR))
 endif
+
