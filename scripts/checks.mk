@@ -62,3 +62,24 @@ else
 	$(call run_stage,equiv,$(EQUIV_RUN) $(FINAL_NETLIST) $(SYNTH_NETLIST) $(EQUIV_DIR))
 endif
 
+# Timing classes and power of the routed block
+# Not part of the checks: a reading of the routed block for run records. It takes the libraries,
+# parasitics and workload activity of a finished sign-off run of the same layout, and the timer
+# that the sign-off command runs, so that its worst slacks are the run's own.
+TIMING_CLASSES_DIR ?= $(CHECKS_DIR)/timing_classes
+TIMING_SIGNOFF_RUN ?= $(SIGNOFF_OUT)
+TIMING_CORNERS      = SS FF TT
+TIMING_THREADS     ?= 4
+STA_RUN             = openroad -exit -no_splash -no_init -threads $(TIMING_THREADS)
+
+.PHONY: timing_classes $(addprefix timing_classes_,$(TIMING_CORNERS))
+
+timing_classes: $(addprefix timing_classes_,$(TIMING_CORNERS))
+
+$(TIMING_CLASSES_DIR):
+	mkdir -p $@
+
+$(addprefix timing_classes_,$(TIMING_CORNERS)): timing_classes_%: | $(TIMING_CLASSES_DIR)
+	TIMING_CORNER=$* SIGNOFF_RUN=$(TIMING_SIGNOFF_RUN) LAYOUT_DEF=$(BUILD_DIR)/final.def \
+	  TIMING_CLASSES_DIR=$(TIMING_CLASSES_DIR) $(STA_RUN) scripts/timing_classes.tcl 2>&1 | \
+	  tee $(TIMING_CLASSES_DIR)/timing_classes_$*.log
