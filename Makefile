@@ -20,7 +20,7 @@ COMMON_SDC   = constraints/arosa_ppe_common.sdc
 # RTL files, from the design description once it exists
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv))
 
-.PHONY: all synth floorplan pdn scan place check_floorplan check_floorplan_moved power_sources check_power_sources signoff ci clean
+.PHONY: all synth floorplan pdn scan place check_floorplan check_floorplan_moved check_faults power_sources check_power_sources signoff ci clean
 
 all: place
 
@@ -82,13 +82,19 @@ check_power_sources: $(BUILD_DIR)/3_pdn.odb
 	python3 scripts/power_sources.py $(REPORTS_DIR)/3_pdn_landing.rpt $(BUILD_DIR)/power_sources.toml
 	cmp $(BUILD_DIR)/power_sources.toml signoff/arosa_ppe.power.toml
 
-# Full sign-off: the layout to GDS, the sign-off command, then the project's own checks
-SIGNOFF_OUT ?= build/signoff/arosa_ppe
+# Full sign-off: the layout to GDS, the sign-off command, then the project's own checks, the
+# hand-off views with the model check, and the checks of those checks on bad inputs
+# SIGNOFF_FLAGS can add --record or --release to the sign-off command.
+SIGNOFF_OUT   ?= build/signoff/arosa_ppe
+SIGNOFF_FLAGS ?=
 signoff: finish check_power_sources
 	status=0; \
-	signoff run signoff/arosa_ppe.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) -k checks check_clock check_floorplan || status=1; \
+	signoff run signoff/arosa_ppe.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k -j 3 checks check_clock check_floorplan handoff check_faults || status=1; \
 	exit $$status
+
+# Each own check on a bad input, which it must fail
+check_faults: check_floorplan_moved check_pins_bad check_models_fault
 
 # Continuous integration
 ci:
@@ -99,4 +105,5 @@ clean:
 
 # Clock tree, routing and finishing, then the project's own checks
 include flow/back.mk
+include flow/handoff.mk
 include scripts/checks.mk

@@ -5,7 +5,10 @@ set_clock_uncertainty -setup 23 [get_clocks {clk cfg_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk cfg_clk}]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Left out for the hand-off timing views, whose model would count the clock driver into every arc.
+if {![info exists ::timing_model_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 set_load 12 [get_ports pk_*]
 

@@ -1,0 +1,166 @@
+# Hand-off views of the routed block and the check of its timing models, included by the Makefile
+
+HANDOFF_DIR     ?= $(BUILD_DIR)/handoff
+HANDOFF_LOG_DIR  = $(HANDOFF_DIR)/logs
+# The flow's own extraction. The parasitics of a sign-off run can be given instead.
+HANDOFF_SPEF     = $(HANDOFF_DIR)/$(DESIGN_TOP).spef
+PIN_ORDER       ?= flow/$(DESIGN_TOP).pin_order
+HANDOFF_CORNERS  = SS TT FF
+HANDOFF_MODES    = func shift
+TIMER_RUN        = sta -no_init -no_splash -exit
+
+.PHONY: handoff check_handoff_sdc check_models check_models_fault FORCE
+
+# The views are written from the routed block and never start a flow stage, so a missing input
+# fails the view instead of rebuilding the block.
+ROUTED_DB       = $(BUILD_DIR)/final.odb
+ROUTED_INPUTS   = $(ROUTED_DB) $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.v
+HANDOFF_INPUTS  = $(HANDOFF_DIR)/routed.md5
+
+HANDOFF_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).lib)
+HANDOFF_SDC     = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+                    $(HANDOFF_DIR)/$(DESIGN_TOP)_$(mode)_$(corner).sdc))
+HANDOFF_VIEWS   = $(HANDOFF_DIR)/$(DESIGN_TOP).gds $(HANDOFF_DIR)/$(DESIGN_TOP).lef $(HANDOFF_LIBERTY) \
+                  $(HANDOFF_DIR)/$(DESIGN_TOP).v $(HANDOFF_DIR)/$(DESIGN_TOP).spef $(HANDOFF_SDC) \
+                  $(HANDOFF_DIR)/$(DESIGN_TOP).pin_order
+
+handoff: $(HANDOFF_VIEWS) check_handoff_sdc check_models check_models_fault
+
+$(HANDOFF_DIR)/%: LOG_DIR = $(HANDOFF_LOG_DIR)
+handoff check_handoff_sdc check_models check_models_fault: LOG_DIR = $(HANDOFF_LOG_DIR)
+
+$(HANDOFF_DIR) $(HANDOFF_LOG_DIR) $(HANDOFF_DIR)/liberty:
+	mkdir -p $@
+
+FORCE:
+
+# Content stamp of the routed block
+$(HANDOFF_INPUTS): FORCE | $(HANDOFF_DIR)
+	@md5sum $(ROUTED_INPUTS) | cmp -s - $@ || md5sum $(ROUTED_INPUTS) > $@
+
+# Timing libraries of a corner
+# Every Vt that the block may hold, named as the synthesis libraries are, as the sign-off reads
+# them. The clock gates' output arcs are conditional on their enables, so with scan_en held at 1
+# the timer would pass no clock edge through them. Run-time copies of the sequential libraries
+# drop that condition, as the sign-off timing does.
+RVT_SS_LIBS = $(foreach lib,$(SYNTH_LIBS),$(if $(findstring _RVT_SS_,$(lib)),$(lib)))
+MACRO_LIBS  = $(filter $(foreach macro,$(BLACK_BOXES),%/$(macro).lib),$(SYNTH_LIBS))
+corner_libs = $(foreach vt,RVT LVT SLVT,$(foreach lib,$(subst _RVT_SS_,_$(vt)_$(1)_,$(RVT_SS_LIBS)),\
+                $(if $(findstring _SEQ_,$(lib)),$(HANDOFF_DIR)/liberty/$(notdir $(lib)),$(lib)))) $(MACRO_LIBS)
+HANDOFF_SEQ = $(foreach corner,$(HANDOFF_CORNERS),$(filter $(HANDOFF_DIR)/liberty/%,$(call corner_libs,$(corner))))
+
+$(HANDOFF_DIR)/liberty/%.lib: $(LIB_DIR)/%.lib | $(HANDOFF_DIR)/liberty
+	sed '/timing_type : combinational_\(rise\|fall\);/{n;s/^\( *\)when : "(ENA) + (!ENA \* SE)";$$/\1/}' $< > $@
+	! cmp -s $< $@
+
+# Copies
+$(HANDOFF_DIR)/$(DESIGN_TOP).gds: $(HANDOFF_INPUTS)
+	cp $(BUILD_DIR)/final.gds $@
+
+$(HANDOFF_DIR)/$(DESIGN_TOP).v: $(HANDOFF_INPUTS)
+	cp $(BUILD_DIR)/final.v $@
+
+# Parasitics
+# One set of extraction rules serves every corner, so one file serves SS, TT and FF. OpenROAD
+# extracts it from the routed DEF with the platform's cut resistances, which the flow's own
+# extraction leaves out, so the views and the model check see the sign-off's parasitics.
+OPENROAD_RUN = openroad -exit -no_splash -no_init -threads $(THREADS)
+
+$(HANDOFF_SPEF): $(HANDOFF_INPUTS) flow/handoff_spef.tcl | $(HANDOFF_LOG_DIR)
+	$(call run_stage,handoff_spef,STAGE_INPUT=$(BUILD_DIR)/final.def STAGE_OUTPUT=$@ $(OPENROAD_RUN) flow/handoff_spef.tcl)
+
+$(HANDOFF_DIR)/$(DESIGN_TOP).pin_order: $(PIN_ORDER) | $(HANDOFF_DIR)
+	cp $< $@
+
+# Abstract
+$(HANDOFF_DIR)/$(DESIGN_TOP).lef: $(HANDOFF_INPUTS) flow/handoff_lef.tcl | $(HANDOFF_LOG_DIR)
+	$(call run_stage,handoff_lef,STAGE_INPUT=$(ROUTED_DB) STAGE_OUTPUT=$@ $(PNR_RUN) flow/handoff_lef.tcl)
+
+# Timing models, one session a corner
+# With several corners in one session the fast model would get the slow clock-to-output.
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(HANDOFF_INPUTS) $(HANDOFF_SPEF) flow/handoff_liberty.tcl $(FUNC_SDC) $(COMMON_SDC) \
+  $(HANDOFF_SEQ) | $(HANDOFF_LOG_DIR)
+	$(call run_stage,handoff_liberty_$*,HANDOFF_CORNER=$* HANDOFF_LIBS="$(call corner_libs,$*)" \
+	  HANDOFF_SPEF=$(HANDOFF_SPEF) STAGE_INPUT=$(ROUTED_DB) STAGE_OUTPUT=$@ $(PNR_RUN) flow/handoff_liberty.tcl)
+
+# Constraints of each mode and corner, named MODE_CORNER
+# The port budgets count from the register nearest the mean clock arrival, which each corner
+# chooses for itself, so each corner has its own file.
+first_part  = $(word 1,$(subst _, ,$(1)))
+second_part = $(word 2,$(subst _, ,$(1)))
+
+# They are written by OpenROAD from the routed DEF, which resolves the port budgets' reference
+# registers as the sign-off does.
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc: $(HANDOFF_INPUTS) $(HANDOFF_SPEF) flow/handoff_sdc.tcl $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_SDC) \
+  $(HANDOFF_SEQ) | $(HANDOFF_LOG_DIR)
+	$(call run_stage,handoff_sdc_$*,HANDOFF_LIBS="$(call corner_libs,$(call second_part,$*))" \
+	  HANDOFF_MODE_SDC=$(filter %_$(call first_part,$*).sdc,$(FUNC_SDC) $(SHIFT_SDC)) \
+	  HANDOFF_SPEF=$(HANDOFF_SPEF) STAGE_INPUT=$(BUILD_DIR)/final.def STAGE_OUTPUT=$@ $(OPENROAD_RUN) flow/handoff_sdc.tcl)
+
+# Each written file must read in the plain timer on the hand-off netlist, without the sign-off
+# helper. Library warnings (1212) are the kit's own and are suppressed there.
+HANDOFF_SDC_READ = $(patsubst $(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc,$(HANDOFF_DIR)/sdc_read/%.ok,$(HANDOFF_SDC))
+
+check_handoff_sdc: $(HANDOFF_SDC_READ)
+
+$(HANDOFF_DIR)/sdc_read/%.ok: $(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc $(HANDOFF_DIR)/$(DESIGN_TOP).v \
+  flow/handoff_sdc_read.tcl | $(HANDOFF_LOG_DIR)
+	! grep -n -E 'signoff|at_mean_arrival|mean_clock_arrival|^source' $<
+	$(call run_stage,sdc_read_$*,HANDOFF_LIBS="$(call corner_libs,$(call second_part,$*))" \
+	  HANDOFF_NETLIST=$(HANDOFF_DIR)/$(DESIGN_TOP).v HANDOFF_MODE_SDC=$< $(TIMER_RUN) flow/handoff_sdc_read.tcl)
+	! grep -E '^(Warning|Error)' $(HANDOFF_LOG_DIR)/sdc_read_$*.log
+	mkdir -p $(@D)
+	touch $@
+
+# Model check
+# Each corner's model in a one-instance wrapper against the routed block, both under the same
+# constraints: the functional mode, the shift mode, and the shift mode with the scan enable free.
+# Runs are named CORNER_MODE.
+MODEL_CHECK_DIR   = $(HANDOFF_DIR)/model_check
+MODEL_CHECK_MODES = func shift enable
+MODEL_CHECK_RUNS  = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(MODEL_CHECK_MODES),$(corner)_$(mode)))
+MODEL_CHECK_LIMIT = 10
+model_check_sdc   = $(filter %_$(subst enable,shift,$(1)).sdc,$(FUNC_SDC) $(SHIFT_SDC))
+model_check_env   = MODEL_CHECK_MODE=$(2) MODEL_CHECK_SDC=$(call model_check_sdc,$(2)) \
+                    MODEL_CHECK_LIBS="$(call corner_libs,$(1))" MODEL_CHECK_WRAPPER=$(MODEL_CHECK_DIR)/wrapper_$(1)_$(2).v
+
+$(MODEL_CHECK_DIR):
+	mkdir -p $@
+
+$(MODEL_CHECK_DIR)/block_%.tsv: $(HANDOFF_INPUTS) $(HANDOFF_SPEF) scripts/model_check.tcl $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_SDC) \
+  $(HANDOFF_SEQ) | $(MODEL_CHECK_DIR) $(HANDOFF_LOG_DIR)
+	$(call run_stage,model_check_block_$*,MODEL_CHECK_SIDE=block \
+	  $(call model_check_env,$(call first_part,$*),$(call second_part,$*)) \
+	  STAGE_INPUT=$(ROUTED_DB) MODEL_CHECK_SPEF=$(HANDOFF_SPEF) MODEL_CHECK_OUT=$@ $(PNR_RUN) scripts/model_check.tcl)
+
+$(MODEL_CHECK_DIR)/model_%.tsv: $(MODEL_CHECK_DIR)/block_%.tsv $(HANDOFF_LIBERTY) | $(HANDOFF_LOG_DIR)
+	$(call run_stage,model_check_model_$*,MODEL_CHECK_SIDE=model \
+	  $(call model_check_env,$(call first_part,$*),$(call second_part,$*)) \
+	  MODEL_CHECK_MODEL=$(HANDOFF_DIR)/$(DESIGN_TOP)_$(call first_part,$*).lib MODEL_CHECK_OUT=$@ \
+	  $(PNR_RUN) scripts/model_check.tcl)
+
+check_models: $(foreach run,$(MODEL_CHECK_RUNS),$(MODEL_CHECK_DIR)/model_$(run).tsv) scripts/model_check.py \
+  | $(HANDOFF_LOG_DIR)
+	$(call run_stage,check_models,python3 scripts/model_check.py --dir $(MODEL_CHECK_DIR) --runs $(MODEL_CHECK_RUNS) \
+	  $(foreach corner,$(HANDOFF_CORNERS),--model $(corner)=$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).lib) \
+	  --limit $(MODEL_CHECK_LIMIT) --report $(MODEL_CHECK_DIR)/model_check.rpt)
+
+# The check on a model with one arc moved by 20 ps: the SS setup of sb_in_valid from clk, rising
+# table. The target passes only when the check fails on exactly that port.
+MODEL_FAULT_DIR = $(MODEL_CHECK_DIR)/fault
+
+check_models_fault: $(MODEL_CHECK_DIR)/block_SS_func.tsv $(HANDOFF_DIR)/$(DESIGN_TOP)_SS.lib scripts/model_check.py \
+  scripts/shift_model_arc.py | $(HANDOFF_LOG_DIR)
+	mkdir -p $(MODEL_FAULT_DIR)
+	cp $(MODEL_CHECK_DIR)/block_SS_func.tsv $(MODEL_CHECK_DIR)/wrapper_SS_func.v $(MODEL_FAULT_DIR)/
+	python3 scripts/shift_model_arc.py $(HANDOFF_DIR)/$(DESIGN_TOP)_SS.lib $(MODEL_FAULT_DIR)/$(DESIGN_TOP)_SS.lib \
+	  --pin sb_in_valid --related-pin clk --timing-type setup_rising --table rise_constraint --shift 20
+	$(call run_stage,model_check_fault,MODEL_CHECK_SIDE=model $(call model_check_env,SS,func) \
+	  MODEL_CHECK_WRAPPER=$(MODEL_FAULT_DIR)/wrapper_SS_func.v MODEL_CHECK_MODEL=$(MODEL_FAULT_DIR)/$(DESIGN_TOP)_SS.lib \
+	  MODEL_CHECK_OUT=$(MODEL_FAULT_DIR)/model_SS_func.tsv $(PNR_RUN) scripts/model_check.tcl)
+	status=0; python3 scripts/model_check.py --dir $(MODEL_FAULT_DIR) --runs SS_func \
+	  --model SS=$(MODEL_FAULT_DIR)/$(DESIGN_TOP)_SS.lib --limit $(MODEL_CHECK_LIMIT) \
+	  --report $(MODEL_FAULT_DIR)/model_check.rpt || status=$$?; \
+	test $$status -eq 1 && test "$$(grep -c '^FAIL' $(MODEL_FAULT_DIR)/model_check.rpt)" -eq 1 && \
+	  grep -q '^FAIL sb_in_valid: setup rise to clk' $(MODEL_FAULT_DIR)/model_check.rpt
+	@echo "The model check failed on the moved arc, as it must."
