@@ -2292,6 +2292,64 @@ module arosa_ppe_tb;
     wait_cfg_release();
   endtask
 
+  // cfg_rst_n abandons a twiddle read that waits for the drain at the end of an FFT stage. The write
+  // that follows in the first cycle after release must act on its own register alone: it may wait for
+  // the abandoned read, but it must leave both tables as they were.
+  task automatic abandon_table_read();
+    logic [31:0] status;
+    logic [31:0] value;
+    bit completed;
+    int twiddle_word;
+    int polls;
+    longint start;
+    twiddle_word = 131;
+    polls = 0;
+    do begin
+      register_read(REG_STATUS, status);
+      polls++;
+    end while (status[2:1] != 2'd1 && polls < 4000);
+    if (status[2:1] != 2'd1) begin
+      fail("abandoned table read: STATUS never showed the FFT phase");
+      return;
+    end
+
+    // A twiddle read ends at a drain, so the read after it waits for the next one, a whole stage away.
+    register_read(TWIDDLE_BASE + 4 * twiddle_word + 1, value);
+    register_read(REG_STATUS, status);
+    if (status[2:1] != 2'd1) begin
+      fail($sformatf("abandoned table read: STATUS reads 0x%08h after a twiddle read, no longer in the FFT", status));
+      return;
+    end
+    background_completed = 1'b0;
+    fork
+      begin
+        logic [31:0] unused;
+        bit read_completed;
+        register_access(1'b0, TWIDDLE_BASE + 4 * twiddle_word + 2, 32'h0, unused, read_completed);
+        background_completed = read_completed;
+      end
+    join_none
+    @(negedge cfg_clk);
+    while (!cfg_in_req) @(negedge clk);
+    repeat (8) @(negedge cfg_clk);
+    cfg_reset_and_acquire();
+    start = cycle;
+    cfg_transfer(1'b1, REG_NOISE_MIN, shadow[REG_NOISE_MIN], value, completed, 1'b1);
+    cfg_release();
+    if (background_completed) begin
+      fail("abandoned table read: the twiddle read completed across cfg_rst_n");
+    end
+    if (!completed) begin
+      fail("abandoned table read: the NOISE_MIN write in the first cycle after release did not complete");
+    end
+    note($sformatf("cfg_rst_n abandoned a twiddle read in the FFT; the write after release took %0d cycles",
+                   cycle - start));
+    expect_register(REG_NOISE_MIN, shadow[REG_NOISE_MIN], 32'hFFFF_FFFF, "write after an abandoned twiddle read");
+    check_table_word(1'b0, REG_NOISE_MIN / 4, "window after a register write that followed an abandoned twiddle read");
+    check_table_word(1'b1, REG_NOISE_MIN / 4, "twiddle after a register write that followed an abandoned twiddle read");
+    check_table_word(1'b1, twiddle_word, "twiddle word of an abandoned read");
+  endtask
+
   task automatic test_resets();
     int first_phase;
     int second_phase;
@@ -2330,6 +2388,7 @@ module arosa_ppe_tb;
     if (!completed || value[31:16] != CAP_ID) begin
       fail($sformatf("cfg_rst_n in a pass: CAP read in the first cycle after release gave 0x%08h", value));
     end
+    abandon_table_read();
     finish_segment(40000, "cfg_rst_n in a pass");
     check_counters(segment_groups, 0, "after cfg_rst_n");
 
@@ -2401,3 +2460,35 @@ module arosa_ppe_tb;
   end
 
 endmodule
+
+// DR-2 of the design review: a unit clock gate is open in every cycle in which its domain's reset is
+// asserted, so that the unit behind it sees its synchronous reset. The check is bound to every instance
+// of ppe_clock_gate, whose rst input is its domain's reset, in the white-box build alone
+// (-DAROSA_PPE_WHITEBOX, tests/clock_gates/reset_open.sh): sign-off's runs may not reach inside the
+// design, and its netlists keep no ppe_clock_gate to bind to.
+module ppe_clock_gate_reset_check (
+  input logic clk,
+  input logic rst,
+  input logic gclk
+);
+
+  // rst as the last rising edge of clk sampled it, and whether gclk rose with that edge
+  logic reset_at_edge = 1'b0;
+  logic gate_passed = 1'b0;
+
+  always @(posedge clk) reset_at_edge <= rst;
+  always @(posedge gclk) gate_passed <= 1'b1;
+
+  always @(negedge clk) begin
+    if (reset_at_edge) begin
+      assert (gate_passed)
+        else $error("DR-2: %m: the clock gate stayed closed at a clk edge with its domain reset asserted");
+    end
+    gate_passed <= 1'b0;
+  end
+
+endmodule
+
+`ifdef AROSA_PPE_WHITEBOX
+bind ppe_clock_gate ppe_clock_gate_reset_check u_reset_open (.clk(clk), .rst(rst), .gclk(gclk));
+`endif

@@ -1,0 +1,71 @@
+#!/usr/bin/env bash
+# DR-2 of the design review: every unit clock gate is open in every cycle in which its domain's reset is
+# asserted. The bench's check ppe_clock_gate_reset_check is bound to every instance of ppe_clock_gate
+# only when AROSA_PPE_WHITEBOX is defined, since sign-off's bench may not reach inside the design.
+#
+# This builds the bench with the check (Verilator, the project's cell models in tb/models) twice:
+#   on rtl/, where the three resets runs must pass, and
+#   on a scratch copy of rtl/ whose ppe_clock_gate lacks the reset term (ENA = enable),
+#   where the check must fail.
+# Usage, from anywhere: tests/clock_gates/reset_open.sh [WORKDIR]   (default build/clock_gates)
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+work=$(mkdir -p "${1:-build/clock_gates}" && cd "${1:-build/clock_gates}" && pwd)
+root=$(pwd)
+files=$(python3 -c 'import json; print(" ".join(f.split("/")[-1] for f in json.load(open("design.json"))["files"]))')
+
+# The scratch copy: the one change is the clock gate's enable without the domain reset.
+rm -rf "$work/rtl_no_reset_term"
+cp -r rtl "$work/rtl_no_reset_term"
+sed -i 's/\.ENA  (enable | rst),/.ENA  (enable),/' "$work/rtl_no_reset_term/ppe_clock_gate.sv"
+if diff -q rtl/ppe_clock_gate.sv "$work/rtl_no_reset_term/ppe_clock_gate.sv" >/dev/null; then
+  echo "reset_open: the sed found no '.ENA  (enable | rst),' in rtl/ppe_clock_gate.sv"
+  exit 1
+fi
+
+build() {  # build NAME RTLDIR
+  local obj="$work/$1" rtl=$2
+  verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+    -Wno-TIMESCALEMOD -Wno-ZERODLY -DAROSA_PPE_WHITEBOX --Mdir "$obj" --cc --main --exe --prefix Vbench \
+    --top-module arosa_ppe_tb -o bench --x-initial unique --x-assign unique --output-split-cfuncs 1000 \
+    -I"$root/tb" -I"$rtl" \
+    tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv \
+    $(for f in $files; do echo "$rtl/$f"; done) tb/arosa_ppe_tb.sv > "$obj.log" 2>&1
+  make -s -C "$obj" -f Vbench.mk -j 4 OPT_FAST=-O0 OPT_GLOBAL=-O0 OBJCACHE= >> "$obj.log" 2>&1
+}
+
+build rtl "$root/rtl" &
+build no_reset_term "$work/rtl_no_reset_term" &
+status=0
+wait %1 || status=1
+wait %2 || status=1
+if (( status )); then
+  echo "reset_open: a build failed, see $work/rtl.log and $work/no_reset_term.log"
+  exit 1
+fi
+
+for seed in 1 2 3; do
+  log="$work/rtl.resets.seed$seed.log"
+  "$work/rtl/bench" +verilator+seed+1 +test=resets +seed=$seed +cfg_ns=1.1 +period_ns=0.78125 > "$log" 2>&1 || true
+  if [[ "$(tail -n 20 "$log" | grep -c '^BENCH PASS')" != 1 ]] || grep -q 'DR-2' "$log"; then
+    echo "reset_open: the RTL fails +test=resets +seed=$seed with the check on, see $log"
+    grep -E 'DR-2|BENCH FAIL' "$log" | head -n 5
+    status=1
+  fi
+done
+
+log="$work/no_reset_term.resets.seed1.log"
+"$work/no_reset_term/bench" +verilator+seed+1 +test=resets +seed=1 +cfg_ns=1.1 +period_ns=0.78125 > "$log" 2>&1 || true
+if grep -q 'DR-2: .*the clock gate stayed closed' "$log"; then
+  echo "reset_open: the copy without the reset term fails as it must:"
+  grep -m 1 'DR-2' "$log"
+else
+  echo "reset_open: the copy without the reset term did not fail the DR-2 check, see $log"
+  status=1
+fi
+
+if (( status )); then
+  echo "reset_open: fail"
+  exit 1
+fi
+echo "reset_open: pass"
