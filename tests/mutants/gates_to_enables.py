@@ -54,6 +54,10 @@ def main():
     if len(clocks) != 1:
         sys.exit(f"registers on {len(clocks)} clocks after the rewrite: {clocks}")
 
+    passed = {bit for latch in latches.values() for bit in latch["connections"]["Q"]}
+    for net in module["netnames"].values():
+        if passed & set(net["bits"]):
+            net.get("attributes", {}).pop("init", None)  # no longer a register's output
     for latch in latches.values():
         latch["type"] = "$pos"
         latch["parameters"] = {"A_SIGNED": "0", "A_WIDTH": "1", "Y_WIDTH": "1"}

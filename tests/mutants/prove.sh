@@ -1,18 +1,26 @@
 #!/usr/bin/env bash
-# Formal proof that a mutant of the mutant check is equivalent to the RTL, with Yosys and SymbiYosys.
+# Formal proof that a surviving mutant of the mutant check is equivalent to the RTL for every legal input,
+# with Yosys (read_slang) and SymbiYosys.
 #
 # Usage, from anywhere: tests/mutants/prove.sh m25|m29 [WORKDIR]   (default build/mutants/NAME)
+# Prints one line a step and ends with "prove.sh NAME: pass" (exit 0) or "... fail" (exit 1).
 #
 # gold is a copy of rtl/, gate a copy with the mutant's one-line change (a sed, checked to apply). Both are
-# read as signoff reads them (read_slang, assertions left out, SRAM macros as blackboxes) and cut at the same
-# instances, which the mutant does not touch: an instance's inputs become outputs of the design, which the
-# proof compares, and its outputs become inputs, which gold and gate share and the solver picks freely.
-# Since the cut instances are the same in both and see the same inputs, this covers the whole design.
-# A clock gate left inside is turned into a clock enable (gates_to_enables.py). Registers start at zero,
-# as in signoff's own proofs. The bench env.sv (make_env.py) asserts every output equal in every cycle
-# and assumes only NAME_assumptions.sv, the specification's legal inputs. abc pdr then proves it.
-# As a check of the set-up, the same proof without the assumptions must find a counterexample where
-# the assumptions exclude one (m25), and the proof of a control change that the bench catches must fail.
+# read as signoff reads them (read_slang, RTL assertions left out, SRAM macros as blackboxes) and cut at
+# the same instances, which the mutant does not touch: a cut instance's inputs become outputs of the
+# design, which the proof compares, and its outputs become inputs, which gold and gate share and the solver
+# picks freely in every cycle. Since the cut instances are the same in gold and gate and see the same
+# inputs, the proof covers the whole block. The clock gate left inside (m29: the apodizer's) becomes a
+# clock enable (gates_to_enables.py), so that every register left runs on one clock and one proof step is
+# one cycle of it. Registers start at zero, as in signoff's own proofs. The bench env.sv (make_env.py)
+# asserts every output of gold and gate equal in every cycle and assumes NAME_assumptions.sv, the
+# specification's legal inputs, and nothing else about the inputs.
+#
+# m25 is proved by abc pdr. The same proof without its assumption must find a counterexample.
+# m29 is proved in two steps by k-induction: proof A shows on gold alone (with the lemmas of
+# m29_lemmas_a.sv) that the last bin of a sub-band never reaches the register file while a load is past
+# its 2043rd beat; proof B compares gold and gate with every register exposed and assumes that lemma
+# (m29_lemmas_b.sv). Each mutant also has a control change that the bench catches, whose proof must fail.
 set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
@@ -23,41 +31,38 @@ work=$(cd "$work" && pwd)
 cd "$root"
 
 case $name in
-  m25)  # rtl/ppe_reset_sync.sv:25: '!synced_n' stuck at 1, in the logic of u_cfg_chain.rst
+  m25)  # signoff-3 survivor 25: rtl/ppe_reset_sync.sv:25: '!synced_n' stuck at 1, in the logic of u_cfg_chain.rst
     file=ppe_reset_sync.sv; line=25
     from='assign rst      = !synced_n \&\& !delayed_n;'; to="assign rst      = 1'b1 \\&\\& !delayed_n;"
-    # The mutant sits in u_cfg_reset_sync; u_reset_sync, the clk instance of the same module, is cut.
-    keep='u_cfg_reset_sync u_cfg_chain'
+    # The mutant sits in u_cfg_reset_sync. u_reset_sync, the clk instance of the module, is cut (its
+    # outputs are free), so the proof is that of the mutant in u_cfg_reset_sync alone, as signoff drew it.
     cut='ppe_reset_sync$arosa_ppe.u_reset_sync ppe_stream_port* ppe_cfg_cdc* ppe_regfile* ppe_fft_core* ppe_back_end*'
-    # control: the reset of the chain's state machine lost altogether (caught by the bench)
-    control_file=ppe_reset_sync.sv; control_line=25
-    control_from='assign rst      = !synced_n \&\& !delayed_n;'; control_to="assign rst      = 1'b0;"
-    expect_without_assumptions=fail ;;
-  m29)  # rtl/ppe_stream_port.sv:165: bit 2 of a constant inverted in 'beat_count == 11'd2047'
+    kept='u_cfg_reset_sync and u_cfg_chain, on cfg_clk'
+    # control: the chain's state machine without its reset
+    control_from="$from"; control_to="assign rst      = 1'b0;" ;;
+  m29)  # signoff-3 survivor 29: rtl/ppe_stream_port.sv:165: bit 2 of a constant inverted in 'beat_count == 11'd2047'
     file=ppe_stream_port.sv; line=165
     from="(beat_count == 11'd2047)"; to="(beat_count == 11'd2043)"
-    keep='u_reset_sync u_stream_port u_regfile u_fft_core (load control, sequencer, apodizer and its gate)'
     cut='ppe_back_end* ppe_cfg_* ppe_reset_sync$arosa_ppe.u_cfg_reset_sync ppe_tables* ppe_crossbar* ppe_butterfly* ppe_sram_256x64* ppe_clock_gate$arosa_ppe.u_fft_core.u_lane_gate ppe_fft_multiplier* ppe_fft_booth*'
-    # control: load_complete two beats early, at the 2046th beat (the bench and this proof must both see it)
-    control_file=ppe_stream_port.sv; control_line=165
-    control_from="(beat_count == 11'd2047)"; control_to="(beat_count == 11'd2045)"
-    expect_without_assumptions=pass ;;
+    kept='u_reset_sync, u_stream_port, u_regfile and u_fft_core without its banks, tables, crossbars, lanes and multipliers, on clk'
+    # control: load_complete whenever no beat is taken, so STATUS.busy reads 1 when idle
+    control_from="load_accept \&\& !ld_first \&\& (beat_count == 11'd2047)"; control_to='!load_accept' ;;
   *) echo "prove.sh: unknown mutant $name"; exit 2 ;;
 esac
 
 files=$(python3 -c 'import json; print(" ".join(f.split("/")[-1] for f in json.load(open("design.json"))["files"]))')
 
-copy() {  # copy DIR FILE LINE FROM TO
+copy() {  # copy DIR [FROM TO]: rtl/ copied to DIR, with line $line of $file changed from FROM to TO
   rm -rf "$1"; cp -r rtl "$1"
-  if [[ -n "$2" ]]; then
-    sed -i "$3s/$4/$5/" "$1/$2"
-    if cmp -s "rtl/$2" "$1/$2"; then echo "prove.sh: the change did not apply to $2:$3"; exit 2; fi
+  if (( $# == 3 )); then
+    sed -i "${line}s/$2/$3/" "$1/$file"
+    if cmp -s "rtl/$file" "$1/$file"; then echo "prove.sh: the change did not apply to rtl/$file:$line"; exit 2; fi
   fi
 }
 
-side() {  # side NAME RTLDIR: the cut, flattened design as module NAME in NAME.il
-  local side=$1 rtl=$2
-  cat > "$work/$side.ys" <<YS
+side() {  # side SIDE RTLDIR TAG EXPOSE: the cut, flattened design as module SIDE in SIDE_TAG.il and .json
+  local side=$1 rtl=$2 tag=$3 expose=$4 base="$work/${1}_$3"
+  cat > "$base.ys" <<YS
 read_verilog -sv -lib $work/boxes.v
 read_slang --top arosa_ppe --keep-hierarchy -j 1 --single-unit --compat vcs --timescale 1ns/1ps --ignore-timing --ignore-assertions $root/tb/models/ICGx1_ASAP7_75t_R.sv $(for f in $files; do printf "%s " "$rtl/$f"; done)
 hierarchy -top arosa_ppe
@@ -68,41 +73,34 @@ hierarchy -top arosa_ppe
 proc
 memory
 opt_clean
+$expose
 setundef -zero -init
 rename arosa_ppe $side
-write_json $work/$side.raw.json
+write_json $base.raw.json
 YS
-  yosys -q -l "$work/$side.ys.log" -s "$work/$side.ys" > /dev/null
-  python3 "$here/gates_to_enables.py" "$work/$side.raw.json" "$work/$side.json" "$side" > "$work/$side.gates.log"
-  yosys -q -p "read_json $work/$side.json; hierarchy -top $side; select $side; write_rtlil -selected $work/$side.il" > /dev/null
+  yosys -q -l "$base.ys.log" -s "$base.ys" > /dev/null
+  python3 "$here/gates_to_enables.py" "$base.raw.json" "$base.json" "$side" > "$base.gates.log"
+  yosys -q -p "read_json $base.json; hierarchy -top $side; select $side; write_rtlil -selected $base.il" > /dev/null
 }
 
-prove() {  # prove TASK GATEDIR ASSUMPTIONS: prints PASS or FAIL
-  local task=$1
-  side gate "$2"
-  python3 "$here/make_env.py" "$work/gold.json" "$3" "$work/env.sv"
-  cat > "$work/$task.sby" <<SBY
-[options]
-mode prove
-
-[engines]
-abc pdr
-
-[script]
-read_rtlil gold.il
-read_rtlil gate.il
-read -formal env.sv
-prep -top env
-
-[files]
-$work/gold.il
-$work/gate.il
-$work/env.sv
-SBY
+prove() {  # prove TASK ENGINE DEPTH GOLD.il [GATE.il]: runs env_TASK.sv, prints PASS, FAIL or UNDECIDED
+  local task=$1 engine=$2 depth=$3; shift 3
+  {
+    printf '[options]\nmode prove\ndepth %s\n\n[engines]\n%s\n\n[script]\n' "$depth" "$engine"
+    for il in "$@"; do printf 'read_rtlil %s\n' "$(basename "$il")"; done
+    printf 'read -formal env_%s.sv\nprep -top env\n\n[files]\n' "$task"
+    for il in "$@"; do printf '%s\n' "$il"; done
+    printf '%s\n' "$work/env_$task.sv"
+  } > "$work/$task.sby"
   (cd "$work" && timeout "${PROVE_SECONDS:-3600}" sby -f "$task.sby" > "$task.log" 2>&1) || true
   if grep -q 'DONE (PASS' "$work/$task.log"; then echo PASS
   elif grep -q 'DONE (FAIL' "$work/$task.log"; then echo FAIL
   else echo UNDECIDED; fi
+}
+
+report() {  # report WHAT RESULT WANTED TASK
+  echo "prove.sh $name: $1: $2 (must be $3; log $work/$4.log)"
+  [[ $2 == "$3" ]] || status=1
 }
 
 cat > "$work/boxes.v" <<'V'
@@ -112,30 +110,43 @@ module fakeram_256x128 (output [127:0] rd_out, input [7:0] addr_in, input we_in,
 endmodule
 V
 printf '  // no assumption\n' > "$work/none.sv"
-assumptions="$here/${name}_assumptions.sv"
-[[ -f "$assumptions" ]] || assumptions="$work/none.sv"
-
-copy "$work/gold_rtl" "" 0 "" ""
-side gold "$work/gold_rtl"
-copy "$work/gate_rtl" "$file" "$line" "$from" "$to"
-echo "prove.sh $name: $(diff "$root/rtl/$file" "$work/gate_rtl/$file" | grep '^>' | sed 's/^> *//') at rtl/$file:$line"
-echo "prove.sh $name: kept $keep; $(cat "$work/gold.gates.log")"
-
-result=$(prove proof "$work/gate_rtl" "$assumptions")
-echo "prove.sh $name: mutant against RTL under $(basename "$assumptions"): $result (log $work/proof.log)"
 status=0
-[[ $result == PASS ]] || status=1
 
-if [[ $assumptions != "$work/none.sv" ]]; then
-  bare=$(prove bare "$work/gate_rtl" "$work/none.sv")
-  echo "prove.sh $name: the same without assumptions: $bare (log $work/bare.log)"
-  [[ $bare == FAIL && $expect_without_assumptions == fail ]] || status=1
-fi
+copy "$work/gold_rtl"
+copy "$work/gate_rtl" "$from" "$to"
+copy "$work/control_rtl" "$control_from" "$control_to"
+echo "prove.sh $name: gate has '$(sed -n "${line}p" "$work/gate_rtl/$file" | sed 's/^ *//')' at rtl/$file:$line"
+echo "prove.sh $name: control has '$(sed -n "${line}p" "$work/control_rtl/$file" | sed 's/^ *//')' there"
+echo "prove.sh $name: kept $kept; the rest is cut"
 
-copy "$work/control_rtl" "$control_file" "$control_line" "$control_from" "$control_to"
-control=$(prove control "$work/control_rtl" "$assumptions")
-echo "prove.sh $name: control change $(diff "$root/rtl/$control_file" "$work/control_rtl/$control_file" | grep '^>' | sed 's/^> *//'): $control, as it must be FAIL (log $work/control.log)"
-[[ $control == FAIL ]] || status=1
+case $name in
+  m25)
+    side gold "$work/gold_rtl" p ""
+    side gate "$work/gate_rtl" p ""
+    side gate "$work/control_rtl" pc ""
+    python3 "$here/make_env.py" "$work/gold_p.json" "$here/m25_assumptions.sv" "$work/env_proof.sv"
+    report "mutant against the RTL, under m25_assumptions.sv" "$(prove proof 'abc pdr' 20 "$work/gold_p.il" "$work/gate_p.il")" PASS proof
+    python3 "$here/make_env.py" "$work/gold_p.json" "$work/none.sv" "$work/env_bare.sv"
+    report "the same without the assumption" "$(prove bare 'abc pdr' 20 "$work/gold_p.il" "$work/gate_p.il")" FAIL bare
+    cp "$work/env_proof.sv" "$work/env_control.sv"
+    report "control against the RTL" "$(prove control 'abc pdr' 20 "$work/gold_p.il" "$work/gate_pc.il")" FAIL control ;;
+  m29)
+    lemma_wires='w:rst w:u_stream_port.loading w:u_stream_port.beat_count w:u_regfile.bin_valid w:u_regfile.bin_index w:u_fft_core.beat_count w:u_fft_core.ld_ready w:u_fft_core.loaded w:u_fft_core.bin_valid w:u_fft_core.u_sequencer.fft_run w:u_fft_core.u_sequencer.fft_done w:u_fft_core.u_sequencer.spectral_run w:u_fft_core.u_sequencer.spectral_busy w:u_fft_core.u_sequencer.tap_spectral w:u_fft_core.u_sequencer.bin_valid w:u_fft_core.u_sequencer.spectral_done w:u_fft_core.u_sequencer.tap_fft w:u_fft_core.u_apodizer.write_last'
+    side gold "$work/gold_rtl" a "expose $lemma_wires"
+    cat "$here/m29_assumptions.sv" "$here/m29_lemmas_a.sv" > "$work/lemmas_a.sv"
+    python3 "$here/make_env.py" "$work/gold_a.json" "$work/lemmas_a.sv" "$work/env_proof_a.sv" --gold-only
+    report "proof A, lemma A on the RTL alone" "$(prove proof_a 'smtbmc yices' 12 "$work/gold_a.il")" PASS proof_a
+    b_wires='expose w:u_stream_port.loading w:u_stream_port.beat_count w:u_regfile.bin_valid w:u_regfile.bin_index
+expose -dff'
+    side gold "$work/gold_rtl" b "$b_wires"
+    side gate "$work/gate_rtl" b "$b_wires"
+    side gate "$work/control_rtl" bc "$b_wires"
+    cat "$here/m29_assumptions.sv" "$here/m29_lemmas_b.sv" > "$work/lemmas_b.sv"
+    python3 "$here/make_env.py" "$work/gold_b.json" "$work/lemmas_b.sv" "$work/env_proof_b.sv" --unequal u_regfile.processing
+    report "proof B, mutant against the RTL under m29_assumptions.sv and lemma A" "$(prove proof_b 'smtbmc yices' 4 "$work/gold_b.il" "$work/gate_b.il")" PASS proof_b
+    cp "$work/env_proof_b.sv" "$work/env_control.sv"
+    report "control against the RTL" "$(prove control 'smtbmc yices' 4 "$work/gold_b.il" "$work/gate_bc.il")" FAIL control ;;
+esac
 
 if (( status )); then echo "prove.sh $name: fail"; exit 1; fi
 echo "prove.sh $name: pass"
