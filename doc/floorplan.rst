@@ -43,6 +43,15 @@ channel width                      between the faces of two columns             
 north band height                  core height - 172.80                                 131.22 um
 =================================  ===================================================  ====================
 
+These figures were derived once, at RTL freeze. The floorplan stage now
+takes the core (152.01 x 304.02 um) and the die (154.17 x 308.34 um) as
+fixed figures from ``flow/config.mk`` and reports the utilization against
+that core, so a later synthesis can no longer move the outline. The
+floorplan check (``make check_floorplan``) fails when the die, the core or
+the 2:1 ratio differs from those figures, and ``make
+check_floorplan_moved`` shows it failing on a copy of the placed block with
+a die one site wider and one row taller.
+
 The plan expected about 9,000 um2 of cells. The synthesized netlist came out
 a third larger, mostly in the spectral stage, whose products are built from
 digit partial products to meet the 781 ps period (run record Lane count at
@@ -131,9 +140,13 @@ because the macro's clock-to-output takes 218 ps of the 781 ps period.
 Pins
 ----
 
-Positions are pin centres from the die's south-west corner. The pin check
-(``make check_pins``) finds all 174 chained pairs at equal offsets and
-layers on the final database.
+Pins are placed from the pin order file ``flow/arosa_ppe.pin_order``, which
+is delivered with the block as it stands, and they move only through it.
+Each row of that file gives its edge, layer, first pin centre and pitch,
+and then its ports in order. Positions are pin centres from the die's
+south-west corner. The pin check (``make check_pins``) holds every pin of
+the LEF abstract to the routed DEF and to this file, and finds all 174
+chained pairs at equal offsets and layers.
 
 =================================  =======  =======  ======  ============================================
 group                              edge     layer    pitch   position (um)
