@@ -16,9 +16,9 @@ LAYOUT_DEF    = $(firstword $(wildcard $(BUILD_DIR)/final.def) $(BUILD_DIR)/5_pl
 FINAL_NETLIST = $(wildcard $(BUILD_DIR)/final.v)
 EQUIV_LIBS    = $(SYNTH_LIBS) $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*)
 
-.PHONY: checks check_scan check_x check_slvt check_pins check_pins_bad check_util equiv
+.PHONY: checks check_scan check_x check_slvt check_pins check_pins_bad check_util equiv check_gates_in_reset
 
-checks: check_scan check_x check_slvt check_pins check_util equiv
+checks: check_scan check_x check_slvt check_pins check_util equiv check_gates_in_reset
 
 $(CHECKS_DIR) $(SCAN_DIR) $(XPROP_DIR):
 	mkdir -p $@
@@ -34,6 +34,12 @@ check_scan: | $(SCAN_DIR) $(LOG_DIR)
 # Unknown outputs after reset
 check_x: | $(XPROP_DIR) $(LOG_DIR)
 	$(call run_stage,check_x,scripts/x_check.sh $(XPROP_DIR))
+
+# Unit clock gates open in reset (design review DR-2)
+# The testbench's check is bound to every ppe_clock_gate in a white-box build. It must pass on the
+# RTL and fail on a copy whose gate lacks the reset term.
+check_gates_in_reset: | $(CHECKS_DIR) $(LOG_DIR)
+	$(call run_stage,check_gates_in_reset,tests/clock_gates/reset_open.sh $(CHECKS_DIR)/clock_gates)
 
 # Layout targets
 check_slvt: | $(LOG_DIR)
