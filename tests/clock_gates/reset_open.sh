@@ -1,20 +1,13 @@
 #!/usr/bin/env bash
-# DR-2 of the design review: every unit clock gate is open in every cycle in which its domain's reset is
-# asserted. The bench's check ppe_clock_gate_reset_check is bound to every instance of ppe_clock_gate
-# only when AROSA_PPE_WHITEBOX is defined, since sign-off's bench may not reach inside the design.
-#
-# This builds the bench with the check (Verilator, the project's cell models in tb/models) twice:
-#   on rtl/, where the three resets runs must pass, and
-#   on a scratch copy of rtl/ whose ppe_clock_gate lacks the reset term (ENA = enable),
-#   where the check must fail.
-# Usage, from anywhere: tests/clock_gates/reset_open.sh [WORKDIR]   (default build/clock_gates)
+# DR-2 check of the unit clock gates in reset, on the RTL and on a gate without the reset term
+# Usage: tests/clock_gates/reset_open.sh [WORK_DIR]
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 work=$(mkdir -p "${1:-build/clock_gates}" && cd "${1:-build/clock_gates}" && pwd)
 root=$(pwd)
 files=$(python3 -c 'import json; print(" ".join(f.split("/")[-1] for f in json.load(open("design.json"))["files"]))')
 
-# The scratch copy: the one change is the clock gate's enable without the domain reset.
+# Gate without the reset term
 rm -rf "$work/rtl_no_reset_term"
 cp -r rtl "$work/rtl_no_reset_term"
 sed -i 's/\.ENA  (enable | rst),/.ENA  (enable),/' "$work/rtl_no_reset_term/ppe_clock_gate.sv"
@@ -23,15 +16,18 @@ if diff -q rtl/ppe_clock_gate.sv "$work/rtl_no_reset_term/ppe_clock_gate.sv" >/d
   exit 1
 fi
 
-build() {  # build NAME RTLDIR
-  local obj="$work/$1" rtl=$2
+# White-box testbench builds
+# The check is bound only with AROSA_PPE_WHITEBOX, because the sign-off's testbench runs may not
+# reach inside the design.
+build() {
+  local build_dir="$work/$1" rtl=$2
   verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-    -Wno-TIMESCALEMOD -Wno-ZERODLY -DAROSA_PPE_WHITEBOX --Mdir "$obj" --cc --main --exe --prefix Vbench \
+    -Wno-TIMESCALEMOD -Wno-ZERODLY -DAROSA_PPE_WHITEBOX --Mdir "$build_dir" --cc --main --exe --prefix Vbench \
     --top-module arosa_ppe_tb -o bench --x-initial unique --x-assign unique --output-split-cfuncs 1000 \
     -I"$root/tb" -I"$rtl" \
     tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv \
-    $(for f in $files; do echo "$rtl/$f"; done) tb/arosa_ppe_tb.sv > "$obj.log" 2>&1
-  make -s -C "$obj" -f Vbench.mk -j 4 OPT_FAST=-O0 OPT_GLOBAL=-O0 OBJCACHE= >> "$obj.log" 2>&1
+    $(for f in $files; do echo "$rtl/$f"; done) tb/arosa_ppe_tb.sv > "$build_dir.log" 2>&1
+  make -s -C "$build_dir" -f Vbench.mk -j 4 OPT_FAST=-O0 OPT_GLOBAL=-O0 OBJCACHE= >> "$build_dir.log" 2>&1
 }
 
 build rtl "$root/rtl" &
@@ -44,6 +40,7 @@ if (( status )); then
   exit 1
 fi
 
+# RTL, resets seeds 1 to 3
 for seed in 1 2 3; do
   log="$work/rtl.resets.seed$seed.log"
   "$work/rtl/bench" +verilator+seed+1 +test=resets +seed=$seed +cfg_ns=1.1 +period_ns=0.78125 > "$log" 2>&1 || true
@@ -54,6 +51,7 @@ for seed in 1 2 3; do
   fi
 done
 
+# Gate without the reset term must fail
 log="$work/no_reset_term.resets.seed1.log"
 "$work/no_reset_term/bench" +verilator+seed+1 +test=resets +seed=1 +cfg_ns=1.1 +period_ns=0.78125 > "$log" 2>&1 || true
 if grep -q 'DR-2: .*the clock gate stayed closed' "$log"; then

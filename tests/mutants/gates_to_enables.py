@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Turns the clock gates of a flattened Yosys JSON netlist into clock enables, for a single-clock proof.
-
-gates_to_enables.py IN.json OUT.json MODULE
-
-A clock gate here is the ICG model of tb/models: a latch that is open while CLK is low and holds ENA | SE,
-and GCLK = CLK & latch. A flip-flop on GCLK takes its D at a rising edge of CLK exactly when the latch
-holds 1 there, that is when ENA | SE was 1 in the cycle before the edge. In a model where every register
-runs on CLK and inputs change once a cycle, that flip-flop is a flip-flop on CLK enabled by ENA | SE, and
-the latch passes its D. The script rewrites the netlist so, and fails on a register of any other clock.
-"""
+"""Clock gates of a flattened Yosys JSON netlist as clock enables"""
 import json
 import sys
 
@@ -19,7 +10,8 @@ def main():
     module = design["modules"][name]
     cells = module["cells"]
     latches = {cell["connections"]["Q"][0]: cell for cell in cells.values() if cell["type"] == "$dlatch"}
-    gated = {}  # gated clock bit: (clock bit, enable bit)
+    # Clock and enable of each gated clock
+    gated = {}
     for cell in cells.values():
         if cell["type"] != "$and" or len(cell["connections"]["Y"]) != 1:
             continue
@@ -31,6 +23,9 @@ def main():
     if len(gated) != len(latches):
         sys.exit(f"{len(latches)} latches, {len(gated)} of them in a clock gate")
 
+    # A flop on GCLK = CLK & latch takes D at a CLK edge when ENA | SE was 1 in the cycle before, which
+    # is a flop on CLK enabled by the latch's D. This holds only while every register is on CLK and the
+    # inputs change once a cycle, so a register on any other clock stops the script.
     clocks = {}
     for cell_name, cell in cells.items():
         if cell["type"] not in ("$dff", "$dffe"):
@@ -54,10 +49,11 @@ def main():
     if len(clocks) != 1:
         sys.exit(f"registers on {len(clocks)} clocks after the rewrite: {clocks}")
 
+    # Latches as buffers, without an initial value
     passed = {bit for latch in latches.values() for bit in latch["connections"]["Q"]}
     for net in module["netnames"].values():
         if passed & set(net["bits"]):
-            net.get("attributes", {}).pop("init", None)  # no longer a register's output
+            net.get("attributes", {}).pop("init", None)
     for latch in latches.values():
         latch["type"] = "$pos"
         latch["parameters"] = {"A_SIGNED": "0", "A_WIDTH": "1", "Y_WIDTH": "1"}

@@ -1,24 +1,12 @@
 #!/usr/bin/env python3
-"""Writes the proof bench of a mutant: gold and gate side by side on shared inputs, every output asserted equal.
-
-make_env.py PORTS.json ASSUMPTIONS.sv OUT.sv [--gold-only] [--unequal NAME ...]
-
-With --gold-only the bench holds gold alone and asserts nothing of its own: ASSUMPTIONS.sv then states lemmas.
---unequal leaves out the assertion for an output that gold and gate may differ in (a register that a proof
-exposed as an output, whose relation ASSUMPTIONS.sv then asserts instead).
-
-PORTS.json is the Yosys JSON of the module gold (ports only are read). The gate module has the same ports,
-because both are cut at the same instances. ASSUMPTIONS.sv is pasted into the bench: the legal inputs of the
-specification that the proof assumes, written over the input names, or a lemma proven elsewhere, written over
-gold's outputs as \\gold.NAME (a signal of gold that the proof exposed as an output is such an output).
-"""
+"""Proof bench of a mutant: gold and gate on shared inputs"""
 import argparse
 import json
 import re
 
 
-def ident(name):
-    """A Verilog identifier for a port name, escaped where it holds dots or brackets."""
+def identifier(name):
+    # Escaped where the name holds dots or brackets
     return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", name) else "\\" + name + " "
 
 
@@ -27,6 +15,8 @@ def main():
     parser.add_argument("ports")
     parser.add_argument("assumptions")
     parser.add_argument("out")
+    # --gold-only asserts nothing of its own, so the pasted file states lemmas on gold. --unequal leaves
+    # out an exposed register that may differ, whose relation the pasted file asserts instead.
     parser.add_argument("--gold-only", action="store_true")
     parser.add_argument("--unequal", nargs="*", default=[])
     args = parser.parse_args()
@@ -37,15 +27,15 @@ def main():
     inputs = [(name, len(port["bits"])) for name, port in ports.items() if port["direction"] == "input"]
     outputs = [(name, len(port["bits"])) for name, port in ports.items() if port["direction"] == "output"]
     lines = ["// Written by tests/mutants/make_env.py: gold and gate on shared inputs, every output equal", "module env ("]
-    lines.append(",\n".join(f"  input logic [{width - 1}:0] {ident(name)}" for name, width in inputs))
+    lines.append(",\n".join(f"  input logic [{width - 1}:0] {identifier(name)}" for name, width in inputs))
     lines.append(");")
     for index, (name, width) in enumerate(outputs):
         lines.append(f"  logic [{width - 1}:0] gold_out{index}, gate_out{index};  // {name}")
         for side in sides:
-            lines.append(f"  wire [{width - 1}:0] {ident(side + '.' + name)} = {side}_out{index};")
+            lines.append(f"  wire [{width - 1}:0] {identifier(side + '.' + name)} = {side}_out{index};")
     for side in sides:
-        connections = [f"    .{ident(name)}({ident(name)})" for name, _ in inputs]
-        connections += [f"    .{ident(name)}({side}_out{index})" for index, (name, _) in enumerate(outputs)]
+        connections = [f"    .{identifier(name)}({identifier(name)})" for name, _ in inputs]
+        connections += [f"    .{identifier(name)}({side}_out{index})" for index, (name, _) in enumerate(outputs)]
         lines.append(f"  {side} u_{side} (\n" + ",\n".join(connections) + "\n  );")
     if len(sides) == 2:
         lines.append("  always @* begin")
@@ -56,6 +46,7 @@ def main():
     missing = set(args.unequal) - {name for name, _ in outputs}
     if missing:
         parser.error(f"--unequal names no output: {sorted(missing)}")
+    # Assumptions and lemmas, over the inputs and the outputs \gold.NAME and \gate.NAME
     lines.append(open(assumptions_file).read().rstrip())
     lines.append("endmodule")
     open(out_file, "w").write("\n".join(lines) + "\n")

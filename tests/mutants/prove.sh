@@ -1,26 +1,6 @@
 #!/usr/bin/env bash
-# Formal proof that a surviving mutant of the mutant check is equivalent to the RTL for every legal input,
-# with Yosys (read_slang) and SymbiYosys.
-#
-# Usage, from anywhere: tests/mutants/prove.sh m25|m29 [WORKDIR]   (default build/mutants/NAME)
-# Prints one line a step and ends with "prove.sh NAME: pass" (exit 0) or "... fail" (exit 1).
-#
-# gold is a copy of rtl/, gate a copy with the mutant's one-line change (a sed, checked to apply). Both are
-# read as signoff reads them (read_slang, RTL assertions left out, SRAM macros as blackboxes) and cut at
-# the same instances, which the mutant does not touch: a cut instance's inputs become outputs of the
-# design, which the proof compares, and its outputs become inputs, which gold and gate share and the solver
-# picks freely in every cycle. Since the cut instances are the same in gold and gate and see the same
-# inputs, the proof covers the whole block. The clock gate left inside (m29: the apodizer's) becomes a
-# clock enable (gates_to_enables.py), so that every register left runs on one clock and one proof step is
-# one cycle of it. Registers start at zero, as in signoff's own proofs. The bench env.sv (make_env.py)
-# asserts every output of gold and gate equal in every cycle and assumes NAME_assumptions.sv, the
-# specification's legal inputs, and nothing else about the inputs.
-#
-# m25 is proved by abc pdr. The same proof without its assumption must find a counterexample.
-# m29 is proved in two steps by k-induction: proof A shows on gold alone (with the lemmas of
-# m29_lemmas_a.sv) that the last bin of a sub-band never reaches the register file while a load is past
-# its 2043rd beat; proof B compares gold and gate with every register exposed and assumes that lemma
-# (m29_lemmas_b.sv). Each mutant also has a control change that the bench catches, whose proof must fail.
+# Equivalence of a surviving mutant with the RTL under the specification's legal inputs
+# Usage: tests/mutants/prove.sh m25|m29 [WORK_DIR]
 set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
@@ -31,28 +11,29 @@ work=$(cd "$work" && pwd)
 cd "$root"
 
 case $name in
-  m25)  # signoff-3 survivor 25: rtl/ppe_reset_sync.sv:25: '!synced_n' stuck at 1, in the logic of u_cfg_chain.rst
+  m25)  # signoff-3 survivor 25, '!synced_n' stuck at 1
     file=ppe_reset_sync.sv; line=25
     from='assign rst      = !synced_n \&\& !delayed_n;'; to="assign rst      = 1'b1 \\&\\& !delayed_n;"
-    # The mutant sits in u_cfg_reset_sync. u_reset_sync, the clk instance of the module, is cut (its
-    # outputs are free), so the proof is that of the mutant in u_cfg_reset_sync alone, as signoff drew it.
+    # The change applies to both instances of the module, but the mutant check drew it in the logic of
+    # u_cfg_chain.rst. Cutting u_reset_sync leaves it in u_cfg_reset_sync alone.
     cut='ppe_reset_sync$arosa_ppe.u_reset_sync ppe_stream_port* ppe_cfg_cdc* ppe_regfile* ppe_fft_core* ppe_back_end*'
     kept='u_cfg_reset_sync and u_cfg_chain, on cfg_clk'
-    # control: the chain's state machine without its reset
+    # Control: chain without reset
     control_from="$from"; control_to="assign rst      = 1'b0;" ;;
-  m29)  # signoff-3 survivor 29: rtl/ppe_stream_port.sv:165: bit 2 of a constant inverted in 'beat_count == 11'd2047'
+  m29)  # signoff-3 survivor 29, load_complete four beats early
     file=ppe_stream_port.sv; line=165
     from="(beat_count == 11'd2047)"; to="(beat_count == 11'd2043)"
     cut='ppe_back_end* ppe_cfg_* ppe_reset_sync$arosa_ppe.u_cfg_reset_sync ppe_tables* ppe_crossbar* ppe_butterfly* ppe_sram_256x64* ppe_clock_gate$arosa_ppe.u_fft_core.u_lane_gate ppe_fft_multiplier* ppe_fft_booth*'
     kept='u_reset_sync, u_stream_port, u_regfile and u_fft_core without its banks, tables, crossbars, lanes and multipliers, on clk'
-    # control: load_complete whenever no beat is taken, so STATUS.busy reads 1 when idle
+    # Control: load_complete with no beat taken
     control_from="load_accept \&\& !ld_first \&\& (beat_count == 11'd2047)"; control_to='!load_accept' ;;
   *) echo "prove.sh: unknown mutant $name"; exit 2 ;;
 esac
 
 files=$(python3 -c 'import json; print(" ".join(f.split("/")[-1] for f in json.load(open("design.json"))["files"]))')
 
-copy() {  # copy DIR [FROM TO]: rtl/ copied to DIR, with line $line of $file changed from FROM to TO
+# copy DIR [FROM TO]
+copy() {
   rm -rf "$1"; cp -r rtl "$1"
   if (( $# == 3 )); then
     sed -i "${line}s/$2/$3/" "$1/$file"
@@ -60,7 +41,10 @@ copy() {  # copy DIR [FROM TO]: rtl/ copied to DIR, with line $line of $file cha
   fi
 }
 
-side() {  # side SIDE RTLDIR TAG EXPOSE: the cut, flattened design as module SIDE in SIDE_TAG.il and .json
+# side NAME RTL_DIR TAG EXPOSE
+# A cut instance's inputs become outputs that the proof compares, and its outputs become free inputs
+# shared by gold and gate. Registers start at zero, which the assumption files take as a reset in progress.
+side() {
   local side=$1 rtl=$2 tag=$3 expose=$4 base="$work/${1}_$3"
   cat > "$base.ys" <<YS
 read_verilog -sv -lib $work/boxes.v
@@ -83,7 +67,8 @@ YS
   yosys -q -p "read_json $base.json; hierarchy -top $side; select $side; write_rtlil -selected $base.il" > /dev/null
 }
 
-prove() {  # prove TASK ENGINE DEPTH GOLD.il [GATE.il]: runs env_TASK.sv, prints PASS, FAIL or UNDECIDED
+# prove TASK ENGINE DEPTH GOLD.il [GATE.il]
+prove() {
   local task=$1 engine=$2 depth=$3; shift 3
   {
     printf '[options]\nmode prove\ndepth %s\n\n[engines]\n%s\n\n[script]\n' "$depth" "$engine"
@@ -98,11 +83,13 @@ prove() {  # prove TASK ENGINE DEPTH GOLD.il [GATE.il]: runs env_TASK.sv, prints
   else echo UNDECIDED; fi
 }
 
-report() {  # report WHAT RESULT WANTED TASK
+# report WHAT RESULT WANTED TASK
+report() {
   echo "prove.sh $name: $1: $2 (must be $3; log $work/$4.log)"
   [[ $2 == "$3" ]] || status=1
 }
 
+# SRAM macros as black boxes
 cat > "$work/boxes.v" <<'V'
 module fakeram_256x64 (output [63:0] rd_out, input [7:0] addr_in, input we_in, input [63:0] wd_in, input clk, input ce_in);
 endmodule
@@ -112,6 +99,7 @@ V
 printf '  // no assumption\n' > "$work/none.sv"
 status=0
 
+# Gold, gate and control
 copy "$work/gold_rtl"
 copy "$work/gate_rtl" "$from" "$to"
 copy "$work/control_rtl" "$control_from" "$control_to"
@@ -131,16 +119,17 @@ case $name in
     cp "$work/env_proof.sv" "$work/env_control.sv"
     report "control against the RTL" "$(prove control 'abc pdr' 20 "$work/gold_p.il" "$work/gate_pc.il")" FAIL control ;;
   m29)
+    # Two k-induction steps: lemma A on the RTL alone, then the mutant against the RTL with lemma A assumed
     lemma_wires='w:rst w:u_stream_port.loading w:u_stream_port.beat_count w:u_regfile.bin_valid w:u_regfile.bin_index w:u_fft_core.beat_count w:u_fft_core.ld_ready w:u_fft_core.loaded w:u_fft_core.bin_valid w:u_fft_core.u_sequencer.fft_run w:u_fft_core.u_sequencer.fft_done w:u_fft_core.u_sequencer.spectral_run w:u_fft_core.u_sequencer.spectral_busy w:u_fft_core.u_sequencer.tap_spectral w:u_fft_core.u_sequencer.bin_valid w:u_fft_core.u_sequencer.spectral_done w:u_fft_core.u_sequencer.tap_fft w:u_fft_core.u_apodizer.write_last'
     side gold "$work/gold_rtl" a "expose $lemma_wires"
     cat "$here/m29_assumptions.sv" "$here/m29_lemmas_a.sv" > "$work/lemmas_a.sv"
     python3 "$here/make_env.py" "$work/gold_a.json" "$work/lemmas_a.sv" "$work/env_proof_a.sv" --gold-only
     report "proof A, lemma A on the RTL alone" "$(prove proof_a 'smtbmc yices' 12 "$work/gold_a.il")" PASS proof_a
-    b_wires='expose w:u_stream_port.loading w:u_stream_port.beat_count w:u_regfile.bin_valid w:u_regfile.bin_index
+    proof_b_wires='expose w:u_stream_port.loading w:u_stream_port.beat_count w:u_regfile.bin_valid w:u_regfile.bin_index
 expose -dff'
-    side gold "$work/gold_rtl" b "$b_wires"
-    side gate "$work/gate_rtl" b "$b_wires"
-    side gate "$work/control_rtl" bc "$b_wires"
+    side gold "$work/gold_rtl" b "$proof_b_wires"
+    side gate "$work/gate_rtl" b "$proof_b_wires"
+    side gate "$work/control_rtl" bc "$proof_b_wires"
     cat "$here/m29_assumptions.sv" "$here/m29_lemmas_b.sv" > "$work/lemmas_b.sv"
     python3 "$here/make_env.py" "$work/gold_b.json" "$work/lemmas_b.sv" "$work/env_proof_b.sv" --unequal u_regfile.processing
     report "proof B, mutant against the RTL under m29_assumptions.sv and lemma A" "$(prove proof_b 'smtbmc yices' 4 "$work/gold_b.il" "$work/gate_b.il")" PASS proof_b
