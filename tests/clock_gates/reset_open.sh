@@ -2,6 +2,7 @@
 # DR-2 check of the unit clock gates in reset, on the RTL and on a gate without the reset term
 # Usage: tests/clock_gates/reset_open.sh [WORK_DIR]
 set -euo pipefail
+: "${SIM_VERILATE:?set SIM_VERILATE to the simulator command that takes Verilator options}"
 cd "$(dirname "$0")/../.."
 work=$(mkdir -p "${1:-build/clock_gates}" && cd "${1:-build/clock_gates}" && pwd)
 root=$(pwd)
@@ -21,7 +22,7 @@ fi
 # reach inside the design.
 build() {
   local build_dir="$work/$1" rtl=$2
-  verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+  $SIM_VERILATE --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
     -Wno-TIMESCALEMOD -Wno-ZERODLY -DAROSA_PPE_WHITEBOX --Mdir "$build_dir" --cc --main --exe --prefix Vbench \
     --top-module arosa_ppe_tb -o bench --x-initial unique --x-assign unique --output-split-cfuncs 1000 \
     -I"$root/tb" -I"$rtl" \
