@@ -8,6 +8,9 @@ SIM_RUN           = $(SIM_TOOL) sim --threads 4
 SIM_TOP           = --top
 SIM_SEED          = --seed
 SIM_NETLIST_FLAGS = -nospecify
+# The same simulator with Verilator's options, for testbench builds that the sign-off also runs
+# in Verilator
+SIM_VERILATE      = $(SIM_TOOL) verilate
 
 # Equivalence
 # tools/equiv.sh writes the reference and both jobs from tools/equiv_*.yaml.in and runs the proofs.
