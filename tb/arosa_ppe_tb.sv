@@ -2292,9 +2292,9 @@ module arosa_ppe_tb;
     wait_cfg_release();
   endtask
 
-  // cfg_rst_n abandons a twiddle read that waits for the drain at the end of an FFT stage. The write
-  // that follows in the first cycle after release must act on its own register alone: it may wait for
-  // the abandoned read, but it must leave both tables as they were.
+  // Twiddle read abandoned by cfg_rst_n
+  // The write in the first cycle after release may wait for the abandoned read, but it must leave
+  // both tables as they were.
   task automatic abandon_table_read();
     logic [31:0] status;
     logic [31:0] value;
@@ -2302,6 +2302,8 @@ module arosa_ppe_tb;
     int twiddle_word;
     int polls;
     longint start;
+
+    // Wait for the FFT phase
     twiddle_word = 131;
     polls = 0;
     do begin
@@ -2313,13 +2315,15 @@ module arosa_ppe_tb;
       return;
     end
 
-    // A twiddle read ends at a drain, so the read after it waits for the next one, a whole stage away.
+    // The first read completes at a stage drain, and the second then waits a whole stage for the next one.
     register_read(TWIDDLE_BASE + 4 * twiddle_word + 1, value);
     register_read(REG_STATUS, status);
     if (status[2:1] != 2'd1) begin
       fail($sformatf("abandoned table read: STATUS reads 0x%08h after a twiddle read, no longer in the FFT", status));
       return;
     end
+
+    // Second read, left waiting
     background_completed = 1'b0;
     fork
       begin
@@ -2329,21 +2333,26 @@ module arosa_ppe_tb;
         background_completed = read_completed;
       end
     join_none
+
+    // cfg_rst_n while the read waits in the FFT
     @(negedge cfg_clk);
     while (!cfg_in_req) @(negedge clk);
     repeat (8) @(negedge cfg_clk);
     cfg_reset_and_acquire();
+
+    // Write in the first cycle after release
     start = cycle;
     cfg_transfer(1'b1, REG_NOISE_MIN, shadow[REG_NOISE_MIN], value, completed, 1'b1);
     cfg_release();
+
+    // Checks
     if (background_completed) begin
       fail("abandoned table read: the twiddle read completed across cfg_rst_n");
     end
     if (!completed) begin
       fail("abandoned table read: the NOISE_MIN write in the first cycle after release did not complete");
     end
-    note($sformatf("cfg_rst_n abandoned a twiddle read in the FFT; the write after release took %0d cycles",
-                   cycle - start));
+    note($sformatf("the write after an abandoned twiddle read took %0d cycles", cycle - start));
     expect_register(REG_NOISE_MIN, shadow[REG_NOISE_MIN], 32'hFFFF_FFFF, "write after an abandoned twiddle read");
     check_table_word(1'b0, REG_NOISE_MIN / 4, "window after a register write that followed an abandoned twiddle read");
     check_table_word(1'b1, REG_NOISE_MIN / 4, "twiddle after a register write that followed an abandoned twiddle read");
@@ -2461,18 +2470,16 @@ module arosa_ppe_tb;
 
 endmodule
 
-// DR-2 of the design review: a unit clock gate is open in every cycle in which its domain's reset is
-// asserted, so that the unit behind it sees its synchronous reset. The check is bound to every instance
-// of ppe_clock_gate, whose rst input is its domain's reset, in the white-box build alone
-// (-DAROSA_PPE_WHITEBOX, tests/clock_gates/reset_open.sh): sign-off's runs may not reach inside the
-// design, and its netlists keep no ppe_clock_gate to bind to.
+// DR-2 check, unit clock gate open in reset
+// It is bound only in the white-box build (AROSA_PPE_WHITEBOX), because the sign-off's testbench
+// runs may not reach inside the design and its netlists keep no ppe_clock_gate.
 module ppe_clock_gate_reset_check (
   input logic clk,
   input logic rst,
   input logic gclk
 );
 
-  // rst as the last rising edge of clk sampled it, and whether gclk rose with that edge
+  // Reset at the last clk edge, gated edge seen
   logic reset_at_edge = 1'b0;
   logic gate_passed = 1'b0;
 
