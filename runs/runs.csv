@@ -17,3 +17,8 @@ main_03,2026-12-25,final,12.9,0.0,15.5,27,0,29467,"RTL frozen at 4cdb41f; port b
 signoff-1,2026-12-25,sign-off,15.1,0.0,-64.3,,0,,"FAIL: port buffers, shift hold on scan_in, unlisted crossings; function checks could not read the design (signoff_01_first_whole_runs.rst)"
 signoff-2,2026-12-25,sign-off,14.9,0.0,15.0,,0,,"FAIL: bench overflow run on a testbench being edited, coverage with it; every layout check passed"
 signoff-3,2026-12-25,sign-off,14.9,0.0,15.0,,0,,"SIGNOFF PASS on the committed state; IR 0.995% VDD 1.102% VSS; 98,356 placed cells (runs/signoff_03_excerpt.txt)"
+main_04,2026-12-26,final,12.9,0.0,15.5,27,0,29467,"frozen outline and pin order file in the floorplan stage; final DEF byte-identical to main_03"
+ci-2,2026-12-26,CI,,,,,,,"clean clone of 1f28e15 with the side-by-side CI steps of 474b759: 6 passed in 1407 s (function 1071 s beside flow 252 s, layout 1154 s)"
+closure_01,2026-12-26,reading,14.9,0.0,15.0,,,,"timing classes, hold buffers and power split read from signoff-3 (closure_01_margins.rst)"
+signoff-4,2026-12-26,sign-off,14.9,0.0,15.0,,0,,"SIGNOFF PASS; make signoff --record from a clean checkout of 69178bb, own checks, hand-off and model check pass; runs/signoff.csv rewritten unchanged; mutants 28/30"
+signoff-5,2026-12-26,sign-off,14.9,0.0,15.0,,0,,"release 1.0: SIGNOFF PASS with --release, nothing open; make signoff from a clean checkout of 8b1717d; own checks, pin and model checks pass (signoff_05_release.rst)"
