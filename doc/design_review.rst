@@ -8,8 +8,8 @@ RTL was written. A second review of the changed plan found cases R-1 to R-5.
 The last column names the test that covers each case, as a bench run
 (``+test=NAME``) or a layout check. This table does not record results,
 which stand with the runs. Every run named here passed in the sign-off run
-signoff-3. The ``overflow`` run failed in signoff-2, which read a copy of
-the testbench that was still being extended.
+signoff-5 of release 1.0. The ``overflow`` run failed in signoff-2, which
+read a copy of the testbench that was still being extended.
 
 .. list-table::
    :header-rows: 1
@@ -41,9 +41,12 @@ the testbench that was still being extended.
      - The domain's synchronized reset is ORed into every clock gate
        enable.
      - Bench run ``resets``, whose seeds 1 to 3 apply ``rst_n`` in each
-       of the three phases with records held in the peak list. The RTL
-       assertion that every gate is open during reset was not written,
-       so this rests on the wrapper's OR and the reset runs.
+       of the three phases with records held in the peak list. The
+       testbench's check ``ppe_clock_gate_reset_check``, bound to every
+       ``ppe_clock_gate`` in a white-box build, asserts that the gate
+       passes every ``clk`` edge at which its domain reset is asserted
+       (``make check_gates_in_reset``). It passes on the RTL and fails on a
+       copy of the gate without the reset term.
    * - DR-3
      - ``pk_ready`` low for 25,000 cycles. A sub-band with 300 peaks fills
        the list, its closing record finds no room, and the next sub-band is

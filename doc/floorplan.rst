@@ -16,7 +16,9 @@ reads. Sizes and macro positions are those of the floorplan report
 (``2_floorplan.rpt``), landing points those of the power grid report
 (``3_pdn_landing.rpt``), and clock figures those of the clock check
 (``make check_clock``) unless a row names signoff-2 itself. The flow
-settings that carry them are in ``flow/config.mk``.
+settings that carry them are in ``flow/config.mk``. The release runs
+signoff-4 and signoff-5 built the same final DEF byte for byte, so these
+figures hold for release 1.0.
 
 Sizes
 -----

@@ -8,26 +8,62 @@ instance sends its peak records north to the collector at the end of the
 row. The block is one hard macro with its own power grid up to M7, and the
 chip's M8 and M9 run over it.
 
-The figures here are those of the routed block that the sign-off run
-signoff-2 reads, as given in Arosa-PPE floorplan, clocking and power.
+The figures here are those of the routed block of release 1.0, which the
+sign-off run signoff-5 passed, and of its hand-off views as ``make handoff``
+builds them. Its layout is the one that signoff-3 passed (the DEF is the
+same byte for byte).
 
-Abutment and chained pins
--------------------------
+Abutment and the pin order
+--------------------------
 
 Instances touch die edge to die edge with no gap. The die is 154.17 x
-308.34 um, which puts the row at 1,233.36 um. Every ``sb_in_*`` and
-``cfg_in_*`` pin on the west edge has its ``sb_out_*`` or ``cfg_out_*``
-partner on the east edge at the same offset and on the same layer (M4), so
-the chained nets of two neighbours connect where their pins meet and need
-no routing at the chip level. The 174 pins of each edge run from 180.97 to
-264.01 um above the die's south edge, and the pin check finds every pair
-matched on the final database. The row and its order are in Arosa-PPE
-floorplan, clocking and power (Pins).
+308.34 um, so the row is 1,233.36 um long. The pins stand where the pin
+order file ``flow/arosa_ppe.pin_order`` puts them. It lists each row of
+pins with its edge, layer, first pin centre and pitch, followed by its
+ports in order, and it is delivered as it is.
+
+=========  =====  ==========  =====  =====================================================
+edge       layer  first (um)  pitch  ports, from south to north or west to east
+=========  =====  ==========  =====  =====================================================
+west       M4     180.972     0.48   ``sb_in_valid``, ``sb_in_ready``, ``sb_in_tag[0:8]``,
+                                     ``sb_in_data[0:63]``, ``cfg_in_req``, ``cfg_in_ack``,
+                                     ``cfg_in_we``, ``cfg_in_addr[0:31]``,
+                                     ``cfg_in_wdata[0:31]``, ``cfg_in_rdata[0:31]``
+east       M4     180.972     0.48   the same list with ``_out_`` for ``_in_``
+north      M5     95.964      0.48   ``pk_valid``, ``pk_ready``, ``pk_data[0:63]``
+south      M5     30.876      0.48   ``scan_in[0]``, ``scan_out[0]`` to ``scan_in[7]``,
+                                     ``scan_out[7]``
+south      M5     39.036      0.48   ``clk``, ``rst_n``, ``scan_en``
+south      M5     115.068     0.48   ``cfg_clk``, ``cfg_rst_n``, ``scan_in[8]``,
+                                     ``scan_out[8]`` to ``scan_in[15]``, ``scan_out[15]``
+=========  =====  ==========  =====  =====================================================
+
+Every ``sb_in_*`` and ``cfg_in_*`` pin on the west edge has its
+``sb_out_*`` or ``cfg_out_*`` partner on the east edge at the same offset
+and on the same layer, so the chained nets of two neighbours connect where
+their pins meet and need no routing at the chip level. The pin check
+(``make check_pins``) reads the LEF abstract, the routed DEF and the pin
+order file. On release 1.0 it finds all 453 pins of the abstract (451
+signal pins and the two supplies) with the shape and layer of the DEF, every
+signal pin on its edge at the place that the file gives it, all 174 chained
+pairs matched, and the abstract's size equal to the die.
+
+Chains along the row
+--------------------
 
 Every chained port is registered at its pin, behind the port buffer that
 the layout adds, so each side of an abutted pair uses far less than the
-312 ps that the other side's budget allows. The chip times these paths
-with its own ``clk`` skew between neighbouring instances.
+budget that the other side allows.
+
+=================  ===========  =========================  ===========================================
+chain              clock        budget outside the block   path through an instance
+=================  ===========  =========================  ===========================================
+sub-band stream    ``clk``      312 ps in, 312 ps out      registered, beats leave the east edge in at
+                                                           most 3 cycles
+register port      ``cfg_clk``  5 ns in, 5 ns out          request and acknowledge registered at each
+                                                           instance, one hop per instance
+peak records       ``clk``      508 ps in, 508 ps out      each instance's own port on its north edge
+=================  ===========  =========================  ===========================================
 
 At the ends of the row:
 
@@ -40,28 +76,26 @@ At the ends of the row:
   tying ``cfg_out_ack`` to ``cfg_out_req`` and ``cfg_out_rdata`` to 0.
   Otherwise an access with too large a hop count never completes.
 
-Sub-band stream
----------------
+The peak port of each instance has 66 pins on M5 on its north edge, from
+95.96 to 127.16 um east of the die's west edge, centred over its peak list.
+The collector bus runs the length of the row to the collector at one end.
+The block is timed with a 12 fF load on each peak output, which is only
+about 60 um of M5 (0.17 fF/um) plus one cell input, so the chip places a
+buffer or register close to each pin. The chip's own path, wire and
+repeaters to the collector and back for ``pk_ready``, must fit in the
+508 ps. The ``pk_ready`` input is the block's tightest path, with 14.9 ps of
+setup slack at SS (run record Timing and power margins of the signed-off
+block).
+
+Tags, hop counts and stream order
+---------------------------------
 
 Each instance takes the sub-bands whose tags match its ``TAG_MATCH`` and
 ``TAG_MASK`` registers and forwards all others. The default mask takes
 ``tag[2:0]``, so instance ``n`` should be given ``TAG_MATCH`` = ``n`` and then
 owns the 64 tags with ``tag mod 8 = n``. All instances leave reset with
-``TAG_MATCH`` = 0, so they must be set before the first scan.
-
-An instance that is still processing holds its next own beat at the west
-input, and everything behind it waits. To avoid stalling the row, the chip
-must place one instance's sub-bands far enough apart in stream order
-(Arosa-PPE specification, Input beats). The block is built with two lanes,
-and the bench's workload run measures 16,757 cycles per sub-band
-(signoff-2). One stream position is 2,048 cycles, so nine positions
-(18,432 cycles) are needed. The default order gives eight positions, or
-16,384 cycles, so the row stalls for about 373 cycles in every round of
-eight sub-bands. A round still takes about 16,760 cycles (13.1 us), and the
-64 sub-bands of a scan clear in about 0.84 ms, inside the 1 ms budget of
-the specification. At four lanes six positions would be enough.
-
-The mask should give every instance many tags, as the default does. The
+``TAG_MATCH`` = 0, so they must be set before the first scan. The mask
+should give every instance many tags, as the default does, because the
 restart that realigns an instance after lost beats needs consecutive own
 sub-bands with different tags (Arosa-PPE interface, Restart on a tag
 change).
@@ -71,23 +105,16 @@ The register port addresses instance ``n`` with hop count ``n`` in
 twiddle tables must be written through the register port before the first
 sub-band, and they keep their contents through both resets.
 
-Peak collector bus
-------------------
-
-Each instance has its own peak port of 66 pins (``pk_valid``,
-``pk_ready``, ``pk_data[63:0]``) on M5 on its north edge, from 95.96 to
-127.16 um east of the die's west edge, centred over its peak list. The
-collector bus runs the length of the row to the collector at one end. The
-block is timed with a 12 fF load on each peak port output and 508 ps
-outside the block in each direction. The chip therefore places a buffer or
-register within a short distance of each pin, because 12 fF is only about
-60 um of M5 (0.17 fF/um) plus one cell input. The chip's own path, wire and
-repeaters to the collector and back for ``pk_ready``, must fit in the
-508 ps.
-
-The ``pk_ready`` input is the block's tightest path. In signoff-2 its
-setup slack into the peak port's output slice is 14.9 ps at SS, 86.3 ps at
-TT and 124.3 ps at FF.
+An instance that is still processing holds its next own beat at the west
+input, and everything behind it waits. To avoid stalling the row, the chip
+must place one instance's sub-bands far enough apart in stream order
+(Arosa-PPE specification, Input beats). The block is built with two lanes,
+and the testbench's workload run measures 16,757 cycles per sub-band. One
+stream position is 2,048 cycles, so nine positions (18,432 cycles) are
+needed. The default order gives eight positions, or 16,384 cycles, so the
+row stalls for about 373 cycles in every round of eight sub-bands. A round
+still takes about 16,760 cycles (13.1 us), and the 64 sub-bands of a scan
+clear in about 0.84 ms, inside the 1 ms budget of the specification.
 
 A long low ``pk_ready`` at one instance fills its peak list, then holds its
 next sub-band, and so stalls the stream of the whole row (Arosa-PPE
@@ -95,62 +122,43 @@ interface, Back-pressure). The collector should therefore take records
 from every instance at a fair rate. A sub-band's records end with a closing
 record, except when ``rst_n`` of that instance cut it short.
 
-Power
------
-
-The block's grid ends at M7. Its M7 straps (0.544 um wide, 14 of each net,
-one strap of each net every 10.8 um) run the full core height and are its
-supply pins. The chip's M8 straps are assumed to run east to west at a
-40 um pitch for each rail and to land on every M7 strap of the same net
-that they cross. The block's IR analysis feeds it only at those landing
-points, with VDD straps at 10 um plus multiples of 40 um above the die's
-south edge and VSS straps 20 um further north. That gives 112 VDD and 98
-VSS landing points. A different offset moves the landing points and
-changes the block's drop.
-
-The specification's SRAM power is 1.5 mW per ``fakeram_256x64`` and 2.5 mW
-per ``fakeram_256x128`` at full rate, 30.5 mW for the 19 macros. Signoff-2
-puts the block at 118.0 mW on the workload run at TT, with each SRAM at
-about 3.6 mW from its Liberty model, so the figure is an estimate.
-
-The limit of 2% static IR drop per rail is the block's share, measured from
-the landing points down to the cells. The drop in the chip's M8 and M9 and
-in its supply network adds to it and is the chip's share. Signoff-2 finds
-0.99% on VDD and 1.10% on VSS with the 40 um pitch. The weak points are the
-strap ends beyond the outermost landings, 27.8 um at the south and 36.2 um
-at the north end of each VSS strap. A VSS strap of the chip within 20 um of
-the block's north or south edge would shorten them (Arosa-PPE floorplan,
-clocking and power, IR drop). At a 100 um pitch the block would not meet
-its limit.
-
-Clocks
-------
+Clocks and resets
+-----------------
 
 ``clk`` (1.28 GHz) enters on the south edge in the middle of the west
-channel, 39.04 um from the die's west edge. ``cfg_clk`` (100 MHz,
-asynchronous to ``clk``) enters on the south edge under the east channel,
-at 115.07 um. The ``clk`` insertion delay at SS is 284.9 ps with 35.7 ps
-of skew, and ``cfg_clk`` has 181.0 ps and 6.5 ps (clock check on the final
-database), within the specification's 380 ps and 60 ps. Because neighbours
-exchange data in one cycle, the chip should balance ``clk`` at the clock
-pins of all eight instances.
+channel, and ``cfg_clk`` (100 MHz, asynchronous to ``clk``) under the east
+channel. The port budgets count from the block's own clock, as it arrives
+at the registers: each input and output delay is referenced to a register
+near the mean arrival of its clock's tree. The chip must therefore balance
+its clock to the clock pins of the block's registers, not to the block's
+clock pin, and take the insertion delay from the Liberty model of the
+corner, whose clock tree arcs give it.
 
-Scan
-----
+===========  ======  ==========================  ======================
+clock        corner  insertion, min to max (ps)  skew at the registers
+===========  ======  ==========================  ======================
+``clk``      SS      228.8 to 276.3              35.7 ps (clock check)
+``clk``      TT      178.8 to 218.3
+``clk``      FF      152.5 to 188.2
+``cfg_clk``  SS      163.7 to 176.5              6.5 ps (clock check)
+``cfg_clk``  TT      131.0 to 141.2
+``cfg_clk``  FF      113.9 to 123.0
+===========  ======  ==========================  ======================
 
-Scan is full, with sixteen chains on the south edge (``scan_in[15:0]``,
-``scan_out[15:0]``). Chains 0 to 14 are clocked by ``clk`` and hold 1,006
-or 1,007 flops each, and chain 15 is clocked by ``cfg_clk`` and holds 269.
-In shift both clocks run at 10 ns with ``scan_en`` at 1, so a full load
-takes 1,007 shift cycles. In function ``scan_en`` must be held at 0, since
-the block is timed only with that value.
-
-Resets
-------
+The insertion figures are the models' minimum and maximum clock tree
+arcs, which the model check holds within 0.2 ps of the block's own register
+latencies. The clock check (``make check_clock``) reads 284.9 ps of
+insertion for ``clk`` at SS to the latest register and 181.0 ps for
+``cfg_clk``, within the specification's 380 ps. Because neighbours exchange
+data in one cycle, the chip should balance ``clk`` at all eight instances.
 
 ``rst_n`` (for ``clk``) and ``cfg_rst_n`` (for ``cfg_clk``) are active low
-and asynchronous at the pins. Inside, each passes through a synchronizer
-and acts synchronously, so the clock must run while its reset is low.
+and asynchronous at the pins. Inside, each passes through a two-flop
+synchronizer and acts synchronously, so the clock must run while its reset
+is low. The block bounds the path from each reset pin to its synchronizer
+at 781.25 ps without clock latency, and the models carry that bound as a
+setup arc, so the chip needs no timing relation between a reset and either
+clock.
 
 =============  ===========  ===================================
 reset          clock        minimum length
@@ -164,35 +172,137 @@ is in the specification (Clocks, resets and modes, Resets). A reset of one
 instance can cost the neighbours east of it the sub-band in transit, which
 they recover from by the restart on the next tag.
 
-Hand-off
---------
+Power
+-----
 
-=====================  ===============================================  ==============================
-view                   contents                                         state
-=====================  ===============================================  ==============================
-GDS                    the routed block                                 built by ``make gds``
-netlist                the final netlist with scan                      built by the finishing stage
-SPEF                   parasitics of the routed block                   built by the finishing stage
-SDC                    the constraints of the ``func`` and ``shift``    in ``constraints/``
-                       modes
-LEF                    abstract with pins, obstructions and the M7      not built yet
-                       supply pins
-Liberty                models at SS, TT and FF from the routed block    not built yet
-pin order              the pin rows in order, per edge and layer        not written yet
-=====================  ===============================================  ==============================
+The block's grid ends at M7. Its M7 straps (0.544 um wide, 14 of each net,
+one strap of each net every 10.8 um) run the full core height and are its
+supply pins in the LEF abstract. The chip's M8 straps are assumed to run
+east to west at a 40 um pitch for each rail and to land on every M7 strap
+of the same net that they cross, with VDD straps at 10 um plus multiples of
+40 um above the die's south edge and VSS straps 20 um further north. That
+gives 112 VDD and 98 VSS landing points, and the block's IR analysis feeds
+it only there. A different offset moves the landing points and changes the
+block's drop.
 
-The Makefile has no target for the LEF, the Liberty models or the pin order
-yet, so the pin and model checks of the hand-off have not run.
+The limit of 2% static IR drop per rail is the block's share, measured from
+the landing points down to the cells. The drop in the chip's M8 and M9 and
+in its supply network adds to it and is the chip's share. The block takes
+0.99% on VDD and 1.10% on VSS with the 40 um pitch (signoff-5). The weak
+points are the strap ends beyond the outermost landings, 27.8 um at the
+south and 36.2 um at the north end of each VSS strap. A VSS strap of the
+chip within 20 um of the block's north or south edge would shorten them
+(Arosa-PPE floorplan, clocking and power, IR drop). At a 100 um pitch the
+block would not meet its limit.
 
-The block is not signed off. Signoff-2 passed setup and hold in both modes
-at SS, TT and FF, the clock, electrical, power grid and IR checks, routing
-with no violation, and DRC and LVS. Its DRC deck ran on 100 of the die's
-496 windows and left 78,499 markers in 14 rules that stock blocks also
-break unjudged, and its LVS traces metal and vias to the cell pins, since the
-kit has no LVS deck. The SRAMs entered both as black boxes. The run failed
-on the bench and on coverage, because the ``overflow`` run stopped with the
-``dense_peaks`` case still busy after the stream had ended. Each
-Liberty model must give each port's setup, hold and clock-to-out within
-10 ps of the block's own timing under the same boundary conditions, as the
-specification requires. The block is handed off when it signs off and the
-pin and model checks pass on the routed database.
+The specification's SRAM power is 1.5 mW per ``fakeram_256x64`` and 2.5 mW
+per ``fakeram_256x128`` at full rate, 30.5 mW for the 19 macros. The block
+draws 118.0 mW on the workload run at TT, with each SRAM at about 3.6 mW
+from its Liberty model plus those figures, so the total is an estimate.
+
+Scan
+----
+
+Scan is full, with sixteen chains on the south edge (``scan_in[15:0]``,
+``scan_out[15:0]``). Chains 0 to 14 are clocked by ``clk`` and hold 1,006
+or 1,007 flops each, and chain 15 is clocked by ``cfg_clk`` and holds 269.
+In shift both clocks run at 10 ns with ``scan_en`` at 1, so a full load
+takes 1,007 shift cycles. Each scan flop passes its inverted output to the
+next, so a chain inverts or not by the parity of its inverting stages. The
+chain trace (``make check_scan``) writes the order and parity of every
+chain from the routed netlist, and the scan shift simulation shifts through
+all sixteen. No separate scan order file is delivered. In function
+``scan_en`` must be held at 0, since the block is timed only with that
+value.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from the routed block into
+``build/arosa_ppe/handoff/``, and ``make signoff`` builds them after the
+sign-off run. None of them is committed. The Liberty models' figures and
+the SPEF rest on the typical-only SRAM views wherever a path touches an
+SRAM, but no port arc does (no worst port path at SS passes through an
+SRAM), so the models' port arcs are not estimates of that kind.
+
+==================  ======================================================================
+view                how it is made
+==================  ======================================================================
+GDS                 the routed block merged with the cell layouts, SRAMs as black boxes
+LEF abstract        written from the routed database, with every pin's layer and shape,
+                    the M1 to M7 obstructions over the whole die and VDD and VSS on their
+                    M7 straps
+Liberty, SS TT FF   one session a corner on the routed database with the extraction below,
+                    propagated clocks and the functional constraints without input
+                    drivers, so that no arc counts a driver (``arosa_ppe_SS.lib`` and so on)
+netlist             the final netlist with scan, fill and taps left out
+SPEF                extracted from the routed DEF with the platform's cut resistances, the
+                    same extraction as the sign-off's, one file for every corner since the
+                    kit has one set of rules
+SDC                 each mode at each corner with the port budgets resolved to plain
+                    delays and reference pins, read back in the plain timer without the
+                    sign-off helper (``arosa_ppe_func_SS.sdc`` and so on)
+pin order           ``flow/arosa_ppe.pin_order`` as it stands
+==================  ======================================================================
+
+The port budgets' reference register near the mean clock arrival can
+differ between corners, so the SDC comes as one file for each mode and
+corner.
+
+The models are written in each corner's own session, because with several
+corners loaded the fast model would get the slow clock-to-output and hide
+hold misses at the chip. The functional constraints are read with the scan
+enable free and the functional cuts on the scan ports lifted, so one model
+holds the arcs of both modes. ``scan_in[0:14]`` have setup and hold arcs to
+``clk`` and ``scan_in[15]`` to ``cfg_clk``, each ``scan_out`` has
+clock-to-out arcs to its chain's clock, and ``scan_en`` has setup and hold
+to ``clk`` and a setup arc to ``cfg_clk`` without that clock's latency. The
+resets and ``scan_en`` toward ``cfg_clk`` are bounded without clock
+latency in the block, so their arcs come from a second model written with
+those capture registers at zero latency.
+
+The models' setup and hold checks already carry the block's 5% OCV derate.
+Their delay arcs (clock-to-out and the clock tree) do not, so the chip
+applies its own derate to the model's delays and none to its checks, with
+its own clock uncertainty. The model writer leaves out exceptions with
+``-to``, which can only make a model tighter than the block.
+
+The model check (``make check_models``) times each corner's model in a
+wrapper of one instance and the routed block itself under the same
+constraints (the specification's drivers and loads, the clock as built,
+the hand-off SPEF), in the mode in which the specification constrains each
+port: the stream, register and peak ports in ``func``, the scan ports in
+``shift``, and ``scan_en`` in ``shift`` with the enable free. It compares
+every port's setup, hold and clock-to-out, and the clocks' insertion, and
+fails on a difference above 10 ps or on any port or arc that it cannot
+find. On release 1.0 it judged 1,800 arcs at each corner.
+
+======  ================================  =====================================
+corner  largest difference                port and arc
+======  ================================  =====================================
+SS      1.16 ps                           ``scan_in[15]`` setup, fall
+TT      2.24 ps                           ``scan_in[15]`` setup, rise
+FF      2.40 ps                           ``scan_in[15]`` setup, rise
+======  ================================  =====================================
+
+``make check_models_fault`` moves the SS setup arc of ``sb_in_valid`` by
+20 ps in a copy of the model, and the check then fails on exactly that arc
+(19.87 ps).
+
+What was not run
+----------------
+
+* The models' minimum period and pulse width arcs are not compared with
+  the block, since the check has no block figure for them.
+* The plain timer (OpenSTA) reads every delivered SDC, but it stopped with
+  a fault while timing a wrapper of the SS model from ``pk_ready`` on. A
+  cross-check there, on models written from the flow's own extraction
+  before the hand-off SPEF existed, reached 238 ports (``cfg_*``, ``clk``
+  and ``pk_data``) and agreed with the block within 4.4 ps. The other
+  ports, the scan ports among them, were not timed in OpenSTA.
+* The LEF abstract has no antenna figures, and it also blocks the six
+  implant layers over the die.
+* No flat timing of eight abutted instances has run, and no chip-level
+  check of the clock balance that this note asks for.
+* The SRAM views are typical only, so every SRAM path, the SRAM power and
+  the IR drop that follows from it are estimates.
