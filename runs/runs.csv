@@ -22,3 +22,4 @@ ci-2,2026-12-26,CI,,,,,,,"clean clone of 1f28e15 with the side-by-side CI steps 
 closure_01,2026-12-26,reading,14.9,0.0,15.0,,,,"timing classes, hold buffers and power split read from signoff-3 (closure_01_margins.rst)"
 signoff-4,2026-12-26,sign-off,14.9,0.0,15.0,,0,,"SIGNOFF PASS; make signoff --record from a clean checkout of 69178bb, own checks, hand-off and model check pass; runs/signoff.csv rewritten unchanged; mutants 28/30"
 signoff-5,2026-12-26,sign-off,14.9,0.0,15.0,,0,,"release 1.0: SIGNOFF PASS with --release, nothing open; make signoff from a clean checkout of 8b1717d; own checks, pin and model checks pass (signoff_05_release.rst)"
+ci-3,2026-12-26,CI,,,,,,,"clean clone of 2548416 (release 1.0 documents), empty HOME: 6 passed in 1451 s (function 1162 s beside flow 286 s, early 388 s, equivalence 38 s, layout 1165 s)"
