@@ -94,7 +94,7 @@ signoff: finish check_power_sources
 	exit $$status
 
 # Each own check on a bad input, which it must fail
-check_faults: check_floorplan_moved check_pins_bad check_models_fault
+check_faults: check_floorplan_moved check_pins_bad check_models_fault check_scan_chains_bad
 
 # Continuous integration
 ci:

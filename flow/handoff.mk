@@ -9,7 +9,7 @@ HANDOFF_CORNERS  = SS TT FF
 HANDOFF_MODES    = func shift
 TIMER_RUN        = sta -no_init -no_splash -exit
 
-.PHONY: handoff check_handoff_sdc check_models check_models_fault FORCE
+.PHONY: handoff check_handoff_sdc check_models check_models_fault check_scan_chains_bad FORCE
 
 # The views are written from the routed block and never start a flow stage, so a missing input
 # fails the view instead of rebuilding the block.
@@ -22,12 +22,12 @@ HANDOFF_SDC     = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_COR
                     $(HANDOFF_DIR)/$(DESIGN_TOP)_$(mode)_$(corner).sdc))
 HANDOFF_VIEWS   = $(HANDOFF_DIR)/$(DESIGN_TOP).gds $(HANDOFF_DIR)/$(DESIGN_TOP).lef $(HANDOFF_LIBERTY) \
                   $(HANDOFF_DIR)/$(DESIGN_TOP).v $(HANDOFF_DIR)/$(DESIGN_TOP).spef $(HANDOFF_SDC) \
-                  $(HANDOFF_DIR)/$(DESIGN_TOP).pin_order
+                  $(HANDOFF_DIR)/$(DESIGN_TOP).pin_order $(HANDOFF_DIR)/$(DESIGN_TOP).scan_chains
 
 handoff: $(HANDOFF_VIEWS) check_handoff_sdc check_models check_models_fault
 
 $(HANDOFF_DIR)/%: LOG_DIR = $(HANDOFF_LOG_DIR)
-handoff check_handoff_sdc check_models check_models_fault: LOG_DIR = $(HANDOFF_LOG_DIR)
+handoff check_handoff_sdc check_models check_models_fault check_scan_chains_bad: LOG_DIR = $(HANDOFF_LOG_DIR)
 
 $(HANDOFF_DIR) $(HANDOFF_LOG_DIR) $(HANDOFF_DIR)/liberty:
 	mkdir -p $@
@@ -71,6 +71,17 @@ $(HANDOFF_SPEF): $(HANDOFF_INPUTS) flow/handoff_spef.tcl | $(HANDOFF_LOG_DIR)
 
 $(HANDOFF_DIR)/$(DESIGN_TOP).pin_order: $(PIN_ORDER) | $(HANDOFF_DIR)
 	cp $< $@
+
+# Scan chains
+# Traced in the routed netlist, which fails the view unless every scan flop sits on exactly one
+# chain that runs from its own scan_in to its own scan_out on one clock.
+$(HANDOFF_DIR)/$(DESIGN_TOP).scan_chains: $(HANDOFF_INPUTS) flow/handoff_scan_chains.tcl | $(HANDOFF_LOG_DIR)
+	$(call run_stage,handoff_scan_chains,STAGE_INPUT=$(BUILD_DIR)/final.v STAGE_OUTPUT=$@ \
+	  $(PNR_RUN) flow/handoff_scan_chains.tcl)
+
+# The same trace on copies of the netlist with one chain fault each, all of which it must fail
+check_scan_chains_bad: $(HANDOFF_INPUTS) flow/handoff_scan_chains.tcl tests/scan/bad_chains.sh | $(HANDOFF_LOG_DIR)
+	$(call run_stage,check_scan_chains_bad,tests/scan/bad_chains.sh $(BUILD_DIR)/final.v $(BUILD_DIR)/faults/scan)
 
 # Abstract
 $(HANDOFF_DIR)/$(DESIGN_TOP).lef: $(HANDOFF_INPUTS) flow/handoff_lef.tcl | $(HANDOFF_LOG_DIR)
