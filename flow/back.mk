@@ -14,9 +14,25 @@ CLOCK_TREE_BUFFERS   = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 CLOCK_TREE_CELLS     = *_ASAP7_75t_SL
 CLOCK_TRUNK_LAYERS   = M5-M7
 
-# Repair margins (ps)
+# SRAM clock taps (ps): hold into the SRAM inputs at FF that a tap aims for, the delay that
+# the taps on a net may add to that net at SS, how far an SRAM may be clocked ahead of the latest
+# register at SS, and the floors of the SRAM input setup at SS
+# and of the read path hold at FF that it must keep, all before repair
+SRAM_TAP_FIRST       = BUFx4f_ASAP7_75t_SL
+SRAM_TAP_SECOND      = BUFx12f_ASAP7_75t_SL
+SRAM_HOLD_TARGET     = 25
+SRAM_TAP_TREE_SHIFT  = 3
+SRAM_TAP_SKEW        = 45
+SRAM_SETUP_FLOOR     = 100
+SRAM_READ_HOLD_FLOOR = 60
+
+# Scan restitch: arrival window (ps at FF) of the leaves from which a chain takes its next leaf
+SCAN_LEAF_WINDOW     = 5
+
+# Repair margins (ps), and the setup margin of the sizing on the extracted routes
 SETUP_MARGIN         = 10
 HOLD_MARGIN          = 10
+ROUTED_SETUP_MARGIN  = 20
 HOLD_PAD_CELL        = BUFx2_ASAP7_75t_R
 HOLD_PAD_SETUP_ROOM  = 100
 
@@ -44,8 +60,14 @@ layout_image: $(BUILD_DIR)/final.png
 
 BACK_COMMON = flow/corners.tcl flow/back.mk $(LAYOUT_COMMON)
 
-$(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/5_place.odb.sum flow/cts.tcl $(BACK_COMMON) | $(LOG_DIR) $(REPORTS_DIR)
-	$(call run_stage,6_cts,STAGE_INPUT=$(BUILD_DIR)/5_place.odb STAGE_OUTPUT=$@ $(PNR_RUN) flow/cts.tcl)
+$(BUILD_DIR)/6_1_tree.odb: $(BUILD_DIR)/5_place.odb.sum flow/cts_tree.tcl $(BACK_COMMON) | $(LOG_DIR) $(REPORTS_DIR)
+	$(call run_stage,6_1_tree,STAGE_INPUT=$(BUILD_DIR)/5_place.odb STAGE_OUTPUT=$@ $(PNR_RUN) flow/cts_tree.tcl)
+
+$(BUILD_DIR)/6_2_scan.odb: $(BUILD_DIR)/6_1_tree.odb.sum flow/scan_restitch.tcl flow/clock_root.tcl $(BACK_COMMON) | $(LOG_DIR) $(REPORTS_DIR)
+	$(call run_stage,6_2_scan,STAGE_INPUT=$(BUILD_DIR)/6_1_tree.odb STAGE_OUTPUT=$@ $(PNR_RUN) flow/scan_restitch.tcl)
+
+$(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/6_2_scan.odb.sum flow/cts.tcl $(BACK_COMMON) | $(LOG_DIR) $(REPORTS_DIR)
+	$(call run_stage,6_cts,STAGE_INPUT=$(BUILD_DIR)/6_2_scan.odb STAGE_OUTPUT=$@ $(PNR_RUN) flow/cts.tcl)
 
 $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/6_cts.odb.sum flow/route.tcl $(BACK_COMMON) | $(LOG_DIR) $(REPORTS_DIR)
 	$(call run_stage,7_route,STAGE_INPUT=$(BUILD_DIR)/6_cts.odb STAGE_OUTPUT=$@ $(PNR_RUN) flow/route.tcl)

@@ -120,8 +120,13 @@ if {$chained != $scan_flops} {
 }
 
 # Flow report
-# The lengths that the stitch step wrote must be those traced here.
-set report $::env(REPORTS_DIR)/5_scan_chains.rpt
+# The lengths that the stitch step wrote must be those traced here. The placement stitches the
+# chains first, and they are stitched again once the clock tree stands.
+if {[string match *5_place* [file tail $input]]} {
+  set report $::env(REPORTS_DIR)/5_scan_chains.rpt
+} else {
+  set report $::env(REPORTS_DIR)/6_2_scan_chains.rpt
+}
 if {![file exists $report]} {
   fail "no chain report $report"
 } else {

@@ -1,0 +1,284 @@
+# Clock tree: the tree, the SRAM clock pins and their taps, and the trunk rule
+
+source flow/corners.tcl
+
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_TRUNK_LAYERS)
+
+# Clock ports
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+
+# SRAM clock pins off the tree
+# The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the
+# registers, and hold repair would then pad every SRAM input. Their pins are left out here and
+# hung on the register tree once it stands.
+set sram_pins {}
+foreach port $clock_ports {
+  foreach net [clock_network $port] {
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend sram_pins [list $iterm $net]
+      }
+    }
+  }
+}
+foreach entry $sram_pins {
+  [lindex $entry 0] disconnect
+}
+puts "Clock tree: [llength $sram_pins] SRAM clock pins taken off the tree"
+
+# Tree
+# The tree is built with SLVT buffers only. The builder's own non-default rules stay off,
+# because the trunk gets its rule below once the tree stands.
+unset_dont_use $::env(CLOCK_TREE_CELLS)
+clock_tree_synthesis -root_buf [lindex $::env(CLOCK_TREE_BUFFERS) 0] -buf_list $::env(CLOCK_TREE_BUFFERS) \
+  -sink_clustering_enable -apply_ndr none
+set_dont_use $::env(CLOCK_TREE_CELLS)
+
+# SRAM clock pins on the register tree
+# Each pin joins the leaf net, under the net that it was taken from, whose driver is nearest.
+foreach entry $sram_pins {
+  lassign $entry iterm root
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best NULL
+  set best_distance 0
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set leaf 0
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} continue
+      set inst [$load getInst]
+      if {[is_buffer $inst]} {
+        lappend pending [output_net $inst]
+      } elseif {[is_register $inst]} {
+        set leaf 1
+      }
+    }
+    set driver [driver_of $net]
+    if {!$leaf || $driver eq "NULL"} continue
+    lassign [[$driver getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "no register branch under [$root getName] for [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+  puts [format "Clock tree: %s on %s, driver %.1f um away" [[$iterm getInst] getName] [$best getName] \
+    [expr {$best_distance / double($dbu)}]]
+}
+
+# Trunk rule
+# Nets of the tree that reach no register or SRAM are the trunk and its branches, and keep the
+# rule when an SRAM tap joins them below. They get
+# double spacing at the minimum width, since the layers' width tables allow no wire of twice the
+# minimum width.
+create_ndr -name clock_trunk -spacing *2
+set trunk_count 0
+foreach port $clock_ports {
+  foreach net [clock_network $port] {
+    set trunk 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_register $inst] || [[$inst getMaster] isBlock]} {
+        set trunk 0
+      }
+    }
+    if {$trunk} {
+      assign_ndr -ndr clock_trunk -net [$net getName]
+      incr trunk_count
+    }
+  }
+}
+puts "Clock tree: $trunk_count trunk nets under the double rule"
+
+# SRAM clock taps
+# The typical-only SRAM views ask for 50 ps of hold at every corner, and the registers that
+# launch into an SRAM have about 41 ps of clock to output at FF, so on a leaf nearly every SRAM
+# input would need hold buffers. Each SRAM is clocked from a tap higher up its own branch instead.
+# A tap is two buffers: a small one beside the tap net's load nearest the SRAM, so the trunk gains
+# one input and no wire, and a strong one at the clock pin, which is as heavy as 40 registers.
+# The tap climbs one tree buffer at a time while the SRAM's worst input hold at FF is below
+# SRAM_HOLD_TARGET. A step is undone when it does not improve that hold, takes the SRAM's input
+# setup at SS or its read path hold at FF below their floors, slows its net at SS by more than
+# SRAM_TAP_TREE_SHIFT over the tree as built, or puts the SRAM more than SRAM_TAP_SKEW ahead of
+# the latest register, since the SRAM pins count in the clock skew. A tap never rises above a
+# clock gate. All figures are placement estimates before repair.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# Worst input hold (FF), worst input setup (SS) and worst read hold (FF) of one SRAM
+proc sram_slacks {inst} {
+  set hold_in 1e9
+  set setup_in 1e9
+  set hold_out 1e9
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$iterm getNet] eq "NULL" || [$mterm getSigType] in {POWER GROUND CLOCK}} continue
+    set pin [get_pins "[$inst getName]/[$mterm getName]"]
+    if {[$iterm isInputSignal]} {
+      if {[$mterm getName] eq "clk"} continue
+      set hold_in [expr {min($hold_in, [get_property $pin slack_min])}]
+      set setup_in [expr {min($setup_in, [get_property $pin slack_max])}]
+    } elseif {[$iterm isOutputSignal]} {
+      set hold_out [expr {min($hold_out, [get_property $pin slack_min])}]
+    }
+  }
+  list $hold_in $setup_in $hold_out
+}
+
+proc pin_of {iterm} {
+  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# The net above a net of the tree, if its driver is a tree buffer
+proc parent_net {net} {
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+    return NULL
+  }
+  return [[[$driver getInst] findITerm A] getNet]
+}
+
+# Delay at SS of one net of the tree, from its driver's input to the latest of its other loads
+proc stage_delay {net} {
+  set driver [[driver_of $net] getInst]
+  set input [$driver findITerm [expr {[is_clock_gate $driver] ? "CLK" : "A"}]]
+  set start [get_property [pin_of $input] arrival_max_rise]
+  set latest $start
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [string match sram_clk_tap* [[$iterm getInst] getName]]} continue
+    set latest [expr {max($latest, [get_property [pin_of $iterm] arrival_max_rise])}]
+  }
+  expr {$latest - $start}
+}
+
+# Stage delays of the tree as built
+set built_delay {}
+foreach port $clock_ports {
+  foreach net [clock_network $port] {
+    if {[driver_of $net] ne "NULL" && [llength [$net getBTerms]] == 0} {
+      dict set built_delay $net [stage_delay $net]
+    }
+  }
+}
+
+# The first tap buffer joins a net, beside the load that is nearest to the SRAM's clock pin
+proc hang_tap {buffer net pin_x pin_y} {
+  set best ""
+  set best_distance 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm getInst] eq $buffer} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [list $x $y]
+      set best_distance $distance
+    }
+  }
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $net
+  $buffer setLocation {*}$best
+}
+
+proc new_buffer {master name x y} {
+  set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc new_clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# Latest register clock arrival at SS
+set latest_register 0.0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
+  if {[$master isBlock]} continue
+  set latest_register [expr {max($latest_register, [get_property $pin arrival_max_rise])}]
+}
+set earliest_sram [expr {$latest_register - $::env(SRAM_TAP_SKEW)}]
+puts [format "SRAM clock taps: latest register clock arrival %.1f ps at SS, no SRAM before %.1f ps" \
+  $latest_register $earliest_sram]
+
+set first_master [[ord::get_db] findMaster $::env(SRAM_TAP_FIRST)]
+set second_master [[ord::get_db] findMaster $::env(SRAM_TAP_SECOND)]
+set tap_report [open $::env(REPORTS_DIR)/6_1_sram_taps.rpt w]
+puts $tap_report [format "%-48s %5s %8s %8s %8s %8s %9s %6s  %s" sram level arr_ff arr_ss hold_in setup_in \
+  hold_read shift tap_net]
+set tap_index 0
+foreach entry $sram_pins {
+  set iterm [lindex $entry 0]
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  set leaf [$iterm getNet]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+
+  # Two buffers, the second at the clock pin, first on the leaf that the pin hung from
+  set second [new_buffer $second_master "sram_clk_tap_$tap_index" [expr {$pin_x - [$second_master getWidth]}] $pin_y]
+  set first [new_buffer $first_master "sram_clk_tap_first_$tap_index" $pin_x $pin_y]
+  set tap_net [new_clock_net "sram_clk_tap_net_$tap_index"]
+  set link_net [new_clock_net "sram_clk_tap_link_$tap_index"]
+  $iterm disconnect
+  $iterm connect $tap_net
+  [$second findITerm Y] connect $tap_net
+  [$second findITerm A] connect $link_net
+  [$first findITerm Y] connect $link_net
+  hang_tap $first $leaf $pin_x $pin_y
+  incr tap_index
+  estimate_parasitics -placement
+
+  set level 0
+  set net $leaf
+  set shift 0.0
+  lassign [sram_slacks $inst] hold_in setup_in hold_out
+  while {1} {
+    set pin [pin_of $iterm]
+    set line [format "%-48s %5d %8.1f %8.1f %8.1f %8.1f %9.1f %6.1f  %s" $name $level \
+      [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] $hold_in $setup_in $hold_out \
+      $shift [$net getName]]
+    puts $line
+    puts $tap_report $line
+    if {$hold_in >= $::env(SRAM_HOLD_TARGET)} break
+    set parent [parent_net $net]
+    if {$parent eq "NULL"} break
+    if {![dict exists $built_delay $parent]} break
+    hang_tap $first $parent $pin_x $pin_y
+    estimate_parasitics -placement
+    lassign [sram_slacks $inst] next_hold_in next_setup_in next_hold_out
+    set shift [expr {[stage_delay $parent] - [dict get $built_delay $parent]}]
+    if {$next_setup_in < $::env(SRAM_SETUP_FLOOR) || $next_hold_out < $::env(SRAM_READ_HOLD_FLOOR) ||
+        $next_hold_in <= $hold_in || $shift > $::env(SRAM_TAP_TREE_SHIFT) ||
+        [get_property [pin_of $iterm] arrival_max_rise] < $earliest_sram} {
+      puts $tap_report [format "%-48s %5d %8s %8s %8.1f %8.1f %9.1f %6.1f  %s: step undone" $name \
+        [expr {$level + 1}] "" "" $next_hold_in $next_setup_in $next_hold_out $shift [$parent getName]]
+      hang_tap $first $net $pin_x $pin_y
+      estimate_parasitics -placement
+      break
+    }
+    incr level
+    set net $parent
+    lassign [list $next_hold_in $next_setup_in $next_hold_out] hold_in setup_in hold_out
+  }
+}
+close $tap_report
+
+write_db $::env(STAGE_OUTPUT)
