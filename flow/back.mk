@@ -29,10 +29,13 @@ SRAM_READ_HOLD_FLOOR = 60
 # Scan restitch: arrival window (ps at FF) of the leaves from which a chain takes its next leaf
 SCAN_LEAF_WINDOW     = 5
 
-# Repair margins (ps), and the setup margin of the sizing on the extracted routes
+# Repair margins (ps), and the setup margin and hold floor of the ECO on the routed block, with
+# the cells that its hold buffers may take
 SETUP_MARGIN         = 10
 HOLD_MARGIN          = 10
-ROUTED_SETUP_MARGIN  = 20
+ECO_SETUP_MARGIN     = 20
+ECO_HOLD_FLOOR       = 20
+ECO_HOLD_CELLS       = $(foreach size,x2 x3 x4f x6f,$(foreach vt,R L SL,BUF$(size)_ASAP7_75t_$(vt)))
 HOLD_PAD_CELL        = BUFx2_ASAP7_75t_R
 HOLD_PAD_SETUP_ROOM  = 100
 
@@ -50,10 +53,11 @@ CELL_GDS             = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
 BLACK_BOXES          = fakeram_256x64 fakeram_256x128
 IMAGE_TOOL           = openroad -exit -no_splash -no_init
 
-.PHONY: cts route finish gds layout_image check_clock
+.PHONY: cts route eco finish gds layout_image check_clock
 
 cts: $(BUILD_DIR)/6_cts.odb
 route: $(BUILD_DIR)/7_route.odb
+eco: $(BUILD_DIR)/7_eco.odb
 finish: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.png
 gds: $(BUILD_DIR)/final.gds
 layout_image: $(BUILD_DIR)/final.png
@@ -72,10 +76,31 @@ $(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/6_2_scan.odb.sum flow/cts.tcl $(BACK_COMMON
 $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/6_cts.odb.sum flow/route.tcl $(BACK_COMMON) | $(LOG_DIR) $(REPORTS_DIR)
 	$(call run_stage,7_route,STAGE_INPUT=$(BUILD_DIR)/6_cts.odb STAGE_OUTPUT=$@ $(PNR_RUN) flow/route.tcl)
 
+# Setup ECO on the routed block
+# The layout tool resolves the port budgets to other reference registers than the sign-off's
+# timer, and its extraction leaves the cut resistances out, so the port paths read up to several
+# ps better in the flow. OpenROAD extracts the routed block and writes the functional constraints
+# at SS as the sign-off reads them, and the ECO sizes cells against those.
+ECO_SPEF_FILE = $(BUILD_DIR)/7_route_cuts.spef
+ECO_SDC_FILE  = $(BUILD_DIR)/7_route_func_SS.sdc
+
+$(ECO_SPEF_FILE): $(BUILD_DIR)/7_route.odb.sum flow/handoff_spef.tcl | $(LOG_DIR)
+	$(call run_stage,7_1_spef,STAGE_INPUT=$(BUILD_DIR)/7_route.def STAGE_OUTPUT=$@ $(OPENROAD_RUN) flow/handoff_spef.tcl)
+
+# The libraries are the hand-off's, defined further on, hence the second expansion.
+.SECONDEXPANSION:
+$(ECO_SDC_FILE): $(ECO_SPEF_FILE) flow/handoff_sdc.tcl $(FUNC_SDC) $(COMMON_SDC) $$(HANDOFF_SEQ) | $(LOG_DIR)
+	$(call run_stage,7_1_sdc,HANDOFF_LIBS="$(call corner_libs,SS)" HANDOFF_MODE_SDC=$(FUNC_SDC) HANDOFF_SPEF=$< \
+	  STAGE_INPUT=$(BUILD_DIR)/7_route.def STAGE_OUTPUT=$@ $(OPENROAD_RUN) flow/handoff_sdc.tcl)
+
+$(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/7_route.odb.sum $(ECO_SDC_FILE) flow/eco.tcl $(BACK_COMMON) | $(LOG_DIR) $(REPORTS_DIR)
+	$(call run_stage,7_2_eco,STAGE_INPUT=$(BUILD_DIR)/7_route.odb ECO_SDC=$(ECO_SDC_FILE) ECO_SPEF=$(ECO_SPEF_FILE) \
+	  STAGE_OUTPUT=$@ $(PNR_RUN) flow/eco.tcl)
+
 # The final database, its DEF (the sign-off input), netlist and parasitics come from one run.
-$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef &: $(BUILD_DIR)/7_route.odb.sum flow/finish.tcl \
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef &: $(BUILD_DIR)/7_eco.odb.sum flow/finish.tcl \
   $(BACK_COMMON) | $(LOG_DIR) $(REPORTS_DIR)
-	$(call run_stage,8_finish,STAGE_INPUT=$(BUILD_DIR)/7_route.odb STAGE_OUTPUT=$(BUILD_DIR)/final.odb $(PNR_RUN) flow/finish.tcl)
+	$(call run_stage,8_finish,STAGE_INPUT=$(BUILD_DIR)/7_eco.odb STAGE_OUTPUT=$(BUILD_DIR)/final.odb $(PNR_RUN) flow/finish.tcl)
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def scripts/gds_merge.py | $(LOG_DIR)
 	$(call run_stage,9_gds,$(PYTHON_EXE) scripts/gds_merge.py --tech $(GDS_TECH) \

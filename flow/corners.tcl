@@ -28,8 +28,14 @@ foreach lib [concat $::env(FAST_LIBS) $::env(CLOCK_TREE_FAST_LIBS)] {
 # Constraints
 # Read again once the tree stands, so that the port budgets follow the mean clock arrival. The
 # scan handling repeats that of the placement: the enable is left free so that repair sees the
-# shift paths, and the scan port budgets belong to the shift mode.
+# shift paths, and the scan port budgets belong to the shift mode. The ECO reads the functional
+# constraints as written out for the sign-off's timer instead.
 proc read_constraints {} {
+  if {[info exists ::env(ECO_SDC)]} {
+    read_sdc $::env(ECO_SDC)
+    set_propagated_clock [all_clocks]
+    return
+  }
   read_sdc $::env(FUNC_SDC)
   unset_case_analysis [get_ports scan_en]
   # The scan inputs keep their hold check, so that hold repair also covers the shift paths into

@@ -41,18 +41,15 @@ report_stage 7_global_route_repaired
 # Detailed route
 detailed_route -output_drc $reports/7_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
-# Setup and hold on the extracted routes
+# Hold on the extracted routes
 # The detailed route takes a few ps of the fast-corner hold that the global routes showed, so
-# hold is repaired on the extracted parasitics and the changed nets are routed again. Setup is
-# first given more margin by sizing alone, since this extraction reads the port paths up to 1 ps
-# better than the sign-off's, which also counts the cut resistances.
+# hold is repaired on the extracted parasitics and the changed nets are routed again.
 set spef [file rootname $::env(STAGE_OUTPUT)].spef
 extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
 write_spef $spef
 read_spef $spef
 report_stage 7_detailed_route
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) -skip_buffering -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 pad_hold $::env(HOLD_MARGIN)
 detailed_placement
@@ -87,6 +84,7 @@ foreach {label file} [list \
 close $summary
 
 write_db $::env(STAGE_OUTPUT)
+write_def [file rootname $::env(STAGE_OUTPUT)].def
 
 # Timing on the extracted routes
 # One set of extraction rules serves both corners.
