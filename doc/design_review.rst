@@ -123,8 +123,9 @@ read a copy of the testbench that was still being extended.
        a non-default rule, SLVT tree buffers, ICGs as cluster drivers and
        the SRAM clock pins on the register tree. Budget 330 ps. As built,
        the trunk rule is double spacing at the minimum width and the ICGs
-       sit three to five buffers down the tree (Arosa-PPE floorplan,
-       clocking and power, Clocking).
+       sit three to five buffers down the tree. Since release 1.1 each SRAM
+       hangs on a tap two or three levels up its branch, inside the 60 ps
+       skew (Arosa-PPE floorplan, clocking and power, Clocking).
      - Clock check (``make check_clock``) on every routed run at SS, and
        the SLVT share check (``make check_slvt``).
    * - R-1

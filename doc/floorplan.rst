@@ -18,7 +18,9 @@ reads. Sizes and macro positions are those of the floorplan report
 (``make check_clock``) unless a row names signoff-2 itself. The flow
 settings that carry them are in ``flow/config.mk``. The release runs
 signoff-4 and signoff-5 built the same final DEF byte for byte, so these
-figures hold for release 1.0.
+figures hold for release 1.0. Release 1.1 changed only the stages from the
+clock tree on, and the clock and cell figures that differ are given for
+both, release 1.1's from its record run signoff-7.
 
 Sizes
 -----
@@ -67,7 +69,8 @@ the area that is left to them. That low density is deliberate, because the
 crossbar is bound by wiring rather than by cells. After placement, the
 clock tree and repair, signoff-2 counts 98,356 placed cells (taps and
 fill aside) with 14,526 um2 of cell area. With the 194 um2 of tap cells
-and the macros, the placed core is 63.76% full.
+and the macros, the placed core is 63.76% full. Release 1.1 has 94,026
+placed cells and 14,172 um2, mostly for fewer hold buffers.
 
 Macro placement
 ---------------
@@ -299,9 +302,22 @@ the inner columns into the east channel, and over the north band. Clock
 nets are routed on M5 to M7. Tree buffers are SLVT
 ``BUFx16f`` or ``BUFx12f``, while the flops stay on RVT. The SRAM clock
 pins are taken off the net before the tree is built, because the tree
-builder would give them a tree of their own well ahead of the registers,
-and each is then hung on the register leaf whose driver is nearest (3.5 to
-29.3 um away).
+builder would give them a tree of their own well ahead of the registers.
+
+Once the tree stands, each SRAM is clocked from a tap up its own branch of
+the register tree. The typical-only SRAM views ask for 50 ps of hold at
+every corner, while a register that launches into an SRAM has about 41 ps
+of clock to output at FF, so an SRAM on a register leaf would need hold
+buffers on nearly every input (3,736 of them in release 1.0). A tap is two
+SLVT buffers, a ``BUFx4f`` beside the tap net's load nearest the SRAM and a
+``BUFx12f`` at the clock pin. The tap climbs the branch from the nearest
+leaf while the SRAM's worst input hold at FF is short of 25 ps. It stops
+where a step would add more than 3 ps to a tree net, cost the SRAM's input
+setup or read hold their floors, or clock the SRAM more than 45 ps ahead of
+the latest register, since the SRAM clock pins count in the skew. In
+release 1.1, 17 SRAMs are clocked from two levels above their leaf and two
+banks from three, about 50 ps ahead of the leaves at SS (report
+``6_1_sram_taps.rpt``).
 
 The build departs from the plan in two points:
 
@@ -332,21 +348,28 @@ total budget                                              330
 limit in the specification                                380
 ========================================================  ===========
 
-=============  =======  ===========  ==============  =========  ============
-clock          sinks    earliest     insertion       skew       tree
-                        (ps)         (latest, ps)    (ps)       buffers
-=============  =======  ===========  ==============  =========  ============
-``clk``        15,114   249.2        284.9           35.7       576
-``cfg_clk``    269      174.4        181.0           6.5        30
-=============  =======  ===========  ==============  =========  ============
+=============  =======  =======  ===========  ==============  =========  ============
+clock          release  sinks    earliest     insertion       skew       tree
+                                 (ps)         (latest, ps)    (ps)       buffers
+=============  =======  =======  ===========  ==============  =========  ============
+``clk``        1.0      15,114   249.2        284.9           35.7       576
+``clk``        1.1      15,114   243.4        294.2           50.8       614
+``cfg_clk``    1.0      269      174.4        181.0           6.5        30
+``cfg_clk``    1.1      269      174.3        181.3           7.0        30
+=============  =======  =======  ===========  ==============  =========  ============
 
-Both clocks are within the specification's 380 ps and 60 ps. In signoff-2
+In release 1.1 the earliest ``clk`` sink is an SRAM clock pin, the bank
+``g_half[1].g_bank[6]``, 50.8 ps ahead of the latest register, which is
+the skew that bounds the SRAM taps. Both clocks are within the
+specification's 380 ps and 60 ps in both releases. In signoff-2
 the mean ``clk`` arrival at SS is 245.1 ps and the clock skew 32.4 ps. The
 registers at the ``clk`` ports lie within 9.1 ps of the mean arrival
 (39.1 ps allowed), and the worst clock pin slew at TT is 48.8 ps against
 60 ps. All 606 tree buffers are SLVT, which is 0.62%
 of the 98,356 cells that the SLVT share check counts on the final database
 (fill, taps and macros not counted), against the specification's 28%.
+In release 1.1 the 645 SLVT cells (the tree, the 38 SRAM tap buffers and
+one hold buffer that the ECO changed) are 0.69% of 94,026.
 
 The port registers on the west, east and north edges are at the far ends
 of the tree, and the sign-off clock check holds registers on port paths
@@ -362,9 +385,13 @@ Scan
 
 Scan is full, with sixteen chains and 15,364 scan flops. The flops are
 swapped for scan flops after the floorplan, and the chains are stitched by
-location after the first global placement, so each chain stays within its
-own part of the block. Chains 0 to 14 run on ``clk`` with 1,006 or 1,007
-flops each, and chain 15 runs on ``cfg_clk`` with 269 (scan chain report
-``5_scan_chains.rpt``). In the ``shift`` mode ``scan_en`` is held at 1 and
+location after the first global placement, so that the placement sees
+them. Once the clock tree stands they are stitched again in the order of
+the clock leaves, because a ``QN`` to ``SI`` hop has no logic to absorb
+skew. The flops of one leaf follow each other, and the chain takes as its
+next leaf the nearest of those within 5 ps (at FF) of the latest leaf left,
+so a hop between leaves captures at most 5 ps after it launches. Chains 0
+to 14 run on ``clk`` with 1,006 or 1,007 flops each, and chain 15 runs on
+``cfg_clk`` with 269 (scan chain report ``6_2_scan_chains.rpt``). In the ``shift`` mode ``scan_en`` is held at 1 and
 both clocks run at 10 ns. ``scan_en`` reaches every flop and is buffered by
 the placement's design repair.

@@ -8,10 +8,10 @@ instance sends its peak records north to the collector at the end of the
 row. The block is one hard macro with its own power grid up to M7, and the
 chip's M8 and M9 run over it.
 
-The figures here are those of the routed block of release 1.0, which the
-sign-off run signoff-5 passed, and of its hand-off views as ``make handoff``
-builds them. Its layout is the one that signoff-3 passed (the DEF is the
-same byte for byte).
+The figures here are those of the routed block of release 1.1, from its
+record run signoff-7 and the hand-off views as ``make handoff`` builds them,
+unless a figure names release 1.0. Release 1.1 keeps release 1.0's RTL,
+outline, pins and pin order, and changes the layout from the clock tree on.
 
 Abutment and the pin order
 --------------------------
@@ -43,7 +43,7 @@ Every ``sb_in_*`` and ``cfg_in_*`` pin on the west edge has its
 and on the same layer, so the chained nets of two neighbours connect where
 their pins meet and need no routing at the chip level. The pin check
 (``make check_pins``) reads the LEF abstract, the routed DEF and the pin
-order file. On release 1.0 it finds all 453 pins of the abstract (451
+order file. On release 1.1, as on 1.0, it finds all 453 pins of the abstract (451
 signal pins and the two supplies) with the shape and layer of the DEF, every
 signal pin on its edge at the place that the file gives it, all 174 chained
 pairs matched, and the abstract's size equal to the die.
@@ -137,20 +137,25 @@ corner, whose clock tree arcs give it.
 ===========  ======  ==========================  ======================
 clock        corner  insertion, min to max (ps)  skew at the registers
 ===========  ======  ==========================  ======================
-``clk``      SS      228.8 to 276.3              35.7 ps (clock check)
-``clk``      TT      178.8 to 218.3
-``clk``      FF      152.5 to 188.2
-``cfg_clk``  SS      163.7 to 176.5              6.5 ps (clock check)
-``cfg_clk``  TT      131.0 to 141.2
-``cfg_clk``  FF      113.9 to 123.0
+``clk``      SS      229.7 to 286.7              50.8 ps (clock check)
+``clk``      TT      180.7 to 228.3
+``clk``      FF      154.3 to 197.9
+``cfg_clk``  SS      162.7 to 175.5              7.0 ps (clock check)
+``cfg_clk``  TT      130.3 to 140.4
+``cfg_clk``  FF      113.4 to 122.4
 ===========  ======  ==========================  ======================
 
 The insertion figures are the models' minimum and maximum clock tree
 arcs, which the model check holds within 0.2 ps of the block's own register
-latencies. The clock check (``make check_clock``) reads 284.9 ps of
-insertion for ``clk`` at SS to the latest register and 181.0 ps for
-``cfg_clk``, within the specification's 380 ps. Because neighbours exchange
-data in one cycle, the chip should balance ``clk`` at all eight instances.
+latencies (figures of release 1.1, signoff-7). The clock check
+(``make check_clock``) reads 294.2 ps of insertion for ``clk`` at SS to
+the latest register and 181.3 ps for ``cfg_clk``, within the
+specification's 380 ps. Its skew counts the SRAM clock pins too, which
+since release 1.1 are clocked up to 50.8 ps ahead of the latest register
+(Arosa-PPE floorplan, clocking and power, Clocking). The SRAMs have no
+port paths, so this changes nothing at the pins. Because neighbours
+exchange data in one cycle, the chip should balance ``clk`` at all eight
+instances.
 
 ``rst_n`` (for ``clk``) and ``cfg_rst_n`` (for ``cfg_clk``) are active low
 and asynchronous at the pins. Inside, each passes through a two-flop
@@ -188,7 +193,8 @@ block's drop.
 The limit of 2% static IR drop per rail is the block's share, measured from
 the landing points down to the cells. The drop in the chip's M8 and M9 and
 in its supply network adds to it and is the chip's share. The block takes
-0.99% on VDD and 1.10% on VSS with the 40 um pitch (signoff-5). The weak
+1.02% on VDD and 1.10% on VSS with the 40 um pitch (signoff-7; 0.99% and
+1.10% in release 1.0). The weak
 points are the strap ends beyond the outermost landings, 27.8 um at the
 south and 36.2 um at the north end of each VSS strap. A VSS strap of the
 chip within 20 um of the block's north or south edge would shorten them
@@ -197,7 +203,7 @@ block would not meet its limit.
 
 The specification's SRAM power is 1.5 mW per ``fakeram_256x64`` and 2.5 mW
 per ``fakeram_256x128`` at full rate, 30.5 mW for the 19 macros. The block
-draws 118.0 mW on the workload run at TT, with each SRAM at about 3.6 mW
+draws 118.2 mW on the workload run at TT, with each SRAM at about 3.6 mW
 from its Liberty model plus those figures, so the total is an estimate.
 
 Scan
@@ -208,12 +214,26 @@ Scan is full, with sixteen chains on the south edge (``scan_in[15:0]``,
 or 1,007 flops each, and chain 15 is clocked by ``cfg_clk`` and holds 269.
 In shift both clocks run at 10 ns with ``scan_en`` at 1, so a full load
 takes 1,007 shift cycles. Each scan flop passes its inverted output to the
-next, so a chain inverts or not by the parity of its inverting stages. The
-chain trace (``make check_scan``) writes the order and parity of every
-chain from the routed netlist, and the scan shift simulation shifts through
-all sixteen. No separate scan order file is delivered. In function
-``scan_en`` must be held at 0, since the block is timed only with that
-value.
+next, so a chain inverts or not by the parity of its inverting stages. In
+function ``scan_en`` must be held at 0, since the block is timed only with
+that value.
+
+Since release 1.1 the chains are stitched again once the clock tree stands,
+in the order of the clock leaves: the flops of one leaf follow each other,
+and a hop between two leaves captures at most 5 ps (at FF) after it
+launches, mostly before. The scan order file
+(``arosa_ppe.scan_chains`` among the hand-off views) gives each chain's
+ports, clock, length, parity and flops in shift order, traced from the
+routed netlist. The scan shift simulation (``make check_scan``) shifts
+through all sixteen chains of the final netlist.
+
+======================================  ===========  ===========  =======
+chains                                  clock        flops each   inverts
+======================================  ===========  ===========  =======
+0, 1, 3, 4, 6, 7, 9, 10, 12, 13         ``clk``      1,006        no
+2, 5, 8, 11, 14                         ``clk``      1,007        yes
+15                                      ``cfg_clk``  269          yes
+======================================  ===========  ===========  =======
 
 Hand-off views
 --------------
@@ -243,6 +263,9 @@ SDC                 each mode at each corner with the port budgets resolved to p
                     delays and reference pins, read back in the plain timer without the
                     sign-off helper (``arosa_ppe_func_SS.sdc`` and so on)
 pin order           ``flow/arosa_ppe.pin_order`` as it stands
+scan order          each chain traced from ``scan_in`` to ``scan_out`` in the routed netlist,
+                    which fails unless every scan flop sits on exactly one chain of one
+                    clock (``arosa_ppe.scan_chains``)
 ==================  ======================================================================
 
 The port budgets' reference register near the mean clock arrival can
@@ -275,19 +298,20 @@ port: the stream, register and peak ports in ``func``, the scan ports in
 ``shift``, and ``scan_en`` in ``shift`` with the enable free. It compares
 every port's setup, hold and clock-to-out, and the clocks' insertion, and
 fails on a difference above 10 ps or on any port or arc that it cannot
-find. On release 1.0 it judged 1,800 arcs at each corner.
+find. On release 1.1 it judged 1,800 arcs at each corner.
 
 ======  ================================  =====================================
 corner  largest difference                port and arc
 ======  ================================  =====================================
-SS      1.16 ps                           ``scan_in[15]`` setup, fall
-TT      2.24 ps                           ``scan_in[15]`` setup, rise
-FF      2.40 ps                           ``scan_in[15]`` setup, rise
+SS      1.20 ps                           ``sb_in_data[55]`` setup, rise
+TT      0.77 ps                           ``scan_en`` bound, fall
+FF      1.15 ps                           ``sb_in_data[55]`` setup, rise
 ======  ================================  =====================================
 
-``make check_models_fault`` moves the SS setup arc of ``sb_in_valid`` by
-20 ps in a copy of the model, and the check then fails on exactly that arc
-(19.87 ps).
+On release 1.0 the largest differences were 1.16, 2.24 and 2.40 ps, all at
+``scan_in[15]``. ``make check_models_fault`` moves the SS setup arc of
+``sb_in_valid`` by 20 ps in a copy of the model, and the check then fails
+on exactly that arc (19.88 ps).
 
 What was not run
 ----------------
@@ -299,9 +323,13 @@ What was not run
   cross-check there, on models written from the flow's own extraction
   before the hand-off SPEF existed, reached 238 ports (``cfg_*``, ``clk``
   and ``pk_data``) and agreed with the block within 4.4 ps. The other
-  ports, the scan ports among them, were not timed in OpenSTA.
-* The LEF abstract has no antenna figures, and it also blocks the six
-  implant layers over the die.
+  ports, the scan ports among them, were not timed in OpenSTA. The same
+  timer still stops with a segmentation fault on the release 1.1 SS model
+  in the ``func`` mode.
+* The LEF abstract has no antenna figures, because the ASAP7 kit on this
+  machine has no antenna rules and its LEFs give no pin antenna areas, and
+  the sign-off's antenna check has no rules to judge. It also blocks the
+  six implant layers over the die.
 * No flat timing of eight abutted instances has run, and no chip-level
   check of the clock balance that this note asks for.
 * The SRAM views are typical only, so every SRAM path, the SRAM power and

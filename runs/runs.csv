@@ -23,3 +23,16 @@ closure_01,2026-12-26,reading,14.9,0.0,15.0,,,,"timing classes, hold buffers and
 signoff-4,2026-12-26,sign-off,14.9,0.0,15.0,,0,,"SIGNOFF PASS; make signoff --record from a clean checkout of 69178bb, own checks, hand-off and model check pass; runs/signoff.csv rewritten unchanged; mutants 28/30"
 signoff-5,2026-12-26,sign-off,14.9,0.0,15.0,,0,,"release 1.0: SIGNOFF PASS with --release, nothing open; make signoff from a clean checkout of 8b1717d; own checks, pin and model checks pass (signoff_05_release.rst)"
 ci-3,2026-12-26,CI,,,,,,,"clean clone of 2548416 (release 1.0 documents), empty HOME: 6 passed in 1451 s (function 1162 s beside flow 286 s, early 388 s, equivalence 38 s, layout 1165 s)"
+closure_03-A,2026-12-26,final,7.3,0.0,15.8,,,,"one tap buffer per SRAM up to three tree levels, scan restitch: 2174 hold buffers, a trunk net at 16 loads and 92 ps slew, 1480 buffers at register data pins (closure_03_hold_scan.rst)"
+closure_03-B,2026-12-26,final,10.9,0.0,11.0,,,,"A with 3 ps (B1) of added tree delay: 4048 hold buffers; with 6 ps (B2) 3579, setup 21.7, hold 14.2"
+closure_03-C,2026-12-26,final,11.1,0.0,15.8,,,,"two-buffer taps (C1): 2585 hold buffers, clock skew 99.9 ps over the 60 ps limit; C2 1805 buffers, skew 120.4 ps"
+closure_03-D,2026-12-26,final,15.0,0.0,15.7,,,,"C with the SRAMs at most 45 ps ahead of the latest register: 3262 hold buffers (266.2 um2), skew 50.8 ps"
+quick1,2026-12-26,sign-off,14.2,0.0,15.4,,,,"signoff --only slack,clocks,electrical on trial D: all pass, setup short of release 1.0's 14.9 ps at pk_ready"
+closure_03-E,2026-12-26,final,8.1,0.0,14.1,,,,"D without hold repair in the tree stage: 3235 hold buffers, no gain"
+closure_03-F,2026-12-26,final,0.7,0.0,13.7,,,,"D with 20 ps (F1) or 15 ps (F2, setup 2.0) of setup margin in every repair: hold repair took the setup at pk_ready"
+closure_03-G,2026-12-26,final,2.3,0.0,16.1,,,,"D with SLVT logic cells allowed in repair: setup lost to a hold buffer at pk_ready"
+closure_03-H,2026-12-26,final,8.9,0.0,15.8,,,,"D with hold repair kept 10 ps off setup: setup lost"
+closure_03-I,2026-12-26,final,20.2,0.0,15.7,29,0,29113,"D with setup sizing on the extracted routes at a 20 ps margin (a961c20)"
+signoff-6,2026-12-26,sign-off,14.3,0.0,15.4,,0,,"SIGNOFF PASS with --record from a clean checkout of f1c930f (trial I), own checks pass; setup target of 14.9 ps missed at pk_ready, which the flow read at 20.7 ps; record replaced by signoff-7's"
+quick2,2026-12-26,sign-off,18.8,0.0,15.4,,,,"signoff --only slack on trial J (d27fdfe, setup ECO on the routed block): pass"
+signoff-7,2026-12-26,sign-off,18.8,0.0,15.4,,0,,"SIGNOFF PASS with --record from a clean checkout of d27fdfe; own checks, hand-off, pin and model checks and check_faults pass; 3262 hold buffers (266.1 um2), skew 50.8 ps, 94026 placed cells; runs/signoff.csv written (closure_03_hold_scan.rst)"
