@@ -1,6 +1,107 @@
 Arosa-PPE release notes
 =======================
 
+Release 1.1
+-----------
+
+Release 1.1 is the block as the sign-off run signoff-8 passed it: commit
+c7062eb, built from a clean checkout by ``make signoff`` with the
+release bars (``SIGNOFF_FLAGS=--release``), after signoff-7 had recorded
+its figures (``SIGNOFF_FLAGS=--record``). It removes most of release 1.0's
+hold buffers at their causes. The RTL is still at its freeze (commit
+4cdb41f, two lanes), and the outline, the pins, the pin order and every
+limit are those of release 1.0, so the LEF abstract's pins are unchanged.
+
+What changed
+~~~~~~~~~~~~
+
+Only the layout flow after placement and the hand-off changed (run record
+Hold and scan recovery on the released outline).
+
+* Each SRAM is clocked from a tap two or three levels up its own branch of
+  the register tree, about 50 ps ahead of its leaf at SS, so that the
+  SRAMs' 50 ps hold time no longer needs a buffer in front of every input.
+  The clock skew limit, in which the SRAM clock pins count, bounds how far
+  ahead.
+* The scan chains are stitched again once the clock tree stands, in the
+  order of the clock leaves, with the same ports, clocks and lengths.
+* A setup ECO on the routed block times the block as the sign-off does and
+  trades a hold buffer on the ``pk_ready`` paths for a faster cell.
+* ``make handoff`` also writes the scan order file
+  (``arosa_ppe.scan_chains``), checked to hold every scan flop on exactly
+  one chain and seen to fail on seven faulted netlists.
+
+The figures are the sign-off's (signoff-5 and signoff-8), and the hold
+buffers are counted by ``make timing_classes`` on the layouts of signoff-5
+and signoff-7, which signoff-8 rebuilt.
+
+==================================  ===============  ===============
+figure                              release 1.0      release 1.1
+==================================  ===============  ===============
+hold buffers                        7,626            3,262
+hold buffer area (um2)              659.3            266.1
+setup at SS, ``func`` (ps)          +14.9            +18.8
+hold at FF (ps)                     +15.0            +15.4
+hold at SS (ps)                     +45.5            +47.1
+clock insertion, skew at SS (ps)    284.9, 35.7      294.2, 50.8
+placed cells                        98,356           94,026
+power on the workload (mW)          118.0            118.2
+==================================  ===============  ===============
+
+Views
+~~~~~
+
+The views are those of release 1.0 with the scan order file added, all
+rebuilt from the routed block of release 1.1.
+
+==================================  ==============================================================
+view                                check on release 1.1
+==================================  ==============================================================
+GDS (``arosa_ppe.gds``)             sign-off DRC (no marker beyond a stock block's) and LVS
+LEF abstract (``arosa_ppe.lef``)    pin check: 453 pins with the routed DEF's shapes and layers,
+                                    size equal to the die
+Liberty at SS, TT and FF            model check: 5,400 arcs, largest difference 1.20, 0.77 and 1.15 ps
+                                    against the block's own timing (limit 10 ps)
+netlist (``arosa_ppe.v``)           sign-off equivalence with the synthesized netlist and with the
+                                    RTL, gate-level bench runs
+SPEF (``arosa_ppe.spef``)           the sign-off's own extraction
+SDC, each mode and corner           read without warning in the plain timer on the netlist
+pin order file                      pin check: every signal pin on its edge and in its place,
+                                    174 chained pairs at equal offset and layer
+scan order file                     sixteen chains of 1,006, 1,007 and 269 flops traced in the
+                                    routed netlist, every scan flop on exactly one chain, the
+                                    same chains shifted in the scan shift simulation
+==================================  ==============================================================
+
+Known limits
+~~~~~~~~~~~~
+
+The limits of release 1.0 below still hold, with these changes:
+
+* The hold buffers that remain are estimates wherever they serve an SRAM,
+  since the SRAM views are typical only. So are the taps' reach and the
+  hold slack at the SRAM inputs.
+* The SRAM clock taps stop where the SRAM clock pins would fall more than
+  45 ps behind the latest register in the skew count, and the hold at the
+  bank inputs is then met with 2,355 buffers.
+* The worst hold at FF is now the register port input class
+  (``cfg_in_wdata``), which a minimum input delay of 0 ps and the
+  specification's 8 ps of hold uncertainty set.
+* The LEF abstract carries no antenna figures, because the ASAP7 kit on
+  this machine has no antenna rules and no pin antenna areas in its LEFs,
+  so there is nothing to derive them from. The sign-off's antenna check
+  finds no rules to judge (not applicable) on release 1.0 and 1.1 alike.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+No FF view of the SRAMs exists, so the SRAM hold figures were not checked
+against one. The models were not cross-checked in the plain timer beyond
+the ports that release 1.0 reached, because OpenSTA 3.1.0 still stops with
+a segmentation fault while timing a wrapper of the SS model in the
+``func`` mode (tried again on the release 1.1 model). No flat timing of eight abutted
+instances and no chip-level check of the clock balance have run.
+
 Release 1.0
 -----------
 
@@ -61,7 +162,8 @@ Known limits
 * OpenSTA stopped while timing a wrapper of the SS model from ``pk_ready``
   on, so the models were not cross-checked in that timer for every port.
 * The LEF abstract carries no antenna figures, and no scan order file is
-  delivered.
+  delivered (release 1.1 adds the scan order file and gives the reason for
+  the antenna figures).
 * The sign-off's mutant check keeps mutants 25 and 29 as survivors. They
   are proved equivalent to the RTL only for resets of the specification's
   minimum length (run record Survivors of the mutant check and the DR-2

@@ -36,3 +36,4 @@ closure_03-I,2026-12-26,final,20.2,0.0,15.7,29,0,29113,"D with setup sizing on t
 signoff-6,2026-12-26,sign-off,14.3,0.0,15.4,,0,,"SIGNOFF PASS with --record from a clean checkout of f1c930f (trial I), own checks pass; setup target of 14.9 ps missed at pk_ready, which the flow read at 20.7 ps; record replaced by signoff-7's"
 quick2,2026-12-26,sign-off,18.8,0.0,15.4,,,,"signoff --only slack on trial J (d27fdfe, setup ECO on the routed block): pass"
 signoff-7,2026-12-26,sign-off,18.8,0.0,15.4,,0,,"SIGNOFF PASS with --record from a clean checkout of d27fdfe; own checks, hand-off, pin and model checks and check_faults pass; 3262 hold buffers (266.1 um2), skew 50.8 ps, 94026 placed cells; runs/signoff.csv written (closure_03_hold_scan.rst)"
+signoff-8,2026-12-26,sign-off,18.8,0.0,15.4,,0,,"release 1.1: SIGNOFF PASS with --release, nothing open; make signoff from a clean checkout of c7062eb; own checks, pin, scan order and model checks pass; final DEF byte for byte as in signoff-7 (signoff_08_release.rst)"
