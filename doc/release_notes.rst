@@ -10,7 +10,8 @@ release bars (``SIGNOFF_FLAGS=--release``), after signoff-7 had recorded
 its figures (``SIGNOFF_FLAGS=--record``). It removes most of release 1.0's
 hold buffers at their causes. The RTL is still at its freeze (commit
 4cdb41f, two lanes), and the outline, the pins, the pin order and every
-limit are those of release 1.0, so the LEF abstract's pins are unchanged.
+limit are those of release 1.0, and the 453 pin sections of the LEF
+abstract are the same text as release 1.0's.
 
 What changed
 ~~~~~~~~~~~~

@@ -37,3 +37,4 @@ signoff-6,2026-12-26,sign-off,14.3,0.0,15.4,,0,,"SIGNOFF PASS with --record from
 quick2,2026-12-26,sign-off,18.8,0.0,15.4,,,,"signoff --only slack on trial J (d27fdfe, setup ECO on the routed block): pass"
 signoff-7,2026-12-26,sign-off,18.8,0.0,15.4,,0,,"SIGNOFF PASS with --record from a clean checkout of d27fdfe; own checks, hand-off, pin and model checks and check_faults pass; 3262 hold buffers (266.1 um2), skew 50.8 ps, 94026 placed cells; runs/signoff.csv written (closure_03_hold_scan.rst)"
 signoff-8,2026-12-26,sign-off,18.8,0.0,15.4,,0,,"release 1.1: SIGNOFF PASS with --release, nothing open; make signoff from a clean checkout of c7062eb; own checks, pin, scan order and model checks pass; final DEF byte for byte as in signoff-7 (signoff_08_release.rst)"
+ci-4,2026-12-26,CI,,,,,,,"clean clone of 7e02b24 (release 1.1 documents), empty HOME: 6 passed in 1418 s (function 1042 s beside flow 360 s with the ECO stage, early 342 s, equivalence 35 s, layout 1057 s)"
