@@ -146,8 +146,12 @@ module ppe_crossbar #(
       bank_we <= write_hit;
     end
     for (int j = 0; j < 8; j++) begin
-      bank_address[j] <= write_hit[j] ? write_word[j] : read_word[j];
-      bank_wdata[j] <= write_data[j];
+      if (read_hit[j] || write_hit[j]) begin
+        bank_address[j] <= write_hit[j] ? write_word[j] : read_word[j];
+      end
+      if (write_hit[j]) begin
+        bank_wdata[j] <= write_data[j];
+      end
     end
   end
 
@@ -159,11 +163,20 @@ module ppe_crossbar #(
   end
 
   // Read data registers at the macros
+  // A bank's read data arrives in the cycle after its read, and its register loads only then.
+  logic [7:0]  read_pending;
   logic [63:0] read_data [8];
 
   always_ff @(posedge clk) begin
+    if (rst) begin
+      read_pending <= '0;
+    end else begin
+      read_pending <= bank_ce & ~bank_we;
+    end
     for (int j = 0; j < 8; j++) begin
-      read_data[j] <= bank_rdata[j];
+      if (read_pending[j]) begin
+        read_data[j] <= bank_rdata[j];
+      end
     end
   end
 

@@ -287,9 +287,11 @@ module ppe_fft_core #(
     end else begin
       bin_valid <= next_bin_valid;
     end
-    bin_index <= next_bin_index;
-    bin_even <= near_a[bin_half][0];
-    bin_odd <= near_b[bin_half][0];
+    if (next_bin_valid) begin
+      bin_index <= next_bin_index;
+      bin_even <= near_a[bin_half][0];
+      bin_odd <= near_b[bin_half][0];
+    end
   end
 
 endmodule
