@@ -6,6 +6,8 @@
 // multipliers in carry-save form to be summed with the rounding constant.
 module ppe_apodizer (
   input  logic             clk,
+  // Ungated clock of the busy flags
+  input  logic             control_clk,
   input  logic             rst,
 
   input  logic             beat_valid,
@@ -36,12 +38,17 @@ module ppe_apodizer (
   logic [10:0] index [1:3];
   logic [63:0] data [1:3];
 
-  always_ff @(posedge clk) begin
+  // The valid bits run on the free clock, because the unit's clock gate takes its enable from
+  // busy. While the gate is closed they are all clear and load the clear bit before them.
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       valid <= '0;
     end else begin
       valid <= {valid[2:1], beat_valid};
     end
+  end
+
+  always_ff @(posedge clk) begin
     index[1] <= beat_index;
     data[1] <= beat_data;
     index[2] <= index[1];
@@ -118,7 +125,7 @@ module ppe_apodizer (
     product_index <= select_index;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       select_valid <= 1'b0;
       product_valid <= 1'b0;
@@ -154,7 +161,7 @@ module ppe_apodizer (
     point_last <= product_index == 11'd2047;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       point_valid <= 1'b0;
       write_valid <= 1'b0;
@@ -162,6 +169,9 @@ module ppe_apodizer (
       point_valid <= product_valid;
       write_valid <= point_valid;
     end
+  end
+
+  always_ff @(posedge clk) begin
     write_address <= point_base;
     write_last <= point_valid && point_last;
   end

@@ -91,6 +91,7 @@ module ppe_back_end (
 
   ppe_spectral u_spectral (
     .clk              (spectral_clk),
+    .control_clk      (clk),
     .rst              (rst),
     .fft_done         (fft_done),
     .room             (spectral_room),
@@ -126,6 +127,7 @@ module ppe_back_end (
 
   ppe_peak_detector u_detector (
     .clk          (spectral_clk),
+    .control_clk  (clk),
     .rst          (rst),
     .start        (start),
     .shift        (shift),
@@ -170,6 +172,7 @@ module ppe_back_end (
 
   ppe_interpolator u_interpolator (
     .clk            (interpolator_clk),
+    .control_clk    (clk),
     .rst            (rst),
     .entry_valid    (entry_valid),
     .entry_data     (entry_data),

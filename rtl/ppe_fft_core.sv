@@ -103,6 +103,7 @@ module ppe_fft_core #(
 
   ppe_apodizer u_apodizer (
     .clk            (apodizer_clk),
+    .control_clk    (clk),
     .rst            (rst),
     .beat_valid     (beat_accept),
     .beat_index     (beat_index),

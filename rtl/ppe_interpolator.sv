@@ -6,6 +6,8 @@
 // so that an entry can be taken every 30 cycles.
 module ppe_interpolator (
   input  logic        clk,
+  // Ungated clock of the busy flags
+  input  logic        control_clk,
   input  logic        rst,
   input  logic        entry_valid,
   input  logic [63:0] entry_data,
@@ -169,7 +171,10 @@ module ppe_interpolator (
   // Front sequence
   assign hand_load = (front_state == FRONT_RECIPROCAL && divider_done || front_state == FRONT_HANDOFF) && (!hand_valid || hand_take);
 
-  always_ff @(posedge clk) begin
+  // The states and valid flags behind busy run on the free clock, because the unit's clock gate
+  // takes its enable from busy. While the gate is closed they are idle with no entry waiting, and
+  // idle is then also their next state.
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       front_state <= FRONT_IDLE;
     end else begin
@@ -234,7 +239,7 @@ module ppe_interpolator (
   end
 
   // Handoff register; the divider holds its quotient until the next start
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       hand_valid <= 1'b0;
     end else if (hand_load) begin
@@ -293,35 +298,29 @@ module ppe_interpolator (
   );
 
   // Back sequence: r*r, A*r2, r2*r2, B*r4
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       back_state <= BACK_IDLE;
-      multiplier_start <= 1'b0;
     end else begin
-      multiplier_start <= 1'b0;
       case (back_state)
         BACK_IDLE: begin
           if (hand_valid) begin
             back_state <= hand_closing ? BACK_HANDOVER : BACK_SQUARE;
-            multiplier_start <= !hand_closing;
           end
         end
         BACK_SQUARE: begin
           if (multiplier_done) begin
             back_state <= BACK_LINEAR;
-            multiplier_start <= 1'b1;
           end
         end
         BACK_LINEAR: begin
           if (multiplier_done) begin
             back_state <= BACK_FOURTH;
-            multiplier_start <= 1'b1;
           end
         end
         BACK_FOURTH: begin
           if (multiplier_done) begin
             back_state <= BACK_CORRECTION;
-            multiplier_start <= 1'b1;
           end
         end
         BACK_CORRECTION: begin
@@ -336,6 +335,25 @@ module ppe_interpolator (
         end
         default: begin
           back_state <= BACK_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Multiplier start with each step
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      multiplier_start <= 1'b0;
+    end else begin
+      case (back_state)
+        BACK_IDLE: begin
+          multiplier_start <= hand_valid && !hand_closing;
+        end
+        BACK_SQUARE, BACK_LINEAR, BACK_FOURTH: begin
+          multiplier_start <= multiplier_done;
+        end
+        default: begin
+          multiplier_start <= 1'b0;
         end
       endcase
     end
@@ -394,7 +412,7 @@ module ppe_interpolator (
   assign back_done = back_state == BACK_HANDOVER && !round_valid && (!record_ready || record_valid);
   assign hand_take = back_done;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       round_valid <= 1'b0;
       record_ready <= 1'b0;

@@ -6,6 +6,8 @@
 // the closing entry carries the stored and dropped counts.
 module ppe_peak_detector (
   input  logic        clk,
+  // Ungated clock of the busy flag
+  input  logic        control_clk,
   input  logic        rst,
   input  logic        start,
   input  logic [3:0]  shift,
@@ -236,19 +238,27 @@ module ppe_peak_detector (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The active flag runs on the free clock, because the spectral clock gate takes its enable from
+  // busy. While the gate is closed the flag is clear and start is low, so it stays clear.
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       active <= 1'b0;
+    end else if (start) begin
+      active <= 1'b1;
+    end else if (log_valid[1] && log_closing[1]) begin
+      active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       stored <= '0;
       dropped <= '0;
     end else if (start) begin
-      active <= 1'b1;
       stored <= '0;
       dropped <= '0;
-    end else if (log_valid[1]) begin
-      if (log_closing[1]) begin
-        active <= 1'b0;
-      end else if (push) begin
+    end else if (log_valid[1] && !log_closing[1]) begin
+      if (push) begin
         stored <= stored + 12'd1;
       end else if (dropped != 12'hFFF) begin
         dropped <= dropped + 12'd1;

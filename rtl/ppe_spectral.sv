@@ -6,6 +6,8 @@
 // Both modes use the same bin multipliers, since a sub-band has one mode.
 module ppe_spectral (
   input  logic         clk,
+  // Ungated clock of the state
+  input  logic         control_clk,
   input  logic         rst,
   input  logic         fft_done,
   input  logic         room,
@@ -148,16 +150,13 @@ module ppe_spectral (
   logic               even_clamped [4];
   logic               bin_index_matches;
 
-  // Setup sequence. The spec_go pin gets a register of its own, apart from the start pulse
-  // that loads the detector, so that its path to the core stays short.
-  always_ff @(posedge clk) begin
+  // Setup sequence. The state runs on the free clock, because the unit's clock gate takes its
+  // enable from active. While the gate is closed the state is idle with fft_done low, so it stays
+  // idle.
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       state <= SETUP_IDLE;
-      spec_go <= 1'b0;
-      start <= 1'b0;
     end else begin
-      spec_go <= 1'b0;
-      start <= 1'b0;
       case (state)
         SETUP_IDLE: begin
           if (fft_done) begin
@@ -188,8 +187,6 @@ module ppe_spectral (
         SETUP_READY: begin
           if (room) begin
             state <= SPECTRAL_RUN;
-            spec_go <= 1'b1;
-            start <= 1'b1;
           end
         end
         SPECTRAL_RUN: begin
@@ -210,6 +207,18 @@ module ppe_spectral (
   end
 
   assign active = state != SETUP_IDLE;
+
+  // The spec_go pin gets a register of its own, apart from the start pulse that loads the
+  // detector, so that its path to the core stays short.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      spec_go <= 1'b0;
+      start <= 1'b0;
+    end else begin
+      spec_go <= state == SETUP_READY && room;
+      start <= state == SETUP_READY && room;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (state != SETUP_PRODUCT && state != SETUP_SEEDS) begin
