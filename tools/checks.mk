@@ -8,6 +8,8 @@ SIM_RUN           = $(SIM_TOOL) sim --threads 4
 SIM_TOP           = --top
 SIM_SEED          = --seed
 SIM_NETLIST_FLAGS = -nospecify
+# Time unit for the testbench and models, none of which sets its own
+SIM_TIMESCALE     = --timescale 1ns/1ps
 # The same simulator with Verilator's options, for testbench builds that the sign-off also runs
 # in Verilator
 SIM_VERILATE      = $(SIM_TOOL) verilate

@@ -22,7 +22,21 @@ read_rtl -top $::env(DESIGN_TOP) -parameter LANES=$::env(LANES) {*}$::env(RTL_FI
 link_design $::env(DESIGN_TOP)
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 
-synthesize -stages $::env(SYNTH_STAGES)
+# Clock gates
+# Every group of at least 8 register bits that shares a load enable gets an ICG cell, at most 32
+# bits a gate, so that a gate drives one leaf cluster of the tree. The ports' activity over the
+# workload's streaming window (scripts/port_activity.sh) decides the sets. Power is weighted at
+# 0.1% of area for 1% of power: enough to choose the gates by activity, while a weight of 1
+# mapped slower cells and left 79 ps of setup at placement against 35 ps here. The registers
+# named below feed their own group's enable, and a gate's enable may not come from a register
+# behind it, so they keep their multiplexers.
+set_clock_gating -cells ICGx4_ASAP7_75t_R -min_bits 8 -max_bits 32 -except {
+  u_stream_port.fifo_match* u_stream_port.load_tag* u_back_end.u_detector.dropped*
+}
+read_activity -scope arosa_ppe_tb.dut -clock clk $::env(SYNTH_ACTIVITY)
+
+synthesize -power 0.1 -stages $::env(SYNTH_STAGES)
+write_register_record $::env(REPORTS_DIR)/1_synth_registers.tsv
 
 # Reports
 set reports $::env(REPORTS_DIR)
