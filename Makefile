@@ -44,8 +44,14 @@ endef
 $(BUILD_DIR)/%.sum: $(BUILD_DIR)/%
 	@md5sum $< | cmp -s - $@ || md5sum $< > $@
 
+# Port activity for the choice of clock gates
+SYNTH_ACTIVITY = $(BUILD_DIR)/activity/ports.vcd
+$(SYNTH_ACTIVITY): $(RTL_FILES) tb/arosa_ppe_tb.sv $(wildcard tb/models/*.sv) scripts/port_dump.sv \
+                   scripts/port_activity.sh | $(LOG_DIR)
+	$(call run_stage,1_activity,scripts/port_activity.sh $@)
+
 # Synthesis
-$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) $(COMMON_SDC) $(SYNTH_SCRIPT) flow/config.mk | $(LOG_DIR) $(REPORTS_DIR)
+$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) $(COMMON_SDC) $(SYNTH_SCRIPT) $(SYNTH_ACTIVITY) flow/config.mk | $(LOG_DIR) $(REPORTS_DIR)
 	rm -rf $(SYNTH_STAGES)
 	$(call run_stage,1_synth,$(SYNTH_RUN))
 
@@ -94,7 +100,7 @@ signoff: finish check_power_sources
 	exit $$status
 
 # Each own check on a bad input, which it must fail
-check_faults: check_floorplan_moved check_pins_bad check_models_fault check_scan_chains_bad
+check_faults: check_floorplan_moved check_pins_bad check_models_fault check_scan_chains_bad check_clock_gates_bad
 
 # Continuous integration
 ci:

@@ -4,6 +4,11 @@
 set_clock_uncertainty -setup 23 [get_clocks {clk cfg_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk cfg_clk}]
 
+# Clock gate enables
+# An enable sets up at its gate, above the gate's registers in the tree. It must do so with 20 ps
+# to spare, or the enable keeps its multiplexer in synthesis.
+set_clock_gating_check -setup 20
+
 # Drivers and loads
 # Left out for the hand-off timing views, whose model would count the clock driver into every arc.
 if {![info exists ::timing_model_views]} {

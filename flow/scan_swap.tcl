@@ -62,11 +62,49 @@ foreach inst [$block getInsts] {
 if {[llength $others]} {
   error "flops without a scan equivalent: [join [lrange $others 0 9] {, }]"
 }
+
+# Clock gate test enables
+# Synthesis ties the test enable of the gates that it infers low. Each one is moved to scan_en, so
+# that shift clocks every flop, and a tie cell left without loads goes.
+set test_enables 0
+set old_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq $scan_en} continue
+  if {$net ne "NULL"} {
+    lappend old_nets $net
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_en
+  incr test_enables
+}
+set ties 0
+foreach net [lsort -unique $old_nets] {
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    foreach driver $drivers {
+      odb::dbInst_destroy $driver
+      incr ties
+    }
+    odb::dbNet_destroy $net
+  }
+}
 global_connect
-puts "Scan swap: $swapped flops"
+puts "Scan swap: $swapped flops, $test_enables clock gate test enables on scan_en, $ties tie cells removed"
 
 set report [open $::env(REPORTS_DIR)/4_scan.rpt w]
 puts $report "scan flops $swapped"
+puts $report "clock gate test enables $test_enables"
 close $report
 
 write_db $::env(STAGE_OUTPUT)
