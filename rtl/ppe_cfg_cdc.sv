@@ -100,4 +100,7 @@ module ppe_cfg_cdc (
     end
   end
 
+  // Held read word
+  response_held: assert property (@(posedge clk) clk_ack |=> $stable(response_data));
+
 endmodule

@@ -16,9 +16,9 @@ LAYOUT_DEF    = $(firstword $(wildcard $(BUILD_DIR)/final.def) $(BUILD_DIR)/5_pl
 FINAL_NETLIST = $(wildcard $(BUILD_DIR)/final.v)
 EQUIV_LIBS    = $(SYNTH_LIBS) $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*)
 
-.PHONY: checks check_scan check_x check_slvt check_pins check_pins_bad check_util equiv check_gates_in_reset
+.PHONY: checks check_scan check_x check_slvt check_pins check_pins_bad check_util equiv check_gates_in_reset check_response_hold check_clock_gates check_clock_gates_bad
 
-checks: check_scan check_x check_slvt check_pins check_util equiv check_gates_in_reset
+checks: check_scan check_x check_slvt check_pins check_util equiv check_gates_in_reset check_response_hold check_clock_gates
 
 $(CHECKS_DIR) $(SCAN_DIR) $(XPROP_DIR):
 	mkdir -p $@
@@ -40,6 +40,22 @@ check_x: | $(XPROP_DIR) $(LOG_DIR)
 # RTL and fail on a copy whose gate lacks the reset term.
 check_gates_in_reset: | $(CHECKS_DIR) $(LOG_DIR)
 	$(call run_stage,check_gates_in_reset,tests/clock_gates/reset_open.sh $(CHECKS_DIR)/clock_gates)
+
+# Held read word of the crossing in reset (design review DR-10)
+# The RTL assertion response_held must pass on the RTL and fail on a copy whose reset opens the
+# load of the crossing's read word and of the register file's.
+check_response_hold: | $(CHECKS_DIR) $(LOG_DIR)
+	$(call run_stage,check_response_hold,tests/clock_gates/response_hold.sh $(CHECKS_DIR)/response_hold)
+
+# Clock gate rules on the routed netlist
+# Every gate's test enable comes from scan_en, no gate's enable from a register behind it, and no
+# gate sits more than one gate below another. The same check on bad copies must fail.
+check_clock_gates: | $(CHECKS_DIR) $(LOG_DIR)
+	$(call run_stage,check_clock_gates,python3 scripts/clock_gate_rules.py $(BUILD_DIR)/final.v \
+	  --report $(CHECKS_DIR)/clock_gates.tsv)
+
+check_clock_gates_bad: | $(CHECKS_DIR) $(LOG_DIR)
+	$(call run_stage,check_clock_gates_bad,tests/clock_gates/bad_gate_rules.sh $(BUILD_DIR)/final.v $(BUILD_DIR)/faults)
 
 # Layout targets
 check_slvt: | $(LOG_DIR)
