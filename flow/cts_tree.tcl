@@ -209,12 +209,26 @@ proc new_clock_net {name} {
 }
 
 # Latest register clock arrival at SS
+# It is read with the SRAM clock pins off the leaves where they wait for their taps. Each pin
+# weighs as much as 40 registers, so its leaf's registers would look up to 30 ps late and hold
+# every tap below where the skew limit allows.
+set waiting_pins {}
+foreach entry $sram_pins {
+  set iterm [lindex $entry 0]
+  lappend waiting_pins [list $iterm [$iterm getNet]]
+  $iterm disconnect
+}
+estimate_parasitics -placement
 set latest_register 0.0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
   if {[$master isBlock]} continue
   set latest_register [expr {max($latest_register, [get_property $pin arrival_max_rise])}]
 }
+foreach entry $waiting_pins {
+  [lindex $entry 0] connect [lindex $entry 1]
+}
+estimate_parasitics -placement
 set earliest_sram [expr {$latest_register - $::env(SRAM_TAP_SKEW)}]
 puts [format "SRAM clock taps: latest register clock arrival %.1f ps at SS, no SRAM before %.1f ps" \
   $latest_register $earliest_sram]
