@@ -28,10 +28,12 @@ read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 # workload's streaming window (scripts/port_activity.sh) decides the sets. Power is weighted at
 # 0.1% of area for 1% of power: enough to choose the gates by activity, while a weight of 1
 # mapped slower cells and left 79 ps of setup at placement against 35 ps here. The registers
-# named below feed their own group's enable, and a gate's enable may not come from a register
-# behind it, so they keep their multiplexers.
+# named below keep their multiplexers: the first three feed their own group's enable, and a
+# gate's enable may not come from a register behind it; the peak port's pin registers load on
+# pk_ready, whose enable missed the gate's 20 ps margin by 22 ps after the tree.
 set_clock_gating -cells ICGx4_ASAP7_75t_R -min_bits 8 -max_bits 32 -except {
   u_stream_port.fifo_match* u_stream_port.load_tag* u_back_end.u_detector.dropped*
+  u_back_end.u_peak_port.pk_data*
 }
 read_activity -scope arosa_ppe_tb.dut -clock clk $::env(SYNTH_ACTIVITY)
 
