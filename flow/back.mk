@@ -25,6 +25,8 @@ SRAM_TAP_TREE_SHIFT  = 3
 SRAM_TAP_SKEW        = 45
 SRAM_SETUP_FLOOR     = 100
 SRAM_READ_HOLD_FLOOR = 60
+# Floor of the hold at FF into the registers of an SRAM input cluster whose clock is delayed
+CLUSTER_HOLD_FLOOR   = 20
 
 # Scan restitch: arrival window (ps at FF) of the leaves from which a chain takes its next leaf
 SCAN_LEAF_WINDOW     = 5

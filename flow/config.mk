@@ -83,3 +83,5 @@ SYNC_FIRST_PATTERN = *sync.stage1*
 
 # Placement
 PLACE_DENSITY   = 0.70
+# Weight of the nets behind clock gates in the timing-driven placement
+GATE_NET_WEIGHT = 20

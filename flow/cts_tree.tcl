@@ -295,4 +295,115 @@ foreach entry $sram_pins {
 }
 close $tap_report
 
+# Late clocks for the SRAM input clusters
+# Bank address and write data, and the peak list's write word, load behind clock gates of their
+# own, and these registers drive nothing but SRAM inputs and the scan chain. Their leaves come out a few ps after
+# their SRAM's tap at FF, far short of its 50 ps hold, and hold repair would pad every one of those
+# inputs. Such a gate takes its clock through SLVT buffers instead, one at a time while the worst
+# SRAM input hold of its registers at FF is below SRAM_HOLD_TARGET. A buffer is taken back when it
+# does not improve that hold, brings a register later than the latest register at SS, takes an
+# SRAM input's setup at SS below its floor, or takes the hold into the gate's own registers at FF
+# below CLUSTER_HOLD_FLOOR.
+proc loads_through_buffers {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} {
+        lappend pending [output_net $inst]
+      } else {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+proc cluster_slacks {registers sram_pins} {
+  set sram_hold 1e9
+  set sram_setup 1e9
+  foreach iterm $sram_pins {
+    set pin [pin_of $iterm]
+    set sram_hold [expr {min($sram_hold, [get_property $pin slack_min])}]
+    set sram_setup [expr {min($sram_setup, [get_property $pin slack_max])}]
+  }
+  set data_hold 1e9
+  set latest 0.0
+  foreach inst $registers {
+    set data_hold [expr {min($data_hold, [get_property [get_pins "[$inst getName]/D"] slack_min])}]
+    set latest [expr {max($latest, [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise])}]
+  }
+  list $sram_hold $sram_setup $data_hold $latest
+}
+
+set cluster_report [open $::env(REPORTS_DIR)/6_1_sram_clusters.rpt w]
+puts $cluster_report [format "%-24s %5s %6s %9s %10s %9s %8s" gate step bits sram_hold sram_setup data_hold latest]
+set delay_index 0
+foreach gate [$block getInsts] {
+  if {![is_clock_gate $gate] || ![string match *clockgate* [$gate getName]]} continue
+  set registers {}
+  set sram_inputs {}
+  set only_srams 1
+  foreach iterm [loads_through_buffers [[$gate findITerm GCLK] getNet]] {
+    set inst [$iterm getInst]
+    if {![is_register $inst]} {
+      set only_srams 0
+      continue
+    }
+    lappend registers $inst
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach load [loads_through_buffers [$output getNet]] {
+        if {[[$load getMTerm] getName] eq "SI"} continue
+        if {[[[$load getInst] getMaster] isBlock]} {
+          lappend sram_inputs $load
+        } else {
+          set only_srams 0
+        }
+      }
+    }
+  }
+  if {!$only_srams || ![llength $registers] || ![llength $sram_inputs]} continue
+
+  set clock_pin [$gate findITerm CLK]
+  lassign [$gate getLocation] gate_x gate_y
+  set step 0
+  lassign [cluster_slacks $registers $sram_inputs] sram_hold sram_setup data_hold latest
+  while {1} {
+    puts $cluster_report [format "%-24s %5d %6d %9.1f %10.1f %9.1f %8.1f" [$gate getName] $step \
+      [llength $registers] $sram_hold $sram_setup $data_hold $latest]
+    if {$sram_hold >= $::env(SRAM_HOLD_TARGET)} break
+    set above [$clock_pin getNet]
+    set buffer [new_buffer $first_master "sram_cluster_delay_$delay_index" $gate_x $gate_y]
+    set below [new_clock_net "sram_cluster_delay_net_$delay_index"]
+    incr delay_index
+    [$buffer findITerm A] connect $above
+    [$buffer findITerm Y] connect $below
+    $clock_pin disconnect
+    $clock_pin connect $below
+    estimate_parasitics -placement
+    lassign [cluster_slacks $registers $sram_inputs] next_sram_hold next_sram_setup next_data_hold next_latest
+    if {$next_sram_hold <= $sram_hold || $next_latest > $latest_register ||
+        $next_sram_setup < $::env(SRAM_SETUP_FLOOR) ||
+        $next_data_hold < min($data_hold, $::env(CLUSTER_HOLD_FLOOR))} {
+      puts $cluster_report [format "%-24s %5d %6d %9.1f %10.1f %9.1f %8.1f  step undone" [$gate getName] \
+        [expr {$step + 1}] [llength $registers] $next_sram_hold $next_sram_setup $next_data_hold $next_latest]
+      $clock_pin disconnect
+      $clock_pin connect $above
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $below
+      estimate_parasitics -placement
+      break
+    }
+    incr step
+    lassign [list $next_sram_hold $next_sram_setup $next_data_hold $next_latest] sram_hold sram_setup data_hold latest
+  }
+}
+close $cluster_report
+puts "SRAM input clusters: $delay_index clock buffers"
+
 write_db $::env(STAGE_OUTPUT)
