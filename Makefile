@@ -20,7 +20,7 @@ COMMON_SDC   = constraints/arosa_ppe_common.sdc
 # RTL files, from the design description once it exists
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv))
 
-.PHONY: all synth floorplan pdn scan place check_floorplan check_floorplan_moved check_faults power_sources check_power_sources signoff ci clean
+.PHONY: all synth floorplan pdn scan place check_floorplan check_floorplan_moved check_faults power_sources check_power_sources signoff power_groups port_reference ci clean
 
 all: place
 
@@ -91,13 +91,32 @@ check_power_sources: $(BUILD_DIR)/3_pdn.odb
 # Full sign-off: the layout to GDS, the sign-off command, then the project's own checks, the
 # hand-off views with the model check, and the checks of those checks on bad inputs
 # SIGNOFF_FLAGS can add --record or --release to the sign-off command.
-SIGNOFF_OUT   ?= build/signoff/arosa_ppe
-SIGNOFF_FLAGS ?=
+# The power check also runs over the workload's streaming window, beside the full sign-off, and
+# both runs' power is broken down by group and unit.
+SIGNOFF_OUT        ?= build/signoff/arosa_ppe
+SIGNOFF_STREAM_OUT ?= build/signoff/arosa_ppe_stream
+SIGNOFF_FLAGS      ?=
+POWER_DIR           = build/checks/power
 signoff: finish check_power_sources
 	status=0; \
+	signoff run signoff/arosa_ppe_stream.toml --only power -j 4 --out $(SIGNOFF_STREAM_OUT) \
+	  > $(LOG_DIR)/signoff_stream.log 2>&1 & stream=$$!; \
 	signoff run signoff/arosa_ppe.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k -j 3 checks check_clock check_floorplan handoff check_faults || status=1; \
+	wait $$stream || status=1; \
+	tail -n 8 $(LOG_DIR)/signoff_stream.log; \
+	$(MAKE) -k -j 3 checks check_clock check_floorplan handoff check_faults power_groups port_reference || status=1; \
 	exit $$status
+
+# Power by group and unit, and the registers behind each clock gate, of both sign-off power runs
+power_groups: | $(LOG_DIR)
+	$(call run_stage,power_groups,python3 scripts/power_groups.py $(SIGNOFF_OUT) $(BUILD_DIR)/final.v \
+	  $(POWER_DIR)/whole && python3 scripts/power_groups.py $(SIGNOFF_STREAM_OUT) $(BUILD_DIR)/final.v \
+	  $(POWER_DIR)/stream)
+
+# Port budget reference registers and the arrivals of the port registers on the routed block
+port_reference: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef scripts/port_reference.tcl | $(LOG_DIR) $(REPORTS_DIR)
+	$(call run_stage,port_reference,STAGE_INPUT=$(BUILD_DIR)/final.odb PORT_SPEF=$(BUILD_DIR)/final.spef \
+	  PORT_REPORT=$(REPORTS_DIR)/port_reference.rpt $(PNR_RUN) scripts/port_reference.tcl)
 
 # Each own check on a bad input, which it must fail
 check_faults: check_floorplan_moved check_pins_bad check_models_fault check_scan_chains_bad check_clock_gates_bad
