@@ -16,9 +16,10 @@ LAYOUT_DEF    = $(firstword $(wildcard $(BUILD_DIR)/final.def) $(BUILD_DIR)/5_pl
 FINAL_NETLIST = $(wildcard $(BUILD_DIR)/final.v)
 EQUIV_LIBS    = $(SYNTH_LIBS) $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*)
 
-.PHONY: checks check_scan check_x check_slvt check_pins check_pins_bad check_util equiv check_gates_in_reset check_response_hold check_clock_gates check_clock_gates_bad
+.PHONY: checks check_scan check_x check_slvt check_pins check_pins_bad check_util equiv check_gates_in_reset check_response_hold check_read_reset check_clock_gates check_clock_gates_bad
 
-checks: check_scan check_x check_slvt check_pins check_util equiv check_gates_in_reset check_response_hold check_clock_gates
+checks: check_scan check_x check_slvt check_pins check_util equiv check_gates_in_reset check_response_hold check_read_reset \
+  check_clock_gates
 
 $(CHECKS_DIR) $(SCAN_DIR) $(XPROP_DIR):
 	mkdir -p $@
@@ -46,6 +47,12 @@ check_gates_in_reset: | $(CHECKS_DIR) $(LOG_DIR)
 # load of the crossing's read word and of the register file's.
 check_response_hold: | $(CHECKS_DIR) $(LOG_DIR)
 	$(call run_stage,check_response_hold,tests/clock_gates/response_hold.sh $(CHECKS_DIR)/response_hold)
+
+# Read word through a clk reset (design review DR-10)
+# A register read with an rst_n pulse in each clk cycle of the crossing must return its word on the
+# RTL and on the routed netlist, and must fail on a copy whose reset opens the load of the read word.
+check_read_reset: | $(CHECKS_DIR) $(LOG_DIR)
+	$(call run_stage,check_read_reset,tests/crossing/read_reset.sh $(BUILD_DIR)/final.v $(CHECKS_DIR)/read_reset)
 
 # Clock gate rules on the routed netlist
 # Every gate's test enable comes from scan_en, no gate's enable from a register behind it, and no

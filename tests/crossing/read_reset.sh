@@ -1,0 +1,126 @@
+#!/usr/bin/env bash
+# DR-10 check of register port reads through an rst_n pulse in each cycle of the crossing
+# Usage: tests/crossing/read_reset.sh NETLIST [WORK_DIR]
+set -euo pipefail
+: "${SIM_RUN:?set SIM_RUN to the simulator command}" "${SIM_TOP:?}" "${SIM_TIMESCALE:?}" "${SIM_NETLIST_FLAGS?}"
+: "${PLATFORM_DIR:?set PLATFORM_DIR to the ASAP7 platform}"
+cd "$(dirname "$0")/../.."
+netlist=${1:?usage: tests/crossing/read_reset.sh NETLIST [WORK_DIR]}
+if [[ ! -f $netlist ]]; then
+  echo "read_reset: no netlist $netlist" >&2
+  exit 1
+fi
+work=$(mkdir -p "${2:-build/checks/read_reset}" && cd "${2:-build/checks/read_reset}" && pwd)
+files=$(python3 -c 'import json; print(" ".join(f.split("/")[-1] for f in json.load(open("design.json"))["files"]))')
+rams="tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv"
+bench=tests/crossing/read_reset_tb.sv
+
+# Planted copy
+# The same plant as the held read word check: reset opens the load of the crossing's read word and
+# of the register file's, which then takes the table read register.
+rm -rf "$work/rtl_reset_load"
+cp -r rtl "$work/rtl_reset_load"
+sed -i 's/^    if (access_done) begin$/    if (access_done || rst) begin/' "$work/rtl_reset_load/ppe_cfg_cdc.sv"
+sed -i 's/^    end else if (tbl_req && tbl_ack) begin$/    end else if ((tbl_req \&\& tbl_ack) || rst) begin/' \
+  "$work/rtl_reset_load/ppe_regfile.sv"
+for file in ppe_cfg_cdc.sv ppe_regfile.sv; do
+  if diff -q "rtl/$file" "$work/rtl_reset_load/$file" >/dev/null; then
+    echo "read_reset: the sed changed nothing in rtl/$file"
+    exit 1
+  fi
+done
+
+# Cell models
+# Run-time copies of the kit's RVT models serve the LVT and SLVT cells, with 20 ps on each flop
+# output as in the scan shift simulation. The kit's clock gates are left out, and every gate size
+# in the netlist gets a renamed copy of the project's ICGx1 model instead.
+cells=$work/cells
+rm -rf "$cells"
+mkdir -p "$cells"
+count=0
+for model in "$PLATFORM_DIR"/verilog/stdcell/asap7sc7p5t_*.v; do
+  name=$(basename "$model" .v)
+  sed -e 's/buf (QN, int_fwire_IQN);/buf #0.02 (QN, int_fwire_IQN);/' \
+      -e 's/buf (Q, int_fwire_IQ);/buf #0.02 (Q, int_fwire_IQ);/' "$model" |
+    awk '/^module ICG/ { skip = 1 } !skip { print } /^endmodule/ { skip = 0 }' > "$cells/${name}_R.v"
+  for vt in L SL; do
+    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" "$cells/${name}_R.v" > "$cells/${name}_$vt.v"
+  done
+  count=$((count + 1))
+done
+if (( count == 0 )) || ! grep -q 'buf #0.02 (QN' "$cells"/*SEQ*_R.v; then
+  echo "read_reset: no sequential cell models in $PLATFORM_DIR/verilog/stdcell" >&2
+  exit 1
+fi
+
+gates=$(grep -oE '\bICG[A-Za-z0-9]*_ASAP7_75t_[A-Z]+\b' "$netlist" | sort -u || true)
+if [[ -z $gates ]]; then
+  echo "read_reset: no clock gate cells in $netlist" >&2
+  exit 1
+fi
+for gate in $gates; do
+  sed "s/\bICGx1_ASAP7_75t_R\b/$gate/" tb/models/ICGx1_ASAP7_75t_R.sv > "$cells/$gate.sv"
+done
+echo "read_reset: clock gate models for $(echo $gates | wc -w) cell types: $(echo $gates)"
+
+# File lists
+design_list() {
+  for f in $files; do echo "$1/$f"; done
+  printf '%s\n' $rams tb/models/ICGx1_ASAP7_75t_R.sv $bench
+}
+design_list rtl > "$work/rtl.f"
+design_list "$work/rtl_reset_load" > "$work/reset_load.f"
+{
+  ls "$cells"/*.v "$cells"/*.sv
+  printf '%s\n' $rams "$netlist" $bench
+} > "$work/netlist.f"
+
+run() {
+  local name=$1 start code=0
+  shift
+  start=$(date +%s%N)
+  $SIM_RUN $SIM_TIMESCALE "$@" -f "$work/$name.f" $SIM_TOP read_reset_tb +period_ns=0.78125 +cfg_ns=1.1 \
+    > "$work/$name.log" 2>&1 || code=$?
+  echo "read_reset: $name run took $(( ($(date +%s%N) - start) / 1000000 )) ms (exit $code)"
+  return $code
+}
+
+passes() {
+  local name=$1 code=$2 log=$work/$1.log
+  if (( code == 0 )) && [[ "$(tail -n 1 "$log")" == "BENCH PASS" ]] && ! grep -q '^error' "$log"; then
+    echo "read_reset: $name passes ($(grep -c ' offset ' "$log") offsets)"
+    return 0
+  fi
+  echo "read_reset: $name fails (exit $code), see $log"
+  grep -E '^error|BENCH FAIL|ERROR' "$log" | head -n 8 || true
+  return 1
+}
+
+status=0
+
+# RTL and routed netlist
+code=0
+run rtl || code=$?
+passes rtl "$code" || status=1
+
+code=0
+run netlist $SIM_NETLIST_FLAGS || code=$?
+passes netlist "$code" || status=1
+
+# Planted copy must fail on a wrong read word
+code=0
+run reset_load || code=$?
+log=$work/reset_load.log
+if [[ "$(tail -n 1 "$log")" == BENCH\ FAIL* ]] && grep -qE '^error at .* offset -?[0-9]+: read 0x[0-9a-fx]+, written' "$log"; then
+  echo "read_reset: planted copy fails on the read word, as it must"
+  grep -E '^error at .* offset -?[0-9]+: read ' "$log"
+else
+  echo "read_reset: planted copy does not fail on the read word (exit $code), see $log"
+  status=1
+fi
+
+if (( status )); then
+  echo "read_reset: fail"
+  exit 1
+fi
+echo "read_reset: pass"
