@@ -25,8 +25,16 @@ SRAM_TAP_TREE_SHIFT  = 3
 SRAM_TAP_SKEW        = 45
 SRAM_SETUP_FLOOR     = 100
 SRAM_READ_HOLD_FLOOR = 60
-# Floor of the hold at FF into the registers of an SRAM input cluster whose clock is delayed
+# Delay buffers that a tap may take to land a step that comes out too early
+SRAM_TAP_DELAYS      = 3
+
+# Late clusters (ps): hold at FF that a delayed gate aims for at its cluster's endpoints, the hold
+# floor into its own registers at FF and the setup floor at its endpoints at SS, all before repair,
+# and how many cells deep the endpoints are sought
+CLUSTER_HOLD_TARGET  = 25
 CLUSTER_HOLD_FLOOR   = 20
+CLUSTER_SETUP_FLOOR  = 60
+CLUSTER_LEVELS       = 3
 
 # Scan restitch: arrival window (ps at FF) of the leaves from which a chain takes its next leaf
 SCAN_LEAF_WINDOW     = 5
@@ -36,7 +44,12 @@ SCAN_LEAF_WINDOW     = 5
 SETUP_MARGIN         = 10
 HOLD_MARGIN          = 10
 ECO_SETUP_MARGIN     = 20
-ECO_HOLD_FLOOR       = 20
+ECO_HOLD_FLOOR       = 17
+ECO_PORT_HOLD        = 18
+ECO_PORT_HOLD_SS     = 48
+ECO_PORT_PAD_SETUP_ROOM = 30
+ECO_PORT_PAD_CELL    = BUFx2_ASAP7_75t_R
+ECO_LEAF_CELLS       = $(foreach size,x4f x6f x8 x10 x12f x16f,$(foreach vt,R L SL,BUF$(size)_ASAP7_75t_$(vt)))
 ECO_HOLD_CELLS       = $(foreach size,x2 x3 x4f x6f,$(foreach vt,R L SL,BUF$(size)_ASAP7_75t_$(vt)))
 HOLD_PAD_CELL        = BUFx2_ASAP7_75t_R
 HOLD_PAD_SETUP_ROOM  = 100
@@ -82,7 +95,9 @@ $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/6_cts.odb.sum flow/route.tcl $(BACK_COMMO
 # The layout tool resolves the port budgets to other reference registers than the sign-off's
 # timer, and its extraction leaves the cut resistances out, so the port paths read up to several
 # ps better in the flow. OpenROAD extracts the routed block and writes the functional constraints
-# at SS as the sign-off reads them, and the ECO sizes cells against those.
+# as the sign-off reads them, with the reference registers that it picks over its three corners.
+# The ECO sizes cells against those, and pads the port input paths whose hold at FF falls under
+# ECO_PORT_HOLD.
 ECO_SPEF_FILE = $(BUILD_DIR)/7_route_cuts.spef
 ECO_SDC_FILE  = $(BUILD_DIR)/7_route_func_SS.sdc
 
@@ -92,7 +107,8 @@ $(ECO_SPEF_FILE): $(BUILD_DIR)/7_route.odb.sum flow/handoff_spef.tcl | $(LOG_DIR
 # The libraries are the hand-off's, defined further on, hence the second expansion.
 .SECONDEXPANSION:
 $(ECO_SDC_FILE): $(ECO_SPEF_FILE) flow/handoff_sdc.tcl $(FUNC_SDC) $(COMMON_SDC) $$(HANDOFF_SEQ) | $(LOG_DIR)
-	$(call run_stage,7_1_sdc,HANDOFF_LIBS="$(call corner_libs,SS)" HANDOFF_MODE_SDC=$(FUNC_SDC) HANDOFF_SPEF=$< \
+	$(call run_stage,7_1_sdc,HANDOFF_CORNER_LIBS="SS {$(call corner_libs,SS)} TT {$(call corner_libs,TT)} FF {$(call corner_libs,FF)}" \
+	  HANDOFF_MODE_SDC=$(FUNC_SDC) HANDOFF_SPEF=$< \
 	  STAGE_INPUT=$(BUILD_DIR)/7_route.def STAGE_OUTPUT=$@ $(OPENROAD_RUN) flow/handoff_sdc.tcl)
 
 $(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/7_route.odb.sum $(ECO_SDC_FILE) flow/eco.tcl $(BACK_COMMON) | $(LOG_DIR) $(REPORTS_DIR)

@@ -279,13 +279,55 @@ foreach entry $sram_pins {
     estimate_parasitics -placement
     lassign [sram_slacks $inst] next_hold_in next_setup_in next_hold_out
     set shift [expr {[stage_delay $parent] - [dict get $built_delay $parent]}]
+
+    # A step that only comes out too early takes delay buffers between the tap's two buffers,
+    # one at a time until the SRAM is no earlier than the skew limit allows, since a whole step
+    # of the tree is 20 to 30 ps and would leave that much hold on the table.
+    set delays {}
+    while {[get_property [pin_of $iterm] arrival_max_rise] < $earliest_sram &&
+           [llength $delays] < $::env(SRAM_TAP_DELAYS) && $next_setup_in >= $::env(SRAM_SETUP_FLOOR) &&
+           $next_hold_out >= $::env(SRAM_READ_HOLD_FLOOR) && $next_hold_in > $hold_in &&
+           $shift <= $::env(SRAM_TAP_TREE_SHIFT)} {
+      set delay [new_buffer $first_master "sram_clk_tap_delay_[llength $delays]_$tap_index" \
+        [expr {$pin_x - 2 * [$second_master getWidth]}] $pin_y]
+      set delay_net [new_clock_net "sram_clk_tap_delay_net_[llength $delays]_$tap_index"]
+      set second_input [$second findITerm A]
+      set link [$second_input getNet]
+      [$delay findITerm A] connect $link
+      [$delay findITerm Y] connect $delay_net
+      $second_input disconnect
+      $second_input connect $delay_net
+      lappend delays [list $delay $delay_net $link]
+      estimate_parasitics -placement
+      lassign [sram_slacks $inst] next_hold_in next_setup_in next_hold_out
+    }
+
     if {$next_setup_in < $::env(SRAM_SETUP_FLOOR) || $next_hold_out < $::env(SRAM_READ_HOLD_FLOOR) ||
         $next_hold_in <= $hold_in || $shift > $::env(SRAM_TAP_TREE_SHIFT) ||
         [get_property [pin_of $iterm] arrival_max_rise] < $earliest_sram} {
       puts $tap_report [format "%-48s %5d %8s %8s %8.1f %8.1f %9.1f %6.1f  %s: step undone" $name \
         [expr {$level + 1}] "" "" $next_hold_in $next_setup_in $next_hold_out $shift [$parent getName]]
+      foreach entry [lreverse $delays] {
+        lassign $entry delay delay_net link
+        set second_input [$second findITerm A]
+        $second_input disconnect
+        $second_input connect $link
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $delay_net
+      }
       hang_tap $first $net $pin_x $pin_y
       estimate_parasitics -placement
+      break
+    }
+    if {[llength $delays]} {
+      incr level
+      lassign [list $next_hold_in $next_setup_in $next_hold_out] hold_in setup_in hold_out
+      set pin [pin_of $iterm]
+      set line [format "%-48s %5d %8.1f %8.1f %8.1f %8.1f %9.1f %6.1f  %s with %d delay buffers" $name $level \
+        [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] $hold_in $setup_in $hold_out \
+        $shift [$parent getName] [llength $delays]]
+      puts $line
+      puts $tap_report $line
       break
     }
     incr level
@@ -295,15 +337,17 @@ foreach entry $sram_pins {
 }
 close $tap_report
 
-# Late clocks for the SRAM input clusters
-# Bank address and write data, and the peak list's write word, load behind clock gates of their
-# own, and these registers drive nothing but SRAM inputs and the scan chain. Their leaves come out a few ps after
-# their SRAM's tap at FF, far short of its 50 ps hold, and hold repair would pad every one of those
-# inputs. Such a gate takes its clock through SLVT buffers instead, one at a time while the worst
-# SRAM input hold of its registers at FF is below SRAM_HOLD_TARGET. A buffer is taken back when it
-# does not improve that hold, brings a register later than the latest register at SS, takes an
-# SRAM input's setup at SS below its floor, or takes the hold into the gate's own registers at FF
-# below CLUSTER_HOLD_FLOOR.
+# Late clocks for short-hold clusters
+# The tree balances each inferred gate's cluster with the free leaves around it. Where the
+# registers of a cluster launch into short hold at FF (bank address and write data into their
+# SRAM's early tap, configuration words into the next word or the spectral stage, the bins into
+# the spectral stage), hold repair would pad every one of those endpoints. Such a gate takes its
+# clock through SLVT buffers instead, one at a time while the worst hold of its registers'
+# endpoints at FF is below CLUSTER_HOLD_TARGET. A buffer is taken back when it does not improve
+# that hold, brings a register later than the latest register at SS, takes the setup of the
+# cluster's endpoints at SS below CLUSTER_SETUP_FLOOR, or takes the hold into the cluster's own
+# registers at FF below CLUSTER_HOLD_FLOOR. Scan inputs do not count: the chains are restitched
+# after the tree.
 proc loads_through_buffers {net} {
   set found {}
   set pending [list $net]
@@ -323,13 +367,29 @@ proc loads_through_buffers {net} {
   return $found
 }
 
-proc cluster_slacks {registers sram_pins} {
-  set sram_hold 1e9
-  set sram_setup 1e9
-  foreach iterm $sram_pins {
-    set pin [pin_of $iterm]
-    set sram_hold [expr {min($sram_hold, [get_property $pin slack_min])}]
-    set sram_setup [expr {min($sram_setup, [get_property $pin slack_max])}]
+proc cluster_endpoints {registers} {
+  set outputs {}
+  foreach inst $registers {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend outputs [pin_of $iterm]
+      }
+    }
+  }
+  set endpoints {}
+  foreach pin [get_fanout -from $outputs -endpoints_only -levels $::env(CLUSTER_LEVELS)] {
+    if {[get_property $pin direction] ne "input" || [get_name $pin] in {SI SE CLK}} continue
+    lappend endpoints $pin
+  }
+  return $endpoints
+}
+
+proc cluster_slacks {registers endpoints} {
+  set launch_hold 1e9
+  set launch_setup 1e9
+  foreach pin $endpoints {
+    set launch_hold [expr {min($launch_hold, [get_property $pin slack_min])}]
+    set launch_setup [expr {min($launch_setup, [get_property $pin slack_max])}]
   }
   set data_hold 1e9
   set latest 0.0
@@ -337,73 +397,65 @@ proc cluster_slacks {registers sram_pins} {
     set data_hold [expr {min($data_hold, [get_property [get_pins "[$inst getName]/D"] slack_min])}]
     set latest [expr {max($latest, [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise])}]
   }
-  list $sram_hold $sram_setup $data_hold $latest
+  list $launch_hold $launch_setup $data_hold $latest
 }
 
-set cluster_report [open $::env(REPORTS_DIR)/6_1_sram_clusters.rpt w]
-puts $cluster_report [format "%-24s %5s %6s %9s %10s %9s %8s" gate step bits sram_hold sram_setup data_hold latest]
+set cluster_report [open $::env(REPORTS_DIR)/6_1_late_clusters.rpt w]
+puts $cluster_report [format "%-24s %5s %6s %9s %10s %9s %8s" gate step bits end_hold end_setup data_hold latest]
 set delay_index 0
+set delayed_gates 0
 foreach gate [$block getInsts] {
   if {![is_clock_gate $gate] || ![string match *clockgate* [$gate getName]]} continue
   set registers {}
-  set sram_inputs {}
-  set only_srams 1
   foreach iterm [loads_through_buffers [[$gate findITerm GCLK] getNet]] {
-    set inst [$iterm getInst]
-    if {![is_register $inst]} {
-      set only_srams 0
-      continue
-    }
-    lappend registers $inst
-    foreach output [$inst getITerms] {
-      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-      foreach load [loads_through_buffers [$output getNet]] {
-        if {[[$load getMTerm] getName] eq "SI"} continue
-        if {[[[$load getInst] getMaster] isBlock]} {
-          lappend sram_inputs $load
-        } else {
-          set only_srams 0
-        }
-      }
+    if {[is_register [$iterm getInst]]} {
+      lappend registers [$iterm getInst]
     }
   }
-  if {!$only_srams || ![llength $registers] || ![llength $sram_inputs]} continue
+  if {![llength $registers]} continue
+  set endpoints [cluster_endpoints $registers]
+  if {![llength $endpoints]} continue
+  lassign [cluster_slacks $registers $endpoints] end_hold end_setup data_hold latest
+  if {$end_hold >= $::env(CLUSTER_HOLD_TARGET)} continue
 
   set clock_pin [$gate findITerm CLK]
   lassign [$gate getLocation] gate_x gate_y
   set step 0
-  lassign [cluster_slacks $registers $sram_inputs] sram_hold sram_setup data_hold latest
   while {1} {
     puts $cluster_report [format "%-24s %5d %6d %9.1f %10.1f %9.1f %8.1f" [$gate getName] $step \
-      [llength $registers] $sram_hold $sram_setup $data_hold $latest]
-    if {$sram_hold >= $::env(SRAM_HOLD_TARGET)} break
+      [llength $registers] $end_hold $end_setup $data_hold $latest]
+    if {$end_hold >= $::env(CLUSTER_HOLD_TARGET)} break
     set above [$clock_pin getNet]
-    set buffer [new_buffer $first_master "sram_cluster_delay_$delay_index" $gate_x $gate_y]
-    set below [new_clock_net "sram_cluster_delay_net_$delay_index"]
+    set buffer [new_buffer $first_master "cluster_delay_$delay_index" $gate_x $gate_y]
+    set below [new_clock_net "cluster_delay_net_$delay_index"]
     incr delay_index
     [$buffer findITerm A] connect $above
     [$buffer findITerm Y] connect $below
     $clock_pin disconnect
     $clock_pin connect $below
     estimate_parasitics -placement
-    lassign [cluster_slacks $registers $sram_inputs] next_sram_hold next_sram_setup next_data_hold next_latest
-    if {$next_sram_hold <= $sram_hold || $next_latest > $latest_register ||
-        $next_sram_setup < $::env(SRAM_SETUP_FLOOR) ||
+    lassign [cluster_slacks $registers $endpoints] next_end_hold next_end_setup next_data_hold next_latest
+    if {$next_end_hold <= $end_hold || $next_latest > $latest_register ||
+        $next_end_setup < $::env(CLUSTER_SETUP_FLOOR) ||
         $next_data_hold < min($data_hold, $::env(CLUSTER_HOLD_FLOOR))} {
       puts $cluster_report [format "%-24s %5d %6d %9.1f %10.1f %9.1f %8.1f  step undone" [$gate getName] \
-        [expr {$step + 1}] [llength $registers] $next_sram_hold $next_sram_setup $next_data_hold $next_latest]
+        [expr {$step + 1}] [llength $registers] $next_end_hold $next_end_setup $next_data_hold $next_latest]
       $clock_pin disconnect
       $clock_pin connect $above
       odb::dbInst_destroy $buffer
       odb::dbNet_destroy $below
+      incr delay_index -1
       estimate_parasitics -placement
       break
     }
     incr step
-    lassign [list $next_sram_hold $next_sram_setup $next_data_hold $next_latest] sram_hold sram_setup data_hold latest
+    lassign [list $next_end_hold $next_end_setup $next_data_hold $next_latest] end_hold end_setup data_hold latest
+  }
+  if {$step} {
+    incr delayed_gates
   }
 }
 close $cluster_report
-puts "SRAM input clusters: $delay_index clock buffers"
+puts "Late clusters: $delayed_gates gates, $delay_index clock buffers"
 
 write_db $::env(STAGE_OUTPUT)
