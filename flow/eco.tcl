@@ -56,10 +56,137 @@ foreach name [dict keys $hold_buffers] {
 close $trade_report
 puts "ECO: [dict size $hold_buffers] hold buffers on paths under $::env(ECO_SETUP_MARGIN) ps of setup slack"
 
-# Sizing
-# Cells are only resized, so that no net gains a buffer and the hold repair of the routing stage
-# stands. The changed cells are legalized and their nets routed again.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning
+# Buffers and inverters behind the inputs
+# On an input port's path under the setup margin, each buffer and inverter takes its SLVT twin
+# where that leaves more setup slack and the hold slack through it at FF stays at ECO_HOLD_FLOOR.
+set input_cells {}
+foreach path_end [find_timing_paths -from [all_inputs] -path_delay max -corner slow \
+  -slack_max $::env(ECO_SETUP_MARGIN) -group_path_count 1000 -endpoint_path_count 1] {
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^(BUF|INV)\w+_ASAP7_75t_(R|L)$} [get_property $cell ref_name]]} {
+      dict set input_cells [get_full_name $cell] [get_full_name $pin]
+    }
+  }
+}
+set swapped 0
+dict for {name output_name} $input_cells {
+  set cell [get_cells $name]
+  set output [get_pins $output_name]
+  set was [get_property $cell ref_name]
+  set twin [regsub {_(R|L)$} $was _SL]
+  if {[[ord::get_db] findMaster $twin] eq "NULL"} continue
+  set setup_was [get_property $output slack_max]
+  replace_cell $cell $twin
+  if {[get_property $output slack_min] < $::env(ECO_HOLD_FLOOR) || [get_property $output slack_max] <= $setup_was} {
+    replace_cell $cell $was
+  } else {
+    incr swapped
+  }
+}
+puts "ECO: $swapped of [dict size $input_cells] buffers and inverters on input paths to SLVT"
+
+# Repair
+# Paths under the setup margin are repaired with buffering and gate cloning too. The pk_ready
+# input drives the select of all 65 pin registers, and its slow branch behind the 22- to 43-load
+# gate sets the setup of that class, which sizing alone does not mend.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+
+# Peak port leaves
+# pk_ready's select reaches all 65 pin registers and the spare flag, and both its setup at SS and
+# its hold at FF and SS bind, with the port budget counted from the register nearest the mean clock
+# arrival, deep in the gated tree. The leaf buffers of these registers keep their places and
+# wires, and each takes the cell of ECO_LEAF_CELLS that gives its registers the best of their three margins
+# (setup against ECO_SETUP_MARGIN, hold against ECO_PORT_HOLD at FF and ECO_PORT_HOLD_SS at SS),
+# as long as the block's worst slacks lose no more than 0.5 ps where they are under those floors. An RVT leaf is slower at SS by more than at FF, so it widens the window between
+# the class's setup and hold.
+proc class_margin {pins} {
+  set margin 1e9
+  foreach pin $pins {
+    set margin [expr {min($margin, [get_property $pin slack_max] - $::env(ECO_SETUP_MARGIN))}]
+    foreach {corner floor} [list fast $::env(ECO_PORT_HOLD) slow $::env(ECO_PORT_HOLD_SS)] {
+      set path [lindex [find_timing_paths -to $pin -path_delay min -corner $corner] 0]
+      if {$path ne ""} {
+        set margin [expr {min($margin, [get_property $path slack] - $floor)}]
+      }
+    }
+  }
+  return $margin
+}
+
+proc block_worst {} {
+  list [worst_slack -max -corner slow] [worst_slack -min -corner fast] [worst_slack -min -corner slow]
+}
+
+set class_leaves {}
+foreach pin [get_fanout -from [get_ports pk_ready] -endpoints_only] {
+  if {[get_name $pin] ne "D"} continue
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  set driver [driver_of [[$inst findITerm CLK] getNet]]
+  if {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+    dict lappend class_leaves [[$driver getInst] getName] $pin
+  }
+}
+set leaf_report [open $reports/7_eco_peak_leaves.rpt w]
+lassign [block_worst] block_setup block_hold_fast block_hold_slow
+dict for {leaf leaf_pins} $class_leaves {
+  set margin [class_margin $leaf_pins]
+  puts $leaf_report [format "%-24s %-24s %8.1f" $leaf start $margin]
+}
+foreach pass {1 2} {
+  dict for {leaf leaf_pins} $class_leaves {
+    set cell [get_cells $leaf]
+    set best [get_property $cell ref_name]
+    set margin [class_margin $leaf_pins]
+    foreach master $::env(ECO_LEAF_CELLS) {
+      replace_cell $cell $master
+      set trial [class_margin $leaf_pins]
+      lassign [block_worst] setup hold_fast hold_slow
+      if {$trial > $margin + 0.05 && $setup >= min($block_setup, $::env(ECO_SETUP_MARGIN)) - 0.5 &&
+          $hold_fast >= min($block_hold_fast, $::env(ECO_PORT_HOLD)) - 0.5 &&
+          $hold_slow >= min($block_hold_slow, $::env(ECO_PORT_HOLD_SS)) - 0.5} {
+        set margin $trial
+        set best $master
+      }
+    }
+    replace_cell $cell $best
+    lassign [block_worst] block_setup block_hold_fast block_hold_slow
+    puts $leaf_report [format "%-24s %-24s %8.1f" $leaf $best $margin]
+  }
+}
+close $leaf_report
+set class_pins [concat {*}[dict values $class_leaves]]
+puts [format "ECO: %d peak port leaves, class margin %.1f ps" [dict size $class_leaves] [class_margin $class_pins]]
+
+# Port input hold
+# The flow's own hold repair timed the input ports from its own reference registers. Where an
+# input's path reads under ECO_PORT_HOLD at FF, or under ECO_PORT_HOLD_SS at SS, against the
+# sign-off's, it gets a pad at the pin nearest its endpoint whose setup has ECO_PORT_PAD_SETUP_ROOM
+# to spare. On the pk_ready select that is the fast branch's input of each pin register's mux, so
+# the slow branch, which sets the class's setup, keeps its delay.
+set padded {}
+foreach {corner floor} [list fast $::env(ECO_PORT_HOLD) slow $::env(ECO_PORT_HOLD_SS)] {
+  foreach path_end [find_timing_paths -from [all_inputs] -path_delay min -corner $corner -slack_max $floor \
+    -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [lreverse [get_property $path_end points]] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} break
+      if {[get_property $pin direction] ne "input"} continue
+      if {[get_property $pin slack_max] < $::env(ECO_PORT_PAD_SETUP_ROOM)} continue
+      set name [get_full_name $pin]
+      if {![dict exists $padded $name]} {
+        insert_buffer -buffer_cell $::env(ECO_PORT_PAD_CELL) -load_pins [list $pin] -buffer_name hold_pad_port \
+          -net_name hold_pad_port
+        dict set padded $name 1
+      }
+      break
+    }
+  }
+}
+puts "ECO: [dict size $padded] port input paths padded for hold"
+
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -4,8 +4,20 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(CLOCK_TREE_LEF)] {
   read_lef $lef
 }
-foreach lib $::env(HANDOFF_LIBS) {
-  read_liberty $lib
+# One corner, or every corner where HANDOFF_CORNER_LIBS names them. The sign-off picks the
+# register that the port budgets count from as the one nearest the mean clock arrival at all its
+# corners, so constraints that must match its timing are resolved with all of them loaded.
+if {[info exists ::env(HANDOFF_CORNER_LIBS)]} {
+  define_corners {*}[dict keys $::env(HANDOFF_CORNER_LIBS)]
+  dict for {corner libs} $::env(HANDOFF_CORNER_LIBS) {
+    foreach lib $libs {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib $::env(HANDOFF_LIBS) {
+    read_liberty $lib
+  }
 }
 read_def $::env(STAGE_INPUT)
 read_spef $::env(HANDOFF_SPEF)
