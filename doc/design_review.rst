@@ -169,6 +169,74 @@ read a copy of the testbench that was still being extended.
      - Bench run ``registers``, with table reads and writes in the
        spectral phase of a pass.
 
+Review of the release 1.2 plan
+------------------------------
+
+The plan to gate the free registers (architecture plan, Release 1.2) was
+reviewed in the same way before any change. It found the three cases
+below. It also worked through and found sound: an enable turned into a gate
+keeps cycle behaviour outside reset, a nested gate still sees the reset,
+``scan_en`` on every test enable opens every gate in shift, and a gate that
+replaces an enable multiplexer and a leaf buffer costs neither area nor
+insertion.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - DR-10
+     - A register read is in flight, ``clk_ack`` is high and the
+       ``cfg_clk`` side is still to take ``response_data`` when
+       ``rst_n`` falls. A reset ORed into the gates of ``response_data``
+       and ``access_rdata``, which have no reset, loads the other branch
+       of their multiplexers and returns a wrong word.
+     - high
+     - Synthesis infers each gate with its registers' own load
+       condition, which holds a reset term only where the registers have
+       one. The unit gates keep their reset term (DR-2) and drive no
+       register that must hold through reset. Three unit gates took their
+       enable from busy flags behind themselves, and those 21 registers
+       now run on the free clock.
+     - RTL assertion ``response_held`` with ``make check_response_hold``
+       (the RTL passes and a copy whose reset opens both loads fails);
+       ``make check_read_reset``, register reads with an ``rst_n`` pulse
+       in each clk cycle of the crossing on the RTL and the routed
+       netlist, and the same planted copy failing; the locked bench's
+       ``resets`` runs on the gated netlists in the sign-off's gatesim
+       check; ``make check_clock_gates`` on the routed netlist.
+   * - DR-11
+     - Port budgets count from the register nearest the mean clock
+       arrival. Gating moves the mean and the reference pin, while the
+       66 registers behind ``pk_ready`` stay where they are, so the
+       ``pk_ready`` setup and the ``cfg_in_`` hold lose their margin.
+     - medium
+     - Every trial reads the reference pin and each port class's register
+       arrivals (``scripts/port_reference.tcl``). The ECO on the routed
+       block resolves the constraints with the sign-off's reference
+       registers over all three corners, gives the buffers and inverters
+       on input paths their SLVT twins where that helps setup, picks the
+       cell of each leaf buffer of the ``pk_ready`` class for the best of
+       its setup and hold margins, and pads short port hold at the pin
+       nearest its endpoint that has setup to spare.
+     - ``make port_reference`` in every run; the sign-off slack of the
+       ``pk_ready`` and ``cfg_in_`` classes (``make timing_classes``).
+   * - DR-12
+     - Clock and register power falls to 70% of the whole workload if the
+       table load window alone is cut, since that window is 77.6% of the
+       run, while streaming power could stay high.
+     - medium
+     - The main target is the streaming window, from the bench's
+       ``FIGURE load_end_ns`` to the end, against release 1.1 over the
+       same window (at most 85%). The whole run keeps its 70% bound.
+     - ``make signoff`` runs the power check over both windows
+       (``signoff/arosa_ppe_stream.toml``), and ``make power_groups``
+       splits both by group and unit.
+
 Found after the reviews
 -----------------------
 
