@@ -319,6 +319,23 @@ release 1.1, 17 SRAMs are clocked from two levels above their leaf and two
 banks from three, about 50 ps ahead of the leaves at SS (report
 ``6_1_sram_taps.rpt``).
 
+Release 1.2 puts 344 inferred clock gates (``ICGx4`` from synthesis, 8 to
+32 register bits each) on 7,733 register bits that load with an enable,
+about 5,000 of them on free leaves before. Placement gives the nets behind every gate
+a weight of 20, so that a gate's registers gather into one cluster that the
+gate drives, as the plan's cluster drivers do, and the tree builder balances
+the gated clusters with the free leaves around them. Without the weights
+the placer scattered the clusters over their units, and the tree's wire grew
+from 22,000 to 28,300 um. Two queries in the tree stage then move clock
+edges where hold would otherwise take buffers. An SRAM tap that a whole
+tree level would take past the skew limit climbs anyway and takes SLVT delay
+buffers between its two buffers until it lands at the limit (17 of the 19
+SRAMs). A gated cluster whose registers launch into short hold at FF takes
+its gate's clock through one or two SLVT buffers, within the latest register
+at SS (26 gates, report ``6_1_late_clusters.rpt``). The ECO on the routed
+block picks the leaf buffer cells of the ``pk_ready`` class, whose setup and
+hold both bind (run record Clock gating of the free registers).
+
 The build departs from the plan in two points:
 
 * The trunk, taken as the tree nets that reach no register or SRAM, has a
@@ -330,7 +347,8 @@ The build departs from the plan in two points:
 * The four unit clock gates sit three to five tree buffers below the
   clock pin and each drives one to three tree buffers, read from the final
   database. They are not the cluster drivers that the plan describes, and
-  the insertion delay below still meets the budget.
+  the insertion delay below still meets the budget. The inferred gates of
+  release 1.2 are, and 131 of them sit one level below a unit gate.
 
 The budget below was the allotment for the SS corner with the 5% late
 derate. The clock check measures the built tree at SS on the extracted
@@ -354,9 +372,15 @@ clock          release  sinks    earliest     insertion       skew       tree
 =============  =======  =======  ===========  ==============  =========  ============
 ``clk``        1.0      15,114   249.2        284.9           35.7       576
 ``clk``        1.1      15,114   243.4        294.2           50.8       614
+``clk``        1.2      15,130   255.9        304.3           48.3       501
 ``cfg_clk``    1.0      269      174.4        181.0           6.5        30
 ``cfg_clk``    1.1      269      174.3        181.3           7.0        30
+``cfg_clk``    1.2      269      193.0        207.4           14.5       35
 =============  =======  =======  ===========  ==============  =========  ============
+
+Release 1.2 figures are those of the routed block of signoff-9 and
+signoff-10 (``make check_clock``). The gates add a cell to every gated
+path, so the insertion grew by 10 ps, and the ``cfg_clk`` tree by 26 ps.
 
 In release 1.1 the earliest ``clk`` sink is an SRAM clock pin, the bank
 ``g_half[1].g_bank[6]``, 50.8 ps ahead of the latest register, which is

@@ -38,3 +38,13 @@ quick2,2026-12-26,sign-off,18.8,0.0,15.4,,,,"signoff --only slack on trial J (d2
 signoff-7,2026-12-26,sign-off,18.8,0.0,15.4,,0,,"SIGNOFF PASS with --record from a clean checkout of d27fdfe; own checks, hand-off, pin and model checks and check_faults pass; 3262 hold buffers (266.1 um2), skew 50.8 ps, 94026 placed cells; runs/signoff.csv written (closure_03_hold_scan.rst)"
 signoff-8,2026-12-26,sign-off,18.8,0.0,15.4,,0,,"release 1.1: SIGNOFF PASS with --release, nothing open; make signoff from a clean checkout of c7062eb; own checks, pin, scan order and model checks pass; final DEF byte for byte as in signoff-7 (signoff_08_release.rst)"
 ci-4,2026-12-26,CI,,,,,,,"clean clone of 7e02b24 (release 1.1 documents), empty HOME: 6 passed in 1418 s (function 1042 s beside flow 360 s with the ECO stage, early 342 s, equivalence 35 s, layout 1057 s)"
+meas-1,2026-12-26,power,,,,,,,"release 1.1 layout (signoff-8), power check over the streaming window only (signoff/arosa_ppe_stream.toml): clock 7.64 mW, registers 17.08 mW, total 136.8 mW (closure_04_clock_gating.rst)"
+g1,2026-12-26,routed,-14.3,-72.5,15.9,,,28632,"trial A: clock gates inferred, power weight 1; 4602 hold buffers; power check: clock+registers 8.90 mW whole (53%), 16.74 mW streaming (68%) (closure_04_clock_gating.rst)"
+g2,2026-12-26,routed,-24.0,-65.5,16.1,,,28528,"trial B: power weight 0.1; 4902 hold buffers"
+g5,2026-12-26,routed,2.7,0.0,8.9,,,28591,"trial C: peak port pin registers keep their multiplexers, SRAM taps' latest register read without SRAM pins on the leaves; 4224 hold buffers"
+g6,2026-12-26,sign-off,18.6,0.0,14.6,,,28506,"trial D: gate net weights in placement, SRAM input clusters clocked later; signoff --only slack,clocks,electrical pass; 3690 hold buffers; clk 311.2/48.7 ps"
+g7,2026-12-26,sign-off,24.7,0.0,11.3,,,28466,"trial E: late clocks for every short-hold cluster; signoff --only slack; 3636 hold buffers"
+g9,2026-12-26,sign-off,2.5,0.0,16.1,,,28424,"trial F: too-early tap steps landed with delay buffers; signoff --only slack; 3187 hold buffers"
+g11,2026-12-26,routed,9.7,0.0,13.9,,,28571,"trial G: pk_ready select NAND; 3603 hold buffers; dropped"
+g12,2026-12-26,sign-off,20.9,0.0,16.1,,,28424,"trial H: trial F with the ECO of bab1b4c; signoff --only slack pass; 3187 hold buffers"
+signoff-9,2026-12-26,sign-off,20.9,0.0,16.1,,0,,"SIGNOFF PASS with --record from a clean checkout of a5faf1a; own checks pass but check_util (56.42% against 58% at freeze) and check_models (scan_en setup arcs 53-88 ps over); clock+registers 9.19 mW whole (55%), 17.41 mW streaming (70.5%); 3187 hold buffers; 84678 placed cells, 13482.9 um2 (closure_04_clock_gating.rst)"

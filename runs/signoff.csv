@@ -2,17 +2,17 @@ name,figure,value
 arosa_ppe,bench_lanes,2
 arosa_ppe,bench_load_end_ns,184420
 arosa_ppe,bench_subband_cycles,16757
-arosa_ppe,cell_area_um2,14171.6
+arosa_ppe,cell_area_um2,13482.9
 arosa_ppe,core_area_um2,46214.1
 arosa_ppe,die_area_um2,47536.8
 arosa_ppe,excepted_endpoints,424
 arosa_ppe,exceptions,10
-arosa_ppe,hold_slack_ns,0.015444
+arosa_ppe,hold_slack_ns,0.016145
 arosa_ppe,max_delays_ns,0.78125
 arosa_ppe,period_ns,0.78125
-arosa_ppe,power_mw,118.169
-arosa_ppe,setup_slack_ns,0.018768
+arosa_ppe,power_mw,110.447
+arosa_ppe,setup_slack_ns,0.02089
 arosa_ppe,subband_overrun_cycles,-931
-arosa_ppe,synth_cells,84919
-arosa_ppe,timed_endpoints,64978
-arosa_ppe,wire_length_um,677374
+arosa_ppe,synth_cells,75834
+arosa_ppe,timed_endpoints,65658
+arosa_ppe,wire_length_um,666405
