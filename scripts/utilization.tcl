@@ -68,8 +68,11 @@ if {$cells == 0 || $core_area <= 0} {
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "cells %d, %.2f um2; macros %d, %.2f um2; core %.3f x %.3f um, %.2f um2" \
   $cells $cell_area $macros $macro_area [expr {[$core dx] / $dbu}] [expr {[$core dy] / $dbu}] $core_area]
-puts [format "utilization %.2f%% (target %.0f%% +-%.0f)" $utilization $target $tolerance]
-if {abs($utilization - $target) > $tolerance} {
+# The starting utilization fixed the outline at RTL freeze (58.06% on commit 4cdb41f). RTL changed
+# since, on the frozen outline, may shrink the cells, but the outline must still hold them within
+# the start.
+puts [format "utilization %.2f%% (start %.0f%%, at most +%.0f)" $utilization $target $tolerance]
+if {$utilization > $target + $tolerance} {
   puts "utilization: fail"
   exit 1
 }
