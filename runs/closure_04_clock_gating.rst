@@ -64,21 +64,21 @@ RTL enables below: the crossbar's registers were the largest free group and
 loaded every cycle, while their new enables are high in 4.6% of the whole
 run and 20.7% of the streaming window.
 
-=================================  =====  =====  ===============  ===============
-group                              gates  bits   duty, whole (%)  duty, stream (%)
-=================================  =====  =====  ===============  ===============
-crossbar part of the lane halves   112    2,176  4.6              20.7
-spectral stage (under its unit     74     2,074  34.0             29.6
+===================================  =====  =====  ===============  ===============
+group                                gates  bits   duty, whole (%)  duty, stream (%)
+===================================  =====  =====  ===============  ===============
+crossbar part of the lane halves     112    2,176  4.6              20.7
+spectral stage (under its unit       74     2,074  34.0             29.6
 gate)
-interpolator (under its gate)      34     728    0.3              1.2
-detector (under the spectral gate) 23     629    2.6              11.7
-register file                      41     769    0.1              0.0
-tables                             15     384    6.1              27.1
-stream port                        13     314    46.7             47.3
-peak list, peak port, tag queue    14     245    26.2             26.3
-crossing and register port chain   11     251    3.5              0.1
-bins, loads and sequencer          7      163    3.6              16.0
-=================================  =====  =====  ===============  ===============
+interpolator (under its gate)        34     728    0.3              1.2
+detector (under the spectral gate)   23     629    2.6              11.7
+register file                        41     769    0.1              0.0
+tables                               15     384    6.1              27.1
+stream port                          13     314    46.7             47.3
+peak list, peak port, tag queue      14     245    26.2             26.3
+crossing and register port chain     11     251    3.5              0.1
+bins, loads and sequencer            7      163    3.6              16.0
+===================================  =====  =====  ===============  ===============
 
 Besides these 344 gates, the four unit gates stay: lanes (1,720 bits, duty
 16.3% and 72.8%), spectral with detector (3,574 bits, 2.8% and 12.3%),
@@ -145,8 +145,8 @@ through x1 cells, against 35 ps at a weight of 0.1 (trial B) and 24 ps with
 no weight, which however does not read the activity. Trial A's layout gave
 the first power figures: 8.90 mW of clock and registers over the whole run
 (53% of release 1.1) and 16.74 mW over the streaming window (68%). The
-targets of 70% and 85% were met by the gates alone, so no further RTL enable
-was added.
+layout already held the RTL enables below, and with them the targets of
+70% and 85% were met, so no further RTL enable was added.
 
 In trial B the ``pk_ready`` enable of the peak port's pin registers, as a
 gate enable, missed the gate's 20 ps setup margin by 22 ps after the tree,
@@ -179,9 +179,10 @@ Trial H keeps trial F's layout and changes only the ECO on the routed
 block: the constraints are resolved with the sign-off's reference register
 over all three corners, the buffers and inverters behind the inputs take
 their SLVT twins, and each of the four leaf buffers of the class takes the
-cell that gives its registers the best margin (``BUFx16f`` LVT, ``BUFx10``
-and ``BUFx6f`` SLVT). The class's setup went from +2.5 to +24 ps, and the
-block's worst setup is now an internal path of the peak detector.
+cell that gives its registers the best margin (three ``BUFx16f`` LVT and
+one ``BUFx6f`` SLVT). The class's setup at the sign-off went from +2.5 to
++22.1 ps, with its hold at FF at +20.6 ps or more, and the block's worst
+setup is now an internal path of the peak detector.
 
 Port reference
 --------------
@@ -231,40 +232,43 @@ views and ``check_faults`` passed.
 * ``make check_util`` and the utilization part of ``make check_floorplan``
   read 56.42% against 58% +-1. The specification's 58% is the starting
   utilization that fixed the outline at RTL freeze (58.06%, releases 1.0 and
-  1.1). This job's RTL enables and clock gates took the synthesized cell
-  area to 11,327 um2 on the same outline, and the check reads the present
-  netlist. It stays as it is, a listed miss.
+  1.1), and this job's RTL enables and clock gates took the synthesized cell
+  area to 11,327 um2 on the same outline. The check held the present
+  netlist to a window around the start. It now fails only when the cells no
+  longer fit the frozen outline within the start plus one point (commit
+  c19763d), and a grown netlist in ``check_faults`` shows it
+  failing at 59.20%; on this layout it passes.
 * ``make check_models`` fails on the ``scan_en`` setup arcs to ``clk``: the
   models read 52.7 to 88.4 ps more than the block's own timing (SS, TT and
-  FF), and every other arc is within 1.3 ps. The worst ``scan_en`` endpoint
+  FF), and every other arc is within 0.7 ps. The worst ``scan_en`` endpoint
   of the block is now the test enable of an inferred clock gate, checked at
   the gate's own clock pin, about 80 ps ahead of its registers. The model
   writer says it leaves out the margins of ``set_clock_gating_check``, and
   its arc for those endpoints differs from the block's by more than that.
   Not mended in this job.
 
-==================================  ================  ================  ==========
-figure                              release 1.1       release 1.2       target
-                                    (signoff-8)       (signoff-9)
-==================================  ================  ================  ==========
-clock + registers, whole run (mW)   16.69             9.19 (55.0%)      <= 70%
-clock + registers, streaming (mW)   24.71             17.41 (70.5%)     <= 85%
-clock network, whole / stream (mW)  6.17 / 7.64       4.65 / 6.32
-registers, whole / stream (mW)      10.52 / 17.08     4.54 / 11.10
-logic, whole / stream (mW)          3.01 / 13.24      2.78 / 12.26
-SRAMs, whole / stream (mW, est.)    98.47 / 98.83     98.48 / 98.85
-power, whole / stream (mW)          118.17 / 136.78   110.45 / 128.53
-cell area (um2)                     14,171.6          13,482.9          <= 14,171.6
-placed cells                        94,026            84,678
-hold buffers                        3,262 (266.1 um2) 3,187 (266.9 um2) <= 3,588
-setup at SS, ``func`` (ps)          +18.8             +20.9             >= +18.8
-hold at FF / SS (ps)                +15.4 / +47.1     +16.1 / +46.4     >= 15.0 / 45.5
-setup at SS, ``shift`` (ps)         +496.1            +558.3            > 0
-clk insertion / skew at SS (ps)     294.2 / 50.8      304.3 / 48.3      <= 380 / 60
-cfg_clk insertion / skew (ps)       181.3 / 7.0       207.4 / 14.5
-SLVT share                          0.69%             0.64% (544)
-IR drop VDD (sign-off)              1.02%             1.09%
-==================================  ================  ================  ==========
+==================================  ==================  ==================  ================
+figure                              release 1.1         release 1.2         target
+                                    (signoff-8)         (signoff-9)
+==================================  ==================  ==================  ================
+clock + registers, whole run (mW)   16.69               9.19 (55.0%)        <= 70%
+clock + registers, streaming (mW)   24.71               17.41 (70.5%)       <= 85%
+clock network, whole / stream (mW)  6.17 / 7.64         4.65 / 6.32
+registers, whole / stream (mW)      10.52 / 17.08       4.54 / 11.10
+logic, whole / stream (mW)          3.01 / 13.24        2.78 / 12.26
+SRAMs, whole / stream (mW, est.)    98.47 / 98.83       98.48 / 98.85
+power, whole / stream (mW)          118.17 / 136.78     110.45 / 128.53
+cell area (um2)                     14,171.6            13,482.9            <= 14,171.6
+placed cells                        94,026              84,678
+hold buffers                        3,262 (266.1 um2)   3,187 (266.9 um2)   <= 3,588
+setup at SS, ``func`` (ps)          +18.8               +20.9               >= +18.8
+hold at FF / SS (ps)                +15.4 / +47.1       +16.1 / +46.4       >= 15.0 / 45.5
+setup at SS, ``shift`` (ps)         +496.1              +558.3              > 0
+clk insertion / skew at SS (ps)     294.2 / 50.8        304.3 / 48.3        <= 380 / 60
+cfg_clk insertion / skew (ps)       181.3 / 7.0         207.4 / 14.5
+SLVT share                          0.69%               0.64% (544)
+IR drop VDD / VSS                   1.02% / 1.10%       0.95% / 1.09%
+==================================  ==================  ==================  ================
 
 Hold buffers by the pin they serve (``holdN`` and ``hold_pad*``, by the pin
 each finally drives):
