@@ -186,11 +186,17 @@ foreach inst [$block getInsts] {
     dict set gates [plain [$inst getName]] $inst
   }
 }
-if {[dict size $gates] != 4} {
-  fail "[dict size $gates] clock gates found, 4 expected"
+# The four unit gates, and since release 1.2 the gates that synthesis infers, which count as one
+# class of their own.
+set unit_gates [llength [lsearch -all -glob [dict keys $gates] *_gate.u_icg]]
+if {$unit_gates != 4} {
+  fail "$unit_gates unit clock gates found, 4 expected"
 }
 
 proc gate_label {name} {
+  if {[string match *clockgate* $name]} {
+    return inferred
+  }
   regsub {\.u_icg$} [regsub {^u_(fft_core|back_end)\.u_} $name {}] {} label
   return $label
 }
