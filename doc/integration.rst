@@ -10,8 +10,13 @@ chip's M8 and M9 run over it.
 
 The figures here are those of the routed block of release 1.1, from its
 record run signoff-7 and the hand-off views as ``make handoff`` builds them,
-unless a figure names release 1.0. Release 1.1 keeps release 1.0's RTL,
-outline, pins and pin order, and changes the layout from the clock tree on.
+unless a figure names release 1.0 or 1.2. Release 1.1 keeps release 1.0's
+RTL, outline, pins and pin order, and changes the layout from the clock tree
+on. Release 1.2 keeps the outline, pins and pin order and gates the free
+registers (release notes, Release 1.2). Its differences at the pins are
+the clock insertion (304.3 ps for ``clk`` and 207.4 ps for ``cfg_clk`` at
+SS, clock check of signoff-9), the power below and the models' ``scan_en``
+setup arcs (model check below).
 
 Abutment and the pin order
 --------------------------
@@ -205,6 +210,10 @@ The specification's SRAM power is 1.5 mW per ``fakeram_256x64`` and 2.5 mW
 per ``fakeram_256x128`` at full rate, 30.5 mW for the 19 macros. The block
 draws 118.2 mW on the workload run at TT, with each SRAM at about 3.6 mW
 from its Liberty model plus those figures, so the total is an estimate.
+Release 1.2 draws 110.4 mW on the same run (signoff-9), 9.2 mW of it in
+the clock network and registers, against 16.7 mW in release 1.1; over the
+streaming window after the tables load it draws 128.5 mW, 17.4 mW of it in
+the clock network and registers, against 24.7 mW.
 
 Scan
 ----
@@ -309,7 +318,14 @@ FF      1.15 ps                           ``sb_in_data[55]`` setup, rise
 ======  ================================  =====================================
 
 On release 1.0 the largest differences were 1.16, 2.24 and 2.40 ps, all at
-``scan_in[15]``. ``make check_models_fault`` moves the SS setup arc of
+``scan_in[15]``. On release 1.2 the check fails on one port: the models'
+setup arcs of ``scan_en`` to ``clk`` read 52.7 to 88.4 ps over the block's
+own timing at SS, TT and FF, while every other arc is within 0.7 ps. The
+worst ``scan_en`` endpoint in the block is now the test enable of a clock
+gate behind the spectral unit gate, checked at that gate's own clock pin.
+The models ask ``scan_en`` to arrive earlier than the block needs, so a
+chip timed against them errs on the safe side; ``scan_en`` keeps about
+5.4 ns of setup slack in shift. ``make check_models_fault`` moves the SS setup arc of
 ``sb_in_valid`` by 20 ps in a copy of the model, and the check then fails
 on exactly that arc (19.88 ps).
 

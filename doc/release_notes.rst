@@ -1,6 +1,140 @@
 Arosa-PPE release notes
 =======================
 
+Release 1.2
+-----------
+
+Release 1.2 is the block as the sign-off run signoff-10 passed it: commit
+1a455ed, built from a clean checkout by ``make signoff`` with the release
+bars, after signoff-9 had recorded its figures (``--record``). It gates
+the registers that took a clock edge every cycle on free leaves, and
+closes the block again on the frozen outline with the same pins, pin order
+and limits. Power is at TT on the sign-off workload; every SRAM figure is an
+estimate, since the SRAM views are typical only and charge every clock edge.
+
+What changed
+~~~~~~~~~~~~
+
+* Synthesis infers 344 clock gates (``ICGx4``, 8 to 32 register bits each,
+  7,733 bits in all) from the registers' load enables, and chooses them by
+  the port activity of the locked testbench's workload over its streaming
+  window, which ``make`` dumps in the simulator. The scan swap stage moves
+  every gate's test enable to ``scan_en``. The peak port's pin registers,
+  whose enable comes from ``pk_ready``, keep their multiplexers, as do three
+  register groups that feed their own enable.
+* Placement gathers each gate's registers into one cluster, and the tree
+  stage clocks the clusters that launch into short hold later, and lands
+  SRAM taps that a whole tree level would take past the skew limit with
+  delay buffers.
+* The ECO on the routed block resolves the constraints with the sign-off's
+  reference register over all three corners, gives input paths SLVT buffers
+  where that helps setup, picks the leaf buffer cells of the ``pk_ready``
+  class and pads short port hold at its cause.
+* ``make signoff`` also runs the power check over the streaming window and
+  breaks both power runs down by group and unit (``make power_groups``);
+  ``make port_reference`` reads the port budgets' reference registers.
+* New own checks, each seen to fail on a bad input: the clock gate rules on
+  the routed netlist (test enable from ``scan_en``, no enable from a
+  register behind the same gate, at most two gates deep), the DR-10
+  assertion that the crossing's read word holds while its acknowledge is
+  high, and register reads through an ``rst_n`` pulse in each clk cycle of
+  the crossing on the RTL and the routed netlist.
+
+RTL changes after the freeze, each with its reason:
+
+=====================================  ==================================================
+change                                 reason
+=====================================  ==================================================
+the crossbar's read data registers     1,024 bits that loaded every cycle, 1.79 mW over
+load only in the cycle after their     the whole workload and 2.49 mW streaming in
+bank's read (flag ``read_pending``)    release 1.1, of unknown SRAM data in the other
+                                       cycles
+bank write data loads only on a write  1,024 bits, 1.72 and 2.21 mW, ignored by the SRAM
+to its bank                            unless written
+bank address loads only on an access   128 bits, 0.20 and 0.23 mW, ignored by the SRAM
+of its bank                            unless enabled
+the bins at the channel tops load      140 bits, 0.25 and 0.35 mW, taken by the back end
+only with ``next_bin_valid``           only with ``bin_valid``
+the 21 busy flags and states that      the clock gate check found three unit gates whose
+open the interpolator, spectral and    enable came from registers behind themselves
+apodizer gates run on the free clock
+assertion ``response_held`` in the     design review DR-10
+crossing
+=====================================  ==================================================
+
+Power, release 1.1 (signoff-8 layout) against release 1.2 (signoff-9), each
+over the same window:
+
+==================================  ===================  ===================
+group (mW)                          whole run            streaming window
+==================================  ===================  ===================
+clock network                       6.17 -> 4.65         7.64 -> 6.32
+registers                           10.52 -> 4.54        17.08 -> 11.10
+clock and registers                 16.69 -> 9.19 (55%)  24.71 -> 17.41 (70%)
+logic                               3.01 -> 2.78         13.24 -> 12.26
+SRAMs (estimate)                    98.47 -> 98.48       98.83 -> 98.85
+total (estimate)                    118.17 -> 110.45     136.78 -> 128.53
+==================================  ===================  ===================
+
+==================================  ===============  ===============
+figure                              release 1.1      release 1.2
+==================================  ===============  ===============
+setup at SS, ``func`` (ps)          +18.8            +20.9
+hold at FF / SS (ps)                +15.4 / +47.1    +16.1 / +46.4
+hold buffers                        3,262            3,187
+cell area (um2)                     14,171.6         13,482.9
+placed cells                        94,026           84,678
+clock insertion, skew at SS (ps)    294.2, 50.8      304.3, 48.3
+==================================  ===============  ===============
+
+Views
+~~~~~
+
+The views are those of release 1.1, rebuilt from the routed block of
+release 1.2. The LEF abstract's pins, the pin order file and the scan order
+file's chain structure (sixteen chains, 15,380 scan flops) are checked as
+before and pass. The three Liberty models pass the model check on every
+arc but the setup arcs of ``scan_en`` to ``clk``, which read 52.7 to
+88.4 ps over the block's own timing at SS, TT and FF against the 10 ps limit
+(below).
+
+Known limits
+~~~~~~~~~~~~
+
+The limits of release 1.1 still hold, with these changes:
+
+* The model check fails on ``scan_en``: the worst ``scan_en`` endpoint of
+  the block is now the test enable of a clock gate behind the spectral
+  unit gate, checked at that gate's own clock pin, and the models' setup
+  arcs for ``scan_en`` to ``clk`` read larger than the block's, so a top
+  that times ``scan_en`` against them asks it to arrive 53 to 88 ps
+  earlier than the block needs. ``scan_en`` has about 5.4 ns of setup slack
+  in shift. The model writer notes that it leaves out the margins of
+  ``set_clock_gating_check``; the cause of the rest was not found. Two
+  tries on the routed block of signoff-9 did not mend it: explicit clock
+  latencies on the clock pins of the gates that sit behind a unit gate, in
+  the model writer's session, left the arcs unchanged, and OpenROAD's own
+  model writer gave ``scan_en`` arcs 97 to 104 ps under the block's and put
+  other ports about 20 ps off.
+* The synthesized cells take 56.42% of the core against the 58% that fixed
+  the outline at RTL freeze (58.06% then), because this release's gates and
+  RTL enables took the cell area down on the same outline. The utilization
+  check holds the netlist to at most 59% since commit c19763d; before, it
+  held a window of 58% +-1 and failed in signoff-9.
+* 1,531 register bits stay on free leaves, among them the crossbar's lane
+  input and output registers (892), the sequencer (269) and the peak port's
+  pin registers (66).
+* The ``pk_ready`` class keeps +22.1 ps of setup at SS because the ECO
+  picks its four leaf buffer cells (three LVT, one SLVT).
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+No gate-level power with delays (glitches are not counted by the sign-off's
+power check). The register reads through a reset run on the routed netlist
+without delays. The SRAM power still charges every clock edge whether or
+not the macro is enabled, so the SRAM figures do not follow the activity.
+
 Release 1.1
 -----------
 

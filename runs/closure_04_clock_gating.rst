@@ -245,7 +245,10 @@ views and ``check_faults`` passed.
   the gate's own clock pin, about 80 ps ahead of its registers. The model
   writer says it leaves out the margins of ``set_clock_gating_check``, and
   its arc for those endpoints differs from the block's by more than that.
-  Not mended in this job.
+  Explicit clock latencies on the clock pins of the gates behind a unit
+  gate, in the writer's session, left the arcs unchanged, and OpenROAD's
+  own model writer gave ``scan_en`` arcs 97 to 104 ps under the block's and
+  other ports about 20 ps off. Not mended in this job.
 
 ==================================  ==================  ==================  ================
 figure                              release 1.1         release 1.2         target
@@ -284,6 +287,40 @@ register data and logic  13           0
 other                    2            2
 total                    3,262        3,187
 =======================  ===========  ===========
+
+Hold buffers by region (``make timing_classes`` on signoff-7 and
+signoff-9):
+
+===========================  ===========  ===========
+region                       release 1.1  release 1.2
+===========================  ===========  ===========
+west channel                 1,422        1,236
+east channel                 1,147        1,200
+north band                   673          738
+north band pin strips        20           13
+===========================  ===========  ===========
+
+Worst slack of the main classes (``make timing_classes``, which repeats
+the sign-off's worst slacks: 20.89 ps setup at SS, 16.15 ps hold at FF):
+
+=============================  ========================  ========================
+class                          1.1 setup SS / hold FF    1.2 setup SS / hold FF
+=============================  ========================  ========================
+port ``pk_ready`` (peak in)    18.8 / 24.3               22.1 / 24.7
+port register in (``cfg_in``)  -- / 15.4                 -- / 20.0
+port stream in                 110.3 / --                155.9 / 22.6
+unit spectral                  21.5 / 19.4               21.6 / 20.1
+unit detector                  24.4 / --                 20.9 / 20.5
+unit interpolator              32.3 / --                 25.5 / 19.5
+unit lanes                     30.3 / 23.5               35.2 / 22.7
+inferred clock gate enables    -- / --                   53.1 / --
+scan chain SI                  -- / 15.5                 312.4 / 16.1
+SRAM bank inputs               -- / 19.7                 -- / 19.2
+=============================  ========================  ========================
+
+A dash marks a class whose figure the report does not list among its
+worst. Hold at SS is +46.4 ps (unit spectral) against +47.1 ps (port
+register in).
 
 The register data class grew by 227, mostly on the transfers out of gated
 clusters (the bins into the spectral stage, configuration words into the
