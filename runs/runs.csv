@@ -49,3 +49,4 @@ g11,2026-12-26,routed,9.7,0.0,13.9,,,28571,"trial G: pk_ready select NAND; 3603 
 g12,2026-12-26,sign-off,20.9,0.0,16.1,,,28424,"trial H: trial F with the ECO of bab1b4c; signoff --only slack pass; 3187 hold buffers"
 signoff-9,2026-12-26,sign-off,20.9,0.0,16.1,,0,,"SIGNOFF PASS with --record from a clean checkout of a5faf1a; own checks pass but check_util (56.42% against 58% at freeze) and check_models (scan_en setup arcs 53-88 ps over); clock+registers 9.19 mW whole (55%), 17.41 mW streaming (70.5%); 3187 hold buffers; 84678 placed cells, 13482.9 um2 (closure_04_clock_gating.rst)"
 signoff-10,2026-12-26,sign-off,20.9,0.0,16.1,,0,,"release 1.2: SIGNOFF PASS with --release (29 passed, nothing open), make signoff from a clean checkout of 1a455ed; own checks pass but the model check (scan_en setup arcs 52.7-88.4 ps over the block); final DEF byte for byte as in signoff-9 (signoff_10_release.rst)"
+ci-5,2026-12-26,CI,,,,,,,"clean clone of 1a66e9d (release 1.2 documents), empty HOME: 6 passed in 1515 s (function beside flow 480 s with the port activity and the ECO stage, early 323 s, equivalence 42 s, layout 1034 s)"
