@@ -34,11 +34,14 @@ write_timing_model -library_name $library -cell_name $::env(DESIGN_TOP) $model
 # Ports bounded with -ignore_clock_latency
 # The resets, and the scan enable where it reaches cfg_clk registers, are bounded with set_max_delay
 # -ignore_clock_latency, which the model writer does not follow: it takes the tree's latency off
-# their setup arcs. A second model is written with the registers that end those paths at zero
-# latency, and the pins of those ports are taken from it. Only those pins, since the zero latency
-# also reaches other ports' arcs and the clock tree arcs.
-set bounded_ports {}
-set capture_pins {}
+# their setup arcs. For each such port a second model is written with the registers that end its
+# bounded paths at zero latency, and only that port's arcs to the bounded clocks are taken from it.
+# A port's arcs to its other clocks stay those of the first model: the zero latencies of other
+# ports' registers, or of its own bounded registers, must not reach them. (Release 1.2 took the
+# whole pin from one model with every bounded register at zero latency, so that scan_en's setup
+# to clk was judged at a clk synchronizer's first stage without its clock latency, 84 ps too
+# strict at SS.)
+set bounded {}
 foreach port [all_inputs] {
   if {[get_property $port is_clock]} continue
   set name [get_full_name $port]
@@ -50,18 +53,14 @@ foreach port [all_inputs] {
     if {0 in $kinds} {
       error "$name reaches [get_name $clock] both under a path delay and without one"
     }
+    set capture_pins {}
     foreach end [find_timing_paths -from $port -to $clock -path_delay max -group_path_count 1000000 \
       -endpoint_path_count 1] {
       lappend capture_pins [get_property $end endpoint_clock_pin]
     }
-    lappend bounded_ports $name
+    dict set bounded $name [get_name $clock] [lsort -unique $capture_pins]
   }
 }
-set bounded_ports [lsort -unique $bounded_ports]
-puts "Ports bounded without clock latency: $bounded_ports, [llength [lsort -unique $capture_pins]] registers"
-set_clock_latency 0 [lsort -unique $capture_pins]
-set bounded_model $model.bounded
-write_timing_model -library_name $library -cell_name $::env(DESIGN_TOP) $bounded_model
 
 proc read_lines {file_name} {
   set file [open $file_name]
@@ -91,42 +90,100 @@ proc templates {lines} {
   return $found
 }
 
+# The timing groups of a pin group, each with its related pin
+proc timing_groups {group} {
+  set found {}
+  set first -1
+  foreach index [lsearch -all -exact $group "      timing() \{"] {
+    set last [lsearch -exact -start $index $group "      \}"]
+    set related {}
+    foreach line [lrange $group $index $last] {
+      if {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} break
+    }
+    if {$related eq {}} {
+      error "a timing group without a related pin: [lindex $group $index+1]"
+    }
+    lappend found [list $index $last $related]
+  }
+  return $found
+}
+
 set lines [read_lines $model]
-set bounded_lines [read_lines $bounded_model]
-set bounded_templates [templates $bounded_lines]
-foreach port $bounded_ports {
+dict for {port clocks} $bounded {
+  set pins [concat {*}[dict values $clocks]]
+  puts "$port bounded toward [join [dict keys $clocks] {, }] without clock latency: [llength $pins] registers"
+  set_clock_latency 0 $pins
+  set bounded_model $model.bounded
+  write_timing_model -library_name $library -cell_name $::env(DESIGN_TOP) $bounded_model
+  unset_clock_latency $pins
+
+  set bounded_lines [read_lines $bounded_model]
+  file delete $bounded_model
+  set bounded_templates [templates $bounded_lines]
   set header "    pin(\"$port\") \{"
   lassign [group_range $bounded_lines $header $bounded_model] first last
-  set group [join [lrange $bounded_lines $first $last] \n]
+  set bounded_group [lrange $bounded_lines $first $last]
 
-  # The two models number their templates apart, so each template that the pin names is matched
-  # by its contents, or added.
-  set ours [templates $lines]
-  set names {}
-  dict for {name entry} $ours {
-    dict set names [lindex $entry 2] $name
-  }
-  set renames {}
-  foreach template [lsort -unique [regexp -all -inline {\(template_\d+\)} $group]] {
-    set template [string trim $template ()]
-    set body [lindex [dict get $bounded_templates $template] 2]
-    if {[dict exists $names $body]} {
-      set match [dict get $names $body]
-    } else {
-      set match template_[expr {[tcl::mathfunc::max {*}[lmap name [dict keys $ours] { string range $name 9 end }]] + 1}]
-      set after [tcl::mathfunc::max {*}[lmap entry [dict values $ours] { lindex $entry 1 }]]
-      set lines [linsert $lines $after+1 "  lu_table_template($match) \{" {*}$body "  \}"]
-      set ours [templates $lines]
-      dict set names $body $match
+  # The bounded model's groups toward the bounded clocks, with their templates matched by contents
+  # in the first model, or added to it.
+  set taken {}
+  foreach entry [timing_groups $bounded_group] {
+    lassign $entry group_first group_last related
+    if {$related ni [dict keys $clocks]} continue
+    set group [join [lrange $bounded_group $group_first $group_last] \n]
+    set ours [templates $lines]
+    set names {}
+    dict for {name template} $ours {
+      dict set names [lindex $template 2] $name
     }
-    lappend renames "($template)" "($match)"
+    set renames {}
+    foreach template [lsort -unique [regexp -all -inline {\(template_\d+\)} $group]] {
+      set template [string trim $template ()]
+      set body [lindex [dict get $bounded_templates $template] 2]
+      if {[dict exists $names $body]} {
+        set match [dict get $names $body]
+      } else {
+        set match template_[expr {[tcl::mathfunc::max {*}[lmap name [dict keys $ours] { string range $name 9 end }]] + 1}]
+        set after [tcl::mathfunc::max {*}[lmap template [dict values $ours] { lindex $template 1 }]]
+        set lines [linsert $lines $after+1 "  lu_table_template($match) \{" {*}$body "  \}"]
+        set ours [templates $lines]
+        dict set names $body $match
+      }
+      lappend renames "($template)" "($match)"
+    }
+    lappend taken {*}[split [string map $renames $group] \n]
   }
-  set group [split [string map $renames $group] \n]
+  if {$taken eq {}} {
+    error "the bounded model of $port has no arc toward [join [dict keys $clocks] {, }]"
+  }
 
+  # The first model's pin group with its groups toward the bounded clocks replaced
   lassign [group_range $lines $header $model] first last
-  set lines [lreplace $lines $first $last {*}$group]
+  set group [lrange $lines $first $last]
+  set kept {}
+  set previous 0
+  set inserted 0
+  foreach entry [timing_groups $group] {
+    lassign $entry group_first group_last related
+    lappend kept {*}[lrange $group $previous $group_first-1]
+    if {$related in [dict keys $clocks]} {
+      if {!$inserted} {
+        lappend kept {*}$taken
+        set inserted 1
+      }
+    } else {
+      lappend kept {*}[lrange $group $group_first $group_last]
+    }
+    set previous [expr {$group_last + 1}]
+  }
+  if {!$inserted} {
+    set closing [lrange $group $previous end]
+    lappend kept {*}[lrange $closing 0 end-1] {*}$taken [lindex $closing end]
+  } else {
+    lappend kept {*}[lrange $group $previous end]
+  }
+  set lines [lreplace $lines $first $last {*}$kept]
 }
 set file [open $model w]
 puts $file [join $lines \n]
 close $file
-file delete $bounded_model
