@@ -119,7 +119,7 @@ port_reference: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef scripts/port_refe
 	  PORT_REPORT=$(REPORTS_DIR)/port_reference.rpt $(PNR_RUN) scripts/port_reference.tcl)
 
 # Each own check on a bad input, which it must fail
-check_faults: check_floorplan_moved check_pins_bad check_models_fault check_scan_chains_bad check_clock_gates_bad
+check_faults: check_floorplan_moved check_pins_bad check_models_fault model_timing_fault check_scan_chains_bad check_clock_gates_bad
 
 # Continuous integration
 ci:

@@ -9,7 +9,7 @@ HANDOFF_CORNERS  = SS TT FF
 HANDOFF_MODES    = func shift
 TIMER_RUN        = sta -no_init -no_splash -exit
 
-.PHONY: handoff check_handoff_sdc check_models check_models_fault check_scan_chains_bad FORCE
+.PHONY: handoff check_handoff_sdc check_models check_models_fault model_timing model_timing_fault check_scan_chains_bad FORCE
 
 # The views are written from the routed block and never start a flow stage, so a missing input
 # fails the view instead of rebuilding the block.
@@ -24,10 +24,11 @@ HANDOFF_VIEWS   = $(HANDOFF_DIR)/$(DESIGN_TOP).gds $(HANDOFF_DIR)/$(DESIGN_TOP).
                   $(HANDOFF_DIR)/$(DESIGN_TOP).v $(HANDOFF_DIR)/$(DESIGN_TOP).spef $(HANDOFF_SDC) \
                   $(HANDOFF_DIR)/$(DESIGN_TOP).pin_order $(HANDOFF_DIR)/$(DESIGN_TOP).scan_chains
 
-handoff: $(HANDOFF_VIEWS) check_handoff_sdc check_models check_models_fault
+handoff: $(HANDOFF_VIEWS) check_handoff_sdc check_models check_models_fault model_timing model_timing_fault
 
 $(HANDOFF_DIR)/%: LOG_DIR = $(HANDOFF_LOG_DIR)
-handoff check_handoff_sdc check_models check_models_fault check_scan_chains_bad: LOG_DIR = $(HANDOFF_LOG_DIR)
+handoff check_handoff_sdc check_models check_models_fault model_timing model_timing_fault check_scan_chains_bad: \
+  LOG_DIR = $(HANDOFF_LOG_DIR)
 
 $(HANDOFF_DIR) $(HANDOFF_LOG_DIR) $(HANDOFF_DIR)/liberty:
 	mkdir -p $@
@@ -175,3 +176,47 @@ check_models_fault: $(MODEL_CHECK_DIR)/block_SS_func.tsv $(HANDOFF_DIR)/$(DESIGN
 	test $$status -eq 1 && test "$$(grep -c '^FAIL' $(MODEL_FAULT_DIR)/model_check.rpt)" -eq 1 && \
 	  grep -q '^FAIL sb_in_valid: setup rise to clk' $(MODEL_FAULT_DIR)/model_check.rpt
 	@echo "The model check failed on the moved arc, as it must."
+
+# Models in the plain timer
+# Each corner's model in the model check's wrapper, timed by the plain timer in each mode with the
+# model side of the model check. The step fails on a crash, a model that does not read, or a port
+# of a model that no mode times.
+MODEL_TIMING_DIR = $(HANDOFF_DIR)/model_timing
+MODEL_TIMING_RUNS = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(MODEL_CHECK_MODES),$(corner)_$(mode)))
+model_timing_judge = python3 scripts/model_timing.py --dir $(1) --block-dir $(MODEL_CHECK_DIR) --corners $(2) \
+  --modes $(MODEL_CHECK_MODES) $(foreach corner,$(2),--model $(corner)=$(3)/$(DESIGN_TOP)_$(corner).lib) --report $(1)/model_timing.rpt
+
+$(MODEL_TIMING_DIR):
+	mkdir -p $@
+
+$(MODEL_TIMING_DIR)/%.tsv: $(MODEL_CHECK_DIR)/block_%.tsv $(HANDOFF_LIBERTY) scripts/model_check.tcl | $(MODEL_TIMING_DIR) $(HANDOFF_LOG_DIR)
+	$(call run_stage,model_timing_$*,MODEL_CHECK_SIDE=model \
+	  $(call model_check_env,$(call first_part,$*),$(call second_part,$*)) \
+	  MODEL_CHECK_MODEL=$(HANDOFF_DIR)/$(DESIGN_TOP)_$(call first_part,$*).lib MODEL_CHECK_OUT=$@.part \
+	  $(TIMER_RUN) scripts/model_check.tcl)
+	mv $@.part $@
+
+model_timing: $(foreach run,$(MODEL_TIMING_RUNS),$(MODEL_TIMING_DIR)/$(run).tsv) scripts/model_timing.py | $(HANDOFF_LOG_DIR)
+	$(call run_stage,model_timing,$(call model_timing_judge,$(MODEL_TIMING_DIR),$(HANDOFF_CORNERS),$(HANDOFF_DIR)))
+
+# The same on a copy of the SS model without the arcs of sb_in_valid, which must fail on that port
+# alone.
+MODEL_TIMING_FAULT_DIR = $(MODEL_TIMING_DIR)/fault
+
+$(MODEL_TIMING_FAULT_DIR)/$(DESIGN_TOP)_SS.lib: $(HANDOFF_DIR)/$(DESIGN_TOP)_SS.lib scripts/drop_model_arcs.py
+	mkdir -p $(@D)
+	python3 scripts/drop_model_arcs.py $< $@ --pin sb_in_valid
+
+$(MODEL_TIMING_FAULT_DIR)/SS_%.tsv: $(MODEL_CHECK_DIR)/block_SS_%.tsv $(MODEL_TIMING_FAULT_DIR)/$(DESIGN_TOP)_SS.lib \
+  scripts/model_check.tcl | $(HANDOFF_LOG_DIR)
+	$(call run_stage,model_timing_fault_$*,MODEL_CHECK_SIDE=model $(call model_check_env,SS,$*) \
+	  MODEL_CHECK_MODEL=$(MODEL_TIMING_FAULT_DIR)/$(DESIGN_TOP)_SS.lib MODEL_CHECK_OUT=$@.part \
+	  $(TIMER_RUN) scripts/model_check.tcl)
+	mv $@.part $@
+
+model_timing_fault: $(foreach mode,$(MODEL_CHECK_MODES),$(MODEL_TIMING_FAULT_DIR)/SS_$(mode).tsv) scripts/model_timing.py \
+  | $(HANDOFF_LOG_DIR)
+	status=0; $(call model_timing_judge,$(MODEL_TIMING_FAULT_DIR),SS,$(MODEL_TIMING_FAULT_DIR)) || status=$$?; \
+	test $$status -eq 1 && test "$$(grep -c '^FAIL' $(MODEL_TIMING_FAULT_DIR)/model_timing.rpt)" -eq 1 && \
+	  grep -q '^FAIL SS: sb_in_valid (input) has no timed arcs' $(MODEL_TIMING_FAULT_DIR)/model_timing.rpt
+	@echo "The model timing failed on the port without arcs, as it must."

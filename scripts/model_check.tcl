@@ -89,50 +89,61 @@ proc launch {end} {
   list $name [lindex $waveform [expr {$mark eq "^" ? 0 : 1}]]
 }
 
+# The rows of one port's path ends. A search frees the path ends of the search before it, so the
+# ends of each search are read before the next one starts.
+proc end_rows {port direction edge ends} {
+  set rows {}
+  foreach end $ends {
+    set late [expr {[$end min_max] eq "max"}]
+    if {$direction eq "input"} {
+      set clock [get_name [$end target_clk]]
+      set port_arrival [expr {[get_property [lindex [get_property $end points] 0] arrival] * 1e-12}]
+      set inside [expr {[$end data_arrival_time] - $port_arrival}]
+      if {[$end is_path_delay]} {
+        # Bounds without clock latency: the delay inside the block and the check at its end
+        set arc [expr {$late ? "max_delay" : "min_delay"}]
+        set value [expr {$late ? $inside + [$end margin] : $inside - [$end margin]}]
+      } else {
+        # The port's required time on this path, taken back from its end, since the port's own
+        # required time is the worst over all its ends.
+        set arc [$end check_role]
+        set required [expr {[$end data_required_time] - $inside}]
+        # Single-cycle capture edge: the next edge after the launch for setup, the same for hold
+        set period [[$end target_clk] period]
+        set edge_time [[$end target_clk_edge] time]
+        set cycles [expr {([lindex [launch $end] 1] - $edge_time) / $period}]
+        set cycles [expr {$late ? floor($cycles + 1e-6) + 1 : floor($cycles + 1e-6)}]
+        set edge_time [expr {$edge_time + $cycles * $period}]
+        set value [expr {$late ? $edge_time - $required : $required - $edge_time}]
+      }
+    } else {
+      lassign [launch $end] clock edge_time
+      set arc [expr {$late ? "out_max" : "out_min"}]
+      set value [expr {[$end data_arrival_time] - $edge_time}]
+    }
+    lappend rows [join [list $port $direction $arc $edge $clock [ps $value] [ps [$end slack]] -] \t]
+  }
+  return $rows
+}
+
 set out [open $::env(MODEL_CHECK_OUT) w]
 puts $out [join {port direction arc edge clock value_ps slack_ps slew_ps} \t]
 foreach entry $ports {
   lassign $entry port direction object
   puts $out [join [list $port $direction port - - - - -] \t]
   foreach edge {rise fall} {
-    set ends {}
+    set rows {}
     if {$direction eq "input"} {
       foreach clock [all_clocks] {
-        lappend ends {*}[find_timing_paths -${edge}_from $object -to $clock -path_delay min_max \
-          -group_path_count 1 -endpoint_path_count 1]
+        lappend rows {*}[end_rows $port $direction $edge [find_timing_paths -${edge}_from $object -to $clock \
+          -path_delay min_max -group_path_count 1 -endpoint_path_count 1]]
       }
     } else {
-      set ends [find_timing_paths -${edge}_to $object -path_delay min_max -group_path_count 1 -endpoint_path_count 1]
+      lappend rows {*}[end_rows $port $direction $edge [find_timing_paths -${edge}_to $object -path_delay min_max \
+        -group_path_count 1 -endpoint_path_count 1]]
     }
-    foreach end $ends {
-      set late [expr {[$end min_max] eq "max"}]
-      if {$direction eq "input"} {
-        set clock [get_name [$end target_clk]]
-        set port_arrival [expr {[get_property [lindex [get_property $end points] 0] arrival] * 1e-12}]
-        set inside [expr {[$end data_arrival_time] - $port_arrival}]
-        if {[$end is_path_delay]} {
-          # Bounds without clock latency: the delay inside the block and the check at its end
-          set arc [expr {$late ? "max_delay" : "min_delay"}]
-          set value [expr {$late ? $inside + [$end margin] : $inside - [$end margin]}]
-        } else {
-          # The port's required time on this path, taken back from its end, since the port's own
-          # required time is the worst over all its ends.
-          set arc [$end check_role]
-          set required [expr {[$end data_required_time] - $inside}]
-          # Single-cycle capture edge: the next edge after the launch for setup, the same for hold
-          set period [[$end target_clk] period]
-          set edge_time [[$end target_clk_edge] time]
-          set cycles [expr {([lindex [launch $end] 1] - $edge_time) / $period}]
-          set cycles [expr {$late ? floor($cycles + 1e-6) + 1 : floor($cycles + 1e-6)}]
-          set edge_time [expr {$edge_time + $cycles * $period}]
-          set value [expr {$late ? $edge_time - $required : $required - $edge_time}]
-        }
-      } else {
-        lassign [launch $end] clock edge_time
-        set arc [expr {$late ? "out_max" : "out_min"}]
-        set value [expr {[$end data_arrival_time] - $edge_time}]
-      }
-      puts $out [join [list $port $direction $arc $edge $clock [ps $value] [ps [$end slack]] -] \t]
+    foreach row $rows {
+      puts $out $row
     }
   }
 }
