@@ -89,7 +89,8 @@ check_power_sources: $(BUILD_DIR)/3_pdn.odb
 	cmp $(BUILD_DIR)/power_sources.toml signoff/arosa_ppe.power.toml
 
 # Full sign-off: the layout to GDS, the sign-off command, then the project's own checks, the
-# hand-off views with the model check, and the checks of those checks on bad inputs
+# hand-off views with the model check and the models in the plain timer, the row of eight
+# instances timed from the models, and the checks of those checks on bad inputs
 # SIGNOFF_FLAGS can add --record or --release to the sign-off command.
 # The power check also runs over the workload's streaming window, beside the full sign-off, and
 # both runs' power is broken down by group and unit.
@@ -104,7 +105,7 @@ signoff: finish check_power_sources
 	signoff run signoff/arosa_ppe.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$stream || status=1; \
 	tail -n 8 $(LOG_DIR)/signoff_stream.log; \
-	$(MAKE) -k -j 3 checks check_clock check_floorplan handoff check_faults power_groups port_reference || status=1; \
+	$(MAKE) -k -j 3 checks check_clock check_floorplan handoff row_timing check_faults power_groups port_reference || status=1; \
 	exit $$status
 
 # Power by group and unit, and the registers behind each clock gate, of both sign-off power runs
@@ -119,7 +120,8 @@ port_reference: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef scripts/port_refe
 	  PORT_REPORT=$(REPORTS_DIR)/port_reference.rpt $(PNR_RUN) scripts/port_reference.tcl)
 
 # Each own check on a bad input, which it must fail
-check_faults: check_floorplan_moved check_pins_bad check_models_fault model_timing_fault check_scan_chains_bad check_clock_gates_bad
+check_faults: check_floorplan_moved check_pins_bad check_models_fault model_timing_fault row_timing_fault check_scan_chains_bad \
+  check_clock_gates_bad
 
 # Continuous integration
 ci:

@@ -220,3 +220,62 @@ model_timing_fault: $(foreach mode,$(MODEL_CHECK_MODES),$(MODEL_TIMING_FAULT_DIR
 	test $$status -eq 1 && test "$$(grep -c '^FAIL' $(MODEL_TIMING_FAULT_DIR)/model_timing.rpt)" -eq 1 && \
 	  grep -q '^FAIL SS: sb_in_valid (input) has no timed arcs' $(MODEL_TIMING_FAULT_DIR)/model_timing.rpt
 	@echo "The model timing failed on the port without arcs, as it must."
+
+# Row timing
+# The chip's row of eight abutted instances, timed in the plain timer from the delivered models:
+# SS for setup and hold and FF for hold, with both clocks at every instance's clock pin together.
+# The row's ends and the peak ports take the specification's budgets, counted from the clock's
+# arrival at the block's reference register, which the hand-off netlist, SPEF and constraints give.
+# Outside CI: make row_timing.
+ROW_DIR     = $(BUILD_DIR)/row
+ROW_CORNERS = SS FF
+ROW_NETLIST = $(ROW_DIR)/$(DESIGN_TOP)_row.v
+row_libs    = $(filter %INVBUF_RVT_$(1)_nldm_220122.lib.gz,$(call corner_libs,$(1)))
+
+.PHONY: row_timing row_timing_fault
+
+row_timing row_timing_fault: LOG_DIR = $(HANDOFF_LOG_DIR)
+
+$(ROW_NETLIST): $(MODEL_CHECK_DIR)/block_SS_func.tsv scripts/row_timing.py
+	mkdir -p $(@D)
+	python3 scripts/row_timing.py netlist --wrapper $(MODEL_CHECK_DIR)/wrapper_SS_func.v --cell $(DESIGN_TOP) --netlist $@
+
+$(ROW_DIR)/reference_%.tcl: $(HANDOFF_DIR)/$(DESIGN_TOP).v $(HANDOFF_SPEF) $(HANDOFF_DIR)/$(DESIGN_TOP)_func_%.sdc \
+  scripts/row_reference.tcl $(HANDOFF_SEQ) | $(HANDOFF_LOG_DIR)
+	mkdir -p $(@D)
+	$(call run_stage,row_reference_$*,ROW_BLOCK_LIBS="$(call corner_libs,$*)" ROW_BLOCK_NETLIST=$(HANDOFF_DIR)/$(DESIGN_TOP).v \
+	  ROW_BLOCK_SPEF=$(HANDOFF_SPEF) ROW_BLOCK_SDC=$(HANDOFF_DIR)/$(DESIGN_TOP)_func_$*.sdc ROW_REFERENCE=$@.part \
+	  $(TIMER_RUN) scripts/row_reference.tcl)
+	mv $@.part $@
+
+# A row timing run: ROW_MODEL names the model, the stem the corner and the run.
+row_run = $(call run_stage,row_timing_$(2),ROW_LIBS="$(call row_libs,$(1))" ROW_MODEL=$(3) ROW_NETLIST=$(ROW_NETLIST) \
+  ROW_REFERENCE=$(ROW_DIR)/reference_$(1).tcl ROW_SDC=constraints/$(DESIGN_TOP)_row.sdc ROW_OUT=$(4).part \
+  $(TIMER_RUN) scripts/row_timing.tcl) && mv $(4).part $(4)
+
+$(ROW_DIR)/row_%.tsv: $(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib $(ROW_NETLIST) $(ROW_DIR)/reference_%.tcl \
+  constraints/$(DESIGN_TOP)_row.sdc scripts/row_timing.tcl | $(HANDOFF_LOG_DIR)
+	$(call row_run,$*,$*,$<,$@)
+
+row_timing: $(foreach corner,$(ROW_CORNERS),$(ROW_DIR)/row_$(corner).tsv) scripts/row_timing.py | $(HANDOFF_LOG_DIR)
+	$(call run_stage,row_timing,python3 scripts/row_timing.py judge $(foreach corner,$(ROW_CORNERS),--run $(corner)=$(ROW_DIR)/row_$(corner).tsv) \
+	  --report $(ROW_DIR)/row_timing.rpt)
+
+# The row with an SS model whose clock-to-out of sb_out_data[0] (rising) is 400 ps slower, more
+# than the forward stream links' setup slack: the judgement must fail on those seven links and on
+# the same pin at the row's east end, and on nothing else.
+ROW_FAULT_DIR = $(ROW_DIR)/fault
+
+row_timing_fault: $(HANDOFF_DIR)/$(DESIGN_TOP)_SS.lib $(ROW_NETLIST) $(ROW_DIR)/reference_SS.tcl $(ROW_DIR)/row_FF.tsv \
+  constraints/$(DESIGN_TOP)_row.sdc scripts/row_timing.tcl scripts/row_timing.py scripts/shift_model_arc.py | $(HANDOFF_LOG_DIR)
+	mkdir -p $(ROW_FAULT_DIR)
+	python3 scripts/shift_model_arc.py $< $(ROW_FAULT_DIR)/$(DESIGN_TOP)_SS.lib --pin 'sb_out_data[0]' --related-pin clk \
+	  --timing-type rising_edge --table cell_rise --shift 400 --all
+	$(call row_run,SS,fault_SS,$(ROW_FAULT_DIR)/$(DESIGN_TOP)_SS.lib,$(ROW_FAULT_DIR)/row_SS.tsv)
+	status=0; python3 scripts/row_timing.py judge --run SS=$(ROW_FAULT_DIR)/row_SS.tsv --run FF=$(ROW_DIR)/row_FF.tsv \
+	  --report $(ROW_FAULT_DIR)/row_timing.rpt || status=$$?; \
+	test $$status -eq 1 && test "$$(grep -c '^FAIL' $(ROW_FAULT_DIR)/row_timing.rpt)" -eq 8 && \
+	  test "$$(grep -c '^FAIL link u_row[0-6]->u_row[1-7] sb forward (clk): setup slack -.*sb_out_data\[0\]' \
+	    $(ROW_FAULT_DIR)/row_timing.rpt)" -eq 7 && \
+	  grep -q '^FAIL end east sb outputs: setup slack -.*sb_out_data\[0\]' $(ROW_FAULT_DIR)/row_timing.rpt
+	@echo "The row timing failed on the slowed stream output, as it must."

@@ -17,6 +17,7 @@ def main():
     parser.add_argument("--timing-type", required=True)
     parser.add_argument("--table", required=True, help="rise_constraint, cell_fall and the like")
     parser.add_argument("--shift", type=float, required=True, help="ps, added to every entry")
+    parser.add_argument("--all", action="store_true", help="move the table in every matching arc, not just one")
     arguments = parser.parse_args()
 
     text = arguments.source.read_text()
@@ -28,19 +29,23 @@ def main():
         if f'related_pin : "{arguments.related_pin}";' in arc.group(0)
         and f"timing_type : {arguments.timing_type};" in arc.group(0)
     ]
-    if len(arcs) != 1:
+    if not arcs or (len(arcs) > 1 and not arguments.all):
         sys.exit(f"{len(arcs)} {arguments.timing_type} arcs from {arguments.related_pin} at {arguments.pin}")
-    arc = arcs[0].group(0)
-    table = re.search(r"%s\(\w+\) \{\s*values\((.*?)\);" % arguments.table, arc, re.S)
-    if not table:
-        sys.exit(f"no {arguments.table} table in that arc")
-    values = re.sub(r"-?\d+(\.\d*)?(e-?\d+)?",
-                    lambda number: "%g" % (float(number.group(0)) + arguments.shift), table.group(1))
-    moved_arc = arc[:table.start(1)] + values + arc[table.end(1):]
-    start = pin.start() + arcs[0].start()
-    arguments.target.write_text(text[:start] + moved_arc + text[start + len(arc):])
+    # From the last arc back, so that the earlier arcs keep their offsets
+    for match in reversed(arcs):
+        arc = match.group(0)
+        table = re.search(r"%s\(\w+\) \{\s*values\((.*?)\);" % arguments.table, arc, re.S)
+        if not table:
+            sys.exit(f"no {arguments.table} table in that arc")
+        values = re.sub(r"-?\d+(\.\d*)?(e-?\d+)?",
+                        lambda number: "%g" % (float(number.group(0)) + arguments.shift), table.group(1))
+        moved_arc = arc[:table.start(1)] + values + arc[table.end(1):]
+        start = pin.start() + match.start()
+        text = text[:start] + moved_arc + text[start + len(arc):]
+    arguments.target.write_text(text)
     print(f"{arguments.target}: {arguments.timing_type} {arguments.table} of {arguments.pin} from "
-          f"{arguments.related_pin} moved by {arguments.shift:+g} ps")
+          f"{arguments.related_pin} in {len(arcs)} arc(s) "
+          f"moved by {arguments.shift:+g} ps")
 
 
 if __name__ == "__main__":
