@@ -132,6 +132,8 @@ MODEL_CHECK_DIR   = $(HANDOFF_DIR)/model_check
 MODEL_CHECK_MODES = func shift enable
 MODEL_CHECK_RUNS  = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(MODEL_CHECK_MODES),$(corner)_$(mode)))
 MODEL_CHECK_LIMIT = 10
+# The clock tree arcs against the block's register latencies, which the chip balances its clock with
+MODEL_CHECK_TREE_LIMIT = 0.2
 model_check_sdc   = $(filter %_$(subst enable,shift,$(1)).sdc,$(FUNC_SDC) $(SHIFT_SDC))
 model_check_env   = MODEL_CHECK_MODE=$(2) MODEL_CHECK_SDC=$(call model_check_sdc,$(2)) \
                     MODEL_CHECK_LIBS="$(call corner_libs,$(1))" MODEL_CHECK_WRAPPER=$(MODEL_CHECK_DIR)/wrapper_$(1)_$(2).v
@@ -155,10 +157,12 @@ check_models: $(foreach run,$(MODEL_CHECK_RUNS),$(MODEL_CHECK_DIR)/model_$(run).
   | $(HANDOFF_LOG_DIR)
 	$(call run_stage,check_models,python3 scripts/model_check.py --dir $(MODEL_CHECK_DIR) --runs $(MODEL_CHECK_RUNS) \
 	  $(foreach corner,$(HANDOFF_CORNERS),--model $(corner)=$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).lib) \
-	  --limit $(MODEL_CHECK_LIMIT) --report $(MODEL_CHECK_DIR)/model_check.rpt)
+	  --limit $(MODEL_CHECK_LIMIT) --tree-limit $(MODEL_CHECK_TREE_LIMIT) --report $(MODEL_CHECK_DIR)/model_check.rpt)
 
 # The check on a model with one arc moved by 20 ps: the SS setup of sb_in_valid from clk, rising
-# table. The target passes only when the check fails on exactly that port.
+# table. The target passes only when the check fails on exactly that port. Then the same on a
+# model whose latest clock tree arc of clk is 0.5 ps longer, within the 10 ps of the port arcs but
+# beyond the tree arcs' 0.2 ps.
 MODEL_FAULT_DIR = $(MODEL_CHECK_DIR)/fault
 
 check_models_fault: $(MODEL_CHECK_DIR)/block_SS_func.tsv $(HANDOFF_DIR)/$(DESIGN_TOP)_SS.lib scripts/model_check.py \
@@ -171,11 +175,20 @@ check_models_fault: $(MODEL_CHECK_DIR)/block_SS_func.tsv $(HANDOFF_DIR)/$(DESIGN
 	  MODEL_CHECK_WRAPPER=$(MODEL_FAULT_DIR)/wrapper_SS_func.v MODEL_CHECK_MODEL=$(MODEL_FAULT_DIR)/$(DESIGN_TOP)_SS.lib \
 	  MODEL_CHECK_OUT=$(MODEL_FAULT_DIR)/model_SS_func.tsv $(PNR_RUN) scripts/model_check.tcl)
 	status=0; python3 scripts/model_check.py --dir $(MODEL_FAULT_DIR) --runs SS_func \
-	  --model SS=$(MODEL_FAULT_DIR)/$(DESIGN_TOP)_SS.lib --limit $(MODEL_CHECK_LIMIT) \
+	  --model SS=$(MODEL_FAULT_DIR)/$(DESIGN_TOP)_SS.lib --limit $(MODEL_CHECK_LIMIT) --tree-limit $(MODEL_CHECK_TREE_LIMIT) \
 	  --report $(MODEL_FAULT_DIR)/model_check.rpt || status=$$?; \
 	test $$status -eq 1 && test "$$(grep -c '^FAIL' $(MODEL_FAULT_DIR)/model_check.rpt)" -eq 1 && \
 	  grep -q '^FAIL sb_in_valid: setup rise to clk' $(MODEL_FAULT_DIR)/model_check.rpt
-	@echo "The model check failed on the moved arc, as it must."
+	mkdir -p $(MODEL_FAULT_DIR)/tree
+	cp $(MODEL_CHECK_DIR)/block_SS_func.tsv $(MODEL_CHECK_DIR)/model_SS_func.tsv $(MODEL_FAULT_DIR)/tree/
+	python3 scripts/shift_model_arc.py $(HANDOFF_DIR)/$(DESIGN_TOP)_SS.lib $(MODEL_FAULT_DIR)/tree/$(DESIGN_TOP)_SS.lib \
+	  --pin clk --timing-type max_clock_tree_path --table cell_rise --shift 0.5
+	status=0; python3 scripts/model_check.py --dir $(MODEL_FAULT_DIR)/tree --runs SS_func \
+	  --model SS=$(MODEL_FAULT_DIR)/tree/$(DESIGN_TOP)_SS.lib --limit $(MODEL_CHECK_LIMIT) --tree-limit $(MODEL_CHECK_TREE_LIMIT) \
+	  --report $(MODEL_FAULT_DIR)/tree/model_check.rpt || status=$$?; \
+	test $$status -eq 1 && test "$$(grep -c '^FAIL' $(MODEL_FAULT_DIR)/tree/model_check.rpt)" -eq 1 && \
+	  grep -q '^FAIL clk: insertion_max rise to clk' $(MODEL_FAULT_DIR)/tree/model_check.rpt
+	@echo "The model check failed on the moved arc and on the moved clock tree arc, as it must."
 
 # Models in the plain timer
 # Each corner's model in the model check's wrapper, timed by the plain timer in each mode with the

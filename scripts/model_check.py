@@ -75,6 +75,8 @@ def main():
     parser.add_argument("--runs", nargs="+", required=True, help="CORNER_MODE names to judge")
     parser.add_argument("--model", action="append", default=[], help="CORNER=LIBERTY, for the clock tree delays")
     parser.add_argument("--limit", type=float, default=10.0, help="largest difference in ps")
+    parser.add_argument("--tree-limit", type=float, default=0.2,
+                        help="largest difference in ps of the clock tree arcs from the register latencies")
     parser.add_argument("--report", type=Path, required=True)
     arguments = parser.parse_args()
 
@@ -130,10 +132,13 @@ def main():
         if judged_mode(port) in judged_modes and port not in judged_ports:
             failures.append(f"{port}: not judged")
 
+    def limit(arc):
+        return arguments.tree_limit if arc.startswith("insertion") else arguments.limit
+
     failures.extend(
         f"{port}: {arc} {edge} to {clock} differs by {difference:+.2f} ps ({corner} {mode})"
         for port, arc, edge, clock, corner, mode, _, _, difference in judged
-        if abs(difference) > arguments.limit
+        if abs(difference) > limit(arc)
     )
 
     with (arguments.report.with_suffix(".tsv")).open("w") as file:
@@ -141,7 +146,8 @@ def main():
         for row in judged:
             file.write("\t".join(row[:6]) + "\t%.2f\t%.2f\t%.2f\n" % row[6:])
 
-    lines = [f"Liberty models against the routed block, limit {arguments.limit:g} ps", ""]
+    lines = [f"Liberty models against the routed block, limit {arguments.limit:g} ps, "
+             f"{arguments.tree_limit:g} ps for the clock tree arcs", ""]
     corners = list(dict.fromkeys(corner for corner, mode in runs))
     for corner in corners:
         rows = [row for row in judged if row[4] == corner]
@@ -171,7 +177,7 @@ def main():
     lines.append("")
     for failure in failures:
         lines.append(f"FAIL {failure}")
-    passed = sum(1 for row in judged if abs(row[8]) <= arguments.limit)
+    passed = sum(1 for row in judged if abs(row[8]) <= limit(row[1]))
     lines.append(f"model check: {passed} passed, {len(failures)} failed")
 
     text = "\n".join(lines) + "\n"

@@ -13,7 +13,7 @@ def main():
     parser.add_argument("source", type=Path)
     parser.add_argument("target", type=Path)
     parser.add_argument("--pin", required=True)
-    parser.add_argument("--related-pin", required=True)
+    parser.add_argument("--related-pin", help="left out for arcs without one, such as the clock tree arcs")
     parser.add_argument("--timing-type", required=True)
     parser.add_argument("--table", required=True, help="rise_constraint, cell_fall and the like")
     parser.add_argument("--shift", type=float, required=True, help="ps, added to every entry")
@@ -26,7 +26,8 @@ def main():
         sys.exit(f"{arguments.source} has no pin {arguments.pin}")
     arcs = [
         arc for arc in re.finditer(r"timing\(\) \{.*?\n      \}", pin.group(0), re.S)
-        if f'related_pin : "{arguments.related_pin}";' in arc.group(0)
+        if (f'related_pin : "{arguments.related_pin}";' in arc.group(0) if arguments.related_pin
+            else "related_pin" not in arc.group(0))
         and f"timing_type : {arguments.timing_type};" in arc.group(0)
     ]
     if not arcs or (len(arcs) > 1 and not arguments.all):
