@@ -165,7 +165,8 @@ check_models: $(foreach run,$(MODEL_CHECK_RUNS),$(MODEL_CHECK_DIR)/model_$(run).
 # beyond the tree arcs' 0.2 ps.
 MODEL_FAULT_DIR = $(MODEL_CHECK_DIR)/fault
 
-check_models_fault: $(MODEL_CHECK_DIR)/block_SS_func.tsv $(HANDOFF_DIR)/$(DESIGN_TOP)_SS.lib scripts/model_check.py \
+check_models_fault: $(MODEL_CHECK_DIR)/block_SS_func.tsv $(MODEL_CHECK_DIR)/model_SS_func.tsv \
+  $(HANDOFF_DIR)/$(DESIGN_TOP)_SS.lib scripts/model_check.py \
   scripts/shift_model_arc.py | $(HANDOFF_LOG_DIR)
 	mkdir -p $(MODEL_FAULT_DIR)
 	cp $(MODEL_CHECK_DIR)/block_SS_func.tsv $(MODEL_CHECK_DIR)/wrapper_SS_func.v $(MODEL_FAULT_DIR)/
