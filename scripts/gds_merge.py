@@ -69,7 +69,11 @@ def main():
         if cell.cell_index() != top.cell_index():
             cell.prune_cell()
 
-    layout.write(args.out)
+    # No dates in the library and cell headers, so that the same layout gives the same bytes
+    options = db.SaveLayoutOptions()
+    options.set_format_from_filename(args.out)
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"{args.out}: {len(used)} cells under {args.top}, black boxes {' '.join(black_boxes) or 'none'}")
 
 
