@@ -50,3 +50,5 @@ g12,2026-12-26,sign-off,20.9,0.0,16.1,,,28424,"trial H: trial F with the ECO of 
 signoff-9,2026-12-26,sign-off,20.9,0.0,16.1,,0,,"SIGNOFF PASS with --record from a clean checkout of a5faf1a; own checks pass but check_util (56.42% against 58% at freeze) and check_models (scan_en setup arcs 53-88 ps over); clock+registers 9.19 mW whole (55%), 17.41 mW streaming (70.5%); 3187 hold buffers; 84678 placed cells, 13482.9 um2 (closure_04_clock_gating.rst)"
 signoff-10,2026-12-26,sign-off,20.9,0.0,16.1,,0,,"release 1.2: SIGNOFF PASS with --release (29 passed, nothing open), make signoff from a clean checkout of 1a455ed; own checks pass but the model check (scan_en setup arcs 52.7-88.4 ps over the block); final DEF byte for byte as in signoff-9 (signoff_10_release.rst)"
 ci-5,2026-12-26,CI,,,,,,,"clean clone of 1a66e9d (release 1.2 documents), empty HOME: 6 passed in 1515 s (function beside flow 480 s with the port activity and the ECO stage, early 323 s, equivalence 42 s, layout 1034 s)"
+handoff_01,2026-12-26,hand-off,20.9,0.0,16.1,,,,"models of release 1.2 on its routed block: scan_en setup to clk judged at a clk synchronizer with zero latency in the bounded second model (+88.44 ps at SS); per-port bounded models (924dc17) bring the model check to 5400 arcs within 0.66 ps; the plain timer's stop was the model check script reading freed path ends; 451 of 451 ports timed in the plain timer (handoff_01_models.rst)"
+handoff_02,2026-12-26,hand-off,,,,,,,"row of eight instances from the models in the plain timer: 28 links, worst setup +262.1 ps at SS, worst hold +80.8 ps at FF; neighbours tolerate 80.8 ps clk and 108.0 ps cfg_clk skew; bad input (clock-to-out +400 ps) fails on the 7 forward stream links and the east end (handoff_02_row.rst)"
