@@ -8,15 +8,16 @@ instance sends its peak records north to the collector at the end of the
 row. The block is one hard macro with its own power grid up to M7, and the
 chip's M8 and M9 run over it.
 
-The figures here are those of the routed block of release 1.1, from its
-record run signoff-7 and the hand-off views as ``make handoff`` builds them,
-unless a figure names release 1.0 or 1.2. Release 1.1 keeps release 1.0's
-RTL, outline, pins and pin order, and changes the layout from the clock tree
-on. Release 1.2 keeps the outline, pins and pin order and gates the free
-registers (release notes, Release 1.2). Its differences at the pins are
-the clock insertion (304.3 ps for ``clk`` and 207.4 ps for ``cfg_clk`` at
-SS, clock check of signoff-9), the power below and the models' ``scan_en``
-setup arcs (model check below).
+The figures here are those of release 1.3, from its release run
+signoff-12 and the hand-off views that it built, unless a figure names an
+earlier release or another run. Release 1.3 keeps the routed block of
+release 1.2 (the DEF and netlist of signoff-10 byte for byte, the GDS but
+for the dates in its headers) and mends
+its hand-off: the models' ``scan_en`` arcs, the models in the plain timer,
+and the timing of the row from the models (release notes, Release 1.3).
+Release 1.1 kept release 1.0's RTL, outline, pins and pin order and
+changed the layout from the clock tree on; release 1.2 kept the outline,
+pins and pin order and gated the free registers.
 
 Abutment and the pin order
 --------------------------
@@ -48,8 +49,8 @@ Every ``sb_in_*`` and ``cfg_in_*`` pin on the west edge has its
 and on the same layer, so the chained nets of two neighbours connect where
 their pins meet and need no routing at the chip level. The pin check
 (``make check_pins``) reads the LEF abstract, the routed DEF and the pin
-order file. On release 1.1, as on 1.0, it finds all 453 pins of the abstract (451
-signal pins and the two supplies) with the shape and layer of the DEF, every
+order file. On release 1.3, as on every release before, it finds all 453
+pins of the abstract (451 signal pins and the two supplies) with the shape and layer of the DEF, every
 signal pin on its edge at the place that the file gives it, all 174 chained
 pairs matched, and the abstract's size equal to the die.
 
@@ -88,9 +89,9 @@ The block is timed with a 12 fF load on each peak output, which is only
 about 60 um of M5 (0.17 fF/um) plus one cell input, so the chip places a
 buffer or register close to each pin. The chip's own path, wire and
 repeaters to the collector and back for ``pk_ready``, must fit in the
-508 ps. The ``pk_ready`` input is the block's tightest path, with 14.9 ps of
-setup slack at SS (run record Timing and power margins of the signed-off
-block).
+508 ps. The ``pk_ready`` input is the block's tightest path, with 22.1 ps of
+setup slack at SS for its class (signoff-10 and signoff-12; 14.9 ps in
+release 1.0).
 
 Tags, hop counts and stream order
 ---------------------------------
@@ -142,25 +143,72 @@ corner, whose clock tree arcs give it.
 ===========  ======  ==========================  ======================
 clock        corner  insertion, min to max (ps)  skew at the registers
 ===========  ======  ==========================  ======================
-``clk``      SS      229.7 to 286.7              50.8 ps (clock check)
-``clk``      TT      180.7 to 228.3
-``clk``      FF      154.3 to 197.9
-``cfg_clk``  SS      162.7 to 175.5              7.0 ps (clock check)
-``cfg_clk``  TT      130.3 to 140.4
-``cfg_clk``  FF      113.4 to 122.4
+``clk``      SS      236.7 to 293.6              48.3 ps (clock check)
+``clk``      TT      187.3 to 231.4
+``clk``      FF      158.8 to 199.5
+``cfg_clk``  SS      180.8 to 200.5              14.5 ps (clock check)
+``cfg_clk``  TT      142.4 to 157.6
+``cfg_clk``  FF      122.6 to 137.1
 ===========  ======  ==========================  ======================
 
 The insertion figures are the models' minimum and maximum clock tree
-arcs, which the model check holds within 0.2 ps of the block's own register
-latencies (figures of release 1.1, signoff-7). The clock check
-(``make check_clock``) reads 294.2 ps of insertion for ``clk`` at SS to
-the latest register and 181.3 ps for ``cfg_clk``, within the
-specification's 380 ps. Its skew counts the SRAM clock pins too, which
-since release 1.1 are clocked up to 50.8 ps ahead of the latest register
-(Arosa-PPE floorplan, clocking and power, Clocking). The SRAMs have no
-port paths, so this changes nothing at the pins. Because neighbours
-exchange data in one cycle, the chip should balance ``clk`` at all eight
-instances.
+arcs at the clock slew of a ``BUFx4`` driver, which the model check holds
+within 0.2 ps of the block's own register latencies (signoff-12; at most
+0.19 ps off). The clock check (``make check_clock``, signoff-12) reads
+304.3 ps of insertion for ``clk`` at SS to the latest register and
+207.4 ps for ``cfg_clk``, within the specification's 380 ps, with 48.3
+and 14.5 ps of skew. It reads the late arrival with the constraints' 5%
+derate, and the models' tree arcs carry none, so it reads longer. Its skew counts
+the SRAM clock pins too, which since release 1.1 are clocked up to about
+50 ps ahead of the latest register (Arosa-PPE floorplan, clocking and
+power, Clocking). The SRAMs have no port paths, so this changes nothing at
+the pins. Release 1.1 read 294.2 and 181.3 ps of insertion and 50.8 and
+7.0 ps of skew (signoff-7).
+
+The port budgets count from the clock's arrival at one reference
+register of each clock, which the hand-off constraints name for each
+corner. From the hand-off netlist, SPEF and constraints, with the
+constraints' derates (signoff-12, ``make row_timing``):
+
+===========  ======  =====================================================  ==============
+clock        corner  reference register                                     arrival (ps)
+===========  ======  =====================================================  ==============
+``clk``      SS      ``u_fft_core.u_tables.window_table_word[101]``         244.7 to 292.7
+``cfg_clk``  SS      ``u_cfg_chain.west_wdata[13]``                         176.7 to 206.0
+``clk``      FF      ``u_back_end.u_spectral.u_odd_im_low.partial[0][22]``  165.9 to 193.0
+``cfg_clk``  FF      ``u_cfg_chain.east_rdata[17]``                         120.9 to 139.2
+===========  ======  =====================================================  ==============
+
+A chip that times an instance from its model puts the budgets of the
+row's ends and of the peak port at those arrivals after the instance's
+clock pin: the latest for a launch and a hold capture, the earliest for a
+setup capture (constraints/arosa_ppe_row.sdc does so).
+
+Row timing and clock balance
+----------------------------
+
+``make row_timing`` times the row of eight instances from the delivered
+models in the plain timer (SS for setup and hold, FF for hold), with both
+clocks at every instance's clock pin together, 23 ps setup and 8 ps hold
+uncertainty, and no wire between neighbours. Every link meets setup and
+hold (signoff-12, run record Row timing from the delivered models):
+
+=======================  ===================  ========  =======  =======
+link between neighbours  clock                setup SS  hold SS  hold FF
+=======================  ===================  ========  =======  =======
+stream forward           ``clk``              +310.1    +193.6   +80.8
+stream back (ready)      ``clk``              +262.1    +272.2   +120.6
+register port forward    ``cfg_clk`` +9416.6  +257.6    +108.0
+register port back       ``cfg_clk`` +9488.4  +256.2    +113.2
+=======================  ===================  ========  =======  =======
+
+**Balance requirement.** Between the clock pins of any two neighbours the
+chip must keep the ``clk`` skew within 80.8 ps and the ``cfg_clk`` skew
+within 108.0 ps, either way, on top of the 23 ps setup and 8 ps hold
+uncertainty. Hold at FF binds both: a later clock at the east neighbour
+eats the forward links' hold, an earlier one the links' back. Neighbours
+exchange data in one cycle, so the chip should balance ``clk`` at all
+eight instances to the same insertion.
 
 ``rst_n`` (for ``clk``) and ``cfg_rst_n`` (for ``cfg_clk``) are active low
 and asynchronous at the pins. Inside, each passes through a two-flop
@@ -198,7 +246,8 @@ block's drop.
 The limit of 2% static IR drop per rail is the block's share, measured from
 the landing points down to the cells. The drop in the chip's M8 and M9 and
 in its supply network adds to it and is the chip's share. The block takes
-1.02% on VDD and 1.10% on VSS with the 40 um pitch (signoff-7; 0.99% and
+0.95% on VDD and 1.09% on VSS with the 40 um pitch (releases 1.2 and 1.3,
+signoff-10 and signoff-12; 1.02% and 1.10% in release 1.1, 0.99% and
 1.10% in release 1.0). The weak
 points are the strap ends beyond the outermost landings, 27.8 um at the
 south and 36.2 um at the north end of each VSS strap. A VSS strap of the
@@ -207,13 +256,14 @@ chip within 20 um of the block's north or south edge would shorten them
 block would not meet its limit.
 
 The specification's SRAM power is 1.5 mW per ``fakeram_256x64`` and 2.5 mW
-per ``fakeram_256x128`` at full rate, 30.5 mW for the 19 macros. The block
-draws 118.2 mW on the workload run at TT, with each SRAM at about 3.6 mW
-from its Liberty model plus those figures, so the total is an estimate.
-Release 1.2 draws 110.4 mW on the same run (signoff-9), 9.2 mW of it in
-the clock network and registers, against 16.7 mW in release 1.1; over the
-streaming window after the tables load it draws 128.5 mW, 17.4 mW of it in
-the clock network and registers, against 24.7 mW.
+per ``fakeram_256x128`` at full rate, 30.5 mW for the 19 macros. Release
+1.1 drew 118.2 mW on the workload run at TT, with each SRAM at about 3.6 mW
+from its Liberty model plus those figures, so every total is an estimate.
+Releases 1.2 and 1.3 draw 110.4 mW on the same run (signoff-9 and
+signoff-12), 9.2 mW of it in the clock network and registers, against
+16.7 mW in release 1.1; over the streaming window after the tables load
+they draw 128.5 mW, 17.4 mW of it in the clock network and registers,
+against 24.7 mW.
 
 Scan
 ----
@@ -290,8 +340,13 @@ holds the arcs of both modes. ``scan_in[0:14]`` have setup and hold arcs to
 clock-to-out arcs to its chain's clock, and ``scan_en`` has setup and hold
 to ``clk`` and a setup arc to ``cfg_clk`` without that clock's latency. The
 resets and ``scan_en`` toward ``cfg_clk`` are bounded without clock
-latency in the block, so their arcs come from a second model written with
-those capture registers at zero latency.
+latency in the block, so those arcs come from a second model for each such
+port, written with only the registers that end that port's bounded paths
+at zero latency; the port's arcs toward other clocks stay those of the
+first model. In release 1.2 one second model with all those registers at
+zero latency gave the whole ``scan_en`` pin, and its setup to ``clk`` was
+judged at a ``clk`` synchronizer without its latency, 52.7 to 88.4 ps
+stricter than the block (run record Hand-off models of release 1.2).
 
 The models' setup and hold checks already carry the block's 5% OCV derate.
 Their delay arcs (clock-to-out and the clock tree) do not, so the chip
@@ -306,47 +361,48 @@ the hand-off SPEF), in the mode in which the specification constrains each
 port: the stream, register and peak ports in ``func``, the scan ports in
 ``shift``, and ``scan_en`` in ``shift`` with the enable free. It compares
 every port's setup, hold and clock-to-out, and the clocks' insertion, and
-fails on a difference above 10 ps or on any port or arc that it cannot
-find. On release 1.1 it judged 1,800 arcs at each corner.
+fails on a difference above 10 ps (0.2 ps for the clock tree arcs) or on
+any port or arc that it cannot find. On release 1.3 it judged 1,800 arcs
+at each corner and passed (signoff-12).
 
 ======  ================================  =====================================
 corner  largest difference                port and arc
 ======  ================================  =====================================
-SS      1.20 ps                           ``sb_in_data[55]`` setup, rise
-TT      0.77 ps                           ``scan_en`` bound, fall
-FF      1.15 ps                           ``sb_in_data[55]`` setup, rise
+SS      0.66 ps                           ``cfg_out_we`` clock-to-out, fall
+TT      0.58 ps                           ``scan_out[1]`` clock-to-out, fall
+FF      0.43 ps                           ``cfg_out_addr[22]`` clock-to-out, fall
 ======  ================================  =====================================
 
-On release 1.0 the largest differences were 1.16, 2.24 and 2.40 ps, all at
-``scan_in[15]``. On release 1.2 the check fails on one port: the models'
-setup arcs of ``scan_en`` to ``clk`` read 52.7 to 88.4 ps over the block's
-own timing at SS, TT and FF, while every other arc is within 0.7 ps. The
-worst ``scan_en`` endpoint in the block is now the test enable of a clock
-gate behind the spectral unit gate, checked at that gate's own clock pin.
-The models ask ``scan_en`` to arrive earlier than the block needs, so a
-chip timed against them errs on the safe side; ``scan_en`` keeps about
-5.4 ns of setup slack in shift. ``make check_models_fault`` moves the SS setup arc of
-``sb_in_valid`` by 20 ps in a copy of the model, and the check then fails
-on exactly that arc (19.88 ps).
+``scan_en``'s setup to ``clk`` is within 0.12 ps at every corner. Release
+1.2 failed the check on those arcs alone (52.7 to 88.4 ps over the block),
+release 1.1 passed it (largest differences 1.20, 0.77 and 1.15 ps), and
+release 1.0 read 1.16, 2.24 and 2.40 ps. ``make check_models_fault`` moves
+the SS setup arc of ``sb_in_valid`` by 20 ps in a copy of the model, and
+then the latest clock tree arc of ``clk`` by 0.5 ps, and the check fails
+on exactly that arc each time (19.88 and 0.68 ps).
+
+The plain timer (OpenSTA) reads each corner's model on the same wrapper
+and times every port in ``func``, ``shift`` and ``shift`` with the enable
+free (``make handoff``, step ``model_timing``): 451 of 451 ports are timed
+at SS, TT and FF, with no fault (signoff-12). Its figures differ from the
+block's by up to 26.2 ps on ``pk_ready`` at SS, because the constraints
+load every ``pk_*`` port with 12 fF, ``pk_ready`` too, and the plain timer
+counts that load on an input where the flow's timer does not. The stops of
+that timer in releases 1.1 and 1.2 were the model check script's, which
+read freed path ends; it now reads each search's ends before the next.
 
 What was not run
 ----------------
 
 * The models' minimum period and pulse width arcs are not compared with
   the block, since the check has no block figure for them.
-* The plain timer (OpenSTA) reads every delivered SDC, but it stopped with
-  a fault while timing a wrapper of the SS model from ``pk_ready`` on. A
-  cross-check there, on models written from the flow's own extraction
-  before the hand-off SPEF existed, reached 238 ports (``cfg_*``, ``clk``
-  and ``pk_data``) and agreed with the block within 4.4 ps. The other
-  ports, the scan ports among them, were not timed in OpenSTA. The same
-  timer still stops with a segmentation fault on the release 1.1 SS model
-  in the ``func`` mode.
+* The row is timed from the models in the functional mode only, with no
+  wire between neighbours and the scan ports left unchained. No flat timing
+  of eight routed netlists has run, and no chip-level clock tree, so the
+  balance requirement above is the block's figure, not a check of a chip.
 * The LEF abstract has no antenna figures, because the ASAP7 kit on this
   machine has no antenna rules and its LEFs give no pin antenna areas, and
   the sign-off's antenna check has no rules to judge. It also blocks the
   six implant layers over the die.
-* No flat timing of eight abutted instances has run, and no chip-level
-  check of the clock balance that this note asks for.
 * The SRAM views are typical only, so every SRAM path, the SRAM power and
   the IR drop that follows from it are estimates.

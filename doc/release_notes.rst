@@ -1,6 +1,99 @@
 Arosa-PPE release notes
 =======================
 
+Release 1.3
+-----------
+
+Release 1.3 is the block as the sign-off run signoff-12 passed it: commit
+869d36a, built from a clean checkout by ``make signoff`` with the release
+bars. It keeps release 1.2's RTL and routed block: the final DEF and
+netlist of signoff-12 are byte for byte those of signoff-10, and its GDS
+equals signoff-10's record for record but for the dates in its headers. It
+mends the
+hand-off, which release 1.2 left incomplete: the Liberty models now pass
+the model check at SS, TT and FF, read and time in the plain timer at
+every corner and mode, and a row of eight instances timed from them meets
+setup and hold on every link.
+
+What changed
+~~~~~~~~~~~~
+
+* The models' arcs of ports bounded without clock latency (the resets,
+  and ``scan_en`` toward ``cfg_clk``) come from a second model for each
+  such port, with only that port's bounded registers at zero latency, and
+  only the port's arcs toward the bounded clocks are taken from it
+  (924dc17). Release 1.2 took the whole ``scan_en`` pin from one second
+  model in which ``cfg_rst_n``'s and ``rst_n``'s ``clk`` synchronizers sat
+  at zero latency too, so ``scan_en``'s setup to ``clk`` was judged at one
+  of them without its latency, 52.7 to 88.4 ps stricter than the block
+  (run record Hand-off models of release 1.2).
+* The model check holds the clock tree arcs within 0.2 ps of the block's
+  register latencies, and the port arcs within 10 ps as before (e23f5f7).
+  Its bad inputs are a port arc moved by 20 ps and a clock tree arc moved by
+  0.5 ps.
+* The model check script reads each search's path ends before the next
+  search. The plain timer frees them at the next search, and reading them
+  afterwards was what stopped it on the SS model in releases 1.1 and 1.2;
+  neither the models nor the timer were at fault (ccb709a).
+* ``make handoff`` times each corner's model in the plain timer in
+  ``func``, ``shift`` and ``shift`` with the scan enable free, and fails on
+  a crash, an unread model or an untimed port (``model_timing``, with
+  ``model_timing_fault`` as its bad input).
+* ``make row_timing`` times the chip's row of eight abutted instances from
+  the delivered models in the plain timer, SS for setup and hold and FF for
+  hold, and fails on any negative slack; ``row_timing_fault`` slows one
+  stream output's clock-to-out beyond the link's slack (03f0772). ``make
+  signoff`` runs both.
+* The GDS is written without the dates in its library and cell headers, so
+  that the same layout gives the same bytes; ``scripts/gds_compare.py``
+  compares two GDS files with those dates left out (869d36a). The first
+  release run of this job (signoff-11, on e23f5f7) rebuilt signoff-10's
+  DEF and netlist byte for byte and its GDS apart from 1,254 bytes of
+  dates.
+* ``check_models_fault`` waits for the file that its clock tree case
+  reads; in signoff-11 it ran too early under ``make -j 3`` and stopped
+  (11355ef).
+
+The RTL, constraints of the block, layout scripts, outline, pins, pin order
+and LEF pins are unchanged.
+
+Results
+~~~~~~~
+
+=====================================  ==================================================
+figure                                 release 1.3 (signoff-12)
+=====================================  ==================================================
+sign-off                               SIGNOFF PASS under the release bars, nothing open
+own checks                             all pass, the model check included
+model check                            5,400 arcs, largest difference 0.66 ps; clock
+                                       tree arcs within 0.19 ps; ``scan_en`` setup
+                                       within 0.12 ps (release 1.2: +88.44 ps)
+models in the plain timer              451 of 451 ports timed at SS, TT and FF, no stop
+row of eight instances                 28 links; worst setup +262.1 ps at SS, worst hold
+                                       +80.8 ps at FF
+neighbour skew the row tolerates       80.8 ps ``clk``, 108.0 ps ``cfg_clk``, either way
+layout                                 DEF and netlist of signoff-10, byte for byte; GDS
+                                       record for record, without header dates
+=====================================  ==================================================
+
+The timing, power, area, hold buffer, clock, IR, mutant and coverage
+figures are those of release 1.2, from the same layout and the same bench.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+* No record run (``--record``): the layout is that of signoff-9 and
+  signoff-10, so ``runs/signoff.csv`` stays as signoff-9 wrote it, and
+  signoff-12 compares with it.
+* The row is timed in the functional mode only, from the models, with no
+  wire between neighbours; no flat timing of eight routed netlists and no
+  chip clock tree.
+* The models' minimum period and pulse width arcs are still not compared
+  with the block.
+* The 12 fF load that the block's constraints put on ``pk_ready`` (an input)
+  is left as it is; the specification gives that load for the peak outputs.
+* The SRAM views are typical only, as before.
+
 Release 1.2
 -----------
 
