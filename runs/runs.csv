@@ -54,3 +54,4 @@ handoff_01,2026-12-26,hand-off,20.9,0.0,16.1,,,,"models of release 1.2 on its ro
 handoff_02,2026-12-26,hand-off,,,,,,,"row of eight instances from the models in the plain timer: 28 links, worst setup +262.1 ps at SS, worst hold +80.8 ps at FF; neighbours tolerate 80.8 ps clk and 108.0 ps cfg_clk skew; bad input (clock-to-out +400 ps) fails on the 7 forward stream links and the east end (handoff_02_row.rst)"
 signoff-11,2026-12-26,sign-off,20.9,0.0,16.1,,0,,"release attempt on e23f5f7: SIGNOFF PASS with --release (29 passed, nothing open); own checks pass, model check 5400 arcs within 0.66 ps; check_models_fault stopped before its clock tree case (missing prerequisite, 11355ef); DEF and netlist equal to signoff-10, GDS equal but for header dates (signoff_12_release.rst)"
 signoff-12,2026-12-26,sign-off,20.9,0.0,16.1,,0,,"release 1.3: SIGNOFF PASS with --release (29 passed, nothing open), make signoff from a clean checkout of 869d36a in 67 min; every own check passes, the model check included; models timed in the plain timer (451 of 451 ports); row of eight: worst link hold +80.8 ps at FF, skew tolerance 80.8 ps clk; DEF and netlist equal to signoff-10, GDS equal but for header dates (signoff_12_release.rst)"
+ci-6,2026-12-26,CI,,,,,,,"clean clone of d632996 (release 1.3 documents), empty HOME: 6 passed in 1664 s (function 1167 s beside flow 504 s, early 330 s, equivalence 40 s, layout 1159 s)"
