@@ -1,6 +1,16 @@
 # Arosa-PPE block build
 
+# A level is one layout of the top module: its outline, pin order file, starting utilization,
+# build folder and sign-off configuration. arosa_ppe is the block of releases 1.0 to 1.3,
+# arosa_ppe_compact the compact derivative. make LEVEL=arosa_ppe_compact ... builds the derivative.
+LEVEL ?= arosa_ppe
+LEVELS = arosa_ppe arosa_ppe_compact
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL $(LEVEL) is none of $(LEVELS))
+endif
+
 include flow/config.mk
+include flow/levels/$(LEVEL).mk
 include tools/tools.mk
 
 SHELL := /bin/bash
@@ -9,7 +19,7 @@ SHELL := /bin/bash
 .SECONDARY:
 .DELETE_ON_ERROR:
 
-BUILD_DIR   ?= build/$(DESIGN_TOP)
+BUILD_DIR   ?= build/$(LEVEL)
 LOG_DIR      = $(BUILD_DIR)/logs
 REPORTS_DIR  = $(BUILD_DIR)/reports
 SYNTH_NETLIST = $(BUILD_DIR)/1_synth.v
@@ -20,7 +30,7 @@ COMMON_SDC   = constraints/arosa_ppe_common.sdc
 # RTL files, from the design description once it exists
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv))
 
-.PHONY: all synth floorplan pdn scan place check_floorplan check_floorplan_moved check_faults power_sources check_power_sources signoff power_groups port_reference ci clean
+.PHONY: all synth floorplan pdn scan place check_floorplan check_floorplan_moved check_faults power_sources check_power_sources region_density signoff power_groups port_reference ci clean
 
 all: place
 
@@ -57,9 +67,9 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) $(COMMON_SDC) $(SYNTH_SCRIPT) $(SYNTH
 
 # Layout stages
 # Each stage reads the checkpoint before it and writes its own.
-LAYOUT_COMMON = flow/load.tcl flow/config.mk $(FUNC_SDC) $(COMMON_SDC)
+LAYOUT_COMMON = flow/load.tcl flow/config.mk flow/levels/$(LEVEL).mk $(FUNC_SDC) $(COMMON_SDC)
 
-$(BUILD_DIR)/2_floorplan.odb: $(SYNTH_NETLIST).sum flow/floorplan.tcl flow/pins.tcl $(LAYOUT_COMMON) | $(LOG_DIR) $(REPORTS_DIR)
+$(BUILD_DIR)/2_floorplan.odb: $(SYNTH_NETLIST).sum flow/floorplan.tcl flow/pins.tcl $(PIN_ORDER) $(LAYOUT_COMMON) | $(LOG_DIR) $(REPORTS_DIR)
 	$(call run_stage,2_floorplan,STAGE_OUTPUT=$@ $(PNR_RUN) flow/floorplan.tcl)
 
 $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/2_floorplan.odb.sum flow/pdn.tcl $(LAYOUT_COMMON) | $(LOG_DIR) $(REPORTS_DIR)
@@ -68,7 +78,8 @@ $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/2_floorplan.odb.sum flow/pdn.tcl $(LAYOUT_C
 $(BUILD_DIR)/4_scan.odb: $(BUILD_DIR)/3_pdn.odb.sum flow/scan_swap.tcl $(LAYOUT_COMMON) | $(LOG_DIR) $(REPORTS_DIR)
 	$(call run_stage,4_scan,STAGE_INPUT=$(BUILD_DIR)/3_pdn.odb STAGE_OUTPUT=$@ $(PNR_RUN) flow/scan_swap.tcl)
 
-$(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/4_scan.odb.sum flow/place.tcl flow/scan_stitch.tcl flow/clock_root.tcl $(LAYOUT_COMMON) | $(LOG_DIR) $(REPORTS_DIR)
+$(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/4_scan.odb.sum flow/place.tcl flow/place_regions.tcl flow/regions.tcl flow/scan_stitch.tcl \
+  flow/clock_root.tcl $(LAYOUT_COMMON) | $(LOG_DIR) $(REPORTS_DIR)
 	$(call run_stage,5_place,STAGE_INPUT=$(BUILD_DIR)/4_scan.odb STAGE_OUTPUT=$@ $(PNR_RUN) flow/place.tcl)
 
 # Floorplan and scan targets on the placed block
@@ -81,12 +92,24 @@ check_floorplan_moved: $(BUILD_DIR)/5_place.odb tests/floorplan/moved_outline.sh
 
 # Sign-off feed points
 # The committed list must match the grid that the flow built; power_sources writes it anew.
+SIGNOFF_CONFIG        = signoff/$(LEVEL).toml
+SIGNOFF_STREAM_CONFIG = signoff/$(LEVEL)_stream.toml
+SIGNOFF_POWER         = signoff/$(LEVEL).power.toml
 power_sources: $(BUILD_DIR)/3_pdn.odb
-	python3 scripts/power_sources.py $(REPORTS_DIR)/3_pdn_landing.rpt signoff/arosa_ppe.power.toml
+	python3 scripts/power_sources.py $(REPORTS_DIR)/3_pdn_landing.rpt $(SIGNOFF_POWER)
 
 check_power_sources: $(BUILD_DIR)/3_pdn.odb
 	python3 scripts/power_sources.py $(REPORTS_DIR)/3_pdn_landing.rpt $(BUILD_DIR)/power_sources.toml
-	cmp $(BUILD_DIR)/power_sources.toml signoff/arosa_ppe.power.toml
+	cmp $(BUILD_DIR)/power_sources.toml $(SIGNOFF_POWER)
+
+# Cell density by region (north band, west and east channel) of the latest layout, or of
+# REGION_INPUT
+REGION_INPUT ?= $(firstword $(wildcard $(BUILD_DIR)/final.odb $(BUILD_DIR)/7_route.odb $(BUILD_DIR)/6_cts.odb) \
+                  $(BUILD_DIR)/5_place.odb)
+region_density: | $(LOG_DIR) $(REPORTS_DIR)
+	$(call run_stage,region_density,STAGE_INPUT=$(REGION_INPUT) \
+	  REGION_REPORT=$(REPORTS_DIR)/region_density_$(basename $(notdir $(REGION_INPUT))).rpt \
+	  $(PNR_RUN) scripts/region_density.tcl)
 
 # Full sign-off: the layout to GDS, the sign-off command, then the project's own checks, the
 # hand-off views with the model check and the models in the plain timer, the row of eight
@@ -94,15 +117,15 @@ check_power_sources: $(BUILD_DIR)/3_pdn.odb
 # SIGNOFF_FLAGS can add --record or --release to the sign-off command.
 # The power check also runs over the workload's streaming window, beside the full sign-off, and
 # both runs' power is broken down by group and unit.
-SIGNOFF_OUT        ?= build/signoff/arosa_ppe
-SIGNOFF_STREAM_OUT ?= build/signoff/arosa_ppe_stream
+SIGNOFF_OUT        ?= build/signoff/$(LEVEL)
+SIGNOFF_STREAM_OUT ?= build/signoff/$(LEVEL)_stream
 SIGNOFF_FLAGS      ?=
-POWER_DIR           = build/checks/power
+POWER_DIR           = $(CHECKS_DIR)/power
 signoff: finish check_power_sources
 	status=0; \
-	signoff run signoff/arosa_ppe_stream.toml --only power -j 4 --out $(SIGNOFF_STREAM_OUT) \
+	signoff run $(SIGNOFF_STREAM_CONFIG) --only power -j 4 --out $(SIGNOFF_STREAM_OUT) \
 	  > $(LOG_DIR)/signoff_stream.log 2>&1 & stream=$$!; \
-	signoff run signoff/arosa_ppe.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$stream || status=1; \
 	tail -n 8 $(LOG_DIR)/signoff_stream.log; \
 	$(MAKE) -k -j 3 checks check_clock check_floorplan handoff row_timing check_faults power_groups port_reference || status=1; \

@@ -40,26 +40,13 @@ SITE            = asap7sc7p5t
 TAP_CELL        = TAPCELL_ASAP7_75t_R
 
 # Floorplan
-# The outline was fixed at RTL freeze: the core held the synthesized standard cells and the 19
-# macros at 58% utilization, with a height of twice the width. The die adds a margin on every
-# side for the pins, twice as wide above and below, so that it is 154.17 x 308.34 um.
-CORE_WIDTH      = 152.01
-CORE_HEIGHT     = 304.02
-CORE_UTIL       = 0.58
-CORE_ASPECT     = 2.0
-CORE_MARGIN     = 1.08
-DIE_WIDTH       = 154.17
-DIE_HEIGHT      = 308.34
-PIN_ORDER       = flow/arosa_ppe.pin_order
+# The outline, pin order file, starting utilization and the gaps that depend on the outline are
+# the level's: flow/levels/LEVEL.mk, included by the Makefile.
 MACRO_HALO      = 2.0
 # SRAM pins lie on M4 tracks when the macro's y origin is a multiple of the M4 pitch (0.048 um).
 # 2.16 um is also eight rows, so macros stay on the row grid too.
 MACRO_Y_PITCH   = 2.16
 TAP_DISTANCE    = 25
-# Gaps beside the north band macros are kept at 14 um of rows or more, so every row piece gets a tap.
-WINDOW_WEST_GAP = 18
-PEAK_LIST_GAP   = 18
-PEAK_LIST_NORTH_GAP = 16
 BANK_PATTERN    = *bank*
 PEAK_LIST_PATTERN = *peak*
 WINDOW_PATTERN  = *win*
@@ -82,6 +69,5 @@ SCAN_CFG_CHAINS = 1
 SYNC_FIRST_PATTERN = *sync.stage1*
 
 # Placement
-PLACE_DENSITY   = 0.70
 # Weight of the nets behind clock gates in the timing-driven placement
 GATE_NET_WEIGHT = 20

@@ -1,10 +1,12 @@
 # Hand-off views of the routed block and the check of its timing models, included by the Makefile
 
 HANDOFF_DIR     ?= $(BUILD_DIR)/handoff
+# The views are named after the level, and a level other than the top module's name gets its cell
+# renamed in each view (scripts/handoff_rename.py), so that a chip library can hold both blocks.
+HANDOFF_NAME    ?= $(LEVEL)
 HANDOFF_LOG_DIR  = $(HANDOFF_DIR)/logs
 # The flow's own extraction. The parasitics of a sign-off run can be given instead.
-HANDOFF_SPEF     = $(HANDOFF_DIR)/$(DESIGN_TOP).spef
-PIN_ORDER       ?= flow/$(DESIGN_TOP).pin_order
+HANDOFF_SPEF     = $(HANDOFF_DIR)/$(HANDOFF_NAME).spef
 HANDOFF_CORNERS  = SS TT FF
 HANDOFF_MODES    = func shift
 TIMER_RUN        = sta -no_init -no_splash -exit
@@ -17,12 +19,12 @@ ROUTED_DB       = $(BUILD_DIR)/final.odb
 ROUTED_INPUTS   = $(ROUTED_DB) $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.v
 HANDOFF_INPUTS  = $(HANDOFF_DIR)/routed.md5
 
-HANDOFF_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).lib)
+HANDOFF_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(HANDOFF_NAME)_$(corner).lib)
 HANDOFF_SDC     = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-                    $(HANDOFF_DIR)/$(DESIGN_TOP)_$(mode)_$(corner).sdc))
-HANDOFF_VIEWS   = $(HANDOFF_DIR)/$(DESIGN_TOP).gds $(HANDOFF_DIR)/$(DESIGN_TOP).lef $(HANDOFF_LIBERTY) \
-                  $(HANDOFF_DIR)/$(DESIGN_TOP).v $(HANDOFF_DIR)/$(DESIGN_TOP).spef $(HANDOFF_SDC) \
-                  $(HANDOFF_DIR)/$(DESIGN_TOP).pin_order $(HANDOFF_DIR)/$(DESIGN_TOP).scan_chains
+                    $(HANDOFF_DIR)/$(HANDOFF_NAME)_$(mode)_$(corner).sdc))
+HANDOFF_VIEWS   = $(HANDOFF_DIR)/$(HANDOFF_NAME).gds $(HANDOFF_DIR)/$(HANDOFF_NAME).lef $(HANDOFF_LIBERTY) \
+                  $(HANDOFF_DIR)/$(HANDOFF_NAME).v $(HANDOFF_DIR)/$(HANDOFF_NAME).spef $(HANDOFF_SDC) \
+                  $(HANDOFF_DIR)/$(HANDOFF_NAME).pin_order $(HANDOFF_DIR)/$(HANDOFF_NAME).scan_chains
 
 handoff: $(HANDOFF_VIEWS) check_handoff_sdc check_models check_models_fault model_timing model_timing_fault
 
@@ -54,12 +56,19 @@ $(HANDOFF_DIR)/liberty/%.lib: $(LIB_DIR)/%.lib | $(HANDOFF_DIR)/liberty
 	sed '/timing_type : combinational_\(rise\|fall\);/{n;s/^\( *\)when : "(ENA) + (!ENA \* SE)";$$/\1/}' $< > $@
 	! cmp -s $< $@
 
-# Copies
-$(HANDOFF_DIR)/$(DESIGN_TOP).gds: $(HANDOFF_INPUTS)
-	cp $(BUILD_DIR)/final.gds $@
+# The cell's name in a written view, where the level has a name of its own
+rename_view = $(if $(filter $(DESIGN_TOP),$(HANDOFF_NAME)),,$(2) scripts/handoff_rename.py --from $(DESIGN_TOP) --to $(HANDOFF_NAME) $(1))
 
-$(HANDOFF_DIR)/$(DESIGN_TOP).v: $(HANDOFF_INPUTS)
-	cp $(BUILD_DIR)/final.v $@
+# Copies
+$(HANDOFF_DIR)/$(HANDOFF_NAME).gds: $(HANDOFF_INPUTS) scripts/handoff_rename.py
+	cp $(BUILD_DIR)/final.gds $@.part.gds
+	$(call rename_view,$@.part.gds,$(PYTHON_EXE))
+	mv $@.part.gds $@
+
+$(HANDOFF_DIR)/$(HANDOFF_NAME).v: $(HANDOFF_INPUTS) scripts/handoff_rename.py
+	cp $(BUILD_DIR)/final.v $@.part.v
+	$(call rename_view,$@.part.v,python3)
+	mv $@.part.v $@
 
 # Parasitics
 # One set of extraction rules serves every corner, so one file serves SS, TT and FF. OpenROAD
@@ -67,16 +76,18 @@ $(HANDOFF_DIR)/$(DESIGN_TOP).v: $(HANDOFF_INPUTS)
 # extraction leaves out, so the views and the model check see the sign-off's parasitics.
 OPENROAD_RUN = openroad -exit -no_splash -no_init -threads $(THREADS)
 
-$(HANDOFF_SPEF): $(HANDOFF_INPUTS) flow/handoff_spef.tcl | $(HANDOFF_LOG_DIR)
-	$(call run_stage,handoff_spef,STAGE_INPUT=$(BUILD_DIR)/final.def STAGE_OUTPUT=$@ $(OPENROAD_RUN) flow/handoff_spef.tcl)
+$(HANDOFF_SPEF): $(HANDOFF_INPUTS) flow/handoff_spef.tcl scripts/handoff_rename.py | $(HANDOFF_LOG_DIR)
+	$(call run_stage,handoff_spef,STAGE_INPUT=$(BUILD_DIR)/final.def STAGE_OUTPUT=$@.part.spef $(OPENROAD_RUN) flow/handoff_spef.tcl)
+	$(call rename_view,$@.part.spef,python3)
+	mv $@.part.spef $@
 
-$(HANDOFF_DIR)/$(DESIGN_TOP).pin_order: $(PIN_ORDER) | $(HANDOFF_DIR)
+$(HANDOFF_DIR)/$(HANDOFF_NAME).pin_order: $(PIN_ORDER) | $(HANDOFF_DIR)
 	cp $< $@
 
 # Scan chains
 # Traced in the routed netlist, which fails the view unless every scan flop sits on exactly one
 # chain that runs from its own scan_in to its own scan_out on one clock.
-$(HANDOFF_DIR)/$(DESIGN_TOP).scan_chains: $(HANDOFF_INPUTS) flow/handoff_scan_chains.tcl | $(HANDOFF_LOG_DIR)
+$(HANDOFF_DIR)/$(HANDOFF_NAME).scan_chains: $(HANDOFF_INPUTS) flow/handoff_scan_chains.tcl | $(HANDOFF_LOG_DIR)
 	$(call run_stage,handoff_scan_chains,STAGE_INPUT=$(BUILD_DIR)/final.v STAGE_OUTPUT=$@ \
 	  $(PNR_RUN) flow/handoff_scan_chains.tcl)
 
@@ -85,12 +96,14 @@ check_scan_chains_bad: $(HANDOFF_INPUTS) flow/handoff_scan_chains.tcl tests/scan
 	$(call run_stage,check_scan_chains_bad,tests/scan/bad_chains.sh $(BUILD_DIR)/final.v $(BUILD_DIR)/faults/scan)
 
 # Abstract
-$(HANDOFF_DIR)/$(DESIGN_TOP).lef: $(HANDOFF_INPUTS) flow/handoff_lef.tcl | $(HANDOFF_LOG_DIR)
-	$(call run_stage,handoff_lef,STAGE_INPUT=$(ROUTED_DB) STAGE_OUTPUT=$@ $(PNR_RUN) flow/handoff_lef.tcl)
+$(HANDOFF_DIR)/$(HANDOFF_NAME).lef: $(HANDOFF_INPUTS) flow/handoff_lef.tcl scripts/handoff_rename.py | $(HANDOFF_LOG_DIR)
+	$(call run_stage,handoff_lef,STAGE_INPUT=$(ROUTED_DB) STAGE_OUTPUT=$@.part.lef $(PNR_RUN) flow/handoff_lef.tcl)
+	$(call rename_view,$@.part.lef,python3)
+	mv $@.part.lef $@
 
 # Timing models, one session a corner
 # With several corners in one session the fast model would get the slow clock-to-output.
-$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(HANDOFF_INPUTS) $(HANDOFF_SPEF) flow/handoff_liberty.tcl $(FUNC_SDC) $(COMMON_SDC) \
+$(HANDOFF_DIR)/$(HANDOFF_NAME)_%.lib: $(HANDOFF_INPUTS) $(HANDOFF_SPEF) flow/handoff_liberty.tcl $(FUNC_SDC) $(COMMON_SDC) \
   $(HANDOFF_SEQ) | $(HANDOFF_LOG_DIR)
 	$(call run_stage,handoff_liberty_$*,HANDOFF_CORNER=$* HANDOFF_LIBS="$(call corner_libs,$*)" \
 	  HANDOFF_SPEF=$(HANDOFF_SPEF) STAGE_INPUT=$(ROUTED_DB) STAGE_OUTPUT=$@ $(PNR_RUN) flow/handoff_liberty.tcl)
@@ -103,23 +116,25 @@ second_part = $(word 2,$(subst _, ,$(1)))
 
 # They are written by OpenROAD from the routed DEF, which resolves the port budgets' reference
 # registers as the sign-off does.
-$(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc: $(HANDOFF_INPUTS) $(HANDOFF_SPEF) flow/handoff_sdc.tcl $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_SDC) \
-  $(HANDOFF_SEQ) | $(HANDOFF_LOG_DIR)
+$(HANDOFF_DIR)/$(HANDOFF_NAME)_%.sdc: $(HANDOFF_INPUTS) $(HANDOFF_SPEF) flow/handoff_sdc.tcl $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_SDC) \
+  $(HANDOFF_SEQ) scripts/handoff_rename.py | $(HANDOFF_LOG_DIR)
 	$(call run_stage,handoff_sdc_$*,HANDOFF_LIBS="$(call corner_libs,$(call second_part,$*))" \
 	  HANDOFF_MODE_SDC=$(filter %_$(call first_part,$*).sdc,$(FUNC_SDC) $(SHIFT_SDC)) \
-	  HANDOFF_SPEF=$(HANDOFF_SPEF) STAGE_INPUT=$(BUILD_DIR)/final.def STAGE_OUTPUT=$@ $(OPENROAD_RUN) flow/handoff_sdc.tcl)
+	  HANDOFF_SPEF=$(HANDOFF_SPEF) STAGE_INPUT=$(BUILD_DIR)/final.def STAGE_OUTPUT=$@.part.sdc $(OPENROAD_RUN) flow/handoff_sdc.tcl)
+	$(call rename_view,$@.part.sdc,python3)
+	mv $@.part.sdc $@
 
 # Each written file must read in the plain timer on the hand-off netlist, without the sign-off
 # helper. Library warnings (1212) are the kit's own and are suppressed there.
-HANDOFF_SDC_READ = $(patsubst $(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc,$(HANDOFF_DIR)/sdc_read/%.ok,$(HANDOFF_SDC))
+HANDOFF_SDC_READ = $(patsubst $(HANDOFF_DIR)/$(HANDOFF_NAME)_%.sdc,$(HANDOFF_DIR)/sdc_read/%.ok,$(HANDOFF_SDC))
 
 check_handoff_sdc: $(HANDOFF_SDC_READ)
 
-$(HANDOFF_DIR)/sdc_read/%.ok: $(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc $(HANDOFF_DIR)/$(DESIGN_TOP).v \
+$(HANDOFF_DIR)/sdc_read/%.ok: $(HANDOFF_DIR)/$(HANDOFF_NAME)_%.sdc $(HANDOFF_DIR)/$(HANDOFF_NAME).v \
   flow/handoff_sdc_read.tcl | $(HANDOFF_LOG_DIR)
 	! grep -n -E 'signoff|at_mean_arrival|mean_clock_arrival|^source' $<
 	$(call run_stage,sdc_read_$*,HANDOFF_LIBS="$(call corner_libs,$(call second_part,$*))" \
-	  HANDOFF_NETLIST=$(HANDOFF_DIR)/$(DESIGN_TOP).v HANDOFF_MODE_SDC=$< $(TIMER_RUN) flow/handoff_sdc_read.tcl)
+	  HANDOFF_NETLIST=$(HANDOFF_DIR)/$(HANDOFF_NAME).v HANDOFF_MODE_SDC=$< $(TIMER_RUN) flow/handoff_sdc_read.tcl)
 	! grep -E '^(Warning|Error)' $(HANDOFF_LOG_DIR)/sdc_read_$*.log
 	mkdir -p $(@D)
 	touch $@
@@ -150,13 +165,13 @@ $(MODEL_CHECK_DIR)/block_%.tsv: $(HANDOFF_INPUTS) $(HANDOFF_SPEF) scripts/model_
 $(MODEL_CHECK_DIR)/model_%.tsv: $(MODEL_CHECK_DIR)/block_%.tsv $(HANDOFF_LIBERTY) | $(HANDOFF_LOG_DIR)
 	$(call run_stage,model_check_model_$*,MODEL_CHECK_SIDE=model \
 	  $(call model_check_env,$(call first_part,$*),$(call second_part,$*)) \
-	  MODEL_CHECK_MODEL=$(HANDOFF_DIR)/$(DESIGN_TOP)_$(call first_part,$*).lib MODEL_CHECK_OUT=$@ \
+	  MODEL_CHECK_MODEL=$(HANDOFF_DIR)/$(HANDOFF_NAME)_$(call first_part,$*).lib MODEL_CHECK_OUT=$@ \
 	  $(PNR_RUN) scripts/model_check.tcl)
 
 check_models: $(foreach run,$(MODEL_CHECK_RUNS),$(MODEL_CHECK_DIR)/model_$(run).tsv) scripts/model_check.py \
   | $(HANDOFF_LOG_DIR)
 	$(call run_stage,check_models,python3 scripts/model_check.py --dir $(MODEL_CHECK_DIR) --runs $(MODEL_CHECK_RUNS) \
-	  $(foreach corner,$(HANDOFF_CORNERS),--model $(corner)=$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).lib) \
+	  $(foreach corner,$(HANDOFF_CORNERS),--model $(corner)=$(HANDOFF_DIR)/$(HANDOFF_NAME)_$(corner).lib) \
 	  --limit $(MODEL_CHECK_LIMIT) --tree-limit $(MODEL_CHECK_TREE_LIMIT) --report $(MODEL_CHECK_DIR)/model_check.rpt)
 
 # The check on a model with one arc moved by 20 ps: the SS setup of sb_in_valid from clk, rising
@@ -166,26 +181,26 @@ check_models: $(foreach run,$(MODEL_CHECK_RUNS),$(MODEL_CHECK_DIR)/model_$(run).
 MODEL_FAULT_DIR = $(MODEL_CHECK_DIR)/fault
 
 check_models_fault: $(MODEL_CHECK_DIR)/block_SS_func.tsv $(MODEL_CHECK_DIR)/model_SS_func.tsv \
-  $(HANDOFF_DIR)/$(DESIGN_TOP)_SS.lib scripts/model_check.py \
+  $(HANDOFF_DIR)/$(HANDOFF_NAME)_SS.lib scripts/model_check.py \
   scripts/shift_model_arc.py | $(HANDOFF_LOG_DIR)
 	mkdir -p $(MODEL_FAULT_DIR)
 	cp $(MODEL_CHECK_DIR)/block_SS_func.tsv $(MODEL_CHECK_DIR)/wrapper_SS_func.v $(MODEL_FAULT_DIR)/
-	python3 scripts/shift_model_arc.py $(HANDOFF_DIR)/$(DESIGN_TOP)_SS.lib $(MODEL_FAULT_DIR)/$(DESIGN_TOP)_SS.lib \
+	python3 scripts/shift_model_arc.py $(HANDOFF_DIR)/$(HANDOFF_NAME)_SS.lib $(MODEL_FAULT_DIR)/$(HANDOFF_NAME)_SS.lib \
 	  --pin sb_in_valid --related-pin clk --timing-type setup_rising --table rise_constraint --shift 20
 	$(call run_stage,model_check_fault,MODEL_CHECK_SIDE=model $(call model_check_env,SS,func) \
-	  MODEL_CHECK_WRAPPER=$(MODEL_FAULT_DIR)/wrapper_SS_func.v MODEL_CHECK_MODEL=$(MODEL_FAULT_DIR)/$(DESIGN_TOP)_SS.lib \
+	  MODEL_CHECK_WRAPPER=$(MODEL_FAULT_DIR)/wrapper_SS_func.v MODEL_CHECK_MODEL=$(MODEL_FAULT_DIR)/$(HANDOFF_NAME)_SS.lib \
 	  MODEL_CHECK_OUT=$(MODEL_FAULT_DIR)/model_SS_func.tsv $(PNR_RUN) scripts/model_check.tcl)
 	status=0; python3 scripts/model_check.py --dir $(MODEL_FAULT_DIR) --runs SS_func \
-	  --model SS=$(MODEL_FAULT_DIR)/$(DESIGN_TOP)_SS.lib --limit $(MODEL_CHECK_LIMIT) --tree-limit $(MODEL_CHECK_TREE_LIMIT) \
+	  --model SS=$(MODEL_FAULT_DIR)/$(HANDOFF_NAME)_SS.lib --limit $(MODEL_CHECK_LIMIT) --tree-limit $(MODEL_CHECK_TREE_LIMIT) \
 	  --report $(MODEL_FAULT_DIR)/model_check.rpt || status=$$?; \
 	test $$status -eq 1 && test "$$(grep -c '^FAIL' $(MODEL_FAULT_DIR)/model_check.rpt)" -eq 1 && \
 	  grep -q '^FAIL sb_in_valid: setup rise to clk' $(MODEL_FAULT_DIR)/model_check.rpt
 	mkdir -p $(MODEL_FAULT_DIR)/tree
 	cp $(MODEL_CHECK_DIR)/block_SS_func.tsv $(MODEL_CHECK_DIR)/model_SS_func.tsv $(MODEL_FAULT_DIR)/tree/
-	python3 scripts/shift_model_arc.py $(HANDOFF_DIR)/$(DESIGN_TOP)_SS.lib $(MODEL_FAULT_DIR)/tree/$(DESIGN_TOP)_SS.lib \
+	python3 scripts/shift_model_arc.py $(HANDOFF_DIR)/$(HANDOFF_NAME)_SS.lib $(MODEL_FAULT_DIR)/tree/$(HANDOFF_NAME)_SS.lib \
 	  --pin clk --timing-type max_clock_tree_path --table cell_rise --shift 0.5
 	status=0; python3 scripts/model_check.py --dir $(MODEL_FAULT_DIR)/tree --runs SS_func \
-	  --model SS=$(MODEL_FAULT_DIR)/tree/$(DESIGN_TOP)_SS.lib --limit $(MODEL_CHECK_LIMIT) --tree-limit $(MODEL_CHECK_TREE_LIMIT) \
+	  --model SS=$(MODEL_FAULT_DIR)/tree/$(HANDOFF_NAME)_SS.lib --limit $(MODEL_CHECK_LIMIT) --tree-limit $(MODEL_CHECK_TREE_LIMIT) \
 	  --report $(MODEL_FAULT_DIR)/tree/model_check.rpt || status=$$?; \
 	test $$status -eq 1 && test "$$(grep -c '^FAIL' $(MODEL_FAULT_DIR)/tree/model_check.rpt)" -eq 1 && \
 	  grep -q '^FAIL clk: insertion_max rise to clk' $(MODEL_FAULT_DIR)/tree/model_check.rpt
@@ -198,7 +213,7 @@ check_models_fault: $(MODEL_CHECK_DIR)/block_SS_func.tsv $(MODEL_CHECK_DIR)/mode
 MODEL_TIMING_DIR = $(HANDOFF_DIR)/model_timing
 MODEL_TIMING_RUNS = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(MODEL_CHECK_MODES),$(corner)_$(mode)))
 model_timing_judge = python3 scripts/model_timing.py --dir $(1) --block-dir $(MODEL_CHECK_DIR) --corners $(2) \
-  --modes $(MODEL_CHECK_MODES) $(foreach corner,$(2),--model $(corner)=$(3)/$(DESIGN_TOP)_$(corner).lib) --report $(1)/model_timing.rpt
+  --modes $(MODEL_CHECK_MODES) $(foreach corner,$(2),--model $(corner)=$(3)/$(HANDOFF_NAME)_$(corner).lib) --report $(1)/model_timing.rpt
 
 $(MODEL_TIMING_DIR):
 	mkdir -p $@
@@ -206,7 +221,7 @@ $(MODEL_TIMING_DIR):
 $(MODEL_TIMING_DIR)/%.tsv: $(MODEL_CHECK_DIR)/block_%.tsv $(HANDOFF_LIBERTY) scripts/model_check.tcl | $(MODEL_TIMING_DIR) $(HANDOFF_LOG_DIR)
 	$(call run_stage,model_timing_$*,MODEL_CHECK_SIDE=model \
 	  $(call model_check_env,$(call first_part,$*),$(call second_part,$*)) \
-	  MODEL_CHECK_MODEL=$(HANDOFF_DIR)/$(DESIGN_TOP)_$(call first_part,$*).lib MODEL_CHECK_OUT=$@.part \
+	  MODEL_CHECK_MODEL=$(HANDOFF_DIR)/$(HANDOFF_NAME)_$(call first_part,$*).lib MODEL_CHECK_OUT=$@.part \
 	  $(TIMER_RUN) scripts/model_check.tcl)
 	mv $@.part $@
 
@@ -217,14 +232,14 @@ model_timing: $(foreach run,$(MODEL_TIMING_RUNS),$(MODEL_TIMING_DIR)/$(run).tsv)
 # alone.
 MODEL_TIMING_FAULT_DIR = $(MODEL_TIMING_DIR)/fault
 
-$(MODEL_TIMING_FAULT_DIR)/$(DESIGN_TOP)_SS.lib: $(HANDOFF_DIR)/$(DESIGN_TOP)_SS.lib scripts/drop_model_arcs.py
+$(MODEL_TIMING_FAULT_DIR)/$(HANDOFF_NAME)_SS.lib: $(HANDOFF_DIR)/$(HANDOFF_NAME)_SS.lib scripts/drop_model_arcs.py
 	mkdir -p $(@D)
 	python3 scripts/drop_model_arcs.py $< $@ --pin sb_in_valid
 
-$(MODEL_TIMING_FAULT_DIR)/SS_%.tsv: $(MODEL_CHECK_DIR)/block_SS_%.tsv $(MODEL_TIMING_FAULT_DIR)/$(DESIGN_TOP)_SS.lib \
+$(MODEL_TIMING_FAULT_DIR)/SS_%.tsv: $(MODEL_CHECK_DIR)/block_SS_%.tsv $(MODEL_TIMING_FAULT_DIR)/$(HANDOFF_NAME)_SS.lib \
   scripts/model_check.tcl | $(HANDOFF_LOG_DIR)
 	$(call run_stage,model_timing_fault_$*,MODEL_CHECK_SIDE=model $(call model_check_env,SS,$*) \
-	  MODEL_CHECK_MODEL=$(MODEL_TIMING_FAULT_DIR)/$(DESIGN_TOP)_SS.lib MODEL_CHECK_OUT=$@.part \
+	  MODEL_CHECK_MODEL=$(MODEL_TIMING_FAULT_DIR)/$(HANDOFF_NAME)_SS.lib MODEL_CHECK_OUT=$@.part \
 	  $(TIMER_RUN) scripts/model_check.tcl)
 	mv $@.part $@
 
@@ -243,7 +258,7 @@ model_timing_fault: $(foreach mode,$(MODEL_CHECK_MODES),$(MODEL_TIMING_FAULT_DIR
 # Outside CI: make row_timing.
 ROW_DIR     = $(BUILD_DIR)/row
 ROW_CORNERS = SS FF
-ROW_NETLIST = $(ROW_DIR)/$(DESIGN_TOP)_row.v
+ROW_NETLIST = $(ROW_DIR)/$(HANDOFF_NAME)_row.v
 row_libs    = $(filter %INVBUF_RVT_$(1)_nldm_220122.lib.gz,$(call corner_libs,$(1)))
 
 .PHONY: row_timing row_timing_fault
@@ -252,13 +267,13 @@ row_timing row_timing_fault: LOG_DIR = $(HANDOFF_LOG_DIR)
 
 $(ROW_NETLIST): $(MODEL_CHECK_DIR)/block_SS_func.tsv scripts/row_timing.py
 	mkdir -p $(@D)
-	python3 scripts/row_timing.py netlist --wrapper $(MODEL_CHECK_DIR)/wrapper_SS_func.v --cell $(DESIGN_TOP) --netlist $@
+	python3 scripts/row_timing.py netlist --wrapper $(MODEL_CHECK_DIR)/wrapper_SS_func.v --cell $(HANDOFF_NAME) --netlist $@
 
-$(ROW_DIR)/reference_%.tcl: $(HANDOFF_DIR)/$(DESIGN_TOP).v $(HANDOFF_SPEF) $(HANDOFF_DIR)/$(DESIGN_TOP)_func_%.sdc \
+$(ROW_DIR)/reference_%.tcl: $(HANDOFF_DIR)/$(HANDOFF_NAME).v $(HANDOFF_SPEF) $(HANDOFF_DIR)/$(HANDOFF_NAME)_func_%.sdc \
   scripts/row_reference.tcl $(HANDOFF_SEQ) | $(HANDOFF_LOG_DIR)
 	mkdir -p $(@D)
-	$(call run_stage,row_reference_$*,ROW_BLOCK_LIBS="$(call corner_libs,$*)" ROW_BLOCK_NETLIST=$(HANDOFF_DIR)/$(DESIGN_TOP).v \
-	  ROW_BLOCK_SPEF=$(HANDOFF_SPEF) ROW_BLOCK_SDC=$(HANDOFF_DIR)/$(DESIGN_TOP)_func_$*.sdc ROW_REFERENCE=$@.part \
+	$(call run_stage,row_reference_$*,ROW_BLOCK_LIBS="$(call corner_libs,$*)" ROW_BLOCK_NETLIST=$(HANDOFF_DIR)/$(HANDOFF_NAME).v \
+	  ROW_BLOCK_SPEF=$(HANDOFF_SPEF) ROW_BLOCK_SDC=$(HANDOFF_DIR)/$(HANDOFF_NAME)_func_$*.sdc ROW_REFERENCE=$@.part \
 	  $(TIMER_RUN) scripts/row_reference.tcl)
 	mv $@.part $@
 
@@ -267,7 +282,7 @@ row_run = $(call run_stage,row_timing_$(2),ROW_LIBS="$(call row_libs,$(1))" ROW_
   ROW_REFERENCE=$(ROW_DIR)/reference_$(1).tcl ROW_SDC=constraints/$(DESIGN_TOP)_row.sdc ROW_OUT=$(4).part \
   $(TIMER_RUN) scripts/row_timing.tcl) && mv $(4).part $(4)
 
-$(ROW_DIR)/row_%.tsv: $(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib $(ROW_NETLIST) $(ROW_DIR)/reference_%.tcl \
+$(ROW_DIR)/row_%.tsv: $(HANDOFF_DIR)/$(HANDOFF_NAME)_%.lib $(ROW_NETLIST) $(ROW_DIR)/reference_%.tcl \
   constraints/$(DESIGN_TOP)_row.sdc scripts/row_timing.tcl | $(HANDOFF_LOG_DIR)
 	$(call row_run,$*,$*,$<,$@)
 
@@ -280,12 +295,12 @@ row_timing: $(foreach corner,$(ROW_CORNERS),$(ROW_DIR)/row_$(corner).tsv) script
 # the same pin at the row's east end, and on nothing else.
 ROW_FAULT_DIR = $(ROW_DIR)/fault
 
-row_timing_fault: $(HANDOFF_DIR)/$(DESIGN_TOP)_SS.lib $(ROW_NETLIST) $(ROW_DIR)/reference_SS.tcl $(ROW_DIR)/row_FF.tsv \
+row_timing_fault: $(HANDOFF_DIR)/$(HANDOFF_NAME)_SS.lib $(ROW_NETLIST) $(ROW_DIR)/reference_SS.tcl $(ROW_DIR)/row_FF.tsv \
   constraints/$(DESIGN_TOP)_row.sdc scripts/row_timing.tcl scripts/row_timing.py scripts/shift_model_arc.py | $(HANDOFF_LOG_DIR)
 	mkdir -p $(ROW_FAULT_DIR)
-	python3 scripts/shift_model_arc.py $< $(ROW_FAULT_DIR)/$(DESIGN_TOP)_SS.lib --pin 'sb_out_data[0]' --related-pin clk \
+	python3 scripts/shift_model_arc.py $< $(ROW_FAULT_DIR)/$(HANDOFF_NAME)_SS.lib --pin 'sb_out_data[0]' --related-pin clk \
 	  --timing-type rising_edge --table cell_rise --shift 400 --all
-	$(call row_run,SS,fault_SS,$(ROW_FAULT_DIR)/$(DESIGN_TOP)_SS.lib,$(ROW_FAULT_DIR)/row_SS.tsv)
+	$(call row_run,SS,fault_SS,$(ROW_FAULT_DIR)/$(HANDOFF_NAME)_SS.lib,$(ROW_FAULT_DIR)/row_SS.tsv)
 	status=0; python3 scripts/row_timing.py judge --run SS=$(ROW_FAULT_DIR)/row_SS.tsv --run FF=$(ROW_DIR)/row_FF.tsv \
 	  --report $(ROW_FAULT_DIR)/row_timing.rpt || status=$$?; \
 	test $$status -eq 1 && test "$$(grep -c '^FAIL' $(ROW_FAULT_DIR)/row_timing.rpt)" -eq 8 && \

@@ -28,8 +28,8 @@ unset_path_exceptions -from [get_ports scan_in*]
 unset_path_exceptions -to [get_ports scan_out*]
 
 set model $::env(STAGE_OUTPUT)
-set library $::env(DESIGN_TOP)_$::env(HANDOFF_CORNER)
-write_timing_model -library_name $library -cell_name $::env(DESIGN_TOP) $model
+set library $::env(HANDOFF_NAME)_$::env(HANDOFF_CORNER)
+write_timing_model -library_name $library -cell_name $::env(HANDOFF_NAME) $model
 
 # Ports bounded with -ignore_clock_latency
 # The resets, and the scan enable where it reaches cfg_clk registers, are bounded with set_max_delay
@@ -114,7 +114,7 @@ dict for {port clocks} $bounded {
   puts "$port bounded toward [join [dict keys $clocks] {, }] without clock latency: [llength $pins] registers"
   set_clock_latency 0 $pins
   set bounded_model $model.bounded
-  write_timing_model -library_name $library -cell_name $::env(DESIGN_TOP) $bounded_model
+  write_timing_model -library_name $library -cell_name $::env(HANDOFF_NAME) $bounded_model
   unset_clock_latency $pins
 
   set bounded_lines [read_lines $bounded_model]

@@ -5,6 +5,6 @@ foreach lib $::env(HANDOFF_LIBS) {
   read_liberty $lib
 }
 read_verilog $::env(HANDOFF_NETLIST)
-link_design $::env(DESIGN_TOP)
+link_design $::env(HANDOFF_NAME)
 read_sdc $::env(HANDOFF_MODE_SDC)
 report_checks -group_path_count 1 -digits 1

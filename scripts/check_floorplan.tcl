@@ -78,12 +78,13 @@ if {$cell_area eq ""} {
 if {$cell_area eq "" || $macro_area eq ""} {
   miss "no synthesized cell or macro area in the database or $::env(REPORTS_DIR)/2_floorplan.rpt"
 } else {
-  # The starting utilization fixed the outline at RTL freeze (58.06%). RTL changed since, on the
-  # frozen outline, may shrink the cells, but the outline must still hold them within the start.
+  # The level's starting utilization (CORE_UTIL): for arosa_ppe it fixed the outline at RTL freeze
+  # (58.06%), and RTL changed since, on the frozen outline, may shrink the cells, but the outline
+  # must still hold them within the start. The compact derivative has its own start.
   set utilization [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
   set target [expr {100 * $::env(CORE_UTIL)}]
   if {$utilization > $target + 1.0} {
-    miss [format "utilization %.2f%% is over the %.0f%% start +1" $utilization $target]
+    miss [format "utilization %.2f%% is over the %.2f%% start +1" $utilization $target]
   }
   puts [format "utilization %.2f%% (cells %.1f um2, macros %.1f um2, core %.3f x %.3f um)" \
     $utilization $cell_area $macro_area $core_width $core_height]

@@ -2,7 +2,7 @@
 
 include tools/checks.mk
 
-CHECKS_DIR = build/checks
+CHECKS_DIR = build/checks/$(LEVEL)
 SCAN_DIR   = $(CHECKS_DIR)/scan
 XPROP_DIR  = $(CHECKS_DIR)/xprop
 EQUIV_DIR  = $(CHECKS_DIR)/equiv
@@ -69,13 +69,14 @@ check_slvt: | $(LOG_DIR)
 	$(call run_stage,check_slvt,STAGE_INPUT=$(LAYOUT_DB) $(PNR_RUN) scripts/slvt_share.tcl)
 
 # Pins of the LEF abstract against the routed DEF and the pin order file
-check_pins: $(HANDOFF_DIR)/$(DESIGN_TOP).lef | $(LOG_DIR)
-	$(call run_stage,check_pins,python3 scripts/pin_check.py --top $(DESIGN_TOP) --lef $< \
+check_pins: $(HANDOFF_DIR)/$(HANDOFF_NAME).lef | $(LOG_DIR)
+	$(call run_stage,check_pins,python3 scripts/pin_check.py --top $(HANDOFF_NAME) --lef $< \
 	  --def $(BUILD_DIR)/final.def --pin-order $(PIN_ORDER))
 
 # The same check on bad copies (a moved pin, a swapped order, a wrong size), each of which it must fail
-check_pins_bad: $(HANDOFF_DIR)/$(DESIGN_TOP).lef | $(LOG_DIR)
-	$(call run_stage,check_pins_bad,tests/pins/bad_inputs.sh $< $(BUILD_DIR)/final.def $(PIN_ORDER) $(BUILD_DIR)/faults)
+check_pins_bad: $(HANDOFF_DIR)/$(HANDOFF_NAME).lef | $(LOG_DIR)
+	$(call run_stage,check_pins_bad,tests/pins/bad_inputs.sh $< $(BUILD_DIR)/final.def $(PIN_ORDER) $(BUILD_DIR)/faults \
+	  $(HANDOFF_NAME))
 
 check_util: | $(CHECKS_DIR) $(LOG_DIR)
 	$(call run_stage,check_util,STAGE_INPUT=$(LAYOUT_DEF) CHECKS_DIR=$(CHECKS_DIR) $(PNR_RUN) scripts/utilization.tcl)

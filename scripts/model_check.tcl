@@ -1,7 +1,7 @@
 # Port timing of the routed block, or of its timing model in a wrapper, at one corner and mode
 
 set side $::env(MODEL_CHECK_SIDE)
-set wrapper_top $::env(DESIGN_TOP)_model_wrapper
+set wrapper_top $::env(HANDOFF_NAME)_model_wrapper
 
 foreach lib $::env(MODEL_CHECK_LIBS) {
   read_liberty $lib
@@ -64,7 +64,7 @@ if {$side eq "block"} {
     set range [expr {[llength $bits] ? "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] " : ""}]
     puts $file "  [dict get $directions $name] $range$name;"
   }
-  puts $file "  [current_design] u_model ("
+  puts $file "  $::env(HANDOFF_NAME) u_model ("
   puts $file [join [lmap name $names { format "    .%s(%s)" $name $name }] ",\n"]
   puts $file "  );"
   puts $file "endmodule"

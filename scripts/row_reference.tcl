@@ -8,7 +8,7 @@ foreach lib $::env(ROW_BLOCK_LIBS) {
   read_liberty $lib
 }
 read_verilog $::env(ROW_BLOCK_NETLIST)
-link_design $::env(DESIGN_TOP)
+link_design $::env(HANDOFF_NAME)
 read_spef $::env(ROW_BLOCK_SPEF)
 read_sdc $::env(ROW_BLOCK_SDC)
 

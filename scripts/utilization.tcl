@@ -1,6 +1,8 @@
 # Utilization: synthesized cell area plus macro area over the core area
 
-set target 58.0
+# The level's starting utilization (CORE_UTIL): 58% for arosa_ppe, whose outline it fixed at RTL
+# freeze, and the compact derivative's own figure for arosa_ppe_compact
+set target [expr {100.0 * $::env(CORE_UTIL)}]
 set tolerance 1.0
 
 # Synthesized netlist, with the core of the layout
@@ -68,10 +70,10 @@ if {$cells == 0 || $core_area <= 0} {
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "cells %d, %.2f um2; macros %d, %.2f um2; core %.3f x %.3f um, %.2f um2" \
   $cells $cell_area $macros $macro_area [expr {[$core dx] / $dbu}] [expr {[$core dy] / $dbu}] $core_area]
-# The starting utilization fixed the outline at RTL freeze (58.06% on commit 4cdb41f). RTL changed
-# since, on the frozen outline, may shrink the cells, but the outline must still hold them within
-# the start.
-puts [format "utilization %.2f%% (start %.0f%%, at most +%.0f)" $utilization $target $tolerance]
+# For arosa_ppe the starting utilization fixed the outline at RTL freeze (58.06% on commit 4cdb41f).
+# RTL changed since, on the frozen outline, may shrink the cells, but the outline must still hold
+# them within the start. The compact derivative's start is the release 1.3 netlist on its outline.
+puts [format "utilization %.2f%% (start %.2f%%, at most +%.0f)" $utilization $target $tolerance]
 if {$utilization > $target + $tolerance} {
   puts "utilization: fail"
   exit 1

@@ -1,12 +1,22 @@
 #!/usr/bin/env bash
 # The floorplan check must fail on a placed block whose die has grown by one row and one site.
+# The copy is made from the level's own outline, as the DEF gives it.
 # Usage: tests/floorplan/moved_outline.sh PLACED_DEF WORK_DIR (with the make environment)
 set -uo pipefail
 def=$1
 work=$2
 mkdir -p "$work"
 
-sed 's/^DIEAREA ( 0 0 ) ( 154170 308340 ) ;/DIEAREA ( 0 0 ) ( 154224 308610 ) ;/' "$def" > "$work/moved_outline.def"
+# One site (0.054 um) wider and one row (0.27 um) taller, in the DEF's units
+units=$(awk '/^UNITS DISTANCE MICRONS/ {print $4; exit}' "$def")
+if ! read -r width height < <(awk '/^DIEAREA \( 0 0 \) \( [0-9]+ [0-9]+ \) ;$/ {print $7, $8; exit}' "$def") || [[ -z $units ]]; then
+  echo "moved_outline: no units or no DIEAREA ( 0 0 ) ( X Y ) in $def"
+  exit 1
+fi
+site=$((units * 54 / 1000))
+row=$((units * 270 / 1000))
+sed "s/^DIEAREA ( 0 0 ) ( $width $height ) ;/DIEAREA ( 0 0 ) ( $((width + site)) $((height + row)) ) ;/" "$def" \
+  > "$work/moved_outline.def"
 if cmp -s "$def" "$work/moved_outline.def"; then
   echo "moved_outline: the copy is unchanged"
   exit 1
