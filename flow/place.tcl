@@ -4,8 +4,16 @@ source flow/load.tcl
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 
+source flow/place_regions.tcl
+
 # First placement for the chain order
 global_placement -density $::env(PLACE_DENSITY)
+
+# Guides of the level, if any
+if {[llength $::env(PLACE_GUIDES)]} {
+  place_guides $block $::env(PLACE_GUIDES)
+  global_placement -incremental -density $::env(PLACE_DENSITY)
+}
 
 source flow/scan_stitch.tcl
 
@@ -14,8 +22,21 @@ source flow/scan_stitch.tcl
 # the gate and route its clock across them. The nets behind the gates get a weight, so that each
 # gate's registers gather into one cluster that the gate drives: on the gated netlist this brought
 # the tree's wire from 28,300 to 22,000 um.
+# A level may leave gates out by name (GATE_NET_UNWEIGHTED): a gate whose registers belong to
+# units in both channels would pull them into one.
+set unweighted [expr {[info exists ::env(GATE_NET_UNWEIGHTED)] ? $::env(GATE_NET_UNWEIGHTED) : {}}]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set skip 0
+  foreach pattern $unweighted {
+    if {[string match $pattern [$inst getName]]} {
+      set skip 1
+    }
+  }
+  if {$skip} {
+    puts "Gate [$inst getName]: its clock net keeps the weight 1"
+    continue
+  }
   set gated_net [[$inst findITerm GCLK] getNet]
   if {$gated_net ne "NULL"} {
     $gated_net setWeight $::env(GATE_NET_WEIGHT)
