@@ -165,7 +165,8 @@ puts [format "ECO: %d peak port leaves, class margin %.1f ps" [dict size $class_
 # input's path reads under ECO_PORT_HOLD at FF, or under ECO_PORT_HOLD_SS at SS, against the
 # sign-off's, it gets a pad at the pin nearest its endpoint whose setup has ECO_PORT_PAD_SETUP_ROOM
 # to spare. On the pk_ready select that is the fast branch's input of each pin register's mux, so
-# the slow branch, which sets the class's setup, keeps its delay.
+# the slow branch, which sets the class's setup, keeps its delay. A pad whose delay leaves that pin
+# under ECO_SETUP_MARGIN of setup is removed again, and the pin keeps its hold.
 set padded {}
 foreach {corner floor} [list fast $::env(ECO_PORT_HOLD) slow $::env(ECO_PORT_HOLD_SS)] {
   foreach path_end [find_timing_paths -from [all_inputs] -path_delay min -corner $corner -slack_max $floor \
@@ -180,12 +181,26 @@ foreach {corner floor} [list fast $::env(ECO_PORT_HOLD) slow $::env(ECO_PORT_HOL
         insert_buffer -buffer_cell $::env(ECO_PORT_PAD_CELL) -load_pins [list $pin] -buffer_name hold_pad_port \
           -net_name hold_pad_port
         dict set padded $name 1
+        # A pad whose own delay takes the pin's setup under ECO_SETUP_MARGIN is taken back.
+        set setup_after [get_property [get_pins $name] slack_max]
+        if {$setup_after < $::env(ECO_SETUP_MARGIN)} {
+          set iterm [$block findITerm $name]
+          set pad_net [$iterm getNet]
+          set pad [[driver_of $pad_net] getInst]
+          set input_net [[$pad findITerm A] getNet]
+          $iterm disconnect
+          $iterm connect $input_net
+          odb::dbInst_destroy $pad
+          odb::dbNet_destroy $pad_net
+          dict set padded $name 0
+          puts [format "ECO: pad at %s taken back, setup %.1f ps with it" $name $setup_after]
+        }
       }
       break
     }
   }
 }
-puts "ECO: [dict size $padded] port input paths padded for hold"
+puts "ECO: [llength [lsearch -all [dict values $padded] 1]] port input paths padded for hold"
 
 detailed_placement
 check_placement -verbose
