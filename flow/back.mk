@@ -14,6 +14,9 @@ CLOCK_TREE_BUFFERS   = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 CLOCK_TREE_CELLS     = *_ASAP7_75t_SL
 CLOCK_TRUNK_LAYERS   = M5-M7
 
+# Largest distance (um) of a clock root buffer from its port before the root is moved to the port
+CLOCK_ROOT_PORT_DISTANCE = 8
+
 # SRAM clock taps (ps): hold into the SRAM inputs at FF that a tap aims for, the delay that
 # the taps on a net may add to that net at SS, how far an SRAM may be clocked ahead of the latest
 # register at SS, and the floors of the SRAM input setup at SS

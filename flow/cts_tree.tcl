@@ -39,6 +39,36 @@ clock_tree_synthesis -root_buf [lindex $::env(CLOCK_TREE_BUFFERS) 0] -buf_list $
   -sink_clustering_enable -apply_ndr none
 set_dont_use $::env(CLOCK_TREE_CELLS)
 
+# Clock roots beside their ports
+# A root buffer that the builder left more than CLOCK_ROOT_PORT_DISTANCE from its port is moved to
+# the first row at the port, so that the undriven stub stays short: the port's net then loads the
+# chip's driver with little wire, and the model's clock tree arcs start where the block's do.
+set moved_roots 0
+foreach port $clock_ports {
+  set bterm [$block findBTerm $port]
+  set pin_box [$bterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set root [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![is_buffer $root]} continue
+    set box [$root getBBox]
+    set width [$box dx]
+    set height [$box dy]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+    if {$distance <= $::env(CLOCK_ROOT_PORT_DISTANCE) * $dbu} continue
+    set core [$block getCoreArea]
+    set x [expr {min(max($pin_x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max($pin_y - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+    $root setLocation $x $y
+    puts [format "Clock tree: root %s of %s moved %.1f um, to its port" [$root getName] $port [expr {$distance / double($dbu)}]]
+    incr moved_roots
+  }
+}
+if {$moved_roots} {
+  detailed_placement
+}
+
 # SRAM clock pins on the register tree
 # Each pin joins the leaf net, under the net that it was taken from, whose driver is nearest.
 foreach entry $sram_pins {
