@@ -1,5 +1,12 @@
 #!/usr/bin/env bash
 # Continuous integration steps; each runs to the end, and the summary line counts them
+#
+# Both levels are built at full size: arosa_ppe (the block of release 1.3) and arosa_ppe_compact
+# (the compact derivative). They share the RTL and testbench, so the function checks run once.
+# Each level's chain (flow, then early sign-off, equivalence, floorplan and layout checks) runs
+# beside the other's and beside the function checks. Job counts are sized to 15 cores: the
+# function checks take 5 jobs, each flow its pinned 8 threads (mostly one at a time), and each
+# level's sign-off steps 2 (early) and 5 (layout) once its flow is done.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -7,6 +14,11 @@ logs=build/ci
 rm -rf "$logs"
 mkdir -p "$logs"
 begin=$SECONDS
+
+levels=(arosa_ppe arosa_ppe_compact)
+function_jobs=5
+early_jobs=2
+layout_jobs=5
 
 # A step's log, exit status and time go to files of its own, so that steps can run side by side.
 step() {
@@ -24,48 +36,67 @@ step() {
   fi
 }
 
-signoff_step() {
-  local jobs=$1
-  local out=$2
-  shift 2
-  signoff run signoff/arosa_ppe.toml -j "$jobs" --out "$out" "$@"
+passed() {
+  [[ -f $logs/$1.status ]] && [[ $(cut -d' ' -f1 "$logs/$1.status") == passed ]]
 }
 
-# Function: lock, design description, the testbench on the RTL, mutants and coverage
-# These need no layout, so they run beside the flow on six of the cores.
-step function signoff_step 6 build/ci/signoff_function --only lock,design,bench,mutants,coverage &
+signoff_step() {
+  local level=$1
+  local jobs=$2
+  local out=$3
+  shift 3
+  signoff run "signoff/$level.toml" -j "$jobs" --out "$out" "$@"
+}
+
+# One level: the flow at full size through detailed routing, fill and the GDS; then constraints
+# and taps on the placed block, the last netlist against the RTL, the floorplan and scan targets,
+# and on the routed block constraints that match nothing or leave endpoints open, macros,
+# supplies, router violations and open nets, and slack in both modes at both corners. A step
+# after a failed flow is not run, and counts as missing.
+level_chain() {
+  local level=$1
+  step "flow_$level" make LEVEL="$level" finish
+  passed "flow_$level" || return 0
+  step "early_$level" signoff_step "$level" "$early_jobs" "build/ci/signoff_early_$level" \
+    --early "build/$level/5_place.def" &
+  local early_job=$!
+  step "equivalence_$level" make LEVEL="$level" equiv &
+  local equivalence_job=$!
+  step "floorplan_$level" make LEVEL="$level" check_floorplan
+  step "layout_$level" signoff_step "$level" "$layout_jobs" "build/ci/signoff_layout_$level" \
+    --only constrained,sdc,exceptions,macros,grid,routing,slack
+  wait "$early_job" "$equivalence_job"
+}
+
+# Function: lock, design description, the testbench on the RTL, mutants and coverage, once for
+# both levels. These need no layout, so they run beside the flows.
+step function signoff_step arosa_ppe "$function_jobs" build/ci/signoff_function --only lock,design,bench,mutants,coverage &
 function_job=$!
 
-# Flow at full size through detailed routing, fill and the GDS
-step flow make finish
+chain_jobs=()
+for level in "${levels[@]}"; do
+  level_chain "$level" &
+  chain_jobs+=($!)
+done
 
-# Constraints and taps on the placed block, and the last netlist against the RTL
-step early signoff_step 3 build/ci/signoff_early --early build/arosa_ppe/5_place.def &
-early_job=$!
-step equivalence make equiv &
-equivalence_job=$!
-
-# Floorplan and scan targets
-step floorplan make check_floorplan
-
-# Routed block: constraints that match nothing or leave endpoints open, macros, supplies,
-# router violations and open nets, slack in both modes at both corners
-step layout signoff_step 8 build/ci/signoff_layout --only constrained,sdc,exceptions,macros,grid,routing,slack
-
-wait $function_job $early_job $equivalence_job
+wait "$function_job" "${chain_jobs[@]}"
 
 # Summary
 passed=0
 failed=0
 failures=()
+names=(function)
+for level in "${levels[@]}"; do
+  names+=("flow_$level" "early_$level" "equivalence_$level" "floorplan_$level" "layout_$level")
+done
 echo
-for name in function flow early equivalence floorplan layout; do
+for name in "${names[@]}"; do
   status=missing
   seconds=
   if [[ -f $logs/$name.status ]]; then
     read -r status seconds < "$logs/$name.status"
   fi
-  printf '%-12s %-7s %6s s\n' "$name" "$status" "${seconds:-}"
+  printf '%-32s %-7s %6s s\n' "$name" "$status" "${seconds:-}"
   if [[ $status == passed ]]; then
     passed=$((passed + 1))
   else
