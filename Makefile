@@ -19,7 +19,7 @@ SHELL := /bin/bash
 .SECONDARY:
 .DELETE_ON_ERROR:
 
-BUILD_DIR   ?= build/$(LEVEL)
+BUILD_DIR    = build/$(LEVEL)
 LOG_DIR      = $(BUILD_DIR)/logs
 REPORTS_DIR  = $(BUILD_DIR)/reports
 SYNTH_NETLIST = $(BUILD_DIR)/1_synth.v
@@ -30,7 +30,7 @@ COMMON_SDC   = constraints/arosa_ppe_common.sdc
 # RTL files, from the design description once it exists
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv))
 
-.PHONY: all synth floorplan pdn scan place check_floorplan check_floorplan_moved check_faults power_sources check_power_sources region_density signoff power_groups port_reference ci clean
+.PHONY: all synth floorplan pdn scan place check_floorplan check_floorplan_moved check_faults power_sources check_power_sources region_density signoff signoff_level power_groups port_reference ci clean
 
 all: place
 
@@ -104,24 +104,34 @@ check_power_sources: $(BUILD_DIR)/3_pdn.odb
 
 # Cell density by region (north band, west and east channel) of the latest layout, or of
 # REGION_INPUT
-REGION_INPUT ?= $(firstword $(wildcard $(BUILD_DIR)/final.odb $(BUILD_DIR)/7_route.odb $(BUILD_DIR)/6_cts.odb) \
+REGION_INPUT  = $(firstword $(wildcard $(BUILD_DIR)/final.odb $(BUILD_DIR)/7_route.odb $(BUILD_DIR)/6_cts.odb) \
                   $(BUILD_DIR)/5_place.odb)
 region_density: | $(LOG_DIR) $(REPORTS_DIR)
 	$(call run_stage,region_density,STAGE_INPUT=$(REGION_INPUT) \
 	  REGION_REPORT=$(REPORTS_DIR)/region_density_$(basename $(notdir $(REGION_INPUT))).rpt \
 	  $(PNR_RUN) scripts/region_density.tcl)
 
-# Full sign-off: the layout to GDS, the sign-off command, then the project's own checks, the
-# hand-off views with the model check and the models in the plain timer, the row of eight
-# instances timed from the models, and the checks of those checks on bad inputs
+# Full sign-off of a level: the layout to GDS, the sign-off command, then the project's own checks,
+# the hand-off views with the model check and the models in the plain timer, the row of eight
+# instances timed from the models, and the checks of those checks on bad inputs.
+# make signoff signs off every level, one after the other; make signoff LEVEL=NAME one level.
 # SIGNOFF_FLAGS can add --record or --release to the sign-off command.
 # The power check also runs over the workload's streaming window, beside the full sign-off, and
 # both runs' power is broken down by group and unit.
-SIGNOFF_OUT        ?= build/signoff/$(LEVEL)
-SIGNOFF_STREAM_OUT ?= build/signoff/$(LEVEL)_stream
+SIGNOFF_OUT         = build/signoff/$(LEVEL)
+SIGNOFF_STREAM_OUT  = build/signoff/$(LEVEL)_stream
 SIGNOFF_FLAGS      ?=
 POWER_DIR           = $(CHECKS_DIR)/power
-signoff: finish check_power_sources
+SIGNOFF_LEVELS = $(if $(filter command line,$(origin LEVEL)),$(LEVEL),$(LEVELS))
+signoff:
+	status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  echo "=== sign-off of level $$level"; \
+	  $(MAKE) LEVEL=$$level signoff_level || status=1; \
+	done; \
+	exit $$status
+
+signoff_level: finish check_power_sources
 	status=0; \
 	signoff run $(SIGNOFF_STREAM_CONFIG) --only power -j 4 --out $(SIGNOFF_STREAM_OUT) \
 	  > $(LOG_DIR)/signoff_stream.log 2>&1 & stream=$$!; \

@@ -1,9 +1,9 @@
 # Hand-off views of the routed block and the check of its timing models, included by the Makefile
 
-HANDOFF_DIR     ?= $(BUILD_DIR)/handoff
+HANDOFF_DIR      = $(BUILD_DIR)/handoff
 # The views are named after the level, and a level other than the top module's name gets its cell
 # renamed in each view (scripts/handoff_rename.py), so that a chip library can hold both blocks.
-HANDOFF_NAME    ?= $(LEVEL)
+HANDOFF_NAME     = $(LEVEL)
 HANDOFF_LOG_DIR  = $(HANDOFF_DIR)/logs
 # The flow's own extraction. The parasitics of a sign-off run can be given instead.
 HANDOFF_SPEF     = $(HANDOFF_DIR)/$(HANDOFF_NAME).spef

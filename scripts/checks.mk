@@ -96,8 +96,8 @@ endif
 # Not part of the checks: a reading of the routed block for run records. It takes the libraries,
 # parasitics and workload activity of a finished sign-off run of the same layout, and the timer
 # that the sign-off command runs, so that its worst slacks are the run's own.
-TIMING_CLASSES_DIR ?= $(CHECKS_DIR)/timing_classes
-TIMING_SIGNOFF_RUN ?= $(SIGNOFF_OUT)
+TIMING_CLASSES_DIR  = $(CHECKS_DIR)/timing_classes
+TIMING_SIGNOFF_RUN  = $(SIGNOFF_OUT)
 TIMING_CORNERS      = SS FF TT
 TIMING_THREADS     ?= 4
 STA_RUN             = openroad -exit -no_splash -no_init -threads $(TIMING_THREADS)

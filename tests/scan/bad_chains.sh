@@ -54,12 +54,25 @@ pin_net() {
     inside && /\);[ \t]*$/ { exit }' "$netlist"
 }
 
-# Instance whose pin connects to a net
+# Instance whose pin connects to a net. A port whose net the netlist names otherwise stands in an
+# assign statement ("assign scan_out[5] = net7822;"), and the instance is sought on that net.
 instance_on() {
-  net=$1 awk '
+  local found alias
+  found=$(net=$1 awk '
     BEGIN { net = ENVIRON["net"] }
     /^ [A-Za-z]/ && NF >= 3 { current = $2 }
-    index($0, "(" net ")") { print current; exit }' "$netlist"
+    index($0, "(" net ")") { print current; exit }' "$netlist")
+  if [[ -z $found ]]; then
+    alias=$(net=$1 awk 'BEGIN { net = ENVIRON["net"] }
+      $1 == "assign" && $2 == net && $3 == "=" { sub(/;$/, "", $4); print $4; exit }' "$netlist")
+    if [[ -n $alias ]]; then
+      found=$(net=$alias awk '
+        BEGIN { net = ENVIRON["net"] }
+        /^ [A-Za-z]/ && NF >= 3 { current = $2 }
+        index($0, "(" net ")") { print current; exit }' "$netlist")
+    fi
+  fi
+  printf '%s\n' "$found"
 }
 
 # Copy with one pin of one instance reconnected. An empty net leaves the pin open, and a fifth
