@@ -122,7 +122,8 @@ SIGNOFF_OUT         = build/signoff/$(LEVEL)
 SIGNOFF_STREAM_OUT  = build/signoff/$(LEVEL)_stream
 SIGNOFF_FLAGS      ?=
 POWER_DIR           = $(CHECKS_DIR)/power
-SIGNOFF_LEVELS = $(if $(filter command line,$(origin LEVEL)),$(LEVEL),$(LEVELS))
+# The derivative goes first, since the released level's layout has signed off before.
+SIGNOFF_LEVELS = $(if $(filter command line,$(origin LEVEL)),$(LEVEL),arosa_ppe_compact arosa_ppe)
 signoff:
 	status=0; \
 	for level in $(SIGNOFF_LEVELS); do \

@@ -137,4 +137,4 @@ check_clock: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef scripts/clock_report
 
 # Small picture for the README, from the same script
 readme_image: $(BUILD_DIR)/final.def scripts/layout_image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=240 STAGE_INPUT=$< STAGE_OUTPUT=doc/layout.png $(IMAGE_TOOL) scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=240 STAGE_INPUT=$< STAGE_OUTPUT=$(README_IMAGE) $(IMAGE_TOOL) scripts/layout_image.tcl

@@ -25,3 +25,6 @@ PLACE_DENSITY   = 0.70
 GATE_NET_UNWEIGHTED =
 # Placement guides (instance pattern and floorplan region): none here.
 PLACE_GUIDES =
+
+# Picture for the README (make readme_image)
+README_IMAGE = doc/layout.png

@@ -34,3 +34,6 @@ GATE_NET_UNWEIGHTED = *u_lane_gate*
 # FFT core, its lane and its half of the crossbar, stays in the channel beside its banks, as the
 # plan places them.
 PLACE_GUIDES = u_fft_core.g_half??0??.* west_channel u_fft_core.g_half??1??.* east_channel
+
+# Picture for the README (make readme_image)
+README_IMAGE = doc/layout_compact.png
