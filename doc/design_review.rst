@@ -237,6 +237,97 @@ insertion.
        (``signoff/arosa_ppe_stream.toml``), and ``make power_groups``
        splits both by group and unit.
 
+Review of the release 1.4 plan
+------------------------------
+
+The plan for the compact derivative (architecture plan, Release 1.4: the
+compact derivative) was reviewed in the same way before any change. It
+found the five cases below. The runs named in the last column are those of
+the release 1.4 job; their figures stand in the run records
+``runs/compact_01_outline.rst`` and ``runs/compact_02_closure.rst`` and in
+the release run's record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - DR-13
+     - The release 1.3 netlist on a core of 139.86 x 279.72 um is at
+       66.65% utilization. The utilization script and the floorplan check
+       hold every build to the 58% start +1 (``CORE_UTIL`` 0.58), so both
+       fail by 7.65 points, and CI runs the floorplan check on every
+       landing.
+     - high
+     - The 58% start stays the released level's. Each level states its
+       start in ``flow/levels/LEVEL.mk`` (``CORE_UTIL``): 0.58 for
+       ``arosa_ppe``, 0.6665 for ``arosa_ppe_compact``, the release 1.3
+       netlist on the derivative's outline. ``scripts/utilization.tcl`` and
+       ``scripts/check_floorplan.tcl`` read it.
+     - ``make check_util`` and ``make check_floorplan`` for each level;
+       ``make check_floorplan_moved`` (a die grown by one site and one row,
+       and a netlist grown by 4,000 decaps, both made from the level's own
+       DEF and netlist) fails for each level.
+   * - DR-14
+     - The fault tests edit literals of the released outline
+       (``DIEAREA ( 0 0 ) ( 154170 308340 )``, ``SIZE 154.17 BY 308.34``),
+       so on the derivative their bad copies equal the good ones; the
+       build folder follows the top module, so two levels write one
+       folder; CI names ``signoff/arosa_ppe.toml`` and
+       ``build/arosa_ppe/5_place.def``; north pins derived anew would move
+       the released DEF.
+     - medium
+     - ``LEVEL`` names the level apart from ``DESIGN_TOP``: build and check
+       folders, sign-off configuration, feed points, outline, pin order
+       file and start follow it. The bad copies read the outline and pin
+       shapes from the level's own DEF and abstract. Each level keeps its
+       own pin order file; ``flow/arosa_ppe.pin_order`` is unchanged. The
+       hand-off views take the level's name, and the derivative's cell is
+       renamed in each view.
+     - ``arosa_ppe`` rebuilt after each change of the flow: final DEF and
+       netlist byte for byte those of ``signoff-12``, GDS equal but for
+       header dates (``scripts/gds_compare.py``), and the release run;
+       ``make check_faults`` for both levels.
+   * - DR-15
+     - In the routed release the north band holds 6,990 um2 of cells on
+       15,254 um2 of rows (46%). On the example outline its rows shrink to
+       about 10,270 um2 (68%) against ``PLACE_DENSITY`` 0.70, while the
+       channels reach about 62% and 57%; a single density figure hides
+       it.
+     - medium
+     - Densities are read per region at the first placement and after
+       repair (``make region_density``, regions found from the macros by
+       ``flow/regions.tcl``). The placer already moves the spectral stage's
+       bank-facing registers into the channel tops: at the first placement
+       the band read 59.7% and both channels 60%, so no unit had to be
+       moved by hand.
+     - Region densities at placement and after repair in
+       ``runs/compact_01_outline.rst``, with the layout picture.
+   * - DR-16
+     - CI took 1,664 s in ``ci-6`` with the flow (504 s) and the layout
+       checks (1,159 s, 8 jobs) as its longest chain; a second level asks
+       for 28 job slots on 15 cores.
+     - medium
+     - The function checks run once for both levels; each level's chain
+       (flow, early sign-off, equivalence, floorplan, layout) runs beside
+       the other's, with 5 jobs for the function checks and 2 and 5 for
+       each level's early and layout sign-off.
+     - The two-level CI run on a clean clone, with each step's time in the
+       runs table (``ci-7``).
+   * - DR-17
+     - The clock trunk rises the west channel beside the unchanged 172.8 um
+       bank columns; only its eastward run shortens, from about 114 to
+       105 um, so insertion falls by a few ps at most.
+     - low
+     - Insertion and skew are planned as in release 1.3, with no margin
+       taken from the clock. The trunk, SRAM taps and gates as cluster
+       drivers are unchanged.
+     - ``make check_clock`` on the derivative at SS.
+
 Found after the reviews
 -----------------------
 

@@ -55,3 +55,13 @@ handoff_02,2026-12-26,hand-off,,,,,,,"row of eight instances from the models in 
 signoff-11,2026-12-26,sign-off,20.9,0.0,16.1,,0,,"release attempt on e23f5f7: SIGNOFF PASS with --release (29 passed, nothing open); own checks pass, model check 5400 arcs within 0.66 ps; check_models_fault stopped before its clock tree case (missing prerequisite, 11355ef); DEF and netlist equal to signoff-10, GDS equal but for header dates (signoff_12_release.rst)"
 signoff-12,2026-12-26,sign-off,20.9,0.0,16.1,,0,,"release 1.3: SIGNOFF PASS with --release (29 passed, nothing open), make signoff from a clean checkout of 869d36a in 67 min; every own check passes, the model check included; models timed in the plain timer (451 of 451 ports); row of eight: worst link hold +80.8 ps at FF, skew tolerance 80.8 ps clk; DEF and netlist equal to signoff-10, GDS equal but for header dates (signoff_12_release.rst)"
 ci-6,2026-12-26,CI,,,,,,,"clean clone of d632996 (release 1.3 documents), empty HOME: 6 passed in 1664 s (function 1167 s beside flow 504 s, early 330 s, equivalence 40 s, layout 1159 s)"
+compact_t0,2026-12-27,placement,-133.5,-844.9,,19,,,"compact derivative (142.02 x 284.04 um die), the block's settings: band/west/east density 59.7/60.5/60.1%; global route of the placement 28.4% of M2-M7, tightest gcell 104%; worst paths across the middle in the east lane (compact_01_outline.rst)"
+compact_t1,2026-12-27,placement,-138.0,-861.3,,,,,"as t0 with the lane gate's clock net at weight 1: the east lane stays split (compact_01_outline.rst)"
+compact_t2,2026-12-27,placement,,,,,,,"each FFT half fenced in its channel: the placer stopped (GPL-0301, regions closed to all other cells) (compact_01_outline.rst)"
+compact_t3,2026-12-27,placement,-5.0,-9.7,,36,,,"placement guides move each half's registers into its channel, lane gate at weight 1: density 60.2/59.9/60.3%; global route 28.4%, tightest 102%; chosen (compact_01_outline.rst)"
+compact_t4,2026-12-27,placement,-170.9,-12462.7,,277,,,"as t3 with the moved registers held FIRM: global route 30.6%, M6 congested; rejected (compact_01_outline.rst)"
+compact_t6,2026-12-27,placement,-67.0,-819.1,,32,,,"as t3 with the lane gate's weight kept: worst path the spectral mode register's fanout (compact_01_outline.rst)"
+compact_r1,2026-12-27,detailed route,0.6,,15.1,77,0,,"first routed run of the derivative (94a84a7), sign-off --only timing: setup +0.6 ps at SS on a pk_ready hold pad, hold +43.4 SS; clk skew 59.2 ps; model check clock tree arcs +0.30 ps (compact_02_closure.rst)"
+compact_r2,2026-12-27,detailed route,21.2,,15.1,,0,,"pad whose delay leaves its pin under the ECO margin taken back (26e8235), sign-off --only slack (compact_02_closure.rst)"
+compact_r3,2026-12-27,detailed route,20.3,,15.0,71,0,,"clk root buffer moved to its port (8247ae0), sign-off --only slack: hold +44.4 SS; clk insertion 311.6 ps, skew 56.6 ps; model check 5400 arcs pass, tree arcs within 0.17 ps; all own checks and faults pass (compact_02_closure.rst)"
+ci-7,2026-12-27,CI,,,,,,,"clean clone of 7f77797, empty HOME, both levels: 11 passed in 2142 s (function 1523 s; flow 702/678 s, early 534/537 s, equivalence 47/45 s, floorplan 1/1 s, layout 1399/1463 s for arosa_ppe/arosa_ppe_compact); 342 s over 30 min; a power run of the derivative (2 jobs) ran beside it from 16 to 36 min"
