@@ -406,3 +406,87 @@ What was not run
   six implant layers over the die.
 * The SRAM views are typical only, so every SRAM path, the SRAM power and
   the IR drop that follows from it are estimates.
+
+The compact derivative (release 1.4)
+------------------------------------
+
+Release 1.4 adds a second level of the same block, ``arosa_ppe_compact``:
+the same RTL (``LANES`` = 2), testbench, constraints, clocks, modes, port
+budgets, pin order and scan structure on a smaller die. A chip uses either
+block in its row, eight of the same kind; the two never abut. The
+derivative's views carry its own name (``arosa_ppe_compact.gds``,
+``.lef``, ``_SS.lib``, ``_TT.lib``, ``_FF.lib``, ``.v``, ``.spef``,
+``_func_SS.sdc`` and the rest, ``.pin_order``, ``.scan_chains``): its GDS
+top cell, LEF macro, Liberty cell and library, netlist module, SPEF design
+and the constraints' current design are all ``arosa_ppe_compact``, so a
+chip library holds both blocks without a clash. The standard cells and the
+two SRAM masters are the same in both. The figures of this section are
+those of the release run signoff-13 of release 1.4 and the views that it
+built (run record ``runs/signoff_13_release.rst``).
+
+**Outline and row.** The die is 142.02 x 284.04 um (40,339.4 um2, 84.9% of
+the block's), the core 139.86 x 279.72 um at (1.08, 2.16) um, so a row of
+eight is 1,136.16 um long instead of 1,233.36 um. The bank columns are
+unchanged in height (172.8 um), so the north band, which holds the stream
+and register pin rows, starts at the same height; the channels and the band
+are narrower (run record Outline of the compact derivative).
+
+**Pins.** ``flow/arosa_ppe_compact.pin_order`` keeps the block's rows,
+layers and order, at positions derived from the new edges:
+
+=========  =====  ==========  =====  ============================================
+edge       layer  first (um)  pitch  ports, from south to north or west to east
+=========  =====  ==========  =====  ============================================
+west       M4     180.972     0.48   as the block's west row
+east       M4     180.972     0.48   as the block's east row
+north      M5     90.108      0.48   ``pk_valid``, ``pk_ready``, ``pk_data[0:63]``
+south      M5     27.852      0.48   ``scan_in[0]``, ``scan_out[0]`` to
+                                     ``scan_in[7]``, ``scan_out[7]``
+south      M5     36.012      0.48   ``clk``, ``rst_n``, ``scan_en``
+south      M5     105.948     0.48   ``cfg_clk``, ``cfg_rst_n``, ``scan_in[8]``,
+                                     ``scan_out[8]`` to ``scan_in[15]``,
+                                     ``scan_out[15]``
+=========  =====  ==========  =====  ============================================
+
+The chained pins stand where the block's do, 180.972 um up the west and
+east edges, so the chip's rows of either block have their stream and
+register nets at the same height; all 174 chained pairs are at equal
+offset and layer (``make check_pins LEVEL=arosa_ppe_compact``).
+
+**Grid and landing points.** The block's grid: 0.544 um M7 straps, one of
+each net every 10.8 um, 13 of each net on the narrower core, running the
+full core height. With the chip's M8 straps at 40 um per rail (VDD at 10 um
+plus multiples of 40 um, VSS 20 um further north) there are 91 landing
+points on each rail: VDD at 10 to 250 um, VSS at 30 to 270 um
+(``signoff/arosa_ppe_compact.power.toml``). The strap ends beyond the
+outermost landings are 31.9 um at the north end of each VDD strap and
+27.8 um at the south end of each VSS strap. Static IR drop at the
+workload's power, fed at those points, is 0.98% on VDD and 1.05% on VSS
+(signoff-13), against the block's 0.95% and 1.09%.
+
+**Clock.** The tree keeps the block's plan. Insertion at SS is 311.6 ps
+(``clk``) and 204.1 ps (``cfg_clk``), skew 56.6 ps and 11.8 ps (``make
+check_clock``); the models' clock tree arcs are within 0.17 ps of the
+block's register latencies. The ``clk`` root buffer stands at the pin
+(release notes, Release 1.4).
+
+**Row timing and balance.** The row of eight derivatives, timed from its
+models as for the block, meets setup and hold on every link:
+
+=======================  ===========  ========  =======  =======
+link between neighbours  clock        setup SS  hold SS  hold FF
+=======================  ===========  ========  =======  =======
+stream forward           ``clk``      +274.2    +205.1   +80.3
+stream back (ready)      ``clk``      +209.4    +308.5   +146.2
+register port forward    ``cfg_clk``  +9459.0   +247.7   +106.3
+register port back       ``cfg_clk``  +9452.5   +259.0   +113.2
+=======================  ===========  ========  =======  =======
+
+Neighbours tolerate 80.3 ps of ``clk`` skew and 106.3 ps of ``cfg_clk``
+skew either way: the derivative's balance requirement, set by the forward
+links' hold at FF as in the block.
+
+**Not run for the derivative.** As for the block: no flat timing of eight
+routed netlists, no chip clock tree, the models' minimum period and pulse
+width arcs not compared, typical-only SRAM views. Beyond that, no run has
+placed the two blocks in one chip.

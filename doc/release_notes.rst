@@ -1,6 +1,112 @@
 Arosa-PPE release notes
 =======================
 
+Release 1.4
+-----------
+
+Release 1.4 is commit 1fbc2cc (the code of 69d7745 and the derivative's
+recorded figures). It adds the compact derivative
+``arosa_ppe_compact``, the same block on a die of 142.02 x 284.04 um
+(84.9% of the block's), so that the chip's row of eight is 1,136.2 um long
+instead of 1,233.4 um, and keeps the block ``arosa_ppe`` of releases 1.2
+and 1.3 byte for byte. Both are built from one checkout; ``make signoff``
+takes both levels in turn.
+
+What changed
+~~~~~~~~~~~~
+
+* Levels. ``LEVEL`` names a layout of the top module apart from the
+  module's own name: the outline, starting utilization, pin order file and
+  placement settings come from ``flow/levels/LEVEL.mk``, the build and check
+  folders, sign-off configuration and feed points from the name. The
+  hand-off views take the level's name, and the derivative's cell is
+  renamed in each of them (GDS top cell, LEF macro, Liberty cell and
+  library, netlist module, SPEF design, constraints' current design). The
+  settings both levels' sign-off configurations share moved to
+  ``signoff/arosa_ppe_common.toml``. The utilization and floorplan checks
+  read the level's start (DR-13), and the fault copies of the floorplan and
+  pin checks are made from the level's own DEF and abstract (DR-14).
+* The derivative's outline, pins, grid and sign-off configuration, with the
+  choice recorded in ``runs/compact_01_outline.rst``: the largest 2:1
+  outline on the row grid within the goal, the block's pin rows at
+  positions derived from the new edges, the block's grid with the landing
+  points recomputed (91 a rail).
+* Placement guides (``PLACE_GUIDES``, the derivative only): after the first
+  placement each FFT half's registers that stand outside the channel beside
+  their banks move to their mirror image in it, and the placement runs
+  again from there. Placement slack went from -138.0 to -5.0 ps; without
+  them the east lane's multiplier and adder stood in different channels.
+  The lane gate's clock net keeps weight 1 in the derivative
+  (``GATE_NET_UNWEIGHTED``).
+* ECO: a port hold pad whose own delay leaves its pin under the ECO's setup
+  margin is taken back (26e8235). On the derivative a pad on
+  ``pk_ready``'s path had left 0.6 ps of setup.
+* Clock tree: a root buffer more than 8 um from its clock port moves to the
+  port (8247ae0). The derivative's ``clk`` root stood 14.7 um in, and the
+  models' clock tree arcs read 0.30 ps over the block's latencies.
+* The scan chain fault test follows an output port's assign statement
+  (7f77797).
+* CI builds both levels side by side and runs the function checks once;
+  ``make signoff`` takes the derivative first, then the block; ``make
+  region_density`` reads cell density by region.
+
+Results
+~~~~~~~
+
+=====================================  =============================  ==============================
+figure                                 arosa_ppe_compact              arosa_ppe
+=====================================  =============================  ==============================
+sign-off under the release bars        SIGNOFF PASS, nothing open     signoff-16 running
+                                       (signoff-15)
+own checks and ``check_faults``        all pass (signoff-13)          all pass (signoff-13 clone)
+die                                    142.02 x 284.04 um, 40,339.4   154.17 x 308.34 um, 47,536.8
+                                       um2                            um2
+setup at SS, func                      +20.3 ps                       +20.9 ps
+hold at SS / FF                        +44.4 / +15.0 ps               +46.4 / +16.1 ps
+hold buffers                           3,486                          3,187
+placed cells, cell area                85,760, 13,516.2 um2           84,678, 13,482.9 um2
+clock insertion / skew (clk, SS)       311.6 / 56.6 ps                304.3 / 48.3 ps
+IR drop VDD / VSS                      0.98% / 1.05%                  0.95% / 1.09%
+power, whole run / streaming window    110.42 / 127.87 mW             110.45 / 128.53 mW
+model check, largest arc SS / TT / FF  0.76 / 0.70 / 1.44 ps          0.66 / 0.58 / 0.43 ps
+row: worst link hold at FF             +80.3 ps (stream forward)      +80.8 ps (stream forward)
+neighbour skew the row tolerates       80.3 ps clk, 106.3 ps cfg_clk  80.8 ps clk, 108.0 ps cfg_clk
+=====================================  =============================  ==============================
+
+The block's figures are those of signoff-12; its layout is unchanged.
+
+CI (``ci-7``, a clean clone of 7f77797 with an empty HOME) passed its 11
+steps in 2,142 s, 342 s over the 30-minute aim. The longest chain is the
+derivative's flow (678 s) and then its layout checks (1,463 s): with two
+levels each level's layout checks get 5 jobs beside the other's and beside
+the function checks (1,523 s), where ``ci-6`` gave the one level's 8 jobs
+and took 1,159 s. A power run of the derivative with 2 jobs ran beside the
+last 20 minutes of it.
+
+What was not run, and what stays open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``arosa_ppe`` had no whole sign-off on the release commit. signoff-13
+  rebuilt it from a clean checkout to the DEF, netlist and GDS of
+  signoff-12 and ran its own checks there, all passing; its sign-off was
+  stopped by hand to give the derivative's record and release runs their
+  turn in the session.
+* The derivative's tightest routing spot, where the crossbar halves and the
+  spectral stage cross the middle on M6, reads 104% of what detailed
+  routing can fill (the block: 102%). Detailed routing ends with no
+  violation, but the hot spot was not relieved below the block's level.
+* Three of the derivative's figures are within a few units of their
+  limits: hold buffers 3,486 (3,500), whole-run power 110.42 mW (110.45)
+  and clk skew 56.6 ps (60).
+* In the plain timer the derivative's ``scan_in[0]`` shift setup reads up
+  to 34.6 ps from the block's own timer at SS (not judged; the model check,
+  on the layout tool's timer, reads it within 0.76 ps). The block's largest
+  such figure is ``pk_ready``'s 26.2 ps, from the input load.
+* As for the block: the row is timed from the models in func only, with no
+  wire, no flat timing of eight netlists, no chip clock tree; the models'
+  minimum period and pulse width arcs are not compared; SRAM views typical
+  only; mutants 25 and 29 survive.
+
 Release 1.3
 -----------
 

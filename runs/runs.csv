@@ -65,3 +65,6 @@ compact_r1,2026-12-27,detailed route,0.6,,15.1,77,0,,"first routed run of the de
 compact_r2,2026-12-27,detailed route,21.2,,15.1,,0,,"pad whose delay leaves its pin under the ECO margin taken back (26e8235), sign-off --only slack (compact_02_closure.rst)"
 compact_r3,2026-12-27,detailed route,20.3,,15.0,71,0,,"clk root buffer moved to its port (8247ae0), sign-off --only slack: hold +44.4 SS; clk insertion 311.6 ps, skew 56.6 ps; model check 5400 arcs pass, tree arcs within 0.17 ps; all own checks and faults pass (compact_02_closure.rst)"
 ci-7,2026-12-27,CI,,,,,,,"clean clone of 7f77797, empty HOME, both levels: 11 passed in 2142 s (function 1523 s; flow 702/678 s, early 534/537 s, equivalence 47/45 s, floorplan 1/1 s, layout 1399/1463 s for arosa_ppe/arosa_ppe_compact); 342 s over 30 min; a power run of the derivative (2 jobs) ran beside it from 16 to 36 min"
+signoff-13,2026-12-27,sign-off,20.3,0.0,15.0,,0,,"make signoff --release from a clean clone of 69d7745, derivative first: arosa_ppe_compact SIGNOFF FAIL on record alone (no row for the new level; 28 passed), every own check, hand-off, model check, row timing and check_faults pass; arosa_ppe rebuilt to signoff-12's DEF and netlist byte for byte, its sign-off stopped by hand, its own checks then all pass in the clone (signoff_13_release.rst)"
+signoff-14,2026-12-27,sign-off,20.3,0.0,15.0,,,,"arosa_ppe_compact --record --only bench,size,placement,routing,power,slack,constrained,exceptions,goals: 17 figures written to runs/signoff.csv, committed as 1fbc2cc (signoff_13_release.rst)"
+signoff-15,2026-12-27,sign-off,20.3,0.0,15.0,,0,,"release 1.4, arosa_ppe_compact: SIGNOFF PASS with --release (29 passed, nothing open, record 19 of 19), power 110.42 mW whole and 127.87 mW streaming, IR 0.98/1.05%, hold buffers 3486 (signoff_13_release.rst)"
