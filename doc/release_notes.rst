@@ -56,7 +56,7 @@ Results
 =====================================  =============================  ==============================
 figure                                 arosa_ppe_compact              arosa_ppe
 =====================================  =============================  ==============================
-sign-off under the release bars        SIGNOFF PASS, nothing open     signoff-16 running
+sign-off under the release bars        SIGNOFF PASS, nothing open     SIGNOFF PASS (signoff-16)
                                        (signoff-15)
 own checks and ``check_faults``        all pass (signoff-13)          all pass (signoff-13 clone)
 die                                    142.02 x 284.04 um, 40,339.4   154.17 x 308.34 um, 47,536.8
@@ -86,11 +86,12 @@ last 20 minutes of it.
 What was not run, and what stays open
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* ``arosa_ppe`` had no whole sign-off on the release commit. signoff-13
+* ``arosa_ppe`` was not signed off by one ``make signoff`` run: signoff-13
   rebuilt it from a clean checkout to the DEF, netlist and GDS of
-  signoff-12 and ran its own checks there, all passing; its sign-off was
-  stopped by hand to give the derivative's record and release runs their
-  turn in the session.
+  signoff-12, its sign-off there was stopped by hand to give the
+  derivative's record and release runs their turn, its own checks then
+  passed in that clone, and signoff-16 signed it off in the same clone
+  with the release bars.
 * The derivative's tightest routing spot, where the crossbar halves and the
   spectral stage cross the middle on M6, reads 104% of what detailed
   routing can fill (the block: 102%). Detailed routing ends with no

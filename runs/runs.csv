@@ -68,3 +68,4 @@ ci-7,2026-12-27,CI,,,,,,,"clean clone of 7f77797, empty HOME, both levels: 11 pa
 signoff-13,2026-12-27,sign-off,20.3,0.0,15.0,,0,,"make signoff --release from a clean clone of 69d7745, derivative first: arosa_ppe_compact SIGNOFF FAIL on record alone (no row for the new level; 28 passed), every own check, hand-off, model check, row timing and check_faults pass; arosa_ppe rebuilt to signoff-12's DEF and netlist byte for byte, its sign-off stopped by hand, its own checks then all pass in the clone (signoff_13_release.rst)"
 signoff-14,2026-12-27,sign-off,20.3,0.0,15.0,,,,"arosa_ppe_compact --record --only bench,size,placement,routing,power,slack,constrained,exceptions,goals: 17 figures written to runs/signoff.csv, committed as 1fbc2cc (signoff_13_release.rst)"
 signoff-15,2026-12-27,sign-off,20.3,0.0,15.0,,0,,"release 1.4, arosa_ppe_compact: SIGNOFF PASS with --release (29 passed, nothing open, record 19 of 19), power 110.42 mW whole and 127.87 mW streaming, IR 0.98/1.05%, hold buffers 3486 (signoff_13_release.rst)"
+signoff-16,2026-12-27,sign-off,20.9,0.0,16.1,,0,,"release 1.4, arosa_ppe: SIGNOFF PASS with --release (29 passed, nothing open, record 19 of 19) in the clean clone of signoff-13 at 1fbc2cc, on the block rebuilt there byte for byte to signoff-12 (signoff_13_release.rst)"

@@ -49,7 +49,8 @@ nothing open, the record within 2% on all 19 items (excerpt in
 
 signoff-16: ``signoff run signoff/arosa_ppe.toml --release`` in the clean
 clone, brought to 1fbc2cc, on the block that signoff-13 had rebuilt there.
-It was still running when this record was written.
+It ended **SIGNOFF PASS**: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults (excerpt in
+``runs/signoff_16_excerpt.txt``).
 
 Derivative figures
 ------------------
@@ -88,11 +89,8 @@ checks of signoff-13. The layout picture of signoff-13's derivative is
 What was not run
 ----------------
 
-* signoff-16, the block's whole sign-off on the release commit, had not
-  ended when this record was written. Its layout is byte for byte that of
-  ``signoff-12``, which passed under the release bars, and CI ``ci-7``
-  passed its layout checks on the same bytes. The block's sign-off
-  configuration now includes ``signoff/arosa_ppe_common.toml`` for the
-  settings the two levels share; their content is unchanged.
+* ``arosa_ppe``'s own checks ran apart from its sign-off (both in the
+  clean clone), since signoff-13's ``make signoff`` was stopped before
+  them.
 * signoff-15 ran in the working checkout on the build that signoff-13 had
   shown to equal a clean checkout's, not from a clean checkout of its own.
