@@ -22,7 +22,8 @@ set sta_gated_clock_checks_enabled 1
 # One model serves both modes, so it holds the scan ports' arcs too. The scan enable is left free,
 # which keeps both the functional and the scan checks of every scan flop, and the cuts of the
 # functional mode on the scan ports are lifted. Arcs do not depend on the clock periods, the other
-# difference between the modes.
+# difference between the modes. The scan inputs' own arcs come from a model with the enable at 1
+# (below).
 unset_case_analysis [get_ports scan_en]
 unset_path_exceptions -from [get_ports scan_in*]
 unset_path_exceptions -to [get_ports scan_out*]
@@ -108,29 +109,22 @@ proc timing_groups {group} {
   return $found
 }
 
-set lines [read_lines $model]
-dict for {port clocks} $bounded {
-  set pins [concat {*}[dict values $clocks]]
-  puts "$port bounded toward [join [dict keys $clocks] {, }] without clock latency: [llength $pins] registers"
-  set_clock_latency 0 $pins
-  set bounded_model $model.bounded
-  write_timing_model -library_name $library -cell_name $::env(HANDOFF_NAME) $bounded_model
-  unset_clock_latency $pins
-
-  set bounded_lines [read_lines $bounded_model]
-  file delete $bounded_model
-  set bounded_templates [templates $bounded_lines]
+# A pin group of the model in lines, with its timing groups toward the clocks in related (all of
+# them for "*") taken from other_lines, another model of the same block. The templates of the taken
+# groups are matched by contents in lines, or added to it.
+proc take_groups {lines model other_lines other_model port related} {
+  set other_templates [templates $other_lines]
   set header "    pin(\"$port\") \{"
-  lassign [group_range $bounded_lines $header $bounded_model] first last
-  set bounded_group [lrange $bounded_lines $first $last]
+  lassign [group_range $other_lines $header $other_model] first last
+  set other_group [lrange $other_lines $first $last]
 
-  # The bounded model's groups toward the bounded clocks, with their templates matched by contents
-  # in the first model, or added to it.
   set taken {}
-  foreach entry [timing_groups $bounded_group] {
-    lassign $entry group_first group_last related
-    if {$related ni [dict keys $clocks]} continue
-    set group [join [lrange $bounded_group $group_first $group_last] \n]
+  set taken_related {}
+  foreach entry [timing_groups $other_group] {
+    lassign $entry group_first group_last group_related
+    if {$related ne "*" && $group_related ni $related} continue
+    lappend taken_related $group_related
+    set group [join [lrange $other_group $group_first $group_last] \n]
     set ours [templates $lines]
     set names {}
     dict for {name template} $ours {
@@ -139,7 +133,7 @@ dict for {port clocks} $bounded {
     set renames {}
     foreach template [lsort -unique [regexp -all -inline {\(template_\d+\)} $group]] {
       set template [string trim $template ()]
-      set body [lindex [dict get $bounded_templates $template] 2]
+      set body [lindex [dict get $other_templates $template] 2]
       if {[dict exists $names $body]} {
         set match [dict get $names $body]
       } else {
@@ -154,19 +148,22 @@ dict for {port clocks} $bounded {
     lappend taken {*}[split [string map $renames $group] \n]
   }
   if {$taken eq {}} {
-    error "the bounded model of $port has no arc toward [join [dict keys $clocks] {, }]"
+    error "$other_model has no arc of $port toward [expr {$related eq "*" ? "any clock" : [join $related {, }]}]"
   }
 
-  # The first model's pin group with its groups toward the bounded clocks replaced
+  # The pin group in lines with its groups toward the taken clocks replaced
   lassign [group_range $lines $header $model] first last
   set group [lrange $lines $first $last]
   set kept {}
   set previous 0
   set inserted 0
   foreach entry [timing_groups $group] {
-    lassign $entry group_first group_last related
+    lassign $entry group_first group_last group_related
     lappend kept {*}[lrange $group $previous $group_first-1]
-    if {$related in [dict keys $clocks]} {
+    if {$related eq "*" || $group_related in $related} {
+      if {$related eq "*" && $group_related ni $taken_related} {
+        error "$other_model has no arc of $port toward $group_related, which $model has"
+      }
       if {!$inserted} {
         lappend kept {*}$taken
         set inserted 1
@@ -182,8 +179,43 @@ dict for {port clocks} $bounded {
   } else {
     lappend kept {*}[lrange $group $previous end]
   }
-  set lines [lreplace $lines $first $last {*}$kept]
+  return [lreplace $lines $first $last {*}$kept]
 }
+
+set lines [read_lines $model]
+dict for {port clocks} $bounded {
+  set pins [concat {*}[dict values $clocks]]
+  puts "$port bounded toward [join [dict keys $clocks] {, }] without clock latency: [llength $pins] registers"
+  set_clock_latency 0 $pins
+  set bounded_model $model.bounded
+  write_timing_model -library_name $library -cell_name $::env(HANDOFF_NAME) $bounded_model
+  unset_clock_latency $pins
+  set lines [take_groups $lines $model [read_lines $bounded_model] $bounded_model $port [dict keys $clocks]]
+  file delete $bounded_model
+}
+
+# Scan inputs
+# A scan input is timed only in the shift mode, where the scan enable is held at 1. The scan
+# flops' checks on their scan input depend on it: where the data input is constant too, as on a
+# spare flop whose D is tied low, the library's check for that state (setup of SI when !D * SE)
+# replaces the unconditional one, which the free enable keeps (on the block at SS, 17.0 against
+# 27.9 ps at the head of chain 7). Each scan input's arcs are therefore taken from a model written
+# with the scan enable at 1.
+set_case_analysis 1 [get_ports scan_en]
+set shift_model $model.shift
+write_timing_model -library_name $library -cell_name $::env(HANDOFF_NAME) $shift_model
+unset_case_analysis [get_ports scan_en]
+set shift_lines [read_lines $shift_model]
+set scan_inputs [lsort -dictionary [lmap port [get_ports scan_in*] { get_full_name $port }]]
+if {$scan_inputs eq {}} {
+  error "the block has no scan input"
+}
+foreach port $scan_inputs {
+  set lines [take_groups $lines $model $shift_lines $shift_model $port *]
+}
+puts "scan inputs with their arcs from the model at scan_en = 1: [llength $scan_inputs]"
+file delete $shift_model
+
 set file [open $model w]
 puts $file [join $lines \n]
 close $file
