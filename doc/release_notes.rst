@@ -132,8 +132,9 @@ What was not run, and what stays open
   142.6 um2).
 * The rehearsal: no scan shift simulation of the mended chain, the
   sign-off's DRC windows do not cover the edited area (a clip was checked
-  by hand), and no fault test of the ECO stage is committed. It is not
-  part of CI or ``make signoff``.
+  by hand). It is not part of CI or ``make signoff``. The ECO stage's
+  stops on a bad edit list have a fault test, ``make check_eco_bad``; its
+  stops on a moved base cell and unclean routes were seen by hand only.
 * As before: the row is timed from the models in func only, with no flat
   timing of eight netlists and no chip clock tree; the models' minimum
   period and pulse width arcs are not compared; SRAM views are typical

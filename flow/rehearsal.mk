@@ -13,7 +13,7 @@ REHEARSAL_INPUTS  = $(REHEARSAL_DIR)/base.md5
 # synthesized netlist and the RTL, the routes and masks, and the timing group behind the slack
 REHEARSAL_CHECKS  = frozen,equiv,rtl,routing,antenna,drc,lvs,timing
 
-.PHONY: rehearsal signoff_rehearsal equiv_rehearsal
+.PHONY: rehearsal signoff_rehearsal equiv_rehearsal check_eco_bad
 
 rehearsal: $(REHEARSAL_DIR)/final.odb $(REHEARSAL_DIR)/final.gds
 
@@ -22,7 +22,7 @@ $(REHEARSAL_DIR) $(REHEARSAL_DIR)/logs $(REHEARSAL_DIR)/reports:
 
 $(REHEARSAL_DIR)/%: LOG_DIR = $(REHEARSAL_DIR)/logs
 $(REHEARSAL_DIR)/%: REPORTS_DIR = $(REHEARSAL_DIR)/reports
-signoff_rehearsal equiv_rehearsal: LOG_DIR = $(REHEARSAL_DIR)/logs
+signoff_rehearsal equiv_rehearsal check_eco_bad: LOG_DIR = $(REHEARSAL_DIR)/logs
 
 # Content stamp of the base
 $(REHEARSAL_INPUTS): FORCE | $(REHEARSAL_DIR)
@@ -50,3 +50,10 @@ signoff_rehearsal: $(REHEARSAL_DIR)/final.def $(REHEARSAL_DIR)/final.gds | $(REH
 equiv_rehearsal: $(REHEARSAL_DIR)/final.v | $(REHEARSAL_DIR)/logs
 	$(call run_stage,equiv_rehearsal,SYNTH_STAGES=$(REHEARSAL_BASE)/synth_stages \
 	  $(EQUIV_RUN) $(REHEARSAL_DIR)/final.v $(REHEARSAL_BASE)/1_synth.v $(REHEARSAL_DIR)/equiv)
+
+# The stage on the rehearsal's list and on lists with one fault each (a line that is no edit, a
+# connect to a pin still on a net, a disconnect from the wrong net, an unknown instance, a net with
+# two drivers, a net with none, a swap of two masters), each of which it must stop
+check_eco_bad: $(REHEARSAL_INPUTS) $(REHEARSAL_EDITS) flow/metal_eco.tcl tests/eco/bad_edits.sh | $(REHEARSAL_DIR)/logs
+	$(call run_stage,check_eco_bad,tests/eco/bad_edits.sh $(REHEARSAL_BASE)/final.odb $(REHEARSAL_EDITS) \
+	  $(REHEARSAL_DIR)/faults)

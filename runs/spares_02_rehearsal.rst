@@ -118,8 +118,25 @@ What was not run
   by hand on a 26 x 34 um clip of the base and of the rehearsal found 4,014
   and 4,016 markers; the two more are M4.S.5, a class that stock blocks
   break too and that the sign-off does not judge.
-* The stage's own stops were each seen once on a bad input by hand (an edit
-  list that leaves two drivers on a net, a decap moved during the route, a
-  touched net's wires deleted); no fault test of the stage is committed.
+* The stage's stops on a moved or changed base cell and on unclean routes
+  were each seen once on a bad input by hand (a decap moved during the
+  route, a touched net's wires deleted); they have no committed fault test.
+  The stops on the edit list have one since (below).
 * The spare list and the reach check were not run on the rehearsal: after
   the swap the freed register carries the spare's name at the old place.
+
+Fault test of the stage (added after the release run)
+-----------------------------------------------------
+
+``make check_eco_bad`` (``tests/eco/bad_edits.sh``, outside CI and ``make
+signoff`` as the rehearsal is) runs the stage on the release base with the
+rehearsal's list, which must pass, and with seven lists of one fault each,
+which must each stop the stage with their own message and without a
+database: a line that is no edit, a connect to a pin still on its net, a
+disconnect from the wrong net, an unknown instance, a new driver on a net
+that keeps its old one, a net left without a driver, and a swap of two
+masters. On the working build (same base as signoff-20 and -22) it
+passes in 47 s. On a copy of the stage with the driver count taken out,
+it fails as it must: the two driver lists pass the stage and the test
+ends in FAIL.
+
