@@ -400,8 +400,8 @@ Found after the reviews
 -----------------------
 
 These cases came up later, from the model, from working through the
-specification and from the lane count of the first synthesis. None changes
-the architecture.
+specification, from the lane count of the first synthesis and from the
+model check of release 1.5. None changes the architecture.
 
 .. list-table::
    :header-rows: 1
@@ -439,6 +439,21 @@ the architecture.
        spacing of nine positions at two lanes (Input beats).
      - Bench run ``workload`` measures ``subband_cycles``. The stall of a
        whole row is not simulated, since the bench holds one instance.
+   * - L-4
+     - With spare flops in the chains (DR-18), four chains of the block and
+       one of the derivative start at a spare flop whose ``D`` is tied
+       low. The model writer leaves ``scan_en`` free, and there the timer
+       keeps the library's unconditional ``SI`` setup check, which the
+       shift mode drops for the check of ``!D * SE``: the SS model of the
+       block read ``scan_in[7]`` setup 10.79 ps stricter than the block,
+       over the model check's 10 ps.
+     - low
+     - Each scan input's arcs come from a model written with ``scan_en``
+       at 1, the only mode in which a scan input is timed
+       (``flow/handoff_liberty.tcl``; ``runs/handoff_03_spare_scan_arcs.rst``).
+     - ``make check_models`` on both levels in signoff-23: 5,400 of 5,400
+       arcs, scan inputs within 0.17 ps on the block; it failed on the
+       first release run, signoff-22.
 
 Checked and found sound
 -----------------------

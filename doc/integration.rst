@@ -10,7 +10,7 @@ chip's M8 and M9 run over it.
 
 Release 1.5 adds spare cells and decap to the base layers of both levels
 and a stage for metal-only changes; the last section describes them, with
-the figures of its release run signoff-20. The other figures here are
+the figures of its release run signoff-23. The other figures here are
 those of release 1.3, from its release run
 signoff-12 and the hand-off views that it built, unless a figure names an
 earlier release or another run. Release 1.3 keeps the routed block of
@@ -504,7 +504,8 @@ Spare cells, decap and metal-only changes (release 1.5)
 From release 1.5 both levels carry spare cells and decap in their base
 layers, so that a fix found after the base masks are made can be a change
 of the metal layers alone. The figures of this section are those of the
-release run of release 1.5, signoff-20 (run record ``runs/signoff_20_release.rst``).
+release run of release 1.5, signoff-23 (run record ``runs/signoff_23_release.rst``),
+which rebuilt the layouts of signoff-20 byte for byte.
 
 **Spare cells.** Each cluster holds two ``SDFHx1``, two ``INVx2``, two
 ``BUFx2``, two ``NAND2x1``, two ``NOR2x1``, one ``AOI22x1``, one
@@ -529,6 +530,18 @@ hand-off's ``LEVEL.spares`` lists every spare with its cell, the lower
 left corner of its place, its orientation, cluster and region. A spare
 flop that a change uses keeps a balanced clock and its place in its chain.
 
+**Scan inputs in the models.** Some chains now start at a spare flop
+(chains 2, 4, 7 and 12 of the block, chain 9 of the derivative), whose
+``D`` is tied low. With ``scan_en`` held at 1 the library's ``SI`` check
+for that state applies; with the enable free the timer keeps the
+stricter unconditional check too, up to 10.9 ps more setup at SS. A scan
+input is timed only in shift, so from release 1.5 each model takes its
+scan inputs' arcs from a model written with ``scan_en`` at 1 (run record
+``runs/handoff_03_spare_scan_arcs.rst``). Time the scan inputs in shift
+with ``scan_en`` held at 1, as the delivered shift constraints do; with
+the enable free the block has less setup margin on those chains than the
+model shows.
+
 **A metal-only change.** The change is written as a list of netlist edits
 on the routed base, in the form of ``eco/rehearsal.edits``: ``disconnect
 INST PIN [NET]``, ``connect INST PIN NET``, ``tie INST PIN`` (to the tie
@@ -543,7 +556,11 @@ a copy, and the change is judged by a sign-off configuration of its own,
 with the block's limits and a ``[frozen]`` table whose start is the
 base's final DEF and which keeps ``base_layers``, ``pins``, ``pin_order``
 and ``outline`` (``signoff/arosa_ppe_rehearsal.toml``). The same stage
-and a copy of that configuration serve the derivative.
+and a copy of that configuration serve the derivative. ``make
+check_eco_bad`` shows the stage stopping, with no database written, on
+edit lists with one fault each (a line that is no edit, a connect to a pin
+still on a net, a disconnect from the wrong net, an unknown instance, a
+net with two drivers or none, a swap of two masters).
 
 For ``arosa_ppe`` the steps are ``make rehearsal`` (the stage on
 ``build/arosa_ppe/final.odb``) and ``make signoff_rehearsal`` (frozen,

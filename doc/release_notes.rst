@@ -4,10 +4,13 @@ Arosa-PPE release notes
 Release 1.5
 -----------
 
-Release 1.5 is commit c7b3d67: the code of 35a201f, on which the release
-runs signoff-20 and signoff-22 signed off both levels, and the metal-only
-ECO stage with its rehearsal, which changes no file that the levels' build
-reads but the Makefile's include of its targets. It puts spare cells and decap into the base
+Release 1.5 is commit 4f3f2f0, on which the release run signoff-23
+(``make signoff SIGNOFF_FLAGS=--release`` from a clean clone) signed off
+both levels: SIGNOFF PASS for each, and every own check, hand-off view,
+model check, row timing and ``check_faults`` pass. An earlier candidate,
+c7b3d67 (the code of 35a201f, judged by signoff-20 and signoff-22), failed
+the block's model check on one arc; 4f3f2f0 adds the model fix below and
+the metal-only ECO stage with its rehearsal. It puts spare cells and decap into the base
 layers of both levels, ``arosa_ppe`` and ``arosa_ppe_compact``, so that a
 fix found after the base masks are made can be a metal-only change, and
 adds the stage that makes such a change. The RTL, testbench, constraints,
@@ -54,6 +57,17 @@ What changed
   The released layout is the base, not the rehearsal.
 * CI runs the spare reach and decap checks with the floorplan check of each
   level.
+* Hand-off models (``flow/handoff_liberty.tcl``): each scan input's timing
+  groups come from a model written with ``scan_en`` held at 1, the only
+  mode in which a scan input is timed. Four chains of the block and one of
+  the derivative start at a spare flop, whose ``D`` is tied low; with the
+  enable free the timer kept the library's unconditional ``SI`` check
+  there (27.94 ps of setup at SS at the head of chain 7) where the shift
+  mode uses the check for ``!D * SE`` (17.03 ps), and the block's model
+  check failed by 0.79 ps on ``scan_in[7]`` (run record
+  ``runs/handoff_03_spare_scan_arcs.rst``).
+* A fault test of the ECO stage, ``make check_eco_bad`` (after the release
+  commit; outside CI and ``make signoff``).
 
 Results
 ~~~~~~~
@@ -62,9 +76,8 @@ Results
 figure                           arosa_ppe                      arosa_ppe_compact
 ===============================  =============================  ==========================
 sign-off under the release bars  SIGNOFF PASS, nothing open     SIGNOFF PASS, nothing open
-                                 (signoff-22); model check      (signoff-20)
-                                 misses by 0.79 ps
-own checks and ``check_faults``  all pass (signoff-22)          all pass (signoff-20)
+                                 (signoff-23)                   (signoff-23)
+own checks and ``check_faults``  all pass (signoff-23)          all pass (signoff-23)
 setup at SS / TT / FF, func      +20.5 / +90.9 / +127.5 ps      +20.8 / +89.0 / +124.1 ps
 setup at SS, shift               +568.4 ps                      +594.9 ps
 hold at SS / TT / FF, func       +41.4 / +27.2 / +13.0 ps       +43.0 / +26.0 / +14.8 ps
@@ -81,7 +94,7 @@ worst spare reach                19.06 um                       18.82 um
 decap cells, area                63,063, 13,956.1 um2           40,903, 6,905.9 um2
 utilization with spares          56.80%                         67.01%
 SLVT share                       0.58%                          0.64%
-model check, largest arc         10.79 (miss) / 6.56 / 6.62 ps  7.80 / 6.35 / 6.55 ps
+model check, largest arc         1.40 / 0.78 / 1.21 ps          0.66 / 0.55 / 0.62 ps
 row: worst link setup, hold FF   +191.0 ps, +95.9 ps            +230.3 ps, +77.5 ps
 skew tolerated clk / cfg_clk     95.9 / 105.7 ps                77.5 / 104.0 ps
 ===============================  =============================  ==========================
@@ -103,26 +116,33 @@ stopped before the block's sign-off. signoff-18 and signoff-19 (``--record
 signoff-20 ran the release on the commit that holds them, 35a201f. The
 block's sign-off in it stopped with an error in the routing check, whose
 router was killed for memory while a CI run went beside it; signoff-22 ran
-the block's sign-off and own checks again in the same clone.
+the block's sign-off and own checks again in the same clone: SIGNOFF PASS,
+but its own model check failed on ``scan_in[7]`` (10.79 ps against 10 ps
+at SS). With the model fix, signoff-23 rebuilt both layouts from a clean
+clone of 4f3f2f0 byte for byte (DEF, netlist, database and GDS) and
+signed off both levels in 6,102 s (``runs/signoff_23_release.rst``). The
+figures above are signoff-23's, equal to those of signoff-20 and
+signoff-22 but for the model check.
 
 What was not run, and what stays open
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* ``arosa_ppe`` is not signed off: its model check fails on one arc, the SS
-  model's ``scan_in[7]`` setup in shift, 10.79 ps from the block against
-  the 10 ps limit (signoff-22). The cause was not analysed; the miss stands
-  in ``signoff/pending``. The sign-off command itself passes it.
-* CI was not timed on a clean clone in this job; its two flows now place
-  spares and decap and run the reach and decap checks beside the floorplan
-  check. ``ci-7`` took 2,142 s for release 1.4.
+* CI was timed on a clean clone of a49274d (``ci-9``: 11 passed in
+  1,298 s, within 30 minutes), not of the release commit; the commits
+  between them change only the model writer and the pending list, which
+  no CI step runs. Its two flows place spares and decap and run the reach
+  and decap checks beside the floorplan check.
 * The block's shift hold at FF is +10.4 ps against the +10 ps target, on
   ``scan_in[12]`` to its chain's first flop, a spare at the south edge;
   the flow does not time scan ports (they are false paths in its own
   constraints), so nothing pads that path.
 * The block's whole-run power is 110.84 mW, 0.16 mW under the limit of
   111.00 mW; its clk skew is 55.5 ps against 60 ps.
-* The derivative's model check reads up to 7.80 ps (``scan_in[9]`` setup
-  in shift) against the 10 ps limit, where release 1.4 read 1.44 ps.
+* The models carry the scan inputs' arcs of the shift mode. Timed with
+  ``scan_en`` free, the block itself has up to 10.9 ps less setup margin
+  on the four chains that start at a spare flop than the model shows. The
+  block's largest model check difference is now ``scan_en``'s hold in the
+  enable mode, 1.40 ps at SS; its cause was not worked.
 * Decap capacitance is an estimate from drawn gate area; decap leakage is
   in no power figure, and decap inside the SRAM abstracts is not counted.
   The decap check does not prove that each gap holds the largest cell that
@@ -225,10 +245,6 @@ last 20 minutes of it.
 What was not run, and what stays open
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* ``arosa_ppe`` is not signed off: its model check fails on one arc, the SS
-  model's ``scan_in[7]`` setup in shift, 10.79 ps from the block against
-  the 10 ps limit (signoff-22). The cause was not analysed; the miss stands
-  in ``signoff/pending``. The sign-off command itself passes it.
 * ``arosa_ppe`` was not signed off by one ``make signoff`` run: signoff-13
   rebuilt it from a clean checkout to the DEF, netlist and GDS of
   signoff-12, its sign-off there was stopped by hand to give the

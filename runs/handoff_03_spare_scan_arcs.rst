@@ -118,8 +118,11 @@ After the fix the scan inputs of ``arosa_ppe`` are within 0.17 ps at SS
 (``scan_in[7]`` setup fall: model -5.78, block -5.66 ps). Both levels pass
 5,400 of 5,400 arcs; ``check_models_fault``, ``model_timing`` and
 ``model_timing_fault`` pass on the block. The release run signoff-23
-(``runs/signoff_23_release.rst``) rebuilt the views from a clean clone and
-is the record of the release figures.
+(``runs/signoff_23_release.rst``) rebuilt the views from a clean clone of
+4f3f2f0: its models of both levels at SS, TT and FF are byte for byte the
+working build's,
+and its model check reads the same largest differences at every corner on
+both levels.
 
 Not done
 --------
