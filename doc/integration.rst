@@ -565,7 +565,8 @@ net with two drivers or none, a swap of two masters).
 For ``arosa_ppe`` the steps are ``make rehearsal`` (the stage on
 ``build/arosa_ppe/final.odb``) and ``make signoff_rehearsal`` (frozen,
 equivalence with the synthesized netlist and the RTL, routing, DRC, LVS
-and timing), with ``make equiv_rehearsal`` for the project's own proof.
+and timing), with ``make equiv_rehearsal`` for the project's own proof
+and ``make check_scan_rehearsal`` for the shift of the mended chain.
 The rehearsal of release 1.5 rebuilt one gate of the register port's read
 path and one register of a slow control path on spares, and is described
 in its run record (``runs/spares_02_rehearsal.rst``). It is not shipped:

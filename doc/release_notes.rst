@@ -66,8 +66,9 @@ What changed
   mode uses the check for ``!D * SE`` (17.03 ps), and the block's model
   check failed by 0.79 ps on ``scan_in[7]`` (run record
   ``runs/handoff_03_spare_scan_arcs.rst``).
-* A fault test of the ECO stage, ``make check_eco_bad`` (after the release
-  commit; outside CI and ``make signoff``).
+* A fault test of the ECO stage, ``make check_eco_bad``, and the scan
+  shift simulation of the rehearsal, ``make check_scan_rehearsal`` (after
+  the release commit; outside CI and ``make signoff``).
 
 Results
 ~~~~~~~
@@ -150,11 +151,12 @@ What was not run, and what stays open
 * The plan expected about 71 and 54 spare clusters from a square 20 um
   grid; the diagonal grid with a micron in hand takes 95 and 77 (175.9 and
   142.6 um2).
-* The rehearsal: no scan shift simulation of the mended chain, the
-  sign-off's DRC windows do not cover the edited area (a clip was checked
-  by hand). It is not part of CI or ``make signoff``. The ECO stage's
-  stops on a bad edit list have a fault test, ``make check_eco_bad``; its
-  stops on a moved base cell and unclean routes were seen by hand only.
+* The rehearsal: the sign-off's DRC windows do not cover the edited area
+  (a clip was checked by hand). It is not part of CI or ``make signoff``.
+  After the release run, ``make check_scan_rehearsal`` shifted the mended
+  chain (1,019 flops, inverting; SCAN PASS), and ``make check_eco_bad``
+  shows the ECO stage stopping on bad edit lists; its stops on a moved
+  base cell and unclean routes were seen by hand only.
 * As before: the row is timed from the models in func only, with no flat
   timing of eight netlists and no chip clock tree; the models' minimum
   period and pulse width arcs are not compared; SRAM views are typical

@@ -8,12 +8,14 @@ REHEARSAL_EDITS   = eco/rehearsal.edits
 REHEARSAL_CONFIG  = signoff/$(LEVEL)_rehearsal.toml
 REHEARSAL_OUT     = build/signoff/$(LEVEL)_rehearsal
 REHEARSAL_INPUTS  = $(REHEARSAL_DIR)/base.md5
+# The register that the rehearsal frees, by its name after the swap
+REHEARSAL_FREED   = spare_north_28_sdfhx1_1
 
 # Sign-off checks of the rehearsal: that the change is metal-only, the function against the
 # synthesized netlist and the RTL, the routes and masks, and the timing group behind the slack
 REHEARSAL_CHECKS  = frozen,equiv,rtl,routing,antenna,drc,lvs,timing
 
-.PHONY: rehearsal signoff_rehearsal equiv_rehearsal check_eco_bad
+.PHONY: rehearsal signoff_rehearsal equiv_rehearsal check_eco_bad check_scan_rehearsal
 
 rehearsal: $(REHEARSAL_DIR)/final.odb $(REHEARSAL_DIR)/final.gds
 
@@ -22,7 +24,7 @@ $(REHEARSAL_DIR) $(REHEARSAL_DIR)/logs $(REHEARSAL_DIR)/reports:
 
 $(REHEARSAL_DIR)/%: LOG_DIR = $(REHEARSAL_DIR)/logs
 $(REHEARSAL_DIR)/%: REPORTS_DIR = $(REHEARSAL_DIR)/reports
-signoff_rehearsal equiv_rehearsal check_eco_bad: LOG_DIR = $(REHEARSAL_DIR)/logs
+signoff_rehearsal equiv_rehearsal check_eco_bad check_scan_rehearsal: LOG_DIR = $(REHEARSAL_DIR)/logs
 
 # Content stamp of the base
 $(REHEARSAL_INPUTS): FORCE | $(REHEARSAL_DIR)
@@ -57,3 +59,10 @@ equiv_rehearsal: $(REHEARSAL_DIR)/final.v | $(REHEARSAL_DIR)/logs
 check_eco_bad: $(REHEARSAL_INPUTS) $(REHEARSAL_EDITS) flow/metal_eco.tcl tests/eco/bad_edits.sh | $(REHEARSAL_DIR)/logs
 	$(call run_stage,check_eco_bad,tests/eco/bad_edits.sh $(REHEARSAL_BASE)/final.odb $(REHEARSAL_EDITS) \
 	  $(REHEARSAL_DIR)/faults)
+
+# Scan shift simulation of the rehearsal's layout: the trace must find only the freed flop off the
+# chains and its chain one flop shorter than the base's report, and the chains must then shift
+check_scan_rehearsal: $(REHEARSAL_DIR)/final.odb tests/eco/rehearsal_scan.sh scripts/scan_shift_sim.tcl \
+  scripts/scan_shift_sim.sh | $(REHEARSAL_DIR)/logs
+	$(call run_stage,check_scan_rehearsal,tests/eco/rehearsal_scan.sh $< $(REHEARSAL_BASE)/reports $(REHEARSAL_FREED) \
+	  $(REHEARSAL_DIR)/scan)

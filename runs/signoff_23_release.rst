@@ -97,9 +97,11 @@ flop, a spare flop (the flow times no scan port, so nothing padded it).
 What was not run
 ----------------
 
-* The rehearsal of a metal-only change (signoff-21) and its new fault
-  test (``make check_eco_bad``) are outside ``make signoff``; they were run
-  on the same base in the working checkout (``runs/spares_02_rehearsal.rst``).
+* The rehearsal of a metal-only change (signoff-21), the new fault test
+  of its stage (``make check_eco_bad``) and its scan shift simulation
+  (``make check_scan_rehearsal``) are outside ``make signoff``; they were
+  run on the same base in the working checkout
+  (``runs/spares_02_rehearsal.rst``).
 * CI was timed on a clean clone of a49274d (ci-9, 1,298 s), not of
   4f3f2f0; the two commits between them change only the model writer,
   which no CI step runs, and empty the pending list of its one row, that

@@ -109,10 +109,10 @@ spare gate crossed (a difference at ``cfg_in_rdata[7]``).
 What was not run
 ----------------
 
-* The scan shift simulation: its trace check stops on the rehearsal, whose
-  freed flop is off every chain by design (15,569 of 15,570 flops on the
-  chains). The mended chain is one flop shorter and has one inversion fewer;
-  only shift-mode timing covers it.
+* The scan shift simulation was not run in signoff-21: its trace check
+  stops on the rehearsal, whose freed flop is off every chain by design
+  (15,569 of 15,570 flops on the chains). It has a check of its own since
+  (below).
 * The sign-off's DRC samples 100 of the die's 496 windows, and none covers
   the edited area (about 52 to 68 um by 244 to 267 um). The kit's deck run
   by hand on a 26 x 34 um clip of the base and of the rehearsal found 4,014
@@ -139,4 +139,33 @@ masters. On the working build (same base as signoff-20 and -22) it
 passes in 47 s. On a copy of the stage with the driver count taken out,
 it fails as it must: the two driver lists pass the stage and the test
 ends in FAIL.
+
+Scan shift of the rehearsal (added after the release run)
+---------------------------------------------------------
+
+``make check_scan_rehearsal`` (``tests/eco/rehearsal_scan.sh``, outside CI
+and ``make signoff``) traces the chains in the rehearsal's layout with the
+shift check's own trace and the base's chain report, and passes the trace
+only if it finds exactly what the change made: one scan flop off the
+chains (15,569 of 15,570) and one chain one flop shorter than the base's
+report, with the freed flop ``spare_north_28_sdfhx1_1`` holding ``D``,
+``SE`` and ``SI`` on a spare tie net and ``QN`` on no net. It then runs the
+shift simulation on the traced netlist. On the working build (the
+rehearsal of the signoff-20 base, as in signoff-21)::
+
+    FAIL: 15569 flops on chains, 15570 scan flops in the layout
+    FAIL: chain 4: report gives 1020 flops, the layout 1019
+    rehearsal scan: chain 4 is one flop shorter (1020 to 1019)
+    rehearsal scan: spare_north_28_sdfhx1_1 is off the chains with QN on no net
+    chain 4: 1019 flops, inverting, 130 bits compared
+    SCAN PASS: 16 chains, 1149 shifts
+    scan_shift: pass
+
+The mended chain 4 shifts with 1,019 flops and now inverts (it lost one
+inverting flop). Bad inputs, each seen to fail once: the check on the base
+layout, which has no freed flop, fails (the trace passes, no chain is
+shorter, and the spare's ``QN`` is on its chain); the shift simulation
+with chain 4 given as non-inverting fails on all 130 observed bits, and
+with the base's length of 1,020 fails at the 1,019th shift, since
+``scan_out`` is known a shift early.
 
