@@ -128,11 +128,11 @@ signoff-22 but for the model check.
 What was not run, and what stays open
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* CI was timed on a clean clone of a49274d (``ci-9``: 11 passed in
-  1,298 s, within 30 minutes), not of the release commit; the commits
-  between them change only the model writer and the pending list, which
-  no CI step runs. Its two flows place spares and decap and run the reach
-  and decap checks beside the floorplan check.
+* CI was timed on clean clones of a49274d (``ci-9``: 11 passed in
+  1,298 s) and of 48076d6, the release with its documents (``ci-10``: 11
+  passed in 1,276 s), both within 30 minutes. Its two flows place spares
+  and decap and run the reach and decap checks beside the floorplan check.
+  The rehearsal's own checks are not in CI.
 * The block's shift hold at FF is +10.4 ps against the +10 ps target, on
   ``scan_in[12]`` to its chain's first flop, a spare at the south edge;
   the flow does not time scan ports (they are false paths in its own

@@ -82,3 +82,4 @@ ci-8,2026-12-27,CI,,,,,,,"clean clone of c7b3d67, empty HOME, both levels, besid
 signoff-22,2026-12-27,sign-off,20.5,0.0,10.4,,0,13623.6,"release 1.5, arosa_ppe: make signoff LEVEL=arosa_ppe SIGNOFF_FLAGS=--release in the clean clone of signoff-20 (35a201f), 3,566 s: SIGNOFF PASS (29 passed, nothing open, record 19 of 19), power 110.84/128.74 mW, IR 1.05/1.09%; own checks, hand-off, plain-timer models, row timing (worst hold +95.9 ps) and check_faults pass, but the model check fails on one arc: scan_in[7] shift setup at SS 10.79 ps from the block (limit 10), listed in signoff/pending (signoff_20_release.rst)"
 ci-9,2026-12-27,CI,,,,,,,"clean clone of a49274d, empty HOME, both levels, nothing beside it: 11 passed in 1298 s (function 991 s; flow 377/341 s, early 331/333 s, equivalence 83/60 s, floorplan with spare reach and decap 8/6 s, layout 911/811 s for arosa_ppe/arosa_ppe_compact); within 30 min. The commits after a49274d change only flow/handoff_liberty.tcl, which no CI step runs, and empty signoff/pending of its one row, the own model check, which no CI step runs either"
 signoff-23,2026-12-27,sign-off,20.5,0.0,10.4,,0,13623.6,"release 1.5, make signoff --release from a clean clone of 4f3f2f0 (scan inputs' model arcs at scan_en = 1), derivative first, 6,102 s, make status 0: arosa_ppe_compact and arosa_ppe SIGNOFF PASS (29 passed each, nothing open, record 19 of 19); every own check, hand-off, model check (5,400 of 5,400 arcs each, largest 0.66 / 1.40 ps), plain-timer models, row timing and check_faults pass; final DEF, netlist, database and GDS of both levels byte for byte those of signoff-20 (signoff_23_release.rst)"
+ci-10,2026-12-27,CI,,,,,,,"clean clone of 48076d6 (release 1.5 and its documents), empty HOME, both levels; beside it only the rehearsal's scan checks of a few seconds each: 11 passed in 1276 s (function 971 s; flow 347/321 s, early 291/294 s, equivalence 73/57 s, floorplan with spare reach and decap 7/6 s, layout 921/897 s for arosa_ppe/arosa_ppe_compact); within 30 min"

@@ -102,7 +102,6 @@ What was not run
   (``make check_scan_rehearsal``) are outside ``make signoff``; they were
   run on the same base in the working checkout
   (``runs/spares_02_rehearsal.rst``).
-* CI was timed on a clean clone of a49274d (ci-9, 1,298 s), not of
-  4f3f2f0; the two commits between them change only the model writer,
-  which no CI step runs, and empty the pending list of its one row, that
-  of the own model check, which no CI step runs either.
+* CI is not part of the release run. It passed on clean clones of
+  a49274d (ci-9, 1,298 s) and of 48076d6, which holds 4f3f2f0 and this
+  record's first version (ci-10, 1,276 s).
