@@ -50,7 +50,7 @@ What changed
   count the spares (DR-21). The hand-off adds ``LEVEL.spares`` (instance,
   cell, place, cluster, region) and ``LEVEL.decap`` (decap by region).
 * The equivalence job drops unused spare cells from its copy of the last
-  netlist and ties the scan nets that spare flops drove low; eqcheck
+  netlist and ties the scan nets that spare flops drove low; the equivalence tool
   otherwise ends with no answer on registers without a partner.
 * Metal-only ECO stage (``flow/metal_eco.tcl``, ``make rehearsal``) and its
   rehearsal on ``arosa_ppe``, judged by ``signoff/arosa_ppe_rehearsal.toml``.

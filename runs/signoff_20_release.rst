@@ -53,7 +53,7 @@ failed on ``record`` alone::
 
 The hold ECO had taken back 1,062 buffers and shortened the derivative's
 wire by 2.5%, past the 2% that the record allows. Of its own checks only
-the equivalence failed: eqcheck gave no answer, since the 154 spare flops
+the equivalence failed: the equivalence tool gave no answer, since the 154 spare flops
 have no partner in the synthesized netlist and the next flops' scan inputs
 rest on them (``unmatched-registers``). The equivalence job now drops the
 unused spares from its copy of the netlist and ties the scan nets they
