@@ -1,9 +1,12 @@
 // The stream port takes west beats into pin registers and a two-entry skid
 // FIFO, and sends the oldest beat either to the FFT core (a matching beat) or
-// to the east output slice. Beats leave in order, so a load beat that the core
-// holds stalls every beat behind it. We grant sb_in_ready a cycle ahead from
-// the beats already in flight, which keeps full rate without overflow, and we
-// count accepted load beats to mark beat 0 of a start or restart (ld_first).
+// to the east output slice. We grant sb_in_ready a cycle ahead from the beats
+// already in flight, which keeps full rate without overflow, and we count
+// accepted load beats to mark beat 0 of a start or restart (ld_first).
+// A load beat that the core holds drops sb_in_ready. The one beat that the
+// early ready may still bring in behind it goes east at once if it is not a
+// load beat, so forwarded beats keep their order and their latency, and load
+// beats keep theirs.
 module ppe_stream_port (
   input  logic        clk,
   input  logic        rst,
@@ -70,6 +73,7 @@ module ppe_stream_port (
   logic        fifo_empty;
   logic        fifo_write;
   logic        fifo_read;
+  logic        pass_stored;
 
   // The control path selects the head with its own register, while the wide
   // data select is decoded from the count, to keep the load off the
@@ -80,9 +84,9 @@ module ppe_stream_port (
 
   assign fifo_empty      = !fifo_occupied;
   assign data_from_fifo  = (fifo_count != 2'd0);
-  assign fifo_count_next = fifo_count + {1'b0, fifo_write} - {1'b0, fifo_read};
+  assign fifo_count_next = fifo_count + {1'b0, fifo_write} - {1'b0, fifo_read} - {1'b0, pass_stored};
 
-  // Head of line
+  // Head of line, and the beat behind it
   logic        head_valid;
   logic        head_match;
   logic        head_first;
@@ -100,11 +104,27 @@ module ppe_stream_port (
   assign head_data  = data_from_fifo ? fifo_data[read_pointer] : offer_data;
   assign head_tag   = data_from_fifo ? fifo_tag[read_pointer] : offer_tag;
 
+  // The second beat is the stored one behind the head, or the arriving beat
+  // behind a stored head.
+  logic        fifo_full;
+  logic        second_valid;
+  logic        second_match;
+
+  assign fifo_full    = (fifo_count == 2'd2);
+  assign second_valid = fifo_full || (!fifo_empty && arrival);
+  assign second_match = fifo_full ? fifo_match[!read_pointer] : arrival_match;
+
   // Route
-  logic forward_valid;
-  logic east_room;
-  logic load_accept;
-  logic pop;
+  // A held load beat (held) lets the beat behind it pass east (pass).
+  logic        forward_valid;
+  logic        east_room;
+  logic        load_accept;
+  logic        pop;
+  logic        held;
+  logic        pass;
+  logic        forward_second;
+  logic [63:0] forward_data;
+  logic [8:0]  forward_tag;
 
   assign ld_valid      = head_valid && head_match;
   assign ld_data       = head_data;
@@ -112,8 +132,20 @@ module ppe_stream_port (
   assign forward_valid = head_valid && !head_match;
   assign load_accept   = ld_valid && ld_ready;
   assign pop           = load_accept || (forward_valid && east_room);
+  assign held          = ld_valid && !ld_ready;
+  assign pass          = held && second_valid && !second_match && east_room;
+  assign pass_stored   = pass && fifo_full;
 
-  assign fifo_write = arrival && !(fifo_empty && pop);
+  // The east slice takes the second beat whenever the head is a stored load
+  // beat. This select comes from registers alone, and a forwarded head is
+  // the head itself.
+  assign forward_second = fifo_occupied && fifo_match[read_pointer];
+  assign forward_data   = !forward_second ? head_data :
+                          fifo_full ? fifo_data[!read_pointer] : offer_data;
+  assign forward_tag    = !forward_second ? head_tag :
+                          fifo_full ? fifo_tag[!read_pointer] : offer_tag;
+
+  assign fifo_write = arrival && !(fifo_empty && pop) && !(pass && !fifo_full);
   assign fifo_read  = !fifo_empty && pop;
 
   always_ff @(posedge clk) begin
@@ -133,7 +165,8 @@ module ppe_stream_port (
     end else begin
       fifo_count    <= fifo_count_next;
       fifo_occupied <= (fifo_count_next != 2'd0);
-      if (fifo_write) begin
+      // A stored second beat that passes frees its slot, the next to write.
+      if (fifo_write != pass_stored) begin
         write_pointer <= !write_pointer;
       end
       if (fifo_read) begin
@@ -145,7 +178,8 @@ module ppe_stream_port (
   // Input ready
   // Ready is granted a cycle ahead, so it counts the stored beats, the beat
   // in the pin register and the beat that the current ready may still bring,
-  // and credits only this cycle's pop.
+  // and credits only this cycle's pop. A held load beat drops it, so the
+  // input takes at most one beat behind a held load beat.
   logic [2:0] committed;
 
   assign committed = {1'b0, fifo_count} + {2'b00, arrival} + {2'b00, sb_in_ready};
@@ -154,7 +188,7 @@ module ppe_stream_port (
     if (port_rst) begin
       sb_in_ready <= 1'b0;
     end else begin
-      sb_in_ready <= (committed <= {2'b00, pop} + 3'd1);
+      sb_in_ready <= (committed <= {2'b00, pop} + 3'd1) && !held;
     end
   end
 
@@ -197,17 +231,17 @@ module ppe_stream_port (
   logic        out_load;
 
   assign east_room = !skid_valid;
-  assign push      = forward_valid && east_room;
+  assign push      = (forward_valid && east_room) || pass;
   assign out_load  = !sb_out_valid || sb_out_ready;
 
   always_ff @(posedge clk) begin
     if (out_load) begin
-      sb_out_data <= skid_valid ? skid_data : head_data;
-      sb_out_tag  <= skid_valid ? skid_tag : head_tag;
+      sb_out_data <= skid_valid ? skid_data : forward_data;
+      sb_out_tag  <= skid_valid ? skid_tag : forward_tag;
     end
     if (!skid_valid) begin
-      skid_data <= head_data;
-      skid_tag  <= head_tag;
+      skid_data <= forward_data;
+      skid_tag  <= forward_tag;
     end
   end
 
@@ -227,6 +261,8 @@ module ppe_stream_port (
       assert (!(fifo_write && fifo_count == 2'd2 && !fifo_read));
       assert (!(skid_valid && !sb_out_valid));
       assert (fifo_occupied == (fifo_count != 2'd0));
+      assert (!(pass_stored && arrival));
+      assert (!(pass && !forward_second));
     end
   end
 
