@@ -108,6 +108,8 @@ module arosa_ppe #(
   logic        local_we;
   logic [27:0] local_addr;
   logic [31:0] local_wdata;
+  logic        local_epoch;
+  logic        epoch_cfg;
   logic        local_ack;
   logic [31:0] local_rdata;
 
@@ -131,8 +133,10 @@ module arosa_ppe #(
     .local_we      (local_we),
     .local_addr    (local_addr),
     .local_wdata   (local_wdata),
+    .local_epoch   (local_epoch),
     .local_ack     (local_ack),
-    .local_rdata   (local_rdata)
+    .local_rdata   (local_rdata),
+    .clk_epoch     (epoch_cfg)
   );
 
   logic        access_valid;
@@ -140,6 +144,11 @@ module arosa_ppe #(
   logic [27:0] access_addr;
   logic [31:0] access_wdata;
   logic        access_done;
+  logic        access_epoch;
+  logic        access_replay;
+  logic        epoch;
+  logic        epoch_step;
+  logic        epoch_zero;
   logic [31:0] access_rdata;
 
   ppe_cfg_cdc u_cfg_cdc (
@@ -151,12 +160,19 @@ module arosa_ppe #(
     .request_we    (local_we),
     .request_addr  (local_addr),
     .request_wdata (local_wdata),
+    .request_epoch (local_epoch),
     .acknowledge   (local_ack),
     .response_data (local_rdata),
+    .epoch_cfg     (epoch_cfg),
     .access_valid  (access_valid),
     .access_we     (access_we),
     .access_addr   (access_addr),
     .access_wdata  (access_wdata),
+    .access_epoch  (access_epoch),
+    .access_replay (access_replay),
+    .epoch         (epoch),
+    .epoch_step    (epoch_step),
+    .epoch_zero    (epoch_zero),
     .access_done   (access_done),
     .access_rdata  (access_rdata)
   );
@@ -210,6 +226,11 @@ module arosa_ppe #(
     .access_wdata    (access_wdata),
     .access_done     (access_done),
     .access_rdata    (access_rdata),
+    .access_epoch    (access_epoch),
+    .access_replay   (access_replay),
+    .epoch           (epoch),
+    .epoch_step      (epoch_step),
+    .epoch_zero      (epoch_zero),
     .filter_enable   (filter_enable),
     .tag_match       (tag_match),
     .tag_mask        (tag_mask),

@@ -4,6 +4,14 @@
 // register file, and raises the acknowledge with the read data already held.
 // It drops the acknowledge once it sees the request low, and an access whose
 // request fell before it finished is never acknowledged.
+// A clk reset runs an access in flight again after release, unless the
+// access is already acknowledged: that acknowledge is kept, and a write is
+// applied again at every reset edge (access_replay), so that the write holds
+// whenever the cfg_clk side sees the acknowledge.
+// Each clk reset starts a new epoch. The cfg_clk side learns it through a
+// synchronizer (epoch_cfg) and tags each access with the epoch it saw when
+// it took the access (request_epoch), so the register file can tell an
+// access requested before a reset from one requested after it.
 module ppe_cfg_cdc (
   input  logic        clk,
   input  logic        rst,
@@ -14,13 +22,20 @@ module ppe_cfg_cdc (
   input  logic        request_we,
   input  logic [27:0] request_addr,
   input  logic [31:0] request_wdata,
+  input  logic        request_epoch,
   output logic        acknowledge,
   output logic [31:0] response_data,
+  output logic        epoch_cfg,
 
   output logic        access_valid,
   output logic        access_we,
   output logic [27:0] access_addr,
   output logic [31:0] access_wdata,
+  output logic        access_epoch,
+  output logic        access_replay,
+  output logic        epoch,
+  output logic        epoch_step,
+  output logic        epoch_zero,
   input  logic        access_done,
   input  logic [31:0] access_rdata
 );
@@ -50,18 +65,25 @@ module ppe_cfg_cdc (
     .q   (acknowledge)
   );
 
+  ppe_sync #(.WIDTH(1)) u_epoch_sync (
+    .clk (cfg_clk),
+    .d   (epoch),
+    .q   (epoch_cfg)
+  );
+
   // Access capture
   logic busy;
   logic abandoned;
   logic start;
 
-  assign start = request_sync && cfg_active && !busy && !clk_ack;
+  assign start = request_sync && cfg_active && !busy && !clk_ack && !rst;
 
   always_ff @(posedge clk) begin
     if (start) begin
       access_we    <= request_we;
       access_addr  <= request_addr;
       access_wdata <= request_wdata;
+      access_epoch <= request_epoch;
     end
     if (access_done) begin
       response_data <= access_rdata;
@@ -97,6 +119,38 @@ module ppe_cfg_cdc (
       end else if (!request_sync) begin
         clk_ack <= 1'b0;
       end
+    end
+  end
+
+  // Accesses across a clk reset
+  // An acknowledged write whose request is still held at the first reset
+  // edge is applied again at each reset edge. It stays so after the request
+  // falls, since the cfg_clk side has then seen the acknowledge, and ends
+  // with the reset or with the cfg_clk domain's own reset.
+  logic replay;
+  logic replay_start;
+
+  assign replay_start  = clk_ack && request_sync && cfg_active && access_we;
+  assign access_replay = replay || replay_start;
+
+  always_ff @(posedge clk) begin
+    replay <= rst && cfg_active && (replay || replay_start);
+  end
+
+  // Epoch
+  // It steps at the first edge of each clk reset, and is 0 while both
+  // domains are in reset.
+  logic rst_seen;
+
+  assign epoch_step = rst && !rst_seen && cfg_active;
+  assign epoch_zero = rst && !cfg_active;
+
+  always_ff @(posedge clk) begin
+    rst_seen <= rst;
+    if (epoch_zero) begin
+      epoch <= 1'b0;
+    end else if (epoch_step) begin
+      epoch <= !epoch;
     end
   end
 

@@ -28,8 +28,10 @@ module ppe_cfg_chain (
   output logic        local_we,
   output logic [27:0] local_addr,
   output logic [31:0] local_wdata,
+  output logic        local_epoch,
   input  logic        local_ack,
-  input  logic [31:0] local_rdata
+  input  logic [31:0] local_rdata,
+  input  logic        clk_epoch
 );
 
   // Pin registers
@@ -129,12 +131,14 @@ module ppe_cfg_chain (
 
   // Local request
   // Address and data are loaded a cycle before the request rises, so they
-  // are settled when the clk side samples them behind its synchronizer.
+  // are settled when the clk side samples them behind its synchronizer. The
+  // access also takes the clk side's reset epoch as this side sees it.
   always_ff @(posedge cfg_clk) begin
     if (start_local) begin
       local_we    <= west_we;
       local_addr  <= west_addr[27:0];
       local_wdata <= west_wdata;
+      local_epoch <= clk_epoch;
     end
   end
 

@@ -3,6 +3,8 @@
 // from the crossing. Register accesses finish in one cycle, and table reads
 // and part 3 table writes wait for the FFT core's table port. Writes to a
 // calibration set in use are dropped and flagged in STATUS.cal_drop.
+// In reset, the write that the crossing replays (access_replay) is applied
+// over the reset values, to a register or a staging part.
 module ppe_regfile #(
   parameter int LANES = 4
 ) (
@@ -15,6 +17,11 @@ module ppe_regfile #(
   input  logic [31:0]  access_wdata,
   output logic         access_done,
   output logic [31:0]  access_rdata,
+  input  logic         access_epoch,
+  input  logic         access_replay,
+  input  logic         epoch,
+  input  logic         epoch_step,
+  input  logic         epoch_zero,
 
   output logic         filter_enable,
   output logic [8:0]   tag_match,
@@ -94,6 +101,15 @@ module ppe_regfile #(
   assign table_access   = access_valid && table_space && (!access_we || (part == 2'd3));
   assign register_write = access_valid && access_we && register_space;
 
+  // Writes replayed in reset
+  logic replay_register;
+  logic replay_part;
+  logic apply_write;
+
+  assign replay_register = rst && access_replay && register_space;
+  assign replay_part     = rst && access_replay && table_space && (part != 2'd3);
+  assign apply_write     = (register_write && !rst) || replay_register;
+
   // Sub-band state
   logic processing;
   logic busy;
@@ -132,6 +148,13 @@ module ppe_regfile #(
   assign cal_write_set0 = register_write && ((index == ADDR_CAL_A0) || (index == ADDR_CAL_B0));
   assign cal_write_set1 = register_write && ((index == ADDR_CAL_A1) || (index == ADDR_CAL_B1));
 
+  // In reset no set is in use, so a replayed calibration write lands.
+  logic cal_open0;
+  logic cal_open1;
+
+  assign cal_open0 = rst || !set0_in_use;
+  assign cal_open1 = rst || !set1_in_use;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       filter_enable <= 1'b1;
@@ -152,7 +175,8 @@ module ppe_regfile #(
       cal_b1        <= 32'h0;
       cal_select    <= 1'b0;
       cal_drop      <= 1'b0;
-    end else if (register_write) begin
+    end
+    if (apply_write) begin
       case (index)
         ADDR_CTRL: begin
           filter_enable <= access_wdata[0];
@@ -168,16 +192,16 @@ module ppe_regfile #(
         ADDR_PHASE_C2:   phase_c2   <= access_wdata;
         ADDR_ROT_Q_RE:   rot_q_re   <= access_wdata[23:0];
         ADDR_ROT_Q_IM:   rot_q_im   <= access_wdata[23:0];
-        ADDR_CAL_A0:     if (!set0_in_use) cal_a0 <= access_wdata;
-        ADDR_CAL_B0:     if (!set0_in_use) cal_b0 <= access_wdata;
-        ADDR_CAL_A1:     if (!set1_in_use) cal_a1 <= access_wdata;
-        ADDR_CAL_B1:     if (!set1_in_use) cal_b1 <= access_wdata;
+        ADDR_CAL_A0:     if (cal_open0) cal_a0 <= access_wdata;
+        ADDR_CAL_B0:     if (cal_open0) cal_b0 <= access_wdata;
+        ADDR_CAL_A1:     if (cal_open1) cal_a1 <= access_wdata;
+        ADDR_CAL_B1:     if (cal_open1) cal_b1 <= access_wdata;
         ADDR_CAL_SELECT: cal_select <= access_wdata[0];
         ADDR_STATUS:     if (access_wdata[5]) cal_drop <= 1'b0;
         default: begin
         end
       endcase
-      if ((cal_write_set0 && set0_in_use) || (cal_write_set1 && set1_in_use)) begin
+      if (!rst && ((cal_write_set0 && set0_in_use) || (cal_write_set1 && set1_in_use))) begin
         cal_drop <= 1'b1;
       end
     end
@@ -234,17 +258,47 @@ module ppe_regfile #(
   // Table staging. Each part writes a fixed slice, because a part-select at a
   // variable base turns into a negative-base part-select in the netlist that
   // Yosys writes, and Verilator reads that select as if its base were zero.
+  // rst_n clears the staging register for accesses requested after it, but a
+  // part 3 write requested before it still takes the parts as they stood. So
+  // the register keeps its parts through a clk reset and notes the epoch they
+  // belong to (staging_epoch). A part 3 write takes them only if it carries
+  // that epoch, and zeros otherwise. A part written in a newer epoch, or
+  // replayed in reset, clears the other parts. At a reset whose previous
+  // epoch's parts are already stale, they are cleared.
   logic [95:0] staging;
+  logic        staging_epoch;
+  logic        staging_write;
+  logic        staging_current;
+  logic [95:0] staging_base;
+  logic [95:0] staging_part;
+
+  assign staging_write   = access_valid && !rst && access_we && table_space && (part != 2'd3);
+  assign staging_current = (staging_epoch == epoch) && !rst;
+  assign staging_base    = staging_current ? staging : 96'd0;
+
+  always_comb begin
+    case (part)
+      2'd0:    staging_part = {staging_base[95:32], access_wdata};
+      2'd1:    staging_part = {staging_base[95:64], access_wdata, staging_base[31:0]};
+      default: staging_part = {access_wdata, staging_base[63:0]};
+    endcase
+  end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      staging <= 96'd0;
-    end else if (access_valid && access_we && table_space && (part != 2'd3)) begin
-      case (part)
-        2'd0:    staging[31:0] <= access_wdata;
-        2'd1:    staging[63:32] <= access_wdata;
-        default: staging[95:64] <= access_wdata;
-      endcase
+    if (epoch_zero) begin
+      staging       <= 96'd0;
+      staging_epoch <= 1'b0;
+    end else if (replay_part) begin
+      staging       <= staging_part;
+      staging_epoch <= epoch ^ epoch_step;
+    end else if (epoch_step) begin
+      if (staging_epoch != epoch) begin
+        staging       <= 96'd0;
+        staging_epoch <= !epoch;
+      end
+    end else if (staging_write) begin
+      staging       <= staging_part;
+      staging_epoch <= epoch;
     end
   end
 
@@ -253,7 +307,7 @@ module ppe_regfile #(
   assign tbl_twiddle = access_addr[13];
   assign tbl_we      = access_we;
   assign tbl_addr    = access_addr[9:2];
-  assign tbl_wdata   = {access_wdata, staging};
+  assign tbl_wdata   = {access_wdata, (access_epoch == staging_epoch) ? staging : 96'd0};
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -16,10 +16,10 @@ LAYOUT_DEF    = $(firstword $(wildcard $(BUILD_DIR)/final.def) $(BUILD_DIR)/5_pl
 FINAL_NETLIST = $(wildcard $(BUILD_DIR)/final.v)
 EQUIV_LIBS    = $(SYNTH_LIBS) $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*)
 
-.PHONY: checks check_scan check_x check_slvt check_pins check_pins_bad check_util check_spare_reach check_spare_reach_bad equiv check_gates_in_reset check_response_hold check_read_reset check_clock_gates check_clock_gates_bad
+.PHONY: checks check_scan check_x check_slvt check_pins check_pins_bad check_util check_spare_reach check_spare_reach_bad equiv check_gates_in_reset check_response_hold check_read_reset check_held_beat check_clock_gates check_clock_gates_bad
 
 checks: check_scan check_x check_slvt check_pins check_util check_spare_reach check_decap check_decap_gate_area equiv check_gates_in_reset check_response_hold check_read_reset \
-  check_clock_gates
+  check_held_beat check_clock_gates
 
 $(CHECKS_DIR) $(SCAN_DIR) $(XPROP_DIR):
 	mkdir -p $@
@@ -48,11 +48,22 @@ check_gates_in_reset: | $(CHECKS_DIR) $(LOG_DIR)
 check_response_hold: | $(CHECKS_DIR) $(LOG_DIR)
 	$(call run_stage,check_response_hold,tests/clock_gates/response_hold.sh $(CHECKS_DIR)/response_hold)
 
-# Read word through a clk reset (design review DR-10)
-# A register read with an rst_n pulse in each clk cycle of the crossing must return its word on the
-# RTL and on the routed netlist, and must fail on a copy whose reset opens the load of the read word.
+# Register port accesses through a clk reset (specification, Resets; design review DR-10)
+# With an rst_n pulse in each clk cycle of the crossing, a read must return its word, a write whose
+# acknowledge rises after E3 must hold, and a part 3 write requested before E3 must store the parts
+# written before it, on the RTL and on the routed netlist. The check must fail on a copy whose reset
+# opens the load of the read word, on one that never replays a write in reset, and on one whose part
+# 3 write takes the staging parts by the clk side's epoch alone.
 check_read_reset: | $(CHECKS_DIR) $(LOG_DIR)
 	$(call run_stage,check_read_reset,tests/crossing/read_reset.sh $(BUILD_DIR)/final.v $(CHECKS_DIR)/read_reset)
+
+# Forwarded beats behind a held own beat (specification, Input beats)
+# The bench on the RTL at two and four lanes must pass: a forwarded beat leaves within 3 cycles of
+# its acceptance while sb_out_ready is high, and the input takes at most one beat behind an own beat
+# that the busy banks hold. It must fail on a copy whose stream port keeps a forwarded beat behind
+# the held own beat.
+check_held_beat: | $(CHECKS_DIR) $(LOG_DIR)
+	$(call run_stage,check_held_beat,tests/stream/held_beat.sh $(CHECKS_DIR)/held_beat)
 
 # Clock gate rules on the routed netlist
 # Every gate's test enable comes from scan_en, no gate's enable from a register behind it, and no

@@ -90,9 +90,14 @@ from = ["u_cfg_chain.local_req", "u_cfg_cdc.clk_ack"]
 reason = "four-phase request and acknowledge of a local register access, each through a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.epoch"]
+reason = "reset epoch of the clk domain, a level that steps once at each clk reset, through a two-flop synchronizer; the cfg_clk side only tags accesses with it"
+
+[[crossing]]
 scheme = "qualified"
-from = ["u_cfg_chain.local_we", "u_cfg_chain.local_addr", "u_cfg_chain.local_wdata"]
-to = ["u_cfg_cdc.access_we", "u_cfg_cdc.access_addr", "u_cfg_cdc.access_wdata"]
+from = ["u_cfg_chain.local_we", "u_cfg_chain.local_addr", "u_cfg_chain.local_wdata", "u_cfg_chain.local_epoch"]
+to = ["u_cfg_cdc.access_we", "u_cfg_cdc.access_addr", "u_cfg_cdc.access_wdata", "u_cfg_cdc.access_epoch"]
 reason = "access held stable on cfg_clk from before the request rises until the acknowledge is seen; taken on clk when the synchronized request rises"
 
 [[crossing]]

@@ -1,5 +1,11 @@
 #!/usr/bin/env bash
-# DR-10 check of register port reads through an rst_n pulse in each cycle of the crossing
+# Register port accesses through an rst_n pulse in each cycle of the crossing (specification, Resets;
+# design review DR-10): reads keep their word, writes whose acknowledge rises after E3 hold, and a
+# part 3 write requested before E3 stores the parts written before it. The bench runs on the RTL at
+# a cfg_clk of 1.1 ns and of 10 ns (the specification's 100 MHz) with the white-box watch of the
+# register in clk, and on the routed netlist at 1.1 ns. Three planted copies must fail: one whose
+# reset opens the load of the read word, one that never replays a write in reset, and one whose part
+# 3 write takes the parts by the clk side's epoch alone.
 # Usage: tests/crossing/read_reset.sh NETLIST [WORK_DIR]
 set -euo pipefail
 : "${SIM_RUN:?set SIM_RUN to the simulator command}" "${SIM_TOP:?}" "${SIM_TIMESCALE:?}" "${SIM_NETLIST_FLAGS?}"
@@ -29,6 +35,26 @@ for file in ppe_cfg_cdc.sv ppe_regfile.sv; do
     exit 1
   fi
 done
+
+# Planted copy: no write is replayed in reset
+rm -rf "$work/rtl_no_replay"
+cp -r rtl "$work/rtl_no_replay"
+sed -i 's/^  assign access_replay = replay || replay_start;$/  assign access_replay = 1'"'"'b0;/' "$work/rtl_no_replay/ppe_cfg_cdc.sv"
+if diff -q rtl/ppe_cfg_cdc.sv "$work/rtl_no_replay/ppe_cfg_cdc.sv" >/dev/null; then
+  echo "read_reset: the sed changed nothing in rtl/ppe_cfg_cdc.sv"
+  exit 1
+fi
+
+# Planted copy: a part 3 write takes the staging parts only in the clk side's current epoch, as if
+# the reset had cleared them whatever the access's own epoch
+rm -rf "$work/rtl_clk_epoch"
+cp -r rtl "$work/rtl_clk_epoch"
+sed -i 's/^  assign tbl_wdata   = {access_wdata, (access_epoch == staging_epoch) ? staging : 96'"'"'d0};$/  assign tbl_wdata   = {access_wdata, staging_current ? staging : 96'"'"'d0};/' \
+  "$work/rtl_clk_epoch/ppe_regfile.sv"
+if diff -q rtl/ppe_regfile.sv "$work/rtl_clk_epoch/ppe_regfile.sv" >/dev/null; then
+  echo "read_reset: the sed changed nothing in rtl/ppe_regfile.sv"
+  exit 1
+fi
 
 # Cell models
 # Run-time copies of the kit's RVT models serve the LVT and SLVT cells, with 20 ps on each flop
@@ -70,16 +96,19 @@ design_list() {
 }
 design_list rtl > "$work/rtl.f"
 design_list "$work/rtl_reset_load" > "$work/reset_load.f"
+design_list "$work/rtl_no_replay" > "$work/no_replay.f"
+design_list "$work/rtl_clk_epoch" > "$work/clk_epoch.f"
 {
   ls "$cells"/*.v "$cells"/*.sv
   printf '%s\n' $rams "$netlist" $bench
 } > "$work/netlist.f"
 
+# run NAME LIST CFG_NS [OPTIONS]: the bench on LIST.f, logged as NAME.log
 run() {
-  local name=$1 start code=0
-  shift
+  local name=$1 list=$2 cfg=$3 start code=0
+  shift 3
   start=$(date +%s%N)
-  $SIM_RUN $SIM_TIMESCALE "$@" -f "$work/$name.f" $SIM_TOP read_reset_tb +period_ns=0.78125 +cfg_ns=1.1 \
+  $SIM_RUN $SIM_TIMESCALE "$@" -f "$work/$list.f" $SIM_TOP read_reset_tb +period_ns=0.78125 +cfg_ns=$cfg \
     > "$work/$name.log" 2>&1 || code=$?
   echo "read_reset: $name run took $(( ($(date +%s%N) - start) / 1000000 )) ms (exit $code)"
   return $code
@@ -88,7 +117,8 @@ run() {
 passes() {
   local name=$1 code=$2 log=$work/$1.log
   if (( code == 0 )) && [[ "$(tail -n 1 "$log")" == "BENCH PASS" ]] && ! grep -q '^error' "$log"; then
-    echo "read_reset: $name passes ($(grep -c ' offset ' "$log") offsets)"
+    echo "read_reset: $name passes ($(grep -c ' offset ' "$log") read offsets)"
+    grep -E '^(write|staging|part 3)' "$log" || true
     return 0
   fi
   echo "read_reset: $name fails (exit $code), see $log"
@@ -98,18 +128,44 @@ passes() {
 
 status=0
 
-# RTL and routed netlist
+# RTL at both cfg_clk periods, and routed netlist
 code=0
-run rtl || code=$?
+run rtl rtl 1.1 -DREAD_RESET_WHITE_BOX || code=$?
 passes rtl "$code" || status=1
 
 code=0
-run netlist $SIM_NETLIST_FLAGS || code=$?
+run rtl_cfg10 rtl 10 -DREAD_RESET_WHITE_BOX || code=$?
+passes rtl_cfg10 "$code" || status=1
+
+code=0
+run netlist netlist 1.1 $SIM_NETLIST_FLAGS || code=$?
 passes netlist "$code" || status=1
 
-# Planted copy must fail on a wrong read word
+# Planted copies must fail: on the register's value after its acknowledge, and on the stored word
 code=0
-run reset_load || code=$?
+run no_replay no_replay 10 -DREAD_RESET_WHITE_BOX +sweeps=writes || code=$?
+log=$work/no_replay.log
+if [[ "$(tail -n 1 "$log")" == BENCH\ FAIL* ]] && grep -qE '^error at .*(holds 0x[0-9a-f]+ in clk at|write offset -?[0-9]+: reads)' "$log"; then
+  echo "read_reset: copy without the replay fails on a write whose acknowledge rose after E3, as it must"
+  grep -E '^error at ' "$log" | head -n 2
+else
+  echo "read_reset: copy without the replay does not fail on a write (exit $code), see $log"
+  status=1
+fi
+
+code=0
+run clk_epoch clk_epoch 10 +sweeps=part3 || code=$?
+log=$work/clk_epoch.log
+if [[ "$(tail -n 1 "$log")" == BENCH\ FAIL* ]] && grep -qE '^error at .*part 3 offset -?[0-9]+, requested [0-9.]+ ns before E3' "$log"; then
+  echo "read_reset: copy that takes the parts by the clk side's epoch fails on a part 3 write requested before E3, as it must"
+  grep -E '^error at ' "$log" | head -n 2
+else
+  echo "read_reset: copy that takes the parts by the clk side's epoch does not fail on part 3 (exit $code), see $log"
+  status=1
+fi
+
+code=0
+run reset_load reset_load 1.1 +sweeps=reads || code=$?
 log=$work/reset_load.log
 if [[ "$(tail -n 1 "$log")" == BENCH\ FAIL* ]] && grep -qE '^error at .* offset -?[0-9]+: read 0x[0-9a-fx]+, written' "$log"; then
   echo "read_reset: planted copy fails on the read word, as it must"

@@ -1,4 +1,12 @@
-// Register port reads with an rst_n pulse in each clk cycle of the crossing (design review DR-10)
+// Register port accesses with an rst_n pulse in each clk cycle of the crossing (specification,
+// Resets; design review DR-10)
+// - Reads return the value from before or after the reset, and the read word never changes while
+//   it is acknowledged.
+// - Writes of registers and of staging parts whose cfg_in_ack rises after E3 hold after release; a
+//   part 3 write requested before E3 stores the parts written before it. With
+//   +define+READ_RESET_WHITE_BOX, the register must already hold the written value in every clk
+//   cycle after cfg_in_ack rises.
+// Plusargs: +sweeps=LIST (reads, writes, staging, part3 or all; default all).
 module read_reset_tb;
 
   localparam logic [31:0] REG_PHASE_C0 = 32'h007;
@@ -12,6 +20,12 @@ module read_reset_tb;
   localparam int REQUEST_DELAY = 5;
   localparam int MARGIN = 3;
   localparam int ACK_TIMEOUT = 200;
+  localparam logic [31:0] REG_CTRL = 32'h001;
+  localparam logic [31:0] REG_TAG_MASK = 32'h003;
+  localparam logic [31:0] REG_PHASE_C1 = 32'h008;
+  localparam logic [31:0] REG_CAL_SELECT = 32'h010;
+  localparam int STAGING_WORD = 6;
+  localparam int PART3_WORD = 10;
 
   // Run options
   real clk_ns = 0.78125;
@@ -148,6 +162,12 @@ module read_reset_tb;
   longint request_cycle;
   longint ack_cycle;
   longint release_cycle;
+  real request_ns;
+  real ack_seen_ns;
+  // When cfg_in_ack last rose at the port: an access counts as acknowledged from then on.
+  real ack_rise_ns = 0.0;
+
+  always @(posedge cfg_in_ack) ack_rise_ns = $realtime / 1ns;
 
   task automatic transfer(input bit write, input logic [31:0] address, input logic [31:0] wdata,
                           output logic [31:0] rdata, output bit acknowledged);
@@ -160,6 +180,7 @@ module read_reset_tb;
     cfg_in_addr = address;
     cfg_in_wdata = wdata;
     request_cycle = cycle;
+    request_ns = $realtime / 1ns;
 
     waited = 0;
     while (cfg_in_ack !== 1'b1 && waited < ACK_TIMEOUT) begin
@@ -171,6 +192,7 @@ module read_reset_tb;
       return;
     end
     ack_cycle = cycle;
+    ack_seen_ns = ack_rise_ns;
     rdata = cfg_in_rdata;
     cfg_in_req = 1'b0;
     cfg_in_we = 1'b0;
@@ -227,26 +249,33 @@ module read_reset_tb;
   // the request rises. The request waits REQUEST_DELAY cfg_clk cycles, and the cycle it will rise
   // in is worked out from its time, so a negative offset puts the pulse before the request.
   longint reset_cycle;
+  int request_delay = REQUEST_DELAY;
+  // E3 of the last pulse: rst_n falls just after a falling clk edge, so E0 is the next rising
+  // edge and E3 three periods later.
+  real e3_ns;
 
-  task automatic read_through_reset(input logic [31:0] address, input int offset, output logic [31:0] data,
-                                    output bit acknowledged);
+  task automatic access_through_reset(input bit write, input logic [31:0] address, input logic [31:0] wdata,
+                                      input int offset, output logic [31:0] data, output bit acknowledged);
     logic [31:0] value;
     bit done;
-    real request_ns;
+    real planned_ns;
     longint target;
+    e3_ns = 1.0e30;
+    ack_seen_ns = 1.0e30;
     @(negedge cfg_clk);
-    request_ns = $realtime / 1ns + REQUEST_DELAY * cfg_ns;
-    target = longint'($floor(request_ns / clk_ns + 0.5)) + offset;
+    planned_ns = $realtime / 1ns + request_delay * cfg_ns;
+    target = longint'($floor(planned_ns / clk_ns + 0.5)) + offset;
     fork
       begin
-        repeat (REQUEST_DELAY - 1) @(negedge cfg_clk);
-        transfer(1'b0, address, 32'h0, value, done);
+        repeat (request_delay - 1) @(negedge cfg_clk);
+        transfer(write, address, wdata, value, done);
       end
       begin
         @(negedge clk);
         while (cycle < target) @(negedge clk);
         reset_cycle = cycle;
         rst_n = 1'b0;
+        e3_ns = $realtime / 1ns + clk_ns / 2.0 + 3.0 * clk_ns;
         repeat (RESET_CYCLES) @(negedge clk);
         rst_n = 1'b1;
       end
@@ -255,8 +284,13 @@ module read_reset_tb;
     data = value;
     acknowledged = done;
     if (reset_cycle - request_cycle != offset) begin
-      fail($sformatf("rst_n fell in cycle %0d of the read, meant for %0d", reset_cycle - request_cycle, offset));
+      fail($sformatf("rst_n fell in cycle %0d of the access, meant for %0d", reset_cycle - request_cycle, offset));
     end
+  endtask
+
+  task automatic read_through_reset(input logic [31:0] address, input int offset, output logic [31:0] data,
+                                    output bit acknowledged);
+    access_through_reset(1'b0, address, 32'h0, offset, data, acknowledged);
   endtask
 
   // Sweeps
@@ -350,17 +384,260 @@ module read_reset_tb;
     end
   endtask
 
+  // Writes through a clk reset
+  function automatic logic [31:0] field_mask(input logic [31:0] address);
+    case (address)
+      REG_CTRL:       return 32'h0000_0003;
+      REG_TAG_MASK:   return 32'h0000_01FF;
+      REG_CAL_SELECT: return 32'h0000_0001;
+      default:        return 32'hFFFF_FFFF;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] reset_value_of(input logic [31:0] address);
+    case (address)
+      REG_CTRL:     return 32'h0000_0001;
+      REG_TAG_MASK: return 32'h0000_0007;
+      default:      return 32'h0;
+    endcase
+  endfunction
+
+  // The register in the clk domain, for the white-box watch
+  bit watch_on = 1'b0;
+  logic [31:0] watch_address;
+  logic [31:0] watch_value;
+  int watch_errors = 0;
+
+`ifdef READ_RESET_WHITE_BOX
+  function automatic logic [31:0] register_now(input logic [31:0] address);
+    case (address)
+      REG_CTRL:       return {30'd0, dut.u_regfile.ctrl_mode, dut.u_regfile.filter_enable};
+      REG_TAG_MASK:   return {23'd0, dut.u_regfile.tag_mask};
+      REG_PHASE_C0:   return dut.u_regfile.phase_c0;
+      REG_PHASE_C1:   return dut.u_regfile.phase_c1;
+      REG_CAL_SELECT: return {31'd0, dut.u_regfile.cal_select};
+      default:        return 'x;
+    endcase
+  endfunction
+
+  // Once cfg_in_ack has risen after E3, every clk edge until the watch ends must find the written
+  // value in place.
+  always @(negedge clk) begin
+    if (watch_on && ack_seen_ns < $realtime / 1ns && ack_seen_ns > e3_ns) begin
+      if (register_now(watch_address) !== watch_value) begin
+        watch_errors++;
+        if (watch_errors <= 5) begin
+          fail($sformatf("0x%08h holds 0x%08h in clk at %0.3f ns, after cfg_in_ack rose at %0.3f ns (E3 %0.3f ns), written 0x%08h",
+                         watch_address, register_now(watch_address), $realtime / 1ns, ack_seen_ns, e3_ns, watch_value));
+        end
+      end
+    end
+  end
+`endif
+
+  int seen_after_e3 = 0;
+  int seen_before_e3 = 0;
+
+  task automatic sweep_register_write(input logic [31:0] address);
+    logic [31:0] mask;
+    logic [31:0] written;
+    logic [31:0] data;
+    logic [31:0] unused;
+    bit acknowledged;
+    int span;
+    int after_e3;
+    int held;
+    int undone;
+    real seen_ns;
+
+    mask = field_mask(address);
+    written = next_pattern() & mask;
+    write_register(address, written);
+    expect_read(address, written, $sformatf("0x%08h before the write sweep", address));
+    write_register(address, written);
+    span = window_cycles();
+    after_e3 = 0;
+    held = 0;
+    undone = 0;
+    for (int offset = -MARGIN; offset <= span + MARGIN; offset++) begin
+      do written = next_pattern() & mask; while (written == reset_value_of(address));
+      watch_address = address;
+      watch_value = written;
+      watch_on = 1'b1;
+      access_through_reset(1'b1, address, written, offset, unused, acknowledged);
+      seen_ns = ack_seen_ns;
+      repeat (4) @(negedge clk);
+      watch_on = 1'b0;
+      if (!acknowledged) begin
+        fail($sformatf("0x%08h write offset %0d: not acknowledged", address, offset));
+        continue;
+      end
+      transfer(1'b0, address, 32'h0, data, acknowledged);
+      if (!acknowledged) begin
+        fail($sformatf("0x%08h write offset %0d: read-back not acknowledged", address, offset));
+      end else if (seen_ns > e3_ns) begin
+        after_e3++;
+        if (data === written) begin
+          held++;
+        end else begin
+          fail($sformatf("0x%08h write offset %0d: reads 0x%08h, written 0x%08h, acknowledge rose %0.3f ns after E3",
+                         address, offset, data, written, seen_ns - e3_ns));
+        end
+      end else if (data !== written) begin
+        if (data !== reset_value_of(address)) begin
+          fail($sformatf("0x%08h write offset %0d: reads 0x%08h, neither written 0x%08h nor the reset value",
+                         address, offset, data, written));
+        end
+        undone++;
+      end
+    end
+    seen_after_e3 += after_e3;
+    seen_before_e3 += span + 2 * MARGIN + 1 - after_e3;
+    $display("write 0x%08h: %0d offsets; acknowledge after E3 at %0d, of which %0d hold; before E3 at %0d, of which %0d undone",
+             address, span + 2 * MARGIN + 1, after_e3, held, span + 2 * MARGIN + 1 - after_e3, undone);
+  endtask
+
+  // Staging parts: the part written through the reset stands when the requester had not seen its
+  // acknowledge at E3, and the other parts, written before the reset, are cleared. A part 3 write
+  // requested after the reset shows them.
+  task automatic sweep_staging_part(input int part);
+    logic [31:0] base;
+    logic [127:0] old_word;
+    logic [31:0] written;
+    logic [31:0] last;
+    logic [31:0] data;
+    logic [31:0] unused;
+    bit acknowledged;
+    bit after;
+    int span;
+    int stands;
+    int after_count;
+    real seen_ns;
+
+    base = WINDOW_BASE + 4 * STAGING_WORD;
+    write_table_word(WINDOW_BASE, STAGING_WORD, {next_pattern(), next_pattern(), next_pattern(), next_pattern()});
+    write_register(base + part, next_pattern());
+    span = window_cycles();
+    stands = 0;
+    after_count = 0;
+    for (int offset = -MARGIN; offset <= span + MARGIN; offset++) begin
+      old_word = {next_pattern(), next_pattern(), next_pattern(), next_pattern()};
+      write_table_word(WINDOW_BASE, STAGING_WORD, old_word);
+      do written = next_pattern(); while (written == 32'h0);
+      access_through_reset(1'b1, base + part, written, offset, unused, acknowledged);
+      seen_ns = ack_seen_ns;
+      after = seen_ns > e3_ns;
+      if (after) after_count++;
+      if (!acknowledged) begin
+        fail($sformatf("staging part %0d offset %0d: not acknowledged", part, offset));
+        continue;
+      end
+      last = next_pattern();
+      write_register(base + 3, last);
+      for (int check = 0; check < 4; check++) begin
+        transfer(1'b0, base + check, 32'h0, data, acknowledged);
+        if (!acknowledged) begin
+          fail($sformatf("staging part %0d offset %0d: read of part %0d not acknowledged", part, offset, check));
+        end else if (check == 3) begin
+          if (data !== last) fail($sformatf("staging part %0d offset %0d: part 3 reads 0x%08h, written 0x%08h", part, offset, data, last));
+        end else if (check == part) begin
+          if (data === written) begin
+            if (after) stands++;
+          end else if (after || data !== 32'h0) begin
+            fail($sformatf("staging part %0d offset %0d: reads 0x%08h, written 0x%08h, acknowledge rose %0.3f ns after E3",
+                           part, offset, data, written, seen_ns - e3_ns));
+          end
+        end else if (data !== 32'h0) begin
+          fail($sformatf("staging part %0d offset %0d: part %0d, written before the reset, reads 0x%08h, not 0",
+                         part, offset, check, data));
+        end
+      end
+    end
+    $display("staging part %0d: %0d offsets; acknowledge after E3 at %0d, of which the part stands at %0d", part,
+             span + 2 * MARGIN + 1, after_count, stands);
+  endtask
+
+  // Part 3 through a reset: requested before E3, it stores parts 0 to 2 as written before it; requested
+  // after E3 and after the next rising cfg_clk edge, it finds them cleared.
+  int part3_before = 0;
+  int part3_after = 0;
+  int part3_stored = 0;
+
+  task automatic sweep_part3();
+    logic [31:0] base;
+    logic [127:0] word;
+    logic [31:0] data;
+    logic [31:0] unused;
+    bit acknowledged;
+    logic [127:0] expected;
+    int span;
+    string when;
+    real request_ns_of_sweep;
+    int first;
+
+    base = TWIDDLE_BASE + 4 * PART3_WORD;
+    write_table_word(TWIDDLE_BASE, PART3_WORD, {next_pattern(), next_pattern(), next_pattern(), next_pattern()});
+    span = window_cycles();
+    // The sweep starts two cfg_clk cycles and a margin before the request, so that some requests
+    // come after E3 and its next rising cfg_clk edge; the request is planned far enough ahead.
+    first = -int'($ceil(2.0 * cfg_ns / clk_ns)) - 2 * MARGIN;
+    request_delay = int'($ceil((-first + 4) * clk_ns / cfg_ns)) + 2;
+    for (int offset = first; offset <= span + MARGIN; offset++) begin
+      word = {next_pattern(), next_pattern(), next_pattern(), next_pattern()};
+      for (int part = 0; part < 3; part++) write_register(base + part, word[32 * part +: 32]);
+      access_through_reset(1'b1, base + 3, word[127:96], offset, unused, acknowledged);
+      request_ns_of_sweep = request_ns;
+      if (!acknowledged) begin
+        fail($sformatf("part 3 offset %0d: not acknowledged", offset));
+        continue;
+      end
+      for (int part = 0; part < 4; part++) begin
+        transfer(1'b0, base + part, 32'h0, data, acknowledged);
+        expected[32 * part +: 32] = data;
+      end
+      if (request_ns_of_sweep < e3_ns) begin
+        when = "before E3";
+        part3_before++;
+        if (expected === word) begin
+          part3_stored++;
+        end else begin
+          fail($sformatf("part 3 offset %0d, requested %0.3f ns before E3: word reads 0x%032h, written 0x%032h",
+                         offset, e3_ns - request_ns_of_sweep, expected, word));
+        end
+      end else if (request_ns_of_sweep > e3_ns + cfg_ns) begin
+        when = "after E3";
+        part3_after++;
+        if (expected !== {word[127:96], 96'd0}) begin
+          fail($sformatf("part 3 offset %0d, requested %0.3f ns after E3: word reads 0x%032h, expected 0x%032h",
+                         offset, request_ns_of_sweep - e3_ns, expected, {word[127:96], 96'd0}));
+        end
+      end else begin
+        when = "just after E3";
+        if (expected !== word && expected !== {word[127:96], 96'd0}) begin
+          fail($sformatf("part 3 offset %0d, requested just after E3: word reads 0x%032h, written 0x%032h",
+                         offset, expected, word));
+        end
+      end
+    end
+    request_delay = REQUEST_DELAY;
+    $display("part 3: %0d offsets; requested before E3 at %0d, of which the whole word is stored at %0d; after E3 at %0d",
+             span + MARGIN - first + 1, part3_before, part3_stored, part3_after);
+  endtask
+
   // Main
+  string sweeps;
+
   initial begin : main
     logic [127:0] window_word;
     logic [127:0] twiddle_word;
 
     void'($value$plusargs("period_ns=%f", clk_ns));
     void'($value$plusargs("cfg_ns=%f", cfg_ns));
-    // The sweep grows with the square of the cfg_clk period, since both the number of offsets and
-    // the length of each read do.
+    if (!$value$plusargs("sweeps=%s", sweeps)) sweeps = "all";
+    // The sweeps grow with the square of the cfg_clk period, since both the number of offsets and
+    // the length of each access do.
     if (!$value$plusargs("watchdog_ns=%f", watchdog_ns)) begin
-      watchdog_ns = 4000.0 * cfg_ns * cfg_ns / clk_ns;
+      watchdog_ns = 40000.0 * cfg_ns * cfg_ns / clk_ns;
     end
     $display("clk %0.5f ns, cfg_clk %0.3f ns, rst_n pulses of %0d clk cycles", clk_ns, cfg_ns, RESET_CYCLES);
     options_ready = 1'b1;
@@ -382,8 +659,30 @@ module read_reset_tb;
     write_table_word(TWIDDLE_BASE, TWIDDLE_WORD, twiddle_word);
     expect_read(WINDOW_BASE + 4 * WINDOW_WORD + 3, window_word[127:96], "window word");
 
-    sweep_register();
-    sweep_table(twiddle_word);
+    if (sweeps == "all" || sweeps == "reads") begin
+      sweep_register();
+      sweep_table(twiddle_word);
+    end
+    if (sweeps == "all" || sweeps == "writes") begin
+      sweep_register_write(REG_PHASE_C0);
+      sweep_register_write(REG_TAG_MASK);
+      sweep_register_write(REG_CTRL);
+      sweep_register_write(REG_CAL_SELECT);
+      sweep_register_write(REG_PHASE_C1);
+      if (seen_after_e3 == 0 || seen_before_e3 == 0) begin
+        fail($sformatf("the write sweeps did not cross E3 (acknowledge after E3 at %0d offsets, before at %0d)",
+                       seen_after_e3, seen_before_e3));
+      end
+    end
+    if (sweeps == "all" || sweeps == "staging") begin
+      for (int part = 0; part < 3; part++) sweep_staging_part(part);
+    end
+    if (sweeps == "all" || sweeps == "part3") begin
+      sweep_part3();
+      if (part3_before == 0 || part3_after == 0) begin
+        fail($sformatf("the part 3 sweep did not cross E3 (%0d requests before, %0d after)", part3_before, part3_after));
+      end
+    end
     $display("sweeps done at %0.1f ns", $realtime / 1ns);
     finish_run();
   end
