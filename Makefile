@@ -139,7 +139,7 @@ signoff_level: finish check_power_sources
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$stream || status=1; \
 	tail -n 8 $(LOG_DIR)/signoff_stream.log; \
-	$(MAKE) -k -j 3 checks check_clock check_floorplan handoff row_timing check_faults power_groups port_reference || status=1; \
+	$(MAKE) -k -j 3 checks check_clock check_clock_cross check_floorplan handoff row_timing check_faults power_groups port_reference || status=1; \
 	exit $$status
 
 # Power by group and unit, and the registers behind each clock gate, of both sign-off power runs
@@ -155,7 +155,7 @@ port_reference: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef scripts/port_refe
 
 # Each own check on a bad input, which it must fail
 check_faults: check_floorplan_moved check_pins_bad check_models_fault model_timing_fault row_timing_fault check_scan_chains_bad \
-  check_clock_gates_bad check_spare_reach_bad check_decap_stripped
+  check_clock_gates_bad check_spare_reach_bad check_decap_stripped check_clock_cross_fault
 
 # Continuous integration
 ci:

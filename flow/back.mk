@@ -74,7 +74,7 @@ CELL_GDS             = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
 BLACK_BOXES          = fakeram_256x64 fakeram_256x128
 IMAGE_TOOL           = openroad -exit -no_splash -no_init
 
-.PHONY: cts route eco finish gds layout_image check_clock
+.PHONY: cts route eco finish gds layout_image check_clock check_clock_cross check_clock_cross_fault
 
 cts: $(BUILD_DIR)/6_cts.odb
 route: $(BUILD_DIR)/7_route.odb
@@ -134,9 +134,38 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def scripts/gds_merge.py | $(LOG_DIR)
 $(BUILD_DIR)/final.png: $(BUILD_DIR)/final.def scripts/layout_image.tcl | $(LOG_DIR)
 	$(call run_stage,layout_image,QT_QPA_PLATFORM=offscreen STAGE_INPUT=$< STAGE_OUTPUT=$@ $(IMAGE_TOOL) scripts/layout_image.tcl)
 
-# Clock insertion and skew at SS on the routed block
-check_clock: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef scripts/clock_report.tcl flow/corners.tcl | $(LOG_DIR) $(REPORTS_DIR)
-	$(call run_stage,check_clock,STAGE_INPUT=$< $(PNR_RUN) scripts/clock_report.tcl)
+# Clock insertion and skew at SS on the routed block, with the parasitics that it is signed off on:
+# the extraction with the cut resistances, which the hand-off SPEF holds (defined further on, hence
+# the second expansion). The same check must fail on the flow's own extraction, which counts every
+# via as a short.
+check_clock: $(BUILD_DIR)/final.odb $$(HANDOFF_SPEF) scripts/clock_report.tcl flow/corners.tcl | $(LOG_DIR) $(REPORTS_DIR)
+	$(call run_stage,check_clock,STAGE_INPUT=$< CLOCK_SPEF=$(HANDOFF_SPEF) $(PNR_RUN) scripts/clock_report.tcl)
+
+# The clock check against the plain timer on the hand-off views (netlist, SPEF, SS libraries), which
+# must agree within CLOCK_CROSS_LIMIT ps on every clock's sinks, earliest and latest arrival and
+# skew. The same comparison with a report that the clock check writes from the flow's own extraction
+# must fail on the latest clk arrival.
+CLOCK_CROSS_LIMIT = 0.5
+CLOCK_FAULT_DIR   = $(BUILD_DIR)/faults/clock
+clock_cross = CROSS_LIBS="$(call corner_libs,SS)" CROSS_NETLIST=$(HANDOFF_DIR)/$(HANDOFF_NAME).v \
+  CROSS_TOP=$(HANDOFF_NAME) CROSS_SDC=$(FUNC_SDC) CROSS_SPEF=$(HANDOFF_SPEF) CROSS_REPORT=$(1) \
+  CROSS_LIMIT=$(CLOCK_CROSS_LIMIT) $(TIMER_RUN) scripts/clock_cross.tcl
+
+check_clock_cross: check_clock $$(HANDOFF_DIR)/$$(HANDOFF_NAME).v $$(HANDOFF_SPEF) $$(HANDOFF_SEQ) scripts/clock_cross.tcl \
+  | $(LOG_DIR)
+	$(call run_stage,check_clock_cross,$(call clock_cross,$(REPORTS_DIR)/clock_insertion_skew.rpt))
+
+check_clock_cross_fault: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $$(HANDOFF_DIR)/$$(HANDOFF_NAME).v $$(HANDOFF_SPEF) \
+  $$(HANDOFF_SEQ) scripts/clock_report.tcl scripts/clock_cross.tcl flow/corners.tcl | $(LOG_DIR) $(REPORTS_DIR)
+	mkdir -p $(CLOCK_FAULT_DIR)
+	rm -f $(CLOCK_FAULT_DIR)/clock_insertion_skew.rpt
+	STAGE_INPUT=$< CLOCK_SPEF=$(BUILD_DIR)/final.spef CLOCK_REPORT=$(CLOCK_FAULT_DIR)/clock_insertion_skew.rpt \
+	  $(PNR_RUN) scripts/clock_report.tcl > $(LOG_DIR)/check_clock_fault.log 2>&1 || true
+	grep -E '^# parasitics .*/final.spef$$' $(CLOCK_FAULT_DIR)/clock_insertion_skew.rpt
+	status=0; $(call clock_cross,$(CLOCK_FAULT_DIR)/clock_insertion_skew.rpt) > $(LOG_DIR)/check_clock_cross_fault.log 2>&1 \
+	  || status=$$?; grep -E '^(clk|cfg_clk|FAIL)' $(LOG_DIR)/check_clock_cross_fault.log; \
+	  test $$status -eq 1 && grep -q '^FAIL: clk latest' $(LOG_DIR)/check_clock_cross_fault.log
+	@echo "The clock check's figures from the flow's own extraction differ from the plain timer's, as they must."
 
 # Small picture for the README, from the same script
 readme_image: $(BUILD_DIR)/final.def scripts/layout_image.tcl

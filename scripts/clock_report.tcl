@@ -32,13 +32,20 @@ foreach clock [all_clocks] {
   }
 }
 
-# Parasitics extracted from the same database by the finishing stage
-read_spef [file rootname $::env(STAGE_INPUT)].spef
+# Parasitics of the routed block with the cut resistances, the extraction that the block is
+# signed off on and that the hand-off SPEF holds (CLOCK_SPEF)
+read_spef $::env(CLOCK_SPEF)
 
 # Late arrival of the rising clock edge at every register and SRAM clock pin, slow corner
 # Skew is the spread of these late arrivals, so the gap between the early and late derates is
 # not counted in it.
-set report [open $::env(REPORTS_DIR)/clock_insertion_skew.rpt w]
+if {[info exists ::env(CLOCK_REPORT)]} {
+  set report_file $::env(CLOCK_REPORT)
+} else {
+  set report_file $::env(REPORTS_DIR)/clock_insertion_skew.rpt
+}
+set report [open $report_file w]
+puts $report "# parasitics $::env(CLOCK_SPEF)"
 puts $report [format "%-8s %6s %10s %10s %10s %9s  %s" clock sinks earliest_ps latest_ps skew_ps buffers verdict]
 foreach clock [all_clocks] {
   set name [get_name $clock]
