@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Forwarded beats behind a held own beat (specification, Input beats): the bench on the RTL at two
-# and four lanes, and on a planted copy whose stream port keeps a forwarded beat behind a held own
+# and four lanes, which also prints the sub-band period with own sub-bands back to back (specification,
+# Cycle budget), and on a planted copy whose stream port keeps a forwarded beat behind a held own
 # beat, which must fail on the forwarding latency. The routed netlist is not run: one pass of the
 # bench's first case took 569 s on the release 1.5 netlist and ended without a closing record.
 # Usage: tests/stream/held_beat.sh [WORK_DIR]
@@ -61,7 +62,7 @@ run() {
 passes() {
   local name=$1 code=$2 log=$work/$1.log
   if (( code == 0 )) && [[ "$(tail -n 1 "$log")" == "BENCH PASS" ]] && ! grep -q '^error' "$log"; then
-    echo "held_beat: $name passes ($(grep -E '^held_beat: [0-9]+ beats' "$log"))"
+    echo "held_beat: $name passes ($(grep -E '^held_beat: [0-9]+ beats' "$log"); $(grep -E '^FIGURE period_cycles' "$log"))"
     return 0
   fi
   echo "held_beat: $name fails (exit $code), see $log"

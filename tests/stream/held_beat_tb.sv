@@ -12,7 +12,10 @@
 //   edges after the last beat of the sub-band, well inside the shortest pass at either lane count;
 // - the held own beat is taken once the banks are free: its sub-band completes and sends its
 //   closing record.
-// Plusargs: +case=NAME (issue, own_behind, east_stall, stream, all).
+// Case period offers own sub-bands back to back with pk_ready high, so that each first beat is a
+// held own beat with an own beat behind it, and prints the sub-band period (FIGURE period_cycles):
+// from the edge that accepts one sub-band's first beat to the edge that accepts the next one's.
+// Plusargs: +case=NAME (issue, own_behind, east_stall, stream, period, all).
 module held_beat_tb;
 
   localparam int SUBBAND_BEATS = 2048;
@@ -399,6 +402,32 @@ module held_beat_tb;
     $display("case stream: %0d forwarded beats offered during the pass", sent);
   endtask
 
+  // Case period: four own sub-bands back to back; the period is taken between the second, third
+  // and fourth first beats, once the pipeline is full.
+  longint first_beat_edges[$];
+
+  task automatic case_period();
+    longint period;
+    $display("case period: four own sub-bands back to back");
+    for (int subband = 0; subband < 4; subband++) begin
+      logic [8:0] tag;
+      tag = 9'(8 * subband);
+      for (int beat = 0; beat < SUBBAND_BEATS; beat++) begin
+        offer(tag, sample_beat());
+        if (beat == 0) first_beat_edges.push_back(edge_count);
+      end
+    end
+    for (int i = 2; i < 4; i++) begin
+      period = first_beat_edges[i] - first_beat_edges[i - 1];
+      $display("case period: sub-band %0d to %0d: %0d cycles", i - 1, i, period);
+    end
+    if (first_beat_edges[3] - first_beat_edges[2] != first_beat_edges[2] - first_beat_edges[1]) begin
+      fail("the sub-band period is not steady");
+    end
+    $display("FIGURE period_cycles %0d", first_beat_edges[3] - first_beat_edges[2]);
+    drain(10);
+  endtask
+
   initial begin : main
     string case_name;
     void'($value$plusargs("period_ns=%f", clk_ns));
@@ -420,6 +449,10 @@ module held_beat_tb;
     end
     if (case_name == "stream" || case_name == "all") begin
       case_stream();
+      reset_block();
+    end
+    if (case_name == "period" || case_name == "all") begin
+      case_period();
     end
     $display("held_beat: %0d beats accepted, %0d forwarded, %0d closing records", accepted_count, forwarded_count,
              closing_records);
