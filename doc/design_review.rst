@@ -164,8 +164,9 @@ read a copy of the testbench that was still being extended.
        processing has no defined outcome.
      - medium
      - The datapath has priority, and a table access waits for a free
-       cycle (about 2,070 cycles at most). Tables change only between
-       sub-bands.
+       cycle (at most one FFT stage in magnitude mode and the 2,048 cycles
+       of the spectral phase in absorption mode). Tables change only
+       between sub-bands.
      - Bench run ``registers``, with table reads and writes in the
        spectral phase of a pass.
 
@@ -400,8 +401,9 @@ Found after the reviews
 -----------------------
 
 These cases came up later, from the model, from working through the
-specification, from the lane count of the first synthesis and from the
-model check of release 1.5. None changes the architecture.
+specification, from the lane count of the first synthesis, from the model
+check of release 1.5 and from the ports of release 1.5. None changes the
+architecture.
 
 .. list-table::
    :header-rows: 1
@@ -429,15 +431,16 @@ model check of release 1.5. None changes the architecture.
        default mask or one like it.
      - Not tested.
    * - L-3
-     - At the two lanes that were built, a sub-band takes 16,757 cycles in
-       the workload run, more than the 16,384 cycles of the eight stream
-       positions that the default mask leaves. The row stalls for about
-       373 cycles in every round of eight sub-bands.
+     - At the two lanes that were built, a sub-band takes 16,528 cycles,
+       more than the 16,384 cycles of the eight stream positions that the
+       default mask leaves. The row stalls for 144 cycles in every round of
+       eight sub-bands.
      - low
-     - None in the design. A scan's 64 sub-bands still clear in about
-       0.84 ms against the 1 ms budget, and the specification states the
+     - None in the design. A scan's 64 own sub-bands still clear in about
+       0.83 ms against the 1 ms budget, and the specification states the
        spacing of nine positions at two lanes (Input beats).
-     - Bench run ``workload`` measures ``subband_cycles``. The stall of a
+     - ``make check_held_beat``, case ``period``, measures the period with
+       own sub-bands back to back at two and four lanes. The stall of a
        whole row is not simulated, since the bench holds one instance.
    * - L-4
      - With spare flops in the chains (DR-18), four chains of the block and
@@ -454,6 +457,43 @@ model check of release 1.5. None changes the architecture.
      - ``make check_models`` on both levels in signoff-23: 5,400 of 5,400
        arcs, scan inputs within 0.17 ps on the block; it failed on the
        first release run, signoff-22.
+   * - L-5
+     - The input grants ``sb_in_ready`` a cycle ahead into an in-order
+       FIFO. With the banks busy, a forwarded beat taken right behind the
+       first beat of the next own sub-band waited until the banks were
+       free: 14,482 cycles at two lanes, 8,338 at four, where at most 3
+       are allowed.
+     - high
+     - A held own beat drops ``sb_in_ready``, so the input takes at most
+       one beat behind it, and a forwarded beat behind it goes east at
+       once (``ppe_stream_port``).
+     - ``make check_held_beat`` at two and four lanes; it fails on the
+       release 1.5 RTL and on a copy without the pass.
+   * - L-6
+     - A write whose ``cfg_in_ack`` rose after E3 of an ``rst_n`` pulse was
+       lost: the crossing kept the acknowledge but the register file had
+       returned to reset values. A part 3 write run again after release
+       took parts 0 to 2 from the cleared staging register, and the SRAM
+       kept the wrong word.
+     - high
+     - An acknowledged write whose request is held at the reset is applied
+       again at every reset edge. Each clk reset starts an epoch that the
+       ``cfg_clk`` side stamps on each access; the staging register keeps
+       its parts with their epoch, and a part 3 write takes them only with
+       that epoch (``ppe_cfg_cdc``, ``ppe_cfg_chain``, ``ppe_regfile``).
+     - ``make check_read_reset``: write, staging and part 3 sweeps at
+       ``cfg_clk`` 1.1 ns and 10 ns; they fail on the release 1.5 RTL and
+       on copies without the replay or the access's epoch.
+   * - L-7
+     - The clock check read the flow's own extraction, which counts every
+       via as a short: clk insertion 3.1 ps and skew 1.7 ps away from the
+       parasitics that the block is signed off on.
+     - medium
+     - ``make check_clock`` reads the hand-off SPEF, which has the cut
+       resistances.
+     - ``make check_clock_cross`` against the plain timer on the hand-off
+       views; ``make check_clock_cross_fault`` fails on the flow's own
+       extraction.
 
 Checked and found sound
 -----------------------
@@ -467,8 +507,9 @@ The reviews recomputed the following and found no fault:
 * The 2x32-bit points cannot overflow, since the largest component is about
   4096 x sqrt(2) x 2^17 = 7.6e8.
 * The cycle budget closes at 10,416 cycles for four lanes and 16,560 for
-  two (specification, Cycle budget). The built RTL at two lanes later
-  measured 16,757 cycles against the 17,688 allowed.
+  two (specification, Cycle budget). The built RTL takes 16,528 cycles at
+  two lanes against the 17,688 allowed, and 10,384 at four against
+  11,544.
 
 Three points needed no fix but shape the floorplan. The chip's M8 strap
 pitch decides the IR drop, so 40 um is fixed as the integration assumption.

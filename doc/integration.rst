@@ -67,8 +67,8 @@ budget that the other side allows.
 =================  ===========  =========================  ===========================================
 chain              clock        budget outside the block   path through an instance
 =================  ===========  =========================  ===========================================
-sub-band stream    ``clk``      312 ps in, 312 ps out      registered, beats leave the east edge in at
-                                                           most 3 cycles
+sub-band stream    ``clk``      312 ps in, 312 ps out      registered, beats leave the east edge at
+                                                           most 3 edges after they are accepted
 register port      ``cfg_clk``  5 ns in, 5 ns out          request and acknowledge registered at each
                                                            instance, one hop per instance
 peak records       ``clk``      508 ps in, 508 ps out      each instance's own port on its north edge
@@ -114,16 +114,18 @@ The register port addresses instance ``n`` with hop count ``n`` in
 twiddle tables must be written through the register port before the first
 sub-band, and they keep their contents through both resets.
 
-An instance that is still processing holds its next own beat at the west
-input, and everything behind it waits. To avoid stalling the row, the chip
-must place one instance's sub-bands far enough apart in stream order
-(Arosa-PPE specification, Input beats). The block is built with two lanes,
-and the testbench's workload run measures 16,757 cycles per sub-band. One
-stream position is 2,048 cycles, so nine positions (18,432 cycles) are
-needed. The default order gives eight positions, or 16,384 cycles, so the
-row stalls for about 373 cycles in every round of eight sub-bands. A round
-still takes about 16,760 cycles (13.1 us), and the 64 sub-bands of a scan
-clear in about 0.84 ms, inside the 1 ms budget of the specification.
+An instance that is still processing takes its next own beat and at most
+one beat after it, and then holds ``sb_in_ready`` low, so everything behind
+them waits. To avoid stalling the row, the chip must place one instance's
+sub-bands far enough apart in stream order (Arosa-PPE specification, Input
+beats). The block is built with two lanes, where a sub-band takes 16,528
+cycles with own sub-bands back to back (Arosa-PPE specification, Cycle
+budget). One stream position is 2,048 cycles, so nine positions (18,432
+cycles) are needed. The default order gives eight positions, or 16,384
+cycles, so the row stalls for 144 cycles in every round of eight
+sub-bands. A round then takes 16,528 cycles (12.9 us), and the 64 own
+sub-bands of a scan clear in about 0.83 ms, inside the 1 ms budget of the
+specification.
 
 A long low ``pk_ready`` at one instance fills its peak list, then holds its
 next sub-band, and so stalls the stream of the whole row (Arosa-PPE

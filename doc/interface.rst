@@ -111,8 +111,9 @@ port             what is seen
 ``sb_in``        Beats are accepted in stream order. Each accepted beat is
                  either consumed (a matching beat) or forwarded, never both.
 ``sb_out``       Forwarded beats only, unchanged, in the order accepted,
-                 each exactly once. With ``sb_out_ready`` high a beat
-                 leaves at most 3 cycles after it was accepted.
+                 each exactly once. A beat accepted at a ``clk`` edge is
+                 transferred at most 3 edges later while ``sb_out_ready``
+                 is high.
 ``pk``           For every loaded sub-band, its peak records in order of
                  ``i`` and then one closing record. Sub-bands appear in the
                  order they were loaded.
@@ -140,8 +141,9 @@ registers                           a write takes effect
 ==================================  =============================================
 ``CTRL.enable``, ``TAG_MATCH``,     for every beat accepted after the write is
 ``TAG_MASK``                        applied
-``CTRL.mode``, ``THRESH``,          at the first beat of the next sub-band, or at
-``NOISE_INIT``, ``NOISE_MIN``,      a restart (these fields form the live set)
+``CTRL.mode``, ``THRESH``,          when the first beat of the next sub-band
+``NOISE_INIT``, ``NOISE_MIN``,      enters the banks, or at a restart (these
+                                    fields form the live set)
 ``PHASE_C0`` to ``PHASE_C2``,
 ``ROT_Q_RE``, ``ROT_Q_IM``,
 ``CAL_SELECT``
@@ -155,8 +157,9 @@ registers                           a write takes effect
                                     part 3 writes the whole word
 ==================================  =============================================
 
-``SUBBANDS`` and ``DROPPED`` change when a closing record is sent.
-``DROPPED`` grows by the dropped count of that record. A discarded partial
+``SUBBANDS`` and ``DROPPED`` change when the interpolator hands a closing
+record to the peak port, before ``pk_ready`` takes it. ``DROPPED`` grows by
+the dropped count of that record. A discarded partial
 sub-band (see Restart on a tag change) sends no closing record and is not
 counted.
 
@@ -166,12 +169,14 @@ Where requests meet
 Register writes during a pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A sub-band works with the live set that was latched at its first beat, so a
-register write never changes a sub-band in flight. For example, if ``THRESH``
-is written while sub-band 5 is in its FFT, sub-band 5 still uses the old
-``k``, and the next sub-band uses the new one. A write that is applied in
-the same cycle as a first beat may or may not reach that sub-band, so the
-order is free. A restart latches the live set again, so a write between the
+A sub-band works with the live set that was latched when its first beat
+entered the banks, so a register write never changes a sub-band in flight.
+For example, if ``THRESH`` is written while sub-band 5 is in its FFT,
+sub-band 5 still uses the old ``k``, and the next sub-band uses the new
+one, even if the input has already taken that sub-band's first beat and
+holds it until the banks are free. A write that is applied in the same
+cycle as the first beat enters the banks may or may not reach that
+sub-band, so the order is free. A restart latches the live set again, so a write between the
 first beat of a partial sub-band and its restart reaches the restarted one.
 
 ``CTRL.enable``, ``TAG_MATCH`` and ``TAG_MASK`` are not part of the live
@@ -188,8 +193,8 @@ Calibration writes
 When a set is in use is defined in the specification (Calibration sets).
 The usual sequence is to write the idle set and then switch ``CAL_SELECT``.
 The next sub-band latches the new set. The old set stays in use until the
-last sub-band that named it sends its closing record, and only then do
-writes to it land. A write applied in the same cycle as the pop that frees
+last sub-band that named it hands its closing record to the peak port, and
+only then do writes to it land. A write applied in the same cycle as the pop that frees
 its set is either applied or dropped, but ``STATUS.cal_drop`` always agrees
 with what happened. A dropped write and a write of 1 to ``STATUS`` bit 5
 never meet, because the register port runs one access at a time.
@@ -202,36 +207,43 @@ for a cycle in which the datapath does not read that SRAM, and the datapath
 is never delayed. The datapath never writes a table, so a read returns the
 word as last written through the register port.
 
-=============  ================================  ==================================
-SRAM           read by the datapath              longest wait of a register access
-=============  ================================  ==================================
-window         one word in four beats of a load  one cycle
-twiddle        every cycle of an FFT stage, the  to the next drain during the FFT,
-               seed lookups and the spectral     the whole spectral phase after it
-               phase
-=============  ================================  ==================================
+=============  ==================================  =======================================
+SRAM           read by the datapath                longest wait of a register access
+=============  ==================================  =======================================
+window         one word in four beats of a load    one cycle
+twiddle        every cycle of an FFT stage; in     magnitude mode: one FFT stage,
+               the spectral phase the four seed    2,048/``LANES`` ``clk`` cycles;
+               lookups, and in absorption mode     absorption mode: the spectral phase,
+               every cycle                         2,048 ``clk`` cycles
+=============  ==================================  =======================================
 
-The spectral phase gives the longest wait, as the specification states
-(Register port, Table access). One staging register serves both tables. A
-write of part 3 writes parts 0 to 2 as they stand in the staging register,
-whichever table or word they were written for, so software writes parts 0
-to 3 of one word in turn. A ``rst_n`` clears the staging register.
+The specification gives these waits (Register port, Table access). One
+staging register serves both tables. A write of part 3 writes parts 0 to 2
+as they stand in the staging register, whichever table or word they were
+written for, so software writes parts 0 to 3 of one word in turn. A
+``rst_n`` clears the staging register for the accesses requested after it
+(specification, Resets).
 
-Tables may be changed only between sub-bands, that is while
-``STATUS.busy`` is 0. A table write issued during a pass still lands in the
-next free cycle, so the sub-band in process may see old and new values, and
-its results are not defined. Reads during a pass are harmless.
+Tables may be changed only between sub-bands. Since ``STATUS.busy`` can
+rise with the next own beat just after software has read it, software
+clears ``CTRL.enable``, waits for ``busy`` to read 0, writes the tables and
+sets ``CTRL.enable`` again (specification, Table access). A table write
+issued during a pass still lands in the next free cycle, so the sub-band in
+process may see old and new values, and its results are not defined. Reads
+during a pass are harmless.
 
 Forwarded and own beats
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The stream port keeps stream order. Once a sub-band is complete, its next
-matching beat waits at the west input with ``sb_in_ready`` low until the
-banks are free, and every beat behind it waits too, forwarded beats
-included. A forwarded beat never overtakes an own beat, nor the reverse.
-This is why the chip spaces one instance's sub-bands at least nine positions
-apart at the two lanes that were built, or six at four lanes (Arosa-PPE
-integration notes, Sub-band stream). Whether a matching
+Once a sub-band is complete, the input takes the next own beat and at most
+one beat after it, and then holds ``sb_in_ready`` low until the banks are
+free, so every beat behind them waits. The own beat waits at the head of the
+input. If the beat after it is forwarded, it leaves at once, ahead of the
+waiting own beat, within the 3 edges of any forwarded beat; if it is own, it
+waits behind the first. Own beats never overtake each other, and neither do
+forwarded beats. This is why the chip spaces one instance's sub-bands at
+least nine positions apart at the two lanes that were built, or six at four
+lanes (Arosa-PPE integration notes, Sub-band stream). Whether a matching
 beat can be taken while the east output is stalled is left to the design,
 and the order is unaffected either way.
 
@@ -271,8 +283,9 @@ condition              what follows
                        for a free entry and room in the tag queue, the
                        banks stay full, and the input stalls at the next
                        own beat.
-banks busy             ``sb_in_ready`` falls when the next own beat reaches
-                       the head of the input, as above.
+banks busy             The next own beat waits at the head of the input, and
+                       ``sb_in_ready`` falls once the input has taken at
+                       most one beat after it, as above.
 =====================  =====================================================
 
 A long ``pk_ready`` stall of one instance therefore stalls the stream of the
@@ -284,8 +297,8 @@ Resets during a transfer
 The edge-by-edge timeline and the minimum lengths are in the specification
 (Clocks, resets and modes, Resets). In short, a port's handshake output is 0
 after edge E2, so no transfer is accepted from E3 on, and a transfer offered
-in the first cycle after R2 completes normally. SRAM contents survive every
-reset.
+in the first cycle after R2 completes normally (``sb_in_ready`` is 1 in that
+cycle). SRAM contents survive every reset.
 
 =====================  =======================================  ======================================
 port                   ``rst_n`` alone                          ``cfg_rst_n`` alone
@@ -304,8 +317,12 @@ port                   ``rst_n`` alone                          ``cfg_rst_n`` al
                        record.
 ``cfg_in``             The local access in flight completes     The access is abandoned. A write may
                        after release, and a write may be        or may not have been applied. If the
-                       applied twice.                           sender still holds ``cfg_in_req``
-                                                                after release, the access runs again.
+                       applied twice. A write whose             sender still holds ``cfg_in_req``
+                       ``cfg_in_ack`` rises after E3 holds,     after release, the access runs again.
+                       a part 3 write requested before E3       The next local access may wait until
+                       stores the parts written before it,      the ``clk`` side has finished the
+                       and a read returns the value from        abandoned one: up to the longest table
+                       before or after the reset.               wait and 8 ``clk`` cycles more.
 ``cfg_out``            no effect                                ``cfg_out_req`` falls after E2. The
                                                                 east neighbour may still complete the
                                                                 access. After release the block
@@ -319,7 +336,9 @@ nothing is lost on this side. When the west neighbour resets, beats it held
 never arrive here, and a partial sub-band of this instance recovers at its
 next tag change. When the west neighbour's ``cfg_out_req`` falls before this
 instance has acknowledged, this instance may still complete the access, and
-it drops ``cfg_in_ack`` once it sees the request low.
+it drops ``cfg_in_ack`` once it sees the request low. The next local access
+may then wait until the ``clk`` side has finished the withdrawn one, by up
+to the longest table wait and 8 ``clk`` cycles.
 
 With both resets together, everything in the stream port, the datapath, the
 peak list, the tag queue and the register port is lost, and the tables keep

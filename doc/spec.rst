@@ -38,9 +38,9 @@ real part in the low half and the imaginary part in the high half.
 
 A beat is *matching* when ``CTRL.enable`` is 1 and
 ``(tag & TAG_MASK) == (TAG_MATCH & TAG_MASK)``. Matching beats are consumed.
-Every other beat leaves on ``sb_out`` unchanged and in order, and is
-presented at most 3 cycles after it is accepted while ``sb_out_ready`` is
-high.
+Every other beat leaves on ``sb_out`` unchanged and in order: a beat
+accepted at a ``clk`` edge is transferred on ``sb_out`` at most 3 edges
+later while ``sb_out_ready`` is high.
 
 The load counts matching beats. When a matching beat arrives with a tag that
 differs from the tag of a partly loaded sub-band, the partial data is
@@ -48,22 +48,27 @@ discarded and the load restarts with that beat as beat 0 (and the live set is
 latched again). So a reset, a lost beat or a change of ``TAG_MATCH`` costs
 only the interrupted sub-band.
 
-Once the 2,048th beat is in, the sub-band is processed. The next matching
-beat is held at the west input (``sb_in_ready`` low) until the banks are free
-again, which stalls the stream behind it, forwarded beats included. The chip
-must space one instance's sub-bands at least six positions apart in stream
-order at four lanes (nine at two lanes, where the workload measures 16,757
-cycles a sub-band). The default mask (``tag[2:0]``) spaces them eight apart. The restart
+Once the 2,048th beat is in, the sub-band is processed. While the banks are
+busy, the input takes the next matching beat and at most one beat after it,
+and then holds ``sb_in_ready`` low until the banks are free again, which
+stalls the stream behind them. A forwarded beat among the two leaves at
+once, ahead of the waiting matching beat; matching beats keep their order,
+and so do forwarded beats. The chip must space one instance's sub-bands at
+least six positions apart in stream order at four lanes, where a sub-band
+takes 10,384 cycles, and nine at two lanes, where it takes 16,528 (Cycle
+budget). The default mask (``tag[2:0]``) spaces them eight apart. The restart
 rule realigns an instance only where its consecutive sub-bands differ in tag,
 so a mask that selects a single tag has no such recovery.
 
 Live set
 ~~~~~~~~
 
-At the first beat of a sub-band the block latches the live set:
-``CTRL.mode``, ``THRESH.k``, ``NOISE_INIT``, ``NOISE_MIN``, ``PHASE_C0`` to
-``PHASE_C2``, ``ROT_Q_RE``, ``ROT_Q_IM`` and ``CAL_SELECT``. Register writes
-therefore never change a sub-band in flight. ``TAG_MATCH``, ``TAG_MASK`` and
+When the first beat of a sub-band enters the banks, the block latches the
+live set: ``CTRL.mode``, ``THRESH.k``, ``NOISE_INIT``, ``NOISE_MIN``,
+``PHASE_C0`` to ``PHASE_C2``, ``ROT_Q_RE``, ``ROT_Q_IM`` and
+``CAL_SELECT``. Register writes therefore never change a sub-band in flight.
+A first beat that the input takes while the banks are busy waits there, and
+a register write applied before it enters the banks reaches its sub-band. ``TAG_MATCH``, ``TAG_MASK`` and
 ``CTRL.enable`` act on the next beat that arrives.
 
 Apodizer
@@ -164,7 +169,10 @@ the high half. The intended content is
     ``C[m] = min(32767, round(32768 cos(2 pi m / 4096)))``,
     ``S[m] = min(32767, round(32768 sin(2 pi m / 4096)))``
 
-but the hardware uses whatever was loaded. The rotation ``R(n)``, for a
+but the hardware uses whatever was loaded, except that no entry may be
+-32768: where ``R`` negates such an entry, the 24-bit seed
+``s(m) = R(ns) << 8`` of the spectral stage cannot hold the result, 32768
+(the FFT would use it as it is). The rotation ``R(n)``, for a
 12-bit phase index ``n`` (``n/4096`` of a turn, ``e^(-j 2 pi n / 4096)``),
 with quadrant ``q = n[11:10]`` and ``m = n[9:0]``, is
 
@@ -329,7 +337,10 @@ and that the closing record's stored and dropped counts add up to the peaks
 found.
 
 The tag queue holds four entries (tag, calibration set). It is pushed at each
-spectral start and popped when the interpolator sends the closing record.
+spectral start and popped when the interpolator hands the closing record to
+the peak port, before ``pk_ready`` takes it; from then on the sub-band's
+calibration set is no longer in use, and ``SUBBANDS`` and ``DROPPED`` count
+the sub-band.
 
 Interpolator
 ~~~~~~~~~~~~
@@ -419,17 +430,20 @@ between phases. A sub-band therefore takes 24,576/``LANES`` + 4,096 +
 (Function) allows 24,576/``LANES`` + 5,400, which leaves 1,304 - 12 ``L`` -
 ``D`` cycles at either lane count.
 
-The RTL has ``L`` = 9. At two lanes the bench's workload run measures
-16,757 cycles per sub-band against 17,688 (signoff-2), a margin of 931
-cycles. That puts ``D`` at 265 cycles, where about 20 were planned. Four
-lanes were not simulated, and with the same ``L`` and ``D`` they would take
-about 10,613 cycles against 11,544.
+The RTL has ``L`` = 9 and ``D`` = 36, where about 20 were planned. With own
+sub-bands offered back to back and ``pk_ready`` high, a sub-band takes
+16,528 cycles at two lanes against 17,688, and 10,384 at four lanes against
+11,544, a margin of 1,160 cycles at either lane count (``make
+check_held_beat``, case ``period``, interval between the edges that take
+consecutive first beats into the banks). A spectral phase that waits for room
+in the peak list or the tag queue adds to the period.
 
-The bench measures ``subband_cycles`` in the sustained workload run, from the
-acceptance of a sub-band's first beat to the acceptance of the first beat of
-this instance's next sub-band, with that sub-band offered without a gap and
-``pk_ready`` high. A spectral phase that waits for room in the peak list or
-the tag queue adds to this figure, which is why ``pk_ready`` is held high.
+The bench's workload run reports 16,757 cycles (``subband_cycles``). It
+counts from the acceptance of a sub-band's first beat at the west input to
+that of this instance's next sub-band, or between last beats, whichever is
+longer, over pairs whose second sub-band waited at the input. A first beat
+that the input takes while the banks are busy waits inside the block, so
+that interval also holds the wait of a first beat taken early.
 
 Register port
 -------------
@@ -453,7 +467,8 @@ Register map
 ~~~~~~~~~~~~
 
 Addresses are word addresses in ``addr[27:0]``. Unlisted addresses read 0
-and ignore writes.
+and ignore writes, and so do the bits of a register outside its fields.
+``ROT_Q_RE`` and ``ROT_Q_IM`` read zero-extended.
 
 =========  ==============  ====  =================================================  ==========
 address    name            type  fields                                             reset
@@ -484,16 +499,19 @@ address    name            type  fields                                         
 
 ``STATUS`` has these fields:
 
-=====  ==============  ======================================================
-bits   field           meaning
-=====  ==============  ======================================================
-0      busy            a sub-band is loading or in process
-2:1    phase           0 idle or loading, 1 FFT, 2 spectral
-3      set 0 in use    see Calibration sets
-4      set 1 in use    see Calibration sets
-5      ``cal_drop``    sticky, set by a dropped calibration write, cleared
-                       by a write of 1 to bit 5
-=====  ==============  ======================================================
+=====  ==============  ==============================================  ============
+bits   field           meaning                                         after
+                                                                       ``rst_n``
+=====  ==============  ==============================================  ============
+0      busy            a sub-band is loading or in process             0
+2:1    phase           0 idle or loading, 1 FFT, 2 spectral or a       0
+                       complete sub-band waiting for room in the
+                       peak list or the tag queue
+3      set 0 in use    see Calibration sets                            0
+4      set 1 in use    see Calibration sets                            0
+5      ``cal_drop``    sticky, set by a dropped calibration write,     0
+                       cleared by a write of 1 to bit 5
+=====  ==============  ==============================================  ============
 
 Table access
 ~~~~~~~~~~~~
@@ -504,12 +522,22 @@ of part 3 writes the
 whole 128-bit word to the SRAM. A read returns part ``e`` of the word as stored.
 The datapath has priority: a table access waits for a cycle in which the
 datapath does not read that SRAM. The window SRAM is read at most once every
-four cycles, and the twiddle SRAM is free in the drain cycles between FFT
-stages, so the longest wait is the spectral phase, about 2,070 cycles
-(1.62 us). An access never disturbs the datapath's own reads, and a read
-during a pass is harmless. A table write lands in the next free cycle, so a
-write during a pass changes that sub-band's results: tables must be changed
-only between sub-bands.
+four cycles, so a window access waits at most one cycle. The twiddle SRAM is
+read in every cycle of an FFT stage and is free in the drain cycles between
+stages. The spectral phase reads it for its four seeds, and in absorption
+mode (``CTRL.mode`` = 1) for every bin as well. A twiddle access therefore
+waits at most one FFT stage, 2,048/``LANES`` ``clk`` cycles (1,024 at two
+lanes, 0.80 us), in magnitude mode, and at most the spectral phase, 2,048
+``clk`` cycles (1.60 us), in absorption mode. An access never disturbs the
+datapath's own reads, and a read during a pass is harmless. A table write
+lands in the next free cycle, so a write during a pass changes that
+sub-band's results: tables must be changed only between sub-bands. Since
+``busy`` can rise with the next own beat just after software has read it,
+software changes tables as follows: write ``CTRL.enable`` = 0, read
+``STATUS`` until ``busy`` is 0, write the tables, then write
+``CTRL.enable`` = 1. With ``enable`` at 0 no beat enters the banks, so
+``busy`` stays 0. If ``busy`` stays 1 with ``phase`` 0, a partial load is
+waiting, and a table change then leaves that sub-band's results undefined.
 
 Clocks, resets and modes
 ------------------------
@@ -540,7 +568,8 @@ handshake output is already 0 in the cycle before E3. Release follows the
 same chain, and the handshake registers are held while either stage is
 low, so with ``rst_n`` rising before edge R0 the handshake outputs and the
 rest of the domain both leave reset at R2. A transfer offered in the first
-cycle after R2 completes normally.
+cycle after R2 completes normally: ``sb_in_ready`` is 1 in that cycle, so a
+beat offered then is taken at the next edge.
 
 The minimum lengths are 8 ``clk`` cycles for ``rst_n`` and 4 ``cfg_clk``
 cycles for ``cfg_rst_n``.
@@ -549,12 +578,21 @@ A reset of one domain alone:
 
 * ``rst_n``: registers return to their reset values, the sub-band in
   process, the peak list, the tag queue and beats held in the stream port
-  are lost, and the table staging register is cleared. A register access in
-  flight is completed after release (a write may be applied twice, which is
-  harmless).
+  are lost, and the table staging register is cleared for accesses
+  requested after the reset. A local register access in flight completes
+  after release, and a write may be applied twice, which is harmless. A
+  write whose ``cfg_in_ack`` rises after E3 holds in ``clk`` from before
+  ``cfg_in_ack`` rises: a register holds the written value and a staging
+  part stands. A write whose ``cfg_in_ack`` rose before E3 is undone, or
+  holds if it rose less than three ``clk`` cycles before E3. A part 3 write
+  requested before E3 stores the parts written before it, and one requested
+  after E3 and the next rising ``cfg_clk`` edge finds them cleared. A read
+  returns the value from before or after the reset.
 * ``cfg_rst_n``: the register port chain clears; an access in flight is
   abandoned, and the ``clk`` side drops its acknowledge once it sees the
-  request low. Processing goes on.
+  request low. Processing goes on. The ``clk`` side finishes the abandoned
+  access first, so the next local access may wait up to the longest table
+  wait (Table access) and 8 ``clk`` cycles more.
 
 Modes
 ~~~~~
