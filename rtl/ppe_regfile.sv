@@ -261,18 +261,22 @@ module ppe_regfile #(
   // rst_n clears the staging register for accesses requested after it, but a
   // part 3 write requested before it still takes the parts as they stood. So
   // the register keeps its parts through a clk reset and notes the epoch they
-  // belong to (staging_epoch). A part 3 write takes them only if it carries
-  // that epoch, and zeros otherwise. A part written in a newer epoch, or
-  // replayed in reset, clears the other parts. At a reset whose previous
+  // belong to (staging_epoch). A part 3 write of another epoch clears them
+  // when it starts, a cycle before the table port can take its word, so the
+  // word comes straight from the registers. A part written in a newer epoch,
+  // or replayed in reset, clears the other parts. At a reset whose previous
   // epoch's parts are already stale, they are cleared.
   logic [95:0] staging;
   logic        staging_epoch;
   logic        staging_write;
+  logic        staging_foreign;
   logic        staging_current;
   logic [95:0] staging_base;
   logic [95:0] staging_part;
 
   assign staging_write   = access_valid && !rst && access_we && table_space && (part != 2'd3);
+  assign staging_foreign = access_valid && !rst && access_we && table_space && (part == 2'd3) &&
+                           (access_epoch != staging_epoch);
   assign staging_current = (staging_epoch == epoch) && !rst;
   assign staging_base    = staging_current ? staging : 96'd0;
 
@@ -299,6 +303,9 @@ module ppe_regfile #(
     end else if (staging_write) begin
       staging       <= staging_part;
       staging_epoch <= epoch;
+    end else if (staging_foreign) begin
+      staging       <= 96'd0;
+      staging_epoch <= epoch;
     end
   end
 
@@ -307,7 +314,7 @@ module ppe_regfile #(
   assign tbl_twiddle = access_addr[13];
   assign tbl_we      = access_we;
   assign tbl_addr    = access_addr[9:2];
-  assign tbl_wdata   = {access_wdata, (access_epoch == staging_epoch) ? staging : 96'd0};
+  assign tbl_wdata   = {access_wdata, staging};
 
   always_ff @(posedge clk) begin
     if (rst) begin

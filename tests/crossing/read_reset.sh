@@ -49,8 +49,7 @@ fi
 # the reset had cleared them whatever the access's own epoch
 rm -rf "$work/rtl_clk_epoch"
 cp -r rtl "$work/rtl_clk_epoch"
-sed -i 's/^  assign tbl_wdata   = {access_wdata, (access_epoch == staging_epoch) ? staging : 96'"'"'d0};$/  assign tbl_wdata   = {access_wdata, staging_current ? staging : 96'"'"'d0};/' \
-  "$work/rtl_clk_epoch/ppe_regfile.sv"
+sed -i 's/^                           (access_epoch != staging_epoch);$/                           (epoch != staging_epoch);/' "$work/rtl_clk_epoch/ppe_regfile.sv"
 if diff -q rtl/ppe_regfile.sv "$work/rtl_clk_epoch/ppe_regfile.sv" >/dev/null; then
   echo "read_reset: the sed changed nothing in rtl/ppe_regfile.sv"
   exit 1
