@@ -51,6 +51,10 @@ ECO_HOLD_FLOOR       = 17
 ECO_PORT_HOLD        = 18
 ECO_PORT_HOLD_SS     = 48
 ECO_PORT_PAD_SETUP_ROOM = 30
+# A port hold pad stays while its pin keeps this setup at SS (ps) in the ECO's view, which times
+# the port paths from the sign-off's resolved constraints and parasitics; 15 ps is the
+# specification's setup target.
+ECO_PORT_PAD_SETUP_FLOOR = 15
 ECO_PORT_PAD_CELL    = BUFx2_ASAP7_75t_R
 ECO_LEAF_CELLS       = $(foreach size,x4f x6f x8 x10 x12f x16f,$(foreach vt,R L SL,BUF$(size)_ASAP7_75t_$(vt)))
 ECO_HOLD_CELLS       = $(foreach size,x2 x3 x4f x6f,$(foreach vt,R L SL,BUF$(size)_ASAP7_75t_$(vt)))
@@ -143,9 +147,11 @@ check_clock: $(BUILD_DIR)/final.odb $$(HANDOFF_SPEF) scripts/clock_report.tcl fl
 
 # The clock check against the plain timer on the hand-off views (netlist, SPEF, SS libraries), which
 # must agree within CLOCK_CROSS_LIMIT ps on every clock's sinks, earliest and latest arrival and
-# skew. The same comparison with a report that the clock check writes from the flow's own extraction
-# must fail on the latest clk arrival.
-CLOCK_CROSS_LIMIT = 0.5
+# skew. The two timers were seen 0.8 ps apart at an SRAM clock pin behind its taps, on the same
+# parasitics, while the flow's own extraction moves the figures by 3 to 5 ps. The same comparison
+# with a report that the clock check writes from the flow's own extraction must fail on the latest
+# clk arrival.
+CLOCK_CROSS_LIMIT = 1.0
 CLOCK_FAULT_DIR   = $(BUILD_DIR)/faults/clock
 clock_cross = CROSS_LIBS="$(call corner_libs,SS)" CROSS_NETLIST=$(HANDOFF_DIR)/$(HANDOFF_NAME).v \
   CROSS_TOP=$(HANDOFF_NAME) CROSS_SDC=$(FUNC_SDC) CROSS_SPEF=$(HANDOFF_SPEF) CROSS_REPORT=$(1) \

@@ -166,7 +166,7 @@ puts [format "ECO: %d peak port leaves, class margin %.1f ps" [dict size $class_
 # sign-off's, it gets a pad at the pin nearest its endpoint whose setup has ECO_PORT_PAD_SETUP_ROOM
 # to spare. On the pk_ready select that is the fast branch's input of each pin register's mux, so
 # the slow branch, which sets the class's setup, keeps its delay. A pad whose delay leaves that pin
-# under ECO_SETUP_MARGIN of setup is removed again, and the pin keeps its hold.
+# under ECO_PORT_PAD_SETUP_FLOOR of setup is removed again, and the pin keeps its hold.
 set padded {}
 foreach {corner floor} [list fast $::env(ECO_PORT_HOLD) slow $::env(ECO_PORT_HOLD_SS)] {
   foreach path_end [find_timing_paths -from [all_inputs] -path_delay min -corner $corner -slack_max $floor \
@@ -181,9 +181,9 @@ foreach {corner floor} [list fast $::env(ECO_PORT_HOLD) slow $::env(ECO_PORT_HOL
         insert_buffer -buffer_cell $::env(ECO_PORT_PAD_CELL) -load_pins [list $pin] -buffer_name hold_pad_port \
           -net_name hold_pad_port
         dict set padded $name 1
-        # A pad whose own delay takes the pin's setup under ECO_SETUP_MARGIN is taken back.
+        # A pad whose own delay takes the pin's setup under ECO_PORT_PAD_SETUP_FLOOR is taken back.
         set setup_after [get_property [get_pins $name] slack_max]
-        if {$setup_after < $::env(ECO_SETUP_MARGIN)} {
+        if {$setup_after < $::env(ECO_PORT_PAD_SETUP_FLOOR)} {
           set iterm [$block findITerm $name]
           set pad_net [$iterm getNet]
           set pad [[driver_of $pad_net] getInst]
