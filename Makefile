@@ -169,4 +169,7 @@ include flow/back.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include scripts/decap.mk
-include flow/rehearsal.mk
+
+# The metal-only ECO rehearsal on the release 1.5 base (flow/rehearsal.mk, flow/metal_eco.tcl,
+# eco/rehearsal.edits, tests/eco/) is not part of this build: its edit list names cells of that
+# layout. It runs at commit de6fe65, where this Makefile includes flow/rehearsal.mk.

@@ -1,4 +1,6 @@
-# Metal-only ECO rehearsal on the routed block, included by the Makefile (LEVEL=arosa_ppe)
+# Metal-only ECO rehearsal on the routed block (LEVEL=arosa_ppe), on the release 1.5 base. The
+# Makefile of commit de6fe65 includes this file; later Makefiles do not, since the edit list names
+# cells of that layout.
 
 # The rehearsal reads the level's finished block and never starts a flow stage, so a missing base
 # fails the stage instead of rebuilding the block. REHEARSAL_BASE can name a copy of the base.
