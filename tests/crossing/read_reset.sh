@@ -146,7 +146,7 @@ run no_replay no_replay 10 -DREAD_RESET_WHITE_BOX +sweeps=writes || code=$?
 log=$work/no_replay.log
 if [[ "$(tail -n 1 "$log")" == BENCH\ FAIL* ]] && grep -qE '^error at .*(holds 0x[0-9a-f]+ in clk at|write offset -?[0-9]+: reads)' "$log"; then
   echo "read_reset: copy without the replay fails on a write whose acknowledge rose after E3, as it must"
-  grep -E '^error at ' "$log" | head -n 2
+  grep -m 2 -E '^error at ' "$log"
 else
   echo "read_reset: copy without the replay does not fail on a write (exit $code), see $log"
   status=1
@@ -157,7 +157,7 @@ run clk_epoch clk_epoch 10 +sweeps=part3 || code=$?
 log=$work/clk_epoch.log
 if [[ "$(tail -n 1 "$log")" == BENCH\ FAIL* ]] && grep -qE '^error at .*part 3 offset -?[0-9]+, requested [0-9.]+ ns before E3' "$log"; then
   echo "read_reset: copy that takes the parts by the clk side's epoch fails on a part 3 write requested before E3, as it must"
-  grep -E '^error at ' "$log" | head -n 2
+  grep -m 2 -E '^error at ' "$log"
 else
   echo "read_reset: copy that takes the parts by the clk side's epoch does not fail on part 3 (exit $code), see $log"
   status=1

@@ -83,7 +83,7 @@ run rtl_no_pass rtl_no_pass +case=issue || code=$?
 log=$work/rtl_no_pass.log
 if [[ "$(tail -n 1 "$log")" == BENCH\ FAIL* ]] && grep -qE '^error at .*forwarded beat tag 0x0f5 .* still waits' "$log"; then
   echo "held_beat: planted copy fails on the forwarded beat's wait, as it must"
-  grep -E '^error at ' "$log" | head -n 2
+  grep -m 2 -E '^error at ' "$log"
 else
   echo "held_beat: planted copy does not fail on the forwarded beat's wait (exit $code), see $log"
   status=1
