@@ -148,9 +148,10 @@ power_groups: | $(LOG_DIR)
 	  $(POWER_DIR)/whole && python3 scripts/power_groups.py $(SIGNOFF_STREAM_OUT) $(BUILD_DIR)/final.v \
 	  $(POWER_DIR)/stream)
 
-# Port budget reference registers and the arrivals of the port registers on the routed block
-port_reference: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef scripts/port_reference.tcl | $(LOG_DIR) $(REPORTS_DIR)
-	$(call run_stage,port_reference,STAGE_INPUT=$(BUILD_DIR)/final.odb PORT_SPEF=$(BUILD_DIR)/final.spef \
+# Port budget reference registers and the arrivals of the port registers on the routed block, with
+# the parasitics of the hand-off SPEF (the extraction with the cut resistances, HANDOFF_SPEF)
+port_reference: $(BUILD_DIR)/final.odb $(BUILD_DIR)/handoff/$(LEVEL).spef scripts/port_reference.tcl | $(LOG_DIR) $(REPORTS_DIR)
+	$(call run_stage,port_reference,STAGE_INPUT=$(BUILD_DIR)/final.odb PORT_SPEF=$(BUILD_DIR)/handoff/$(LEVEL).spef \
 	  PORT_REPORT=$(REPORTS_DIR)/port_reference.rpt $(PNR_RUN) scripts/port_reference.tcl)
 
 # Each own check on a bad input, which it must fail
