@@ -37,6 +37,28 @@ if {$row_area != $cell_area} {
   error [format "rows are not filled: %.3f um2 empty" $empty]
 }
 
+# Nets named after a port
+# The scan stitch moves each scan_out port from the net that synthesis tied low to its chain's end.
+# Where that old net kept its driver, later repair can give it loads again, and the net still bears
+# the port's name without the port: a reader that joins nets by name then sees two drivers on the
+# port. Such a net takes a name of its own.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  set bterm [$block findBTerm $name]
+  if {$bterm ne "NULL" && [$bterm getNet] ne $net} {
+    set new_name "${name}_internal"
+    regsub -all {[][]} $new_name _ new_name
+    if {[$block findNet $new_name] ne "NULL"} {
+      error "net $name bears a port's name without the port, and $new_name is taken"
+    }
+    $net rename $new_name
+    puts "Net $name bears a port's name without the port: renamed $new_name"
+    incr renamed
+  }
+}
+puts "Nets renamed from a port's name: $renamed"
+
 # Final views
 # The DEF is the sign-off input. It and the database are written before extraction.
 set output $::env(STAGE_OUTPUT)
