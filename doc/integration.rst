@@ -148,27 +148,31 @@ corner, whose clock tree arcs give it.
 ===========  ======  ==========================  ======================
 clock        corner  insertion, min to max (ps)  skew at the registers
 ===========  ======  ==========================  ======================
-``clk``      SS      236.7 to 293.6              48.3 ps (clock check)
-``clk``      TT      187.3 to 231.4
-``clk``      FF      158.8 to 199.5
-``cfg_clk``  SS      180.8 to 200.5              14.5 ps (clock check)
-``cfg_clk``  TT      142.4 to 157.6
-``cfg_clk``  FF      122.6 to 137.1
+``clk``      SS      237.7 to 288.4              43.3 ps (clock check)
+``clk``      TT      184.7 to 226.1
+``clk``      FF      154.5 to 193.5
+``cfg_clk``  SS      166.3 to 187.9              16.2 ps (clock check)
+``cfg_clk``  TT      133.0 to 147.6
+``cfg_clk``  FF      115.9 to 127.1
 ===========  ======  ==========================  ======================
 
-The insertion figures are the models' minimum and maximum clock tree
-arcs at the clock slew of a ``BUFx4`` driver, which the model check holds
-within 0.2 ps of the block's own register latencies (signoff-12; at most
-0.19 ps off). The clock check (``make check_clock``, signoff-12) reads
-304.3 ps of insertion for ``clk`` at SS to the latest register and
-207.4 ps for ``cfg_clk``, within the specification's 380 ps, with 48.3
-and 14.5 ps of skew. It reads the late arrival with the constraints' 5%
-derate, and the models' tree arcs carry none, so it reads longer. Its skew counts
-the SRAM clock pins too, which since release 1.1 are clocked up to about
-50 ps ahead of the latest register (Arosa-PPE floorplan, clocking and
-power, Clocking). The SRAMs have no port paths, so this changes nothing at
-the pins. Release 1.1 read 294.2 and 181.3 ps of insertion and 50.8 and
-7.0 ps of skew (signoff-7).
+The insertion figures are the block's earliest and latest register
+latencies without derates at the clock slew of a ``BUFx4`` driver, which
+the model check holds the models' clock tree arcs to within 0.2 ps
+(signoff-27). The clock check (``make check_clock``, signoff-27) reads
+302.9 ps of insertion for ``clk`` at SS to the latest sink and 197.3 ps
+for ``cfg_clk``, within the specification's 380 ps, with 43.3 and 16.2 ps
+of skew, on the hand-off SPEF, whose extraction has the cut resistances
+and equals the sign-off's; the plain timer agrees on the hand-off views
+within 1 ps (``make check_clock_cross``). It reads the late arrival with
+the constraints' 5% derate, and the latencies above carry none, so it
+reads longer. Its skew counts the SRAM clock pins too, which since release
+1.1 are clocked up to about 50 ps ahead of the latest register (Arosa-PPE
+floorplan, clocking and power, Clocking). The SRAMs have no port paths, so
+this changes nothing at the pins. Releases up to 1.5 read these figures on
+the flow's own extraction, which counts every via as a short (release
+1.5: 320.2 ps and 55.5 ps for ``clk``; 323.3 ps and 53.8 ps with the cut
+resistances).
 
 The port budgets count from the clock's arrival at one reference
 register of each clock, which the hand-off constraints name for each
@@ -196,20 +200,21 @@ Row timing and clock balance
 models in the plain timer (SS for setup and hold, FF for hold), with both
 clocks at every instance's clock pin together, 23 ps setup and 8 ps hold
 uncertainty, and no wire between neighbours. Every link meets setup and
-hold (signoff-12, run record Row timing from the delivered models):
+hold (signoff-27; the method is in the run record Row timing from the
+delivered models):
 
-=======================  ===================  ========  =======  =======
-link between neighbours  clock                setup SS  hold SS  hold FF
-=======================  ===================  ========  =======  =======
-stream forward           ``clk``              +310.1    +193.6   +80.8
-stream back (ready)      ``clk``              +262.1    +272.2   +120.6
-register port forward    ``cfg_clk`` +9416.6  +257.6    +108.0
-register port back       ``cfg_clk`` +9488.4  +256.2    +113.2
-=======================  ===================  ========  =======  =======
+=======================  ===========  ========  =======  =======
+link between neighbours  clock        setup SS  hold SS  hold FF
+=======================  ===========  ========  =======  =======
+stream forward           ``clk``      +259.3    +237.2   +95.7
+stream back (ready)      ``clk``      +229.8    +275.9   +122.2
+register port forward    ``cfg_clk``  +9483.6   +238.8   +103.4
+register port back       ``cfg_clk``  +9510.2   +265.6   +114.2
+=======================  ===========  ========  =======  =======
 
 **Balance requirement.** Between the clock pins of any two neighbours the
-chip must keep the ``clk`` skew within 80.8 ps and the ``cfg_clk`` skew
-within 108.0 ps, either way, on top of the 23 ps setup and 8 ps hold
+chip must keep the ``clk`` skew within 95.7 ps and the ``cfg_clk`` skew
+within 103.4 ps, either way, on top of the 23 ps setup and 8 ps hold
 uncertainty. Hold at FF binds both: a later clock at the east neighbour
 eats the forward links' hold, an earlier one the links' back. Neighbours
 exchange data in one cycle, so the chip should balance ``clk`` at all
@@ -473,25 +478,25 @@ outermost landings are 31.9 um at the north end of each VDD strap and
 workload's power, fed at those points, is 0.98% on VDD and 1.05% on VSS
 (signoff-13), against the block's 0.95% and 1.09%.
 
-**Clock.** The tree keeps the block's plan. Insertion at SS is 311.6 ps
-(``clk``) and 204.1 ps (``cfg_clk``), skew 56.6 ps and 11.8 ps (``make
-check_clock``); the models' clock tree arcs are within 0.17 ps of the
-block's register latencies. The ``clk`` root buffer stands at the pin
-(release notes, Release 1.4).
+**Clock.** The tree keeps the block's plan. Insertion at SS is 320.6 ps
+(``clk``) and 197.6 ps (``cfg_clk``), skew 56.1 ps and 11.9 ps (``make
+check_clock`` on the hand-off SPEF, signoff-26); the models' clock tree
+arcs are within 0.2 ps of the block's register latencies. The ``clk`` root
+buffer stands at the pin (release notes, Release 1.4).
 
 **Row timing and balance.** The row of eight derivatives, timed from its
-models as for the block, meets setup and hold on every link:
+models as for the block, meets setup and hold on every link (signoff-26):
 
 =======================  ===========  ========  =======  =======
 link between neighbours  clock        setup SS  hold SS  hold FF
 =======================  ===========  ========  =======  =======
-stream forward           ``clk``      +274.2    +205.1   +80.3
-stream back (ready)      ``clk``      +209.4    +308.5   +146.2
-register port forward    ``cfg_clk``  +9459.0   +247.7   +106.3
-register port back       ``cfg_clk``  +9452.5   +259.0   +113.2
+stream forward           ``clk``      +265.0    +208.1   +82.9
+stream back (ready)      ``clk``      +248.3    +267.0   +116.6
+register port forward    ``cfg_clk``  +9503.9   +225.8   +96.6
+register port back       ``cfg_clk``  +9414.9   +253.9   +111.2
 =======================  ===========  ========  =======  =======
 
-Neighbours tolerate 80.3 ps of ``clk`` skew and 106.3 ps of ``cfg_clk``
+Neighbours tolerate 82.9 ps of ``clk`` skew and 96.6 ps of ``cfg_clk``
 skew either way: the derivative's balance requirement, set by the forward
 links' hold at FF as in the block.
 

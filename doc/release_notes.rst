@@ -1,6 +1,134 @@
 Arosa-PPE release notes
 =======================
 
+Release 1.6
+-----------
+
+Release 1.6 is commit 14c6d4b. The release run signoff-26 (``make signoff
+SIGNOFF_FLAGS=--release`` from a clean clone of cf7ed35) signed off
+``arosa_ppe_compact``, whose layout is byte for byte the same at 14c6d4b,
+and failed the block's structure check on a net name (below); signoff-27
+(``make signoff LEVEL=arosa_ppe SIGNOFF_FLAGS=--release`` in the same clone
+at 14c6d4b) judged the block again. Both levels are signed off: SIGNOFF
+PASS for each, and every own check, hand-off view, model check, row timing
+and ``check_faults`` pass. The release record is
+``runs/signoff_26_release.rst``. The release mends three defects at the
+block's ports and one own check that read the wrong parasitics, and lays
+out both levels, ``arosa_ppe`` and ``arosa_ppe_compact``, anew with the
+mended RTL. The outlines, pins, pin order, power grid, clock plan, spare
+grid and decap rules are those of release 1.5. The causes, tests and runs
+are in the run record ``runs/ports_01_stream_crossing_clock.rst``.
+
+What changed
+~~~~~~~~~~~~
+
+* Stream port (``ppe_stream_port``). While the banks are busy, the input
+  takes the next own beat and at most one beat after it, and a forwarded
+  beat among them leaves at once, ahead of the waiting own beat. Before, a
+  forwarded beat taken right behind that own beat waited until the banks
+  were free: 14,482 cycles at two lanes and 8,338 at four, where the
+  specification allows 3.
+* Register crossing (``ppe_cfg_cdc``, ``ppe_cfg_chain``, ``ppe_regfile``).
+  With ``rst_n`` alone, a write whose ``cfg_in_ack`` rises after E3 now
+  holds, and a part 3 table write requested before E3 stores the parts
+  written before it; the staging register is cleared for accesses
+  requested after the reset. Before, such writes could be acknowledged and
+  lost, and a part 3 write run again after release stored zeros below
+  part 3 in the SRAM.
+* Clock check. ``make check_clock`` reads the hand-off SPEF, the extraction
+  with the cut resistances that the sign-off's parasitics equal, instead of
+  the flow's own extraction, which counts every via as a short; ``make
+  check_clock_cross`` compares it with the plain timer on the hand-off
+  views, and ``make check_clock_cross_fault`` must fail on the flow's own
+  extraction. The port reference reading uses the same SPEF.
+* Own checks: ``make check_held_beat`` (new, in ``make checks``) and the
+  write, staging and part 3 sweeps of ``make check_read_reset``, each with
+  planted copies that must fail.
+* ECO stage: a port hold pad stays while its pin keeps the specification's
+  15 ps of setup (``ECO_PORT_PAD_SETUP_FLOOR``); the block's ``pk_ready``
+  to ``pk_data[6]`` path needed it for its hold at FF.
+* Finishing stage: a net that bears a port's name without the port takes
+  a name of its own. The scan stitch leaves the buffer that synthesis put
+  on each ``scan_out`` port driving a net of the port's name, and on the
+  block repair gave that net a load, so the sign-off's structure check saw
+  two drivers on ``scan_out[10]`` (signoff-26).
+* The metal-only rehearsal on the release 1.5 base left the build; it runs
+  at de6fe65.
+* Documents: the specification, interface, integration notes and design
+  review state the mended rules, and correct figures and rules that were
+  wrong or missing. Releases 1.0 to 1.5 gave 16,757 cycles a sub-band at
+  two lanes and about 10,613 at four, a row stall of about 373 cycles a
+  round and 0.84 ms a scan: 16,757 cycles is the locked bench's workload
+  figure, which counts from acceptance at the west input; the block takes
+  16,528 cycles at two lanes and 10,384 at four with own sub-bands back to
+  back, so the row stalls 144 cycles a round and a scan's own sub-bands
+  clear in about 0.83 ms.
+
+Results
+~~~~~~~
+
+===============================  =============================  ==========================
+figure                           arosa_ppe                      arosa_ppe_compact
+===============================  =============================  ==========================
+sign-off under the release bars  SIGNOFF PASS, nothing open     SIGNOFF PASS, nothing open
+                                 (signoff-27)                   (signoff-26)
+setup at SS / TT / FF, func      +15.9 / +91.6 / +129.3 ps      +16.8 / +85.2 / +124.1 ps
+setup at SS, shift               +575.7 ps                      +464.6 ps
+hold at SS / TT / FF, func       +38.1 / +26.8 / +12.2 ps       +43.4 / +28.6 / +16.2 ps
+hold at FF, shift                +10.9 ps                       +16.2 ps
+hold buffers                     2,409                          2,229
+power, whole run / streaming     110.76 / 128.49 mW             110.55 / 128.19 mW
+IR drop VDD / VSS                0.95% / 1.08%                  0.99% / 1.18%
+clk insertion / skew at SS       302.9 / 43.3 ps                320.6 / 56.1 ps
+cfg_clk insertion / skew at SS   197.3 / 16.2 ps                197.6 / 11.9 ps
+placed cells, cell area          86,890, 13,719.7 um2           86,471, 13,713.6 um2
+synthesized cells                76,654                         76,654
+wire length                      687,201 um                     684,867 um
+worst spare reach                19.06 um                       18.82 um
+decap cells, estimate            65,566, 90.61 pF               42,826, 44.20 pF
+utilization with spares          57.00%                         67.25%
+SLVT share                       0.62%                          0.65%
+model check largest, SS/TT/FF    0.97 / 0.82 / 1.10 ps          1.13 / 0.89 / 0.94 ps
+row: worst link setup, hold FF   +229.8 ps, +95.7 ps            +248.3 ps, +82.9 ps
+skew tolerated clk / cfg_clk     95.7 / 103.4 ps                82.9 / 96.6 ps
+===============================  =============================  ==========================
+
+What was not run, and what stays open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* CI: the clean-clone run of this release, ci-11, is in the runs table
+  (``runs/runs.csv``).
+* Thin margins: setup at SS is +15.9 ps on the block (``pk_ready`` to
+  ``pk_data[6]``, which carries a port hold pad) and +16.8 ps on the
+  derivative, against +15; the block's shift hold at FF is +10.9 ps
+  (``scan_in[3]`` to a spare flop first in its chain) against +10, and
+  nothing pads scan input paths; whole-run power is 110.76 mW on the block
+  against 111.00 and 110.55 mW on the derivative against 110.97, and the
+  derivative's streaming power 128.19 mW against 128.51.
+* The scan stitch's leftover ``scan_out`` buffers stay in both layouts; on
+  the block one drives a flop's tied-low ``D``. The finishing stage only
+  renames such a net; removing the buffers in the stitch would move the
+  layout, and was left for a later layout.
+* The held-beat bench runs on the RTL only: one pass on the release 1.5
+  netlist took 569 s and ended without a closing record, which was not
+  worked further. The crossing's white-box watch runs on the RTL; its
+  netlist run checks the values at the port.
+* A part 3 write requested after E3 but before the next rising ``cfg_clk``
+  edge takes either the parts written before the reset or zeros (stated
+  in the specification).
+* The clock check and the plain timer read a tapped SRAM's clock pin
+  0.8 ps apart on the same parasitics; the cross-check allows 1.0 ps.
+* The integration notes' table of the port budgets' reference registers
+  still gives signoff-12's registers and arrivals; it was not restated.
+* The metal-only rehearsal was not redone on this release's base.
+* Carried over: the row is timed in ``func`` only and from the models, with
+  no flat timing of eight routed netlists and no chip clock tree; the
+  models' minimum period and pulse width arcs are not compared; the SRAM
+  views are typical only; mutants 25 and 29 survive (proved equivalent
+  under their assumptions, ``runs/closure_02_mutants.rst``); the decap
+  capacitance is an estimate; the derivative's routing hot spot was not
+  read again.
+
 Release 1.5
 -----------
 

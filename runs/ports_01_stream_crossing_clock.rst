@@ -34,9 +34,9 @@ held sub-band completing.
 =====================  ==============================  ==============================
 case                   RTL of de6fe65 (release 1.5)    RTL of 7a3e6cd on
 =====================  ==============================  ==============================
-issue (the issue's     fails: the 0x0F5 beat accepted  passes at two and four lanes
-input)                 at edge 2074 still waits at
-                       edge 2078
+issue (2,048 own       fails: the 0x0F5 beat accepted  passes at two and four lanes
+beats, a tag-8 beat,   at edge 2074 still waits at
+a tag-0x0F5 beat)      edge 2078
 own_behind             passes                          passes
 east_stall             fails: a beat waits 4 edges     passes
                        after ``sb_out_ready`` rose

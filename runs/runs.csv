@@ -83,3 +83,7 @@ signoff-22,2026-12-27,sign-off,20.5,0.0,10.4,,0,13623.6,"release 1.5, arosa_ppe:
 ci-9,2026-12-27,CI,,,,,,,"clean clone of a49274d, empty HOME, both levels, nothing beside it: 11 passed in 1298 s (function 991 s; flow 377/341 s, early 331/333 s, equivalence 83/60 s, floorplan with spare reach and decap 8/6 s, layout 911/811 s for arosa_ppe/arosa_ppe_compact); within 30 min. The commits after a49274d change only flow/handoff_liberty.tcl, which no CI step runs, and empty signoff/pending of its one row, the own model check, which no CI step runs either"
 signoff-23,2026-12-27,sign-off,20.5,0.0,10.4,,0,13623.6,"release 1.5, make signoff --release from a clean clone of 4f3f2f0 (scan inputs' model arcs at scan_en = 1), derivative first, 6,102 s, make status 0: arosa_ppe_compact and arosa_ppe SIGNOFF PASS (29 passed each, nothing open, record 19 of 19); every own check, hand-off, model check (5,400 of 5,400 arcs each, largest 0.66 / 1.40 ps), plain-timer models, row timing and check_faults pass; final DEF, netlist, database and GDS of both levels byte for byte those of signoff-20 (signoff_23_release.rst)"
 ci-10,2026-12-27,CI,,,,,,,"clean clone of 48076d6 (release 1.5 and its documents), empty HOME, both levels; beside it only the rehearsal's scan checks of a few seconds each: 11 passed in 1276 s (function 971 s; flow 347/321 s, early 291/294 s, equivalence 73/57 s, floorplan with spare reach and decap 7/6 s, layout 921/897 s for arosa_ppe/arosa_ppe_compact); within 30 min"
+signoff-24,2026-12-28,sign-off,15.9,0.0,10.9,,,13720,"release 1.6 record of arosa_ppe: signoff run --record --only size,placement,routing,power,slack,constrained,exceptions,goals on the working build of 96b56cc (new RTL and ECO pad floor), 2,069 s: 7 passed, goals failed only for want of a bench figure in a partial run; 13 figures written to runs/signoff.csv (power 110.76 mW, wire length 687,200 um, synth_cells 76,654) (ports_01_stream_crossing_clock.rst)"
+signoff-25,2026-12-28,sign-off,16.8,0.0,16.2,,,13714,"release 1.6 record of arosa_ppe_compact: as signoff-24, 1,992 s: 7 passed, goals as there; 13 figures written (power 110.55 mW, wire length 684,867 um)"
+signoff-26,2026-12-28,sign-off,16.8,0.0,16.2,,0,13714,"release 1.6: make signoff SIGNOFF_FLAGS=--release from a clean clone of cf7ed35, derivative first: arosa_ppe_compact SIGNOFF PASS (29 passed, nothing open, record 19 of 19), every own check, hand-off, model check (5,400 of 5,400, largest 1.13 ps), plain-timer models, row timing and check_faults pass; arosa_ppe's whole sign-off failed structure on one item (a net named scan_out[10] beside the port's) and the run was stopped by hand before its own checks (signoff_26_release.rst)"
+signoff-27,2026-12-28,sign-off,15.9,0.0,10.9,,0,13720,"release 1.6, arosa_ppe: make signoff LEVEL=arosa_ppe SIGNOFF_FLAGS=--release in the clone of signoff-26 at 14c6d4b (finishing stage renames a net that bears a port's name), 4,354 s, make status 0: SIGNOFF PASS (29 passed, nothing open, record 19 of 19), power 110.76/128.49 mW, IR 0.95/1.08%; every own check, hand-off, model check (5,400 of 5,400, largest 1.10 ps), plain-timer models, row timing (worst hold +95.7 ps) and check_faults pass (signoff_26_release.rst)"
