@@ -96,8 +96,11 @@ skew tolerated clk / cfg_clk     95.7 / 103.4 ps                82.9 / 96.6 ps
 What was not run, and what stays open
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* CI: the clean-clone run of this release, ci-11, is in the runs table
-  (``runs/runs.csv``).
+* CI: ci-11, a clean clone of 14c6d4b with an empty HOME, passed its 11
+  steps in 2,283 s, 483 s over the 30 minutes: every step took about
+  twice as long as in ci-10 of release 1.5 (flows 643 and 618 s against 347
+  and 321 s, layout checks 1,626 and 1,601 s against 921 and 897 s), which
+  was not worked.
 * Thin margins: setup at SS is +15.9 ps on the block (``pk_ready`` to
   ``pk_data[6]``, which carries a port hold pad) and +16.8 ps on the
   derivative, against +15; the block's shift hold at FF is +10.9 ps

@@ -87,3 +87,4 @@ signoff-24,2026-12-28,sign-off,15.9,0.0,10.9,,,13720,"release 1.6 record of aros
 signoff-25,2026-12-28,sign-off,16.8,0.0,16.2,,,13714,"release 1.6 record of arosa_ppe_compact: as signoff-24, 1,992 s: 7 passed, goals as there; 13 figures written (power 110.55 mW, wire length 684,867 um)"
 signoff-26,2026-12-28,sign-off,16.8,0.0,16.2,,0,13714,"release 1.6: make signoff SIGNOFF_FLAGS=--release from a clean clone of cf7ed35, derivative first: arosa_ppe_compact SIGNOFF PASS (29 passed, nothing open, record 19 of 19), every own check, hand-off, model check (5,400 of 5,400, largest 1.13 ps), plain-timer models, row timing and check_faults pass; arosa_ppe's whole sign-off failed structure on one item (a net named scan_out[10] beside the port's) and the run was stopped by hand before its own checks (signoff_26_release.rst)"
 signoff-27,2026-12-28,sign-off,15.9,0.0,10.9,,0,13720,"release 1.6, arosa_ppe: make signoff LEVEL=arosa_ppe SIGNOFF_FLAGS=--release in the clone of signoff-26 at 14c6d4b (finishing stage renames a net that bears a port's name), 4,354 s, make status 0: SIGNOFF PASS (29 passed, nothing open, record 19 of 19), power 110.76/128.49 mW, IR 0.95/1.08%; every own check, hand-off, model check (5,400 of 5,400, largest 1.10 ps), plain-timer models, row timing (worst hold +95.7 ps) and check_faults pass (signoff_26_release.rst)"
+ci-11,2026-12-28,CI,,,,,,,"clean clone of 14c6d4b (release 1.6), empty HOME, both levels, nothing beside it: 11 passed in 2,283 s (function 1,495 s; flow 643/618 s, early 615/615 s, equivalence 156/122 s, floorplan 14/10 s, layout 1,626/1,601 s for arosa_ppe/arosa_ppe_compact); 483 s over the 30 minutes, with every step about twice as long as in ci-10 (not worked)"
