@@ -315,14 +315,15 @@ port                   ``rst_n`` alone                          ``cfg_rst_n`` al
                        on the port and the peak list are lost,
                        so sub-bands in flight send no closing
                        record.
-``cfg_in``             The local access in flight completes     The access is abandoned. A write may
-                       after release, and a write may be        or may not have been applied. If the
-                       applied twice. A write whose             sender still holds ``cfg_in_req``
-                       ``cfg_in_ack`` rises after E3 holds,     after release, the access runs again.
-                       a part 3 write requested before E3       The next local access may wait until
-                       stores the parts written before it,      the ``clk`` side has finished the
-                       and a read returns the value from        abandoned one: up to the longest table
-                       before or after the reset.               wait and 8 ``clk`` cycles more.
+``cfg_in``             The local access in flight at E3 is      The access is abandoned. A write may
+                       acknowledged during the reset or after   or may not have been applied. If the
+                       release, and a write may be applied      sender still holds ``cfg_in_req``
+                       twice. A write whose ``cfg_in_ack``      after release, the access runs again.
+                       rises after E3 holds, a part 3 write     The next local access may wait until
+                       requested before E3 stores the parts     the ``clk`` side has finished the
+                       written before it, and a read returns    abandoned one: up to the longest table
+                       the value from before or after the       wait and 8 ``clk`` cycles more.
+                       reset.
 ``cfg_out``            no effect                                ``cfg_out_req`` falls after E2. The
                                                                 east neighbour may still complete the
                                                                 access. After release the block

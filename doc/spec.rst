@@ -579,11 +579,12 @@ A reset of one domain alone:
 * ``rst_n``: registers return to their reset values, the sub-band in
   process, the peak list, the tag queue and beats held in the stream port
   are lost, and the table staging register is cleared for accesses
-  requested after the reset. A local register access in flight completes
-  after release, and a write may be applied twice, which is harmless. A
-  write whose ``cfg_in_ack`` rises after E3 holds in ``clk`` from before
-  ``cfg_in_ack`` rises: a register holds the written value and a staging
-  part stands. A write whose ``cfg_in_ack`` rose before E3 is undone, or
+  requested after the reset. A local register access in flight at E3 is
+  acknowledged during the reset or after release, and a write may be
+  applied twice, which is harmless. A write whose ``cfg_in_ack`` rises
+  after E3 holds in ``clk`` from before ``cfg_in_ack`` rises: a register
+  holds the written value and a staging part stands. A write whose
+  ``cfg_in_ack`` rose before E3 is undone, or
   holds if it rose less than three ``clk`` cycles before E3. A part 3 write
   requested before E3 stores the parts written before it, and one requested
   after E3 and the next rising ``cfg_clk`` edge finds them cleared. A read
