@@ -494,6 +494,24 @@ architecture.
      - ``make check_clock_cross`` against the plain timer on the hand-off
        views; ``make check_clock_cross_fault`` fails on the flow's own
        extraction.
+   * - L-8
+     - A part 3 write requested before two ``rst_n`` pulses in a row,
+       still waiting at the second, stored zeros below part 3: the
+       one-bit epoch came round to the write's own at the second reset,
+       where the staging parts of the epoch before were cleared.
+     - high
+     - The epoch is a four-bit Gray count, and the staging register keeps
+       its parts through any number of resets with their epoch and the
+       resets seen since. Parts that have seen 15 resets are cleared, so no
+       epoch comes round to theirs, unless the access requested now has
+       started with their epoch (``ppe_cfg_cdc``, ``ppe_cfg_chain``,
+       ``ppe_regfile``).
+     - ``make check_read_reset``: two pulses swept through reads, writes
+       and staging parts (1, 8 and 32 ``clk`` cycles apart) and part 3
+       writes (14 gaps of 1 to 48 cycles), a train of 20 pulses behind a
+       part 3 write, parts written before 1 to 48 pulses; the two-pulse
+       part 3 sweep fails on the release 1.6 RTL and netlist, and each
+       sweep on its planted copy.
 
 Checked and found sound
 -----------------------

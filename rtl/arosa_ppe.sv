@@ -108,8 +108,8 @@ module arosa_ppe #(
   logic        local_we;
   logic [27:0] local_addr;
   logic [31:0] local_wdata;
-  logic        local_epoch;
-  logic        epoch_cfg;
+  logic [3:0]  local_epoch;
+  logic [3:0]  epoch_cfg;
   logic        local_ack;
   logic [31:0] local_rdata;
 
@@ -144,9 +144,11 @@ module arosa_ppe #(
   logic [27:0] access_addr;
   logic [31:0] access_wdata;
   logic        access_done;
-  logic        access_epoch;
+  logic [3:0]  access_epoch;
   logic        access_replay;
-  logic        epoch;
+  logic        access_requested;
+  logic [3:0]  epoch;
+  logic [3:0]  epoch_next;
   logic        epoch_step;
   logic        epoch_zero;
   logic [31:0] access_rdata;
@@ -170,7 +172,9 @@ module arosa_ppe #(
     .access_wdata  (access_wdata),
     .access_epoch  (access_epoch),
     .access_replay (access_replay),
+    .access_requested (access_requested),
     .epoch         (epoch),
+    .epoch_next    (epoch_next),
     .epoch_step    (epoch_step),
     .epoch_zero    (epoch_zero),
     .access_done   (access_done),
@@ -228,7 +232,8 @@ module arosa_ppe #(
     .access_rdata    (access_rdata),
     .access_epoch    (access_epoch),
     .access_replay   (access_replay),
-    .epoch           (epoch),
+    .access_requested (access_requested),
+    .epoch_next      (epoch_next),
     .epoch_step      (epoch_step),
     .epoch_zero      (epoch_zero),
     .filter_enable   (filter_enable),

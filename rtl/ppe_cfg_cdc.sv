@@ -8,10 +8,13 @@
 // access is already acknowledged: that acknowledge is kept, and a write is
 // applied again at every reset edge (access_replay), so that the write holds
 // whenever the cfg_clk side sees the acknowledge.
-// Each clk reset starts a new epoch. The cfg_clk side learns it through a
+// Each clk reset starts a new epoch. The epoch is a four-bit Gray count, so
+// one bit changes at each step, and the cfg_clk side learns it through a
 // synchronizer (epoch_cfg) and tags each access with the epoch it saw when
 // it took the access (request_epoch), so the register file can tell an
-// access requested before a reset from one requested after it.
+// access requested before a reset from one requested after it. The count
+// wraps after 16 resets; the register file clears staging parts well before
+// an epoch can come round to theirs.
 module ppe_cfg_cdc (
   input  logic        clk,
   input  logic        rst,
@@ -22,18 +25,20 @@ module ppe_cfg_cdc (
   input  logic        request_we,
   input  logic [27:0] request_addr,
   input  logic [31:0] request_wdata,
-  input  logic        request_epoch,
+  input  logic [3:0]  request_epoch,
   output logic        acknowledge,
   output logic [31:0] response_data,
-  output logic        epoch_cfg,
+  output logic [3:0]  epoch_cfg,
 
   output logic        access_valid,
   output logic        access_we,
   output logic [27:0] access_addr,
   output logic [31:0] access_wdata,
-  output logic        access_epoch,
+  output logic [3:0]  access_epoch,
   output logic        access_replay,
-  output logic        epoch,
+  output logic        access_requested,
+  output logic [3:0]  epoch,
+  output logic [3:0]  epoch_next,
   output logic        epoch_step,
   output logic        epoch_zero,
   input  logic        access_done,
@@ -65,7 +70,7 @@ module ppe_cfg_cdc (
     .q   (acknowledge)
   );
 
-  ppe_sync #(.WIDTH(1)) u_epoch_sync (
+  ppe_sync #(.WIDTH(4)) u_epoch_sync (
     .clk (cfg_clk),
     .d   (epoch),
     .q   (epoch_cfg)
@@ -77,6 +82,10 @@ module ppe_cfg_cdc (
   logic start;
 
   assign start = request_sync && cfg_active && !busy && !clk_ack && !rst;
+
+  // The access fields belong to the request held now once it has started;
+  // until then they hold the one before.
+  assign access_requested = request_sync;
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -139,20 +148,38 @@ module ppe_cfg_cdc (
 
   // Epoch
   // It steps at the first edge of each clk reset, and is 0 while both
-  // domains are in reset.
+  // domains are in reset. The cfg_clk side's accesses are then held off, so
+  // the jump to 0 settles in the synchronizer before any access takes it.
   logic rst_seen;
+  logic [3:0] epoch_binary;
 
   assign epoch_step = rst && !rst_seen && cfg_active;
   assign epoch_zero = rst && !cfg_active;
 
-  always_ff @(posedge clk) begin
-    rst_seen <= rst;
-    if (epoch_zero) begin
-      epoch <= 1'b0;
-    end else if (epoch_step) begin
-      epoch <= !epoch;
+  always_comb begin
+    epoch_binary[3] = epoch[3];
+    for (int i = 2; i >= 0; i--) begin
+      epoch_binary[i] = epoch_binary[i + 1] ^ epoch[i];
     end
   end
+
+  always_comb begin
+    if (epoch_zero) begin
+      epoch_next = 4'd0;
+    end else if (epoch_step) begin
+      epoch_next = (epoch_binary + 4'd1) ^ ((epoch_binary + 4'd1) >> 1);
+    end else begin
+      epoch_next = epoch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rst_seen <= rst;
+    epoch    <= epoch_next;
+  end
+
+  // One bit of the synchronized epoch changes at a time.
+  epoch_gray: assert property (@(posedge clk) !epoch_zero |=> $countones(epoch ^ $past(epoch)) <= 1);
 
   // Held read word
   response_held: assert property (@(posedge clk) clk_ack |=> $stable(response_data));

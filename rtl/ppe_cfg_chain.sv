@@ -28,10 +28,10 @@ module ppe_cfg_chain (
   output logic        local_we,
   output logic [27:0] local_addr,
   output logic [31:0] local_wdata,
-  output logic        local_epoch,
+  output logic [3:0]  local_epoch,
   input  logic        local_ack,
   input  logic [31:0] local_rdata,
-  input  logic        clk_epoch
+  input  logic [3:0]  clk_epoch
 );
 
   // Pin registers

@@ -17,9 +17,10 @@ module ppe_regfile #(
   input  logic [31:0]  access_wdata,
   output logic         access_done,
   output logic [31:0]  access_rdata,
-  input  logic         access_epoch,
+  input  logic [3:0]   access_epoch,
   input  logic         access_replay,
-  input  logic         epoch,
+  input  logic         access_requested,
+  input  logic [3:0]   epoch_next,
   input  logic         epoch_step,
   input  logic         epoch_zero,
 
@@ -259,17 +260,30 @@ module ppe_regfile #(
   // variable base turns into a negative-base part-select in the netlist that
   // Yosys writes, and Verilator reads that select as if its base were zero.
   // rst_n clears the staging register for accesses requested after it, but a
-  // part 3 write requested before it still takes the parts as they stood. So
-  // the register keeps its parts through a clk reset and notes the epoch they
-  // belong to (staging_epoch). A part 3 write of another epoch clears them
-  // when it starts, a cycle before the table port can take its word, so the
-  // word comes straight from the registers. A part written in a newer epoch,
-  // or replayed in reset, clears the other parts. At a reset whose previous
-  // epoch's parts are already stale, they are cleared.
+  // part 3 write requested before it still takes the parts as they stood,
+  // however many resets come before it runs. So the register keeps its parts
+  // through clk resets and notes the epoch they belong to (staging_epoch) and
+  // how many resets have passed since (staging_age, up to STAGING_STALE_AGE).
+  // A part 3 write of another epoch clears them when it starts, a cycle
+  // before the table port can take its word, so the word comes straight from
+  // the registers. A part written after a reset, or replayed in reset, clears
+  // the other parts.
+  // Parts that have seen STAGING_STALE_AGE resets are cleared, so that the
+  // four-bit epoch never comes round to theirs, unless the access requested
+  // now has started with their epoch. A part 3 write of their epoch has seen
+  // at most six resets when it first starts: its epoch is the one that the
+  // cfg_clk side saw two cfg_clk cycles before it took the request, it
+  // reaches the clk side within about one more cfg_clk cycle and three clk
+  // cycles, starts as soon as the clk side is out of reset, and rst_n pulses
+  // are at least nine clk cycles apart.
+  localparam logic [3:0] STAGING_STALE_AGE = 4'd15;
+
   logic [95:0] staging;
-  logic        staging_epoch;
+  logic [3:0]  staging_epoch;
+  logic [3:0]  staging_age;
   logic        staging_write;
   logic        staging_foreign;
+  logic        staging_stale;
   logic        staging_current;
   logic [95:0] staging_base;
   logic [95:0] staging_part;
@@ -277,7 +291,9 @@ module ppe_regfile #(
   assign staging_write   = access_valid && !rst && access_we && table_space && (part != 2'd3);
   assign staging_foreign = access_valid && !rst && access_we && table_space && (part == 2'd3) &&
                            (access_epoch != staging_epoch);
-  assign staging_current = (staging_epoch == epoch) && !rst;
+  assign staging_stale   = (staging_age == STAGING_STALE_AGE) &&
+                           !(access_requested && (access_epoch == staging_epoch));
+  assign staging_current = (staging_age == 4'd0) && !rst;
   assign staging_base    = staging_current ? staging : 96'd0;
 
   always_comb begin
@@ -291,21 +307,18 @@ module ppe_regfile #(
   always_ff @(posedge clk) begin
     if (epoch_zero) begin
       staging       <= 96'd0;
-      staging_epoch <= 1'b0;
-    end else if (replay_part) begin
+      staging_epoch <= 4'd0;
+      staging_age   <= 4'd0;
+    end else if (replay_part || staging_write) begin
       staging       <= staging_part;
-      staging_epoch <= epoch ^ epoch_step;
-    end else if (epoch_step) begin
-      if (staging_epoch != epoch) begin
-        staging       <= 96'd0;
-        staging_epoch <= !epoch;
-      end
-    end else if (staging_write) begin
-      staging       <= staging_part;
-      staging_epoch <= epoch;
-    end else if (staging_foreign) begin
+      staging_epoch <= epoch_next;
+      staging_age   <= 4'd0;
+    end else if (staging_foreign || staging_stale) begin
       staging       <= 96'd0;
-      staging_epoch <= epoch;
+      staging_epoch <= epoch_next;
+      staging_age   <= 4'd0;
+    end else if (epoch_step && (staging_age != STAGING_STALE_AGE)) begin
+      staging_age   <= staging_age + 4'd1;
     end
   end
 

@@ -49,11 +49,15 @@ check_response_hold: | $(CHECKS_DIR) $(LOG_DIR)
 	$(call run_stage,check_response_hold,tests/clock_gates/response_hold.sh $(CHECKS_DIR)/response_hold)
 
 # Register port accesses through a clk reset (specification, Resets; design review DR-10)
-# With an rst_n pulse in each clk cycle of the crossing, a read must return its word, a write whose
-# acknowledge rises after E3 must hold, and a part 3 write requested before E3 must store the parts
-# written before it, on the RTL and on the routed netlist. The check must fail on a copy whose reset
-# opens the load of the read word, on one that never replays a write in reset, and on one whose part
-# 3 write takes the staging parts by the clk side's epoch alone.
+# With an rst_n pulse, or two pulses in a row, in each clk cycle of the crossing, a read must return
+# its word, a write whose acknowledge rises after E3 must hold, and a part 3 write requested before
+# E3 must store the parts written before it, also through a train of 20 pulses, on the RTL and on
+# the routed netlist; parts written before 1 to 48 pulses must be cleared for a part 3 write
+# requested after them. The check must fail on a copy whose reset opens the load of the read word,
+# on one that never replays a write in reset, on one whose part 3 write takes the staging parts by
+# the clk side's epoch alone, on one that clears them at the second reset, on one that clears them
+# after 15 resets while their part 3 write waits, on one that never clears them, and on one whose
+# epoch counts in binary.
 check_read_reset: | $(CHECKS_DIR) $(LOG_DIR)
 	$(call run_stage,check_read_reset,tests/crossing/read_reset.sh $(BUILD_DIR)/final.v $(CHECKS_DIR)/read_reset)
 

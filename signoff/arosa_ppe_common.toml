@@ -92,7 +92,7 @@ reason = "four-phase request and acknowledge of a local register access, each th
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_cdc.epoch"]
-reason = "reset epoch of the clk domain, a level that steps once at each clk reset, through a two-flop synchronizer; the cfg_clk side only tags accesses with it"
+reason = "reset epoch of the clk domain, a four-bit Gray count that steps once at each clk reset (one bit changes at a time: RTL assertion epoch_gray), through a two-flop synchronizer; the cfg_clk side only tags accesses with it"
 
 [[crossing]]
 scheme = "qualified"

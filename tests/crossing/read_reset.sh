@@ -1,11 +1,16 @@
 #!/usr/bin/env bash
-# Register port accesses through an rst_n pulse in each cycle of the crossing (specification, Resets;
-# design review DR-10): reads keep their word, writes whose acknowledge rises after E3 hold, and a
-# part 3 write requested before E3 stores the parts written before it. The bench runs on the RTL at
-# a cfg_clk of 1.1 ns and of 10 ns (the specification's 100 MHz) with the white-box watch of the
-# register in clk, and on the routed netlist at 1.1 ns. Three planted copies must fail: one whose
-# reset opens the load of the read word, one that never replays a write in reset, and one whose part
-# 3 write takes the parts by the clk side's epoch alone.
+# Register port accesses through an rst_n pulse, or two rst_n pulses in a row, in each cycle of the
+# crossing (specification, Resets; design review DR-10): reads keep their word, writes whose
+# acknowledge rises after E3 hold, and a part 3 write requested before E3 stores the parts written
+# before it, however many pulses follow; parts written before a number of pulses are cleared for a
+# part 3 write requested after them. The bench runs on the RTL at a cfg_clk of 1.1 ns and of 10 ns
+# (the specification's 100 MHz) with the white-box watch of the register in clk, and on the routed
+# netlist at both periods (at 10 ns the part 3 sweep with two pulses alone; on the netlist that
+# sweep takes gaps of 1, 8 and 32 clk cycles, on the RTL 14 gaps of 1 to 48). Planted copies must fail:
+# one whose reset opens the load of the read word, one that never replays a write in reset, one
+# whose part 3 write takes the parts by the clk side's epoch alone, one that clears the parts at the
+# second reset, one that clears them after 15 resets while the part 3 write of their epoch waits,
+# one that never clears them, and one whose epoch counts in binary (the RTL assertion epoch_gray).
 # Usage: tests/crossing/read_reset.sh NETLIST [WORK_DIR]
 set -euo pipefail
 : "${SIM_RUN:?set SIM_RUN to the simulator command}" "${SIM_TOP:?}" "${SIM_TIMESCALE:?}" "${SIM_NETLIST_FLAGS?}"
@@ -49,11 +54,30 @@ fi
 # the reset had cleared them whatever the access's own epoch
 rm -rf "$work/rtl_clk_epoch"
 cp -r rtl "$work/rtl_clk_epoch"
-sed -i 's/^                           (access_epoch != staging_epoch);$/                           (epoch != staging_epoch);/' "$work/rtl_clk_epoch/ppe_regfile.sv"
+sed -i 's/^                           (access_epoch != staging_epoch);$/                           (staging_age != 4'"'"'d0);/' "$work/rtl_clk_epoch/ppe_regfile.sv"
 if diff -q rtl/ppe_regfile.sv "$work/rtl_clk_epoch/ppe_regfile.sv" >/dev/null; then
   echo "read_reset: the sed changed nothing in rtl/ppe_regfile.sv"
   exit 1
 fi
+
+# plant NAME FILE SED: a copy of the RTL with one sed applied to FILE, which must change it
+plant() {
+  local name=$1 file=$2 expression=$3
+  rm -rf "$work/rtl_$name"
+  cp -r rtl "$work/rtl_$name"
+  sed -i "$expression" "$work/rtl_$name/$file"
+  if diff -q "rtl/$file" "$work/rtl_$name/$file" >/dev/null; then
+    echo "read_reset: the sed of copy $name changed nothing in rtl/$file"
+    exit 1
+  fi
+}
+
+# Planted copies: staging parts cleared at the second reset, cleared after 15 resets whatever
+# access waits, never cleared; and an epoch that counts in binary
+plant stale2 ppe_regfile.sv "s/^  localparam logic \[3:0\] STAGING_STALE_AGE = 4'd15;\$/  localparam logic [3:0] STAGING_STALE_AGE = 4'd2;/"
+plant no_guard ppe_regfile.sv "s/^                           !(access_requested \&\& (access_epoch == staging_epoch));\$/                           1'b1;/"
+plant no_stale ppe_regfile.sv "s/^  assign staging_stale   = (staging_age == STAGING_STALE_AGE) \&\&\$/  assign staging_stale   = 1'b0 \&\&/"
+plant binary ppe_cfg_cdc.sv "s/^      epoch_next = (epoch_binary + 4'd1) ^ ((epoch_binary + 4'd1) >> 1);\$/      epoch_next = epoch + 4'd1;/"
 
 # Cell models
 # Run-time copies of the kit's RVT models serve the LVT and SLVT cells, with 20 ps on each flop
@@ -97,6 +121,9 @@ design_list rtl > "$work/rtl.f"
 design_list "$work/rtl_reset_load" > "$work/reset_load.f"
 design_list "$work/rtl_no_replay" > "$work/no_replay.f"
 design_list "$work/rtl_clk_epoch" > "$work/clk_epoch.f"
+for name in stale2 no_guard no_stale binary; do
+  design_list "$work/rtl_$name" > "$work/$name.f"
+done
 {
   ls "$cells"/*.v "$cells"/*.sv
   printf '%s\n' $rams "$netlist" $bench
@@ -115,9 +142,9 @@ run() {
 
 passes() {
   local name=$1 code=$2 log=$work/$1.log
-  if (( code == 0 )) && [[ "$(tail -n 1 "$log")" == "BENCH PASS" ]] && ! grep -q '^error' "$log"; then
+  if (( code == 0 )) && [[ "$(tail -n 1 "$log")" == "BENCH PASS" ]] && ! grep -qi '^error' "$log"; then
     echo "read_reset: $name passes ($(grep -c ' offset ' "$log") read offsets)"
-    grep -E '^(write|staging|part 3)' "$log" || true
+    grep -E '^(write|staging|part 3|wrap)' "$log" || true
     return 0
   fi
   echo "read_reset: $name fails (exit $code), see $log"
@@ -137,8 +164,12 @@ run rtl_cfg10 rtl 10 -DREAD_RESET_WHITE_BOX || code=$?
 passes rtl_cfg10 "$code" || status=1
 
 code=0
-run netlist netlist 1.1 $SIM_NETLIST_FLAGS || code=$?
+run netlist netlist 1.1 $SIM_NETLIST_FLAGS +few_gaps || code=$?
 passes netlist "$code" || status=1
+
+code=0
+run netlist_cfg10 netlist 10 $SIM_NETLIST_FLAGS +sweeps=part3x2 +few_gaps || code=$?
+passes netlist_cfg10 "$code" || status=1
 
 # Planted copies must fail: on the register's value after its acknowledge, and on the stored word
 code=0
@@ -160,6 +191,37 @@ if [[ "$(tail -n 1 "$log")" == BENCH\ FAIL* ]] && grep -qE '^error at .*part 3 o
   grep -m 2 -E '^error at ' "$log"
 else
   echo "read_reset: copy that takes the parts by the clk side's epoch does not fail on part 3 (exit $code), see $log"
+  status=1
+fi
+
+# expect_part3_loss NAME SWEEPS WHAT: a planted copy must lose parts of a part 3 word requested before E3
+expect_part3_loss() {
+  local name=$1 sweeps=$2 what=$3 code=0 log=$work/$1.log
+  run "$name" "$name" 10 +sweeps="$sweeps" || code=$?
+  if [[ "$(tail -n 1 "$log")" == BENCH\ FAIL* ]] && grep -qE "^error at .*$4" "$log"; then
+    echo "read_reset: copy that $what fails, as it must"
+    grep -m 2 -E '^error at ' "$log"
+  else
+    echo "read_reset: copy that $what does not fail as it must (exit $code), see $log"
+    status=1
+  fi
+}
+
+expect_part3_loss stale2 part3x2 "clears the staging parts at the second reset" \
+  'part 3 offset -?[0-9]+, requested [0-9.]+ ns before E3 \(2 pulses'
+expect_part3_loss no_guard train "clears the staging parts after 15 resets while their part 3 write waits" \
+  'part 3 offset -?[0-9]+, requested [0-9.]+ ns before E3 \(20 pulses'
+expect_part3_loss no_stale wrap "never clears stale staging parts" \
+  'wrap: parts written before (16|32|48) pulses'
+
+code=0
+run binary binary 10 +sweeps=wrap || code=$?
+log=$work/binary.log
+count=$(grep -c 'epoch_gray' "$log" || true)
+if (( code != 0 && count > 0 )); then
+  echo "read_reset: copy whose epoch counts in binary trips epoch_gray $count times (exit $code), as it must"
+else
+  echo "read_reset: copy whose epoch counts in binary does not trip epoch_gray (exit $code), see $log"
   status=1
 fi
 

@@ -1,12 +1,21 @@
-// Register port accesses with an rst_n pulse in each clk cycle of the crossing (specification,
-// Resets; design review DR-10)
+// Register port accesses with an rst_n pulse, or two rst_n pulses in a row, in each clk cycle of the
+// crossing (specification, Resets; design review DR-10)
 // - Reads return the value from before or after the reset, and the read word never changes while
 //   it is acknowledged.
-// - Writes of registers and of staging parts whose cfg_in_ack rises after E3 hold after release; a
-//   part 3 write requested before E3 stores the parts written before it. With
+// - Writes of registers and of staging parts whose cfg_in_ack rises after E3 of the last pulse hold
+//   after release; a part 3 write requested before E3 stores the parts written before it. With
 //   +define+READ_RESET_WHITE_BOX, the register must already hold the written value in every clk
 //   cycle after cfg_in_ack rises.
-// Plusargs: +sweeps=LIST (reads, writes, staging, part3 or all; default all).
+// - Two pulses: the first pulse is swept through the access and the second follows it after a gap
+//   of 1 to 48 clk cycles high; a part 3 write requested before the first E3 stores the parts
+//   written before it, one requested after an E3 and its next rising cfg_clk edge finds them
+//   cleared.
+// - Pulse trains: a part 3 write requested before a train of 20 pulses stores its parts; parts
+//   written before 1 to 48 pulses are cleared for a part 3 write requested after them, also when
+//   the epoch count has come round.
+// Plusargs: +sweeps=NAME (reads, writes, staging, part3, reads2, writes2, staging2, part3x2, train,
+// wrap, one for the single-pulse four, two for the rest, or all; default all); +few_gaps: the part 3
+// sweep with two pulses takes the gaps of the other sweeps with two pulses (1, 8, 32).
 module read_reset_tb;
 
   localparam logic [31:0] REG_PHASE_C0 = 32'h007;
@@ -26,6 +35,7 @@ module read_reset_tb;
   localparam logic [31:0] REG_CAL_SELECT = 32'h010;
   localparam int STAGING_WORD = 6;
   localparam int PART3_WORD = 10;
+  localparam int TRAIN_PULSES = 20;
 
   // Run options
   real clk_ns = 0.78125;
@@ -250,9 +260,14 @@ module read_reset_tb;
   // in is worked out from its time, so a negative offset puts the pulse before the request.
   longint reset_cycle;
   int request_delay = REQUEST_DELAY;
-  // E3 of the last pulse: rst_n falls just after a falling clk edge, so E0 is the next rising
-  // edge and E3 three periods later.
+  // E3 of the first and of the last pulse: rst_n falls just after a falling clk edge, so E0 is the
+  // next rising edge and E3 three periods later.
   real e3_ns;
+  real e3_first_ns;
+  // Pulses of each access and clk cycles high between them
+  int pulses = 1;
+  int pulse_gap = 0;
+  real e3_list[$];
 
   task automatic access_through_reset(input bit write, input logic [31:0] address, input logic [31:0] wdata,
                                       input int offset, output logic [31:0] data, output bit acknowledged);
@@ -261,6 +276,8 @@ module read_reset_tb;
     real planned_ns;
     longint target;
     e3_ns = 1.0e30;
+    e3_first_ns = 1.0e30;
+    e3_list.delete();
     ack_seen_ns = 1.0e30;
     @(negedge cfg_clk);
     planned_ns = $realtime / 1ns + request_delay * cfg_ns;
@@ -274,10 +291,15 @@ module read_reset_tb;
         @(negedge clk);
         while (cycle < target) @(negedge clk);
         reset_cycle = cycle;
-        rst_n = 1'b0;
-        e3_ns = $realtime / 1ns + clk_ns / 2.0 + 3.0 * clk_ns;
-        repeat (RESET_CYCLES) @(negedge clk);
-        rst_n = 1'b1;
+        for (int pulse = 0; pulse < pulses; pulse++) begin
+          if (pulse > 0) repeat (pulse_gap) @(negedge clk);
+          rst_n = 1'b0;
+          e3_ns = $realtime / 1ns + clk_ns / 2.0 + 3.0 * clk_ns;
+          if (pulse == 0) e3_first_ns = e3_ns;
+          e3_list.push_back(e3_ns);
+          repeat (RESET_CYCLES) @(negedge clk);
+          rst_n = 1'b1;
+        end
       end
     join
     wait_clk_release();
@@ -493,8 +515,8 @@ module read_reset_tb;
     end
     seen_after_e3 += after_e3;
     seen_before_e3 += span + 2 * MARGIN + 1 - after_e3;
-    $display("write 0x%08h: %0d offsets; acknowledge after E3 at %0d, of which %0d hold; before E3 at %0d, of which %0d undone",
-             address, span + 2 * MARGIN + 1, after_e3, held, span + 2 * MARGIN + 1 - after_e3, undone);
+    $display("write 0x%08h%s: %0d offsets; acknowledge after E3 at %0d, of which %0d hold; before E3 at %0d, of which %0d undone",
+             address, pulse_text(), span + 2 * MARGIN + 1, after_e3, held, span + 2 * MARGIN + 1 - after_e3, undone);
   endtask
 
   // Staging parts: the part written through the reset stands when the requester had not seen its
@@ -553,8 +575,8 @@ module read_reset_tb;
         end
       end
     end
-    $display("staging part %0d: %0d offsets; acknowledge after E3 at %0d, of which the part stands at %0d", part,
-             span + 2 * MARGIN + 1, after_count, stands);
+    $display("staging part %0d%s: %0d offsets; acknowledge after E3 at %0d, of which the part stands at %0d", part,
+             pulse_text(), span + 2 * MARGIN + 1, after_count, stands);
   endtask
 
   // Part 3 through a reset: requested before E3, it stores parts 0 to 2 as written before it; requested
@@ -574,6 +596,9 @@ module read_reset_tb;
     string when;
     real request_ns_of_sweep;
     int first;
+    int before_at_start = part3_before;
+    int stored_at_start = part3_stored;
+    int after_at_start = part3_after;
 
     base = TWIDDLE_BASE + 4 * PART3_WORD;
     write_table_word(TWIDDLE_BASE, PART3_WORD, {next_pattern(), next_pattern(), next_pattern(), next_pattern()});
@@ -595,21 +620,21 @@ module read_reset_tb;
         transfer(1'b0, base + part, 32'h0, data, acknowledged);
         expected[32 * part +: 32] = data;
       end
-      if (request_ns_of_sweep < e3_ns) begin
+      if (request_ns_of_sweep < e3_first_ns) begin
         when = "before E3";
         part3_before++;
         if (expected === word) begin
           part3_stored++;
         end else begin
-          fail($sformatf("part 3 offset %0d, requested %0.3f ns before E3: word reads 0x%032h, written 0x%032h",
-                         offset, e3_ns - request_ns_of_sweep, expected, word));
+          fail($sformatf("part 3 offset %0d, requested %0.3f ns before E3%s: word reads 0x%032h, written 0x%032h",
+                         offset, e3_first_ns - request_ns_of_sweep, pulse_text(), expected, word));
         end
-      end else if (request_ns_of_sweep > e3_ns + cfg_ns) begin
+      end else if (request_ns_of_sweep > e3_first_ns + cfg_ns) begin
         when = "after E3";
         part3_after++;
         if (expected !== {word[127:96], 96'd0}) begin
-          fail($sformatf("part 3 offset %0d, requested %0.3f ns after E3: word reads 0x%032h, expected 0x%032h",
-                         offset, request_ns_of_sweep - e3_ns, expected, {word[127:96], 96'd0}));
+          fail($sformatf("part 3 offset %0d, requested %0.3f ns after E3%s: word reads 0x%032h, expected 0x%032h",
+                         offset, request_ns_of_sweep - e3_first_ns, pulse_text(), expected, {word[127:96], 96'd0}));
         end
       end else begin
         when = "just after E3";
@@ -620,12 +645,94 @@ module read_reset_tb;
       end
     end
     request_delay = REQUEST_DELAY;
-    $display("part 3: %0d offsets; requested before E3 at %0d, of which the whole word is stored at %0d; after E3 at %0d",
-             span + MARGIN - first + 1, part3_before, part3_stored, part3_after);
+    $display("part 3%s: %0d offsets; requested before E3 at %0d, of which the whole word is stored at %0d; after E3 at %0d",
+             pulse_text(), span + MARGIN - first + 1, part3_before - before_at_start, part3_stored - stored_at_start,
+             part3_after - after_at_start);
+  endtask
+
+  // Sweeps with several pulses: each gap in turn, one pulse again afterwards
+  function automatic string pulse_text();
+    if (pulses == 1) return "";
+    return $sformatf(" (%0d pulses, %0d clk cycles apart)", pulses, pulse_gap);
+  endfunction
+
+  int gaps_two[] = '{1, 2, 3, 4, 6, 8, 12, 16, 20, 24, 28, 32, 40, 48};
+  int gaps_few[] = '{1, 8, 32};
+
+  // Parts written before a number of pulses with no access in flight, then a part 3 write, and
+  // the same with a part 1 write after the pulses: the parts written before the pulses read 0.
+  // The pulse counts take the four-bit epoch round (16 and 32).
+  task automatic sweep_wrap();
+    logic [31:0] base;
+    logic [127:0] word;
+    logic [127:0] expected;
+    logic [127:0] stored;
+    logic [31:0] data;
+    logic [31:0] part1;
+    bit acknowledged;
+    int counts[] = '{1, 2, 3, 7, 8, 14, 15, 16, 17, 30, 31, 32, 33, 48};
+    int words = 0;
+
+    base = TWIDDLE_BASE + 4 * PART3_WORD;
+    foreach (counts[i]) begin
+      for (int with_part1 = 0; with_part1 < 2; with_part1++) begin
+        word = {next_pattern(), next_pattern(), next_pattern(), next_pattern()};
+        for (int part = 0; part < 3; part++) write_register(base + part, word[32 * part +: 32]);
+        @(negedge clk);
+        for (int pulse = 0; pulse < counts[i]; pulse++) begin
+          rst_n = 1'b0;
+          repeat (RESET_CYCLES) @(negedge clk);
+          rst_n = 1'b1;
+          repeat (1 + (pulse % 9)) @(negedge clk);
+        end
+        wait_clk_release();
+        repeat (4) @(negedge cfg_clk);
+        expected = {word[127:96], 96'd0};
+        if (with_part1) begin
+          part1 = next_pattern();
+          write_register(base + 1, part1);
+          expected[63:32] = part1;
+        end
+        write_register(base + 3, word[127:96]);
+        for (int part = 0; part < 4; part++) begin
+          transfer(1'b0, base + part, 32'h0, data, acknowledged);
+          stored[32 * part +: 32] = data;
+        end
+        words++;
+        if (stored !== expected) begin
+          fail($sformatf("wrap: parts written before %0d pulses%s: word reads 0x%032h, expected 0x%032h",
+                         counts[i], with_part1 ? ", part 1 after them" : "", stored, expected));
+        end
+      end
+    end
+    $display("wrap: %0d words after 1 to 48 pulses, parts written before the pulses cleared", words);
   endtask
 
   // Main
   string sweeps;
+  bit few_gaps;
+
+  function automatic bit selected(input string name, input string group);
+    return sweeps == "all" || sweeps == name || sweeps == group;
+  endfunction
+
+  task automatic set_pulses(input int count, input int gap);
+    pulses = count;
+    pulse_gap = gap;
+  endtask
+
+  task automatic check_crossed_writes();
+    if (seen_after_e3 == 0 || seen_before_e3 == 0) begin
+      fail($sformatf("the write sweeps did not cross E3 (acknowledge after E3 at %0d offsets, before at %0d)",
+                     seen_after_e3, seen_before_e3));
+    end
+  endtask
+
+  task automatic check_crossed_part3();
+    if (part3_before == 0 || part3_after == 0) begin
+      fail($sformatf("the part 3 sweep did not cross E3 (%0d requests before, %0d after)", part3_before, part3_after));
+    end
+  endtask
 
   initial begin : main
     logic [127:0] window_word;
@@ -634,10 +741,11 @@ module read_reset_tb;
     void'($value$plusargs("period_ns=%f", clk_ns));
     void'($value$plusargs("cfg_ns=%f", cfg_ns));
     if (!$value$plusargs("sweeps=%s", sweeps)) sweeps = "all";
+    few_gaps = $test$plusargs("few_gaps");
     // The sweeps grow with the square of the cfg_clk period, since both the number of offsets and
     // the length of each access do.
     if (!$value$plusargs("watchdog_ns=%f", watchdog_ns)) begin
-      watchdog_ns = 40000.0 * cfg_ns * cfg_ns / clk_ns;
+      watchdog_ns = 400000.0 * cfg_ns * cfg_ns / clk_ns;
     end
     $display("clk %0.5f ns, cfg_clk %0.3f ns, rst_n pulses of %0d clk cycles", clk_ns, cfg_ns, RESET_CYCLES);
     options_ready = 1'b1;
@@ -659,29 +767,70 @@ module read_reset_tb;
     write_table_word(TWIDDLE_BASE, TWIDDLE_WORD, twiddle_word);
     expect_read(WINDOW_BASE + 4 * WINDOW_WORD + 3, window_word[127:96], "window word");
 
-    if (sweeps == "all" || sweeps == "reads") begin
+    if (selected("reads", "one")) begin
       sweep_register();
       sweep_table(twiddle_word);
     end
-    if (sweeps == "all" || sweeps == "writes") begin
+    if (selected("writes", "one")) begin
       sweep_register_write(REG_PHASE_C0);
       sweep_register_write(REG_TAG_MASK);
       sweep_register_write(REG_CTRL);
       sweep_register_write(REG_CAL_SELECT);
       sweep_register_write(REG_PHASE_C1);
-      if (seen_after_e3 == 0 || seen_before_e3 == 0) begin
-        fail($sformatf("the write sweeps did not cross E3 (acknowledge after E3 at %0d offsets, before at %0d)",
-                       seen_after_e3, seen_before_e3));
-      end
+      check_crossed_writes();
     end
-    if (sweeps == "all" || sweeps == "staging") begin
+    if (selected("staging", "one")) begin
       for (int part = 0; part < 3; part++) sweep_staging_part(part);
     end
-    if (sweeps == "all" || sweeps == "part3") begin
+    if (selected("part3", "one")) begin
       sweep_part3();
-      if (part3_before == 0 || part3_after == 0) begin
-        fail($sformatf("the part 3 sweep did not cross E3 (%0d requests before, %0d after)", part3_before, part3_after));
+      check_crossed_part3();
+    end
+
+    // Two pulses in a row
+    if (selected("reads2", "two")) begin
+      foreach (gaps_few[i]) begin
+        set_pulses(2, gaps_few[i]);
+        sweep_register();
+        sweep_table(twiddle_word);
       end
+      set_pulses(1, 0);
+    end
+    if (selected("writes2", "two")) begin
+      foreach (gaps_few[i]) begin
+        set_pulses(2, gaps_few[i]);
+        sweep_register_write(REG_PHASE_C0);
+        sweep_register_write(REG_CTRL);
+      end
+      set_pulses(1, 0);
+      check_crossed_writes();
+    end
+    if (selected("staging2", "two")) begin
+      foreach (gaps_few[i]) begin
+        set_pulses(2, gaps_few[i]);
+        for (int part = 0; part < 3; part++) sweep_staging_part(part);
+      end
+      set_pulses(1, 0);
+    end
+    if (selected("part3x2", "two")) begin
+      if (few_gaps) gaps_two = gaps_few;
+      foreach (gaps_two[i]) begin
+        set_pulses(2, gaps_two[i]);
+        sweep_part3();
+      end
+      set_pulses(1, 0);
+      check_crossed_part3();
+    end
+    if (selected("train", "two")) begin
+      for (int gap = 1; gap <= 2; gap++) begin
+        set_pulses(TRAIN_PULSES, gap);
+        sweep_part3();
+      end
+      set_pulses(1, 0);
+      check_crossed_part3();
+    end
+    if (selected("wrap", "two")) begin
+      sweep_wrap();
     end
     $display("sweeps done at %0.1f ns", $realtime / 1ns);
     finish_run();
