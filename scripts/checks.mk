@@ -56,8 +56,8 @@ check_response_hold: | $(CHECKS_DIR) $(LOG_DIR)
 # requested after them. The check must fail on a copy whose reset opens the load of the read word,
 # on one that never replays a write in reset, on one whose part 3 write takes the staging parts by
 # the clk side's epoch alone, on one that clears them at the second reset, on one that clears them
-# after 15 resets while their part 3 write waits, on one that never clears them, and on one whose
-# epoch counts in binary.
+# after 15 resets while their part 3 write waits, on one that never clears them, on one whose
+# epoch counts in binary, and on mutant 4 of the sign-off's draw, which the locked bench leaves.
 check_read_reset: | $(CHECKS_DIR) $(LOG_DIR)
 	$(call run_stage,check_read_reset,tests/crossing/read_reset.sh $(BUILD_DIR)/final.v $(CHECKS_DIR)/read_reset)
 

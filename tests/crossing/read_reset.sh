@@ -10,7 +10,9 @@
 # one whose reset opens the load of the read word, one that never replays a write in reset, one
 # whose part 3 write takes the parts by the clk side's epoch alone, one that clears the parts at the
 # second reset, one that clears them after 15 resets while the part 3 write of their epoch waits,
-# one that never clears them, and one whose epoch counts in binary (the RTL assertion epoch_gray).
+# one that never clears them, one whose epoch counts in binary (the RTL assertion epoch_gray), and
+# mutant 4 of the sign-off's draw (bit 1 of the staging epoch stuck at 0), which the locked bench
+# does not catch.
 # Usage: tests/crossing/read_reset.sh NETLIST [WORK_DIR]
 set -euo pipefail
 : "${SIM_RUN:?set SIM_RUN to the simulator command}" "${SIM_TOP:?}" "${SIM_TIMESCALE:?}" "${SIM_NETLIST_FLAGS?}"
@@ -78,6 +80,9 @@ plant stale2 ppe_regfile.sv "s/^  localparam logic \[3:0\] STAGING_STALE_AGE = 4
 plant no_guard ppe_regfile.sv "s/^                           !(access_requested \&\& (access_epoch == staging_epoch));\$/                           1'b1;/"
 plant no_stale ppe_regfile.sv "s/^  assign staging_stale   = (staging_age == STAGING_STALE_AGE) \&\&\$/  assign staging_stale   = 1'b0 \&\&/"
 plant binary ppe_cfg_cdc.sv "s/^      epoch_next = (epoch_binary + 4'd1) ^ ((epoch_binary + 4'd1) >> 1);\$/      epoch_next = epoch + 4'd1;/"
+# Planted copy of mutant 4 of the sign-off's draw on this RTL, which the locked bench lets survive:
+# bit 1 of the staging epoch stuck at 0 below a part write (after a clear, and while held)
+plant mutant4 ppe_regfile.sv "/^    end else if (staging_foreign || staging_stale) begin\$/{n;n;s/^      staging_epoch <= epoch_next;\$/      staging_epoch <= epoch_next \& 4'b1101;/};s/^    end else if (epoch_step \&\& (staging_age != STAGING_STALE_AGE)) begin\$/    end else if (1'b1) begin staging_epoch[1] <= 1'b0; if (epoch_step \&\& (staging_age != STAGING_STALE_AGE))/"
 
 # Cell models
 # Run-time copies of the kit's RVT models serve the LVT and SLVT cells, with 20 ps on each flop
@@ -121,7 +126,7 @@ design_list rtl > "$work/rtl.f"
 design_list "$work/rtl_reset_load" > "$work/reset_load.f"
 design_list "$work/rtl_no_replay" > "$work/no_replay.f"
 design_list "$work/rtl_clk_epoch" > "$work/clk_epoch.f"
-for name in stale2 no_guard no_stale binary; do
+for name in stale2 no_guard no_stale binary mutant4; do
   design_list "$work/rtl_$name" > "$work/$name.f"
 done
 {
@@ -213,6 +218,8 @@ expect_part3_loss no_guard train "clears the staging parts after 15 resets while
   'part 3 offset -?[0-9]+, requested [0-9.]+ ns before E3 \(20 pulses'
 expect_part3_loss no_stale wrap "never clears stale staging parts" \
   'wrap: parts written before (16|32|48) pulses'
+expect_part3_loss mutant4 part3x2 "keeps bit 1 of the staging epoch at 0 (mutant 4)" \
+  'part 3 offset -?[0-9]+, requested [0-9.]+ ns before E3 \(2 pulses'
 
 code=0
 run binary binary 10 +sweeps=wrap || code=$?
