@@ -22,8 +22,11 @@ SYNTH_LIBS      = $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
                   $(LIB_DIR)/fakeram_256x64.lib \
                   $(LIB_DIR)/fakeram_256x128.lib
 # DFFHQx4 has no scan twin, and the fractional-drive cells are too weak for the long wires of
-# this block. Scan flops are left to the scan step.
-DONT_USE_CELLS  = *DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7*
+# this block. Scan flops are left to the scan step. The DC clock gates (ICGx2p67DC to ICGx8DC)
+# load the clock with 5.94 fF at CLK against 2.19 fF for ICGx1 to ICGx5, at 2.3 times the area
+# of ICGx4 and with the same capacitance limit on GCLK; the tree builder sized 266 of the block's
+# 350 gates to ICGx8DC when it could (1924cd1), so they are left out.
+DONT_USE_CELLS  = *DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7* ICG*DC_ASAP7*
 SYNTH_DONT_USE  = $(DONT_USE_CELLS) SDF*
 FUNC_SDC        = constraints/arosa_ppe_func.sdc
 SHIFT_SDC       = constraints/arosa_ppe_shift.sdc
