@@ -324,7 +324,11 @@ Release 1.2 puts 344 inferred clock gates (``ICGx4`` from synthesis, 8 to
 about 5,000 of them on free leaves before. Placement gives the nets behind every gate
 a weight of 20, so that a gate's registers gather into one cluster that the
 gate drives, as the plan's cluster drivers do, and the tree builder balances
-the gated clusters with the free leaves around them. Without the weights
+the gated clusters with the free leaves around them. The builder sizes the
+gates by load among ``ICGx1`` to ``ICGx5``: the DC gates (``ICGx2p67DC``
+to ``ICGx8DC``) are on the flow's don't-use list, since they load the clock
+with 5.94 fF at CLK against 2.19 fF, with the same limit on GCLK (run
+record ``runs/ports_02_two_resets.rst``, Clock gate cells). Without the weights
 the placer scattered the clusters over their units, and the tree's wire grew
 from 22,000 to 28,300 um. Two queries in the tree stage then move clock
 edges where hold would otherwise take buffers. An SRAM tap that a whole

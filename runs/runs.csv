@@ -88,3 +88,12 @@ signoff-25,2026-12-28,sign-off,16.8,0.0,16.2,,,13714,"release 1.6 record of aros
 signoff-26,2026-12-28,sign-off,16.8,0.0,16.2,,0,13714,"release 1.6: make signoff SIGNOFF_FLAGS=--release from a clean clone of cf7ed35, derivative first: arosa_ppe_compact SIGNOFF PASS (29 passed, nothing open, record 19 of 19), every own check, hand-off, model check (5,400 of 5,400, largest 1.13 ps), plain-timer models, row timing and check_faults pass; arosa_ppe's whole sign-off failed structure on one item (a net named scan_out[10] beside the port's) and the run was stopped by hand before its own checks (signoff_26_release.rst)"
 signoff-27,2026-12-28,sign-off,15.9,0.0,10.9,,0,13720,"release 1.6, arosa_ppe: make signoff LEVEL=arosa_ppe SIGNOFF_FLAGS=--release in the clone of signoff-26 at 14c6d4b (finishing stage renames a net that bears a port's name), 4,354 s, make status 0: SIGNOFF PASS (29 passed, nothing open, record 19 of 19), power 110.76/128.49 mW, IR 0.95/1.08%; every own check, hand-off, model check (5,400 of 5,400, largest 1.10 ps), plain-timer models, row timing (worst hold +95.7 ps) and check_faults pass (signoff_26_release.rst)"
 ci-11,2026-12-28,CI,,,,,,,"clean clone of 14c6d4b (release 1.6), empty HOME, both levels, nothing beside it: 11 passed in 2,283 s (function 1,495 s; flow 643/618 s, early 615/615 s, equivalence 156/122 s, floorplan 14/10 s, layout 1,626/1,601 s for arosa_ppe/arosa_ppe_compact); 483 s over the 30 minutes, with every step about twice as long as in ci-10 (not worked)"
+signoff-28,2026-12-28,sign-off,,,,,,,"release 1.7 function check on the RTL of 1924cd1: signoff run --only lock,design,bench,mutants,coverage (working build): 5 passed; bench 15 of 15, coverage lines 98.2% and branches 97.3%, mutants 27 of 30 (survivors 4, 25, 29) and 20 of 20 (ports_02_two_resets.rst)"
+signoff-29,2026-12-28,sign-off,15.6,0.0,15.6,,,,"arosa_ppe, first layout with the RTL of 1924cd1 (working build), --only slack,power: 2 passed; power 111.01 mW, over the 111.00 mW target; clock network 5.05 mW against 4.78 in release 1.6 (ports_02_two_resets.rst)"
+signoff-30,2026-12-28,sign-off,18.7,0.0,14.7,,,,"arosa_ppe_compact, as signoff-29: 2 passed; power 110.95 mW (target 110.97), clock network 5.13 mW against 4.67"
+signoff-31,2026-12-28,sign-off,19.7,0.0,16.2,,,,"arosa_ppe, layout with the DC clock gates on the don't-use list (working build of 7b44c4a's flow), --only slack,power: 2 passed; power 110.71 mW (ports_02_two_resets.rst)"
+signoff-32,2026-12-28,sign-off,21.5,0.0,12.1,,,,"arosa_ppe_compact, as signoff-31: 2 passed; power 110.40 mW"
+signoff-33,2026-12-28,sign-off,,,,,,,"arosa_ppe streaming window on the layout of signoff-31, --only power: 1 passed; 128.41 mW (target 129.17)"
+signoff-34,2026-12-28,sign-off,,,,,,,"arosa_ppe_compact streaming window on the layout of signoff-32, --only power: 1 passed; 127.86 mW (target 128.51)"
+signoff-35,2026-12-28,sign-off,,,,,,13704,"arosa_ppe record: --record --only size,placement,routing,constrained,exceptions on the layout of signoff-31, 5 passed, 9 figures written (wire length 666,479 um, -3.0% against release 1.6; excepted endpoints 456; synth_cells 77,836)"
+signoff-36,2026-12-28,sign-off,,,,,,13702,"arosa_ppe_compact record: as signoff-35 on the layout of signoff-32 (wire length 672,664 um)"
