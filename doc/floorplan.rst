@@ -314,9 +314,11 @@ SLVT buffers, a ``BUFx4f`` beside the tap net's load nearest the SRAM and a
 leaf while the SRAM's worst input hold at FF is short of 25 ps. It stops
 where a step would add more than 3 ps to a tree net, cost the SRAM's input
 setup or read hold their floors, or clock the SRAM more than 45 ps ahead of
-the latest register, since the SRAM clock pins count in the skew. In
-release 1.1, 17 SRAMs are clocked from two levels above their leaf and two
-banks from three, about 50 ps ahead of the leaves at SS (report
+the latest register, since the SRAM clock pins count in the skew. They
+count at the late end as well: where an SRAM would stay later than the
+latest register, a step that adds less than that lead to its tree net is
+taken, since a late SRAM is itself the latest sink. In release 1.1, 17
+SRAMs are clocked from two levels above their leaf and two banks from three, about 50 ps ahead of the leaves at SS (report
 ``6_1_sram_taps.rpt``).
 
 Release 1.2 puts 344 inferred clock gates (``ICGx4`` from synthesis, 8 to

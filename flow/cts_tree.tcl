@@ -144,8 +144,11 @@ puts "Clock tree: $trunk_count trunk nets under the double rule"
 # SRAM_HOLD_TARGET. A step is undone when it does not improve that hold, takes the SRAM's input
 # setup at SS or its read path hold at FF below their floors, slows its net at SS by more than
 # SRAM_TAP_TREE_SHIFT over the tree as built, or puts the SRAM more than SRAM_TAP_SKEW ahead of
-# the latest register, since the SRAM pins count in the clock skew. A tap never rises above a
-# clock gate. All figures are placement estimates before repair.
+# the latest register, since the SRAM pins count in the clock skew. They count at the late end
+# too: an SRAM that would stay later than the latest register is itself the latest sink, so a
+# step that slows its net by less than the SRAM's lead over the latest register is not undone
+# for the shift. A tap never rises above a clock gate. All figures are placement estimates
+# before repair.
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
@@ -302,6 +305,7 @@ foreach entry $sram_pins {
     puts $line
     puts $tap_report $line
     if {$hold_in >= $::env(SRAM_HOLD_TARGET)} break
+    set late_by [expr {[get_property $pin arrival_max_rise] - $latest_register}]
     set parent [parent_net $net]
     if {$parent eq "NULL"} break
     if {![dict exists $built_delay $parent]} break
@@ -309,6 +313,7 @@ foreach entry $sram_pins {
     estimate_parasitics -placement
     lassign [sram_slacks $inst] next_hold_in next_setup_in next_hold_out
     set shift [expr {[stage_delay $parent] - [dict get $built_delay $parent]}]
+    set shift_ok [expr {$shift <= $::env(SRAM_TAP_TREE_SHIFT) || $shift < $late_by}]
 
     # A step that only comes out too early takes delay buffers between the tap's two buffers,
     # one at a time until the SRAM is no earlier than the skew limit allows, since a whole step
@@ -317,7 +322,7 @@ foreach entry $sram_pins {
     while {[get_property [pin_of $iterm] arrival_max_rise] < $earliest_sram &&
            [llength $delays] < $::env(SRAM_TAP_DELAYS) && $next_setup_in >= $::env(SRAM_SETUP_FLOOR) &&
            $next_hold_out >= $::env(SRAM_READ_HOLD_FLOOR) && $next_hold_in > $hold_in &&
-           $shift <= $::env(SRAM_TAP_TREE_SHIFT)} {
+           $shift_ok} {
       set delay [new_buffer $first_master "sram_clk_tap_delay_[llength $delays]_$tap_index" \
         [expr {$pin_x - 2 * [$second_master getWidth]}] $pin_y]
       set delay_net [new_clock_net "sram_clk_tap_delay_net_[llength $delays]_$tap_index"]
@@ -333,7 +338,7 @@ foreach entry $sram_pins {
     }
 
     if {$next_setup_in < $::env(SRAM_SETUP_FLOOR) || $next_hold_out < $::env(SRAM_READ_HOLD_FLOOR) ||
-        $next_hold_in <= $hold_in || $shift > $::env(SRAM_TAP_TREE_SHIFT) ||
+        $next_hold_in <= $hold_in || !$shift_ok ||
         [get_property [pin_of $iterm] arrival_max_rise] < $earliest_sram} {
       puts $tap_report [format "%-48s %5d %8s %8s %8.1f %8.1f %9.1f %6.1f  %s: step undone" $name \
         [expr {$level + 1}] "" "" $next_hold_in $next_setup_in $next_hold_out $shift [$parent getName]]
@@ -365,6 +370,14 @@ foreach entry $sram_pins {
     lassign [list $next_hold_in $next_setup_in $next_hold_out] hold_in setup_in hold_out
   }
 }
+set sram_arrivals {}
+foreach entry $sram_pins {
+  lappend sram_arrivals [get_property [pin_of [lindex $entry 0]] arrival_max_rise]
+}
+set line [format "SRAM clock taps: SRAM pins at %.1f to %.1f ps at SS, latest register %.1f ps" \
+  [tcl::mathfunc::min {*}$sram_arrivals] [tcl::mathfunc::max {*}$sram_arrivals] $latest_register]
+puts $line
+puts $tap_report $line
 close $tap_report
 
 # Late clocks for short-hold clusters
