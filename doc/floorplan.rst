@@ -380,17 +380,21 @@ clock          release  sinks    earliest     insertion       skew       tree
 ``clk``        1.1      15,114   243.4        294.2           50.8       614
 ``clk``        1.2      15,130   255.9        304.3           48.3       501
 ``clk``        1.6      15,325   259.6        302.9           43.3       513
+``clk``        1.8      15,338   268.1        315.3           47.1       804
 ``cfg_clk``    1.0      269      174.4        181.0           6.5        30
 ``cfg_clk``    1.1      269      174.3        181.3           7.0        30
 ``cfg_clk``    1.2      269      193.0        207.4           14.5       35
 ``cfg_clk``    1.6      272      181.0        197.3           16.2       27
+``cfg_clk``    1.8      281      197.2        207.9           10.8       34
 =============  =======  =======  ===========  ==============  =========  ============
 
 Release 1.2 figures are those of the routed block of signoff-9 and
 signoff-10 (``make check_clock``), on the flow's own extraction, as are
-those of 1.0 and 1.1. Release 1.6 figures are those of signoff-27, on the
-hand-off SPEF, whose extraction has the cut resistances and equals the
-sign-off's. The gates add a cell to every gated
+those of 1.0 and 1.1. Release 1.6 figures are those of signoff-27 and
+release 1.8 figures those of signoff-40 (the block's layout of release
+1.7), on the hand-off SPEF, whose extraction has the cut resistances and
+equals the sign-off's. Release 1.8 builds the tree with smaller clock
+gate cells (``ICGx1`` to ``ICGx5``) and more clock buffers. The gates add a cell to every gated
 path, so the insertion grew by 10 ps, and the ``cfg_clk`` tree by 26 ps.
 
 In release 1.1 the earliest ``clk`` sink is an SRAM clock pin, the bank

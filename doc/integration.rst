@@ -10,8 +10,9 @@ chip's M8 and M9 run over it.
 
 Release 1.5 adds spare cells and decap to the base layers of both levels
 and a stage for metal-only changes; the last section describes them, with
-the figures of its release run signoff-23. The other figures here are
-those of release 1.3, from its release run
+the figures of its release run signoff-23. The clock, row timing and
+balance figures are those of release 1.8, from its release run signoff-40.
+The other figures here are those of release 1.3, from its release run
 signoff-12 and the hand-off views that it built, unless a figure names an
 earlier release or another run. Release 1.3 keeps the routed block of
 release 1.2 (the DEF and netlist of signoff-10 byte for byte, the GDS but
@@ -148,26 +149,27 @@ corner, whose clock tree arcs give it.
 ===========  ======  ==========================  ======================
 clock        corner  insertion, min to max (ps)  skew at the registers
 ===========  ======  ==========================  ======================
-``clk``      SS      237.7 to 288.4              43.3 ps (clock check)
-``clk``      TT      184.7 to 226.1
-``clk``      FF      154.5 to 193.5
-``cfg_clk``  SS      166.3 to 187.9              16.2 ps (clock check)
-``cfg_clk``  TT      133.0 to 147.6
-``cfg_clk``  FF      115.9 to 127.1
+``clk``      SS      244.8 to 300.3              47.1 ps (clock check)
+``clk``      TT      194.7 to 237.4
+``clk``      FF      168.8 to 204.5
+``cfg_clk``  SS      177.4 to 198.0              10.8 ps (clock check)
+``cfg_clk``  TT      143.2 to 156.5
+``cfg_clk``  FF      124.1 to 136.8
 ===========  ======  ==========================  ======================
 
 The insertion figures are the block's earliest and latest register
 latencies without derates at the clock slew of a ``BUFx4`` driver, which
 the model check holds the models' clock tree arcs to within 0.2 ps
-(signoff-27). The clock check (``make check_clock``, signoff-27) reads
-302.9 ps of insertion for ``clk`` at SS to the latest sink and 197.3 ps
-for ``cfg_clk``, within the specification's 380 ps, with 43.3 and 16.2 ps
+(signoff-40). The clock check (``make check_clock``, signoff-40) reads
+315.3 ps of insertion for ``clk`` at SS to the latest sink and 207.9 ps
+for ``cfg_clk``, within the specification's 380 ps, with 47.1 and 10.8 ps
 of skew, on the hand-off SPEF, whose extraction has the cut resistances
 and equals the sign-off's; the plain timer agrees on the hand-off views
 within 1 ps (``make check_clock_cross``). It reads the late arrival with
 the constraints' 5% derate, and the latencies above carry none, so it
 reads longer. Its skew counts the SRAM clock pins too, which since release
-1.1 are clocked up to about 50 ps ahead of the latest register (Arosa-PPE
+1.1 are clocked up to about 50 ps ahead of the latest register, and from
+release 1.8 never stay after it where a tap step can help (Arosa-PPE
 floorplan, clocking and power, Clocking). The SRAMs have no port paths, so
 this changes nothing at the pins. Releases up to 1.5 read these figures on
 the flow's own extraction, which counts every via as a short (release
@@ -200,23 +202,24 @@ Row timing and clock balance
 models in the plain timer (SS for setup and hold, FF for hold), with both
 clocks at every instance's clock pin together, 23 ps setup and 8 ps hold
 uncertainty, and no wire between neighbours. Every link meets setup and
-hold (signoff-27; the method is in the run record Row timing from the
+hold (signoff-40; the method is in the run record Row timing from the
 delivered models):
 
 =======================  ===========  ========  =======  =======
 link between neighbours  clock        setup SS  hold SS  hold FF
 =======================  ===========  ========  =======  =======
-stream forward           ``clk``      +259.3    +237.2   +95.7
-stream back (ready)      ``clk``      +229.8    +275.9   +122.2
-register port forward    ``cfg_clk``  +9483.6   +238.8   +103.4
-register port back       ``cfg_clk``  +9510.2   +265.6   +114.2
+stream forward           ``clk``      +268.6    +224.8   +91.6
+stream back (ready)      ``clk``      +229.7    +270.3   +115.8
+register port forward    ``cfg_clk``  +9400.4   +262.7   +121.0
+register port back       ``cfg_clk``  +9492.8   +256.1   +108.9
 =======================  ===========  ========  =======  =======
 
 **Balance requirement.** Between the clock pins of any two neighbours the
-chip must keep the ``clk`` skew within 95.7 ps and the ``cfg_clk`` skew
-within 103.4 ps, either way, on top of the 23 ps setup and 8 ps hold
+chip must keep the ``clk`` skew within 91.6 ps and the ``cfg_clk`` skew
+within 108.9 ps, either way, on top of the 23 ps setup and 8 ps hold
 uncertainty. Hold at FF binds both: a later clock at the east neighbour
-eats the forward links' hold, an earlier one the links' back. Neighbours
+eats the forward links' hold, an earlier one the links' back; the
+forward link binds ``clk`` and the back link ``cfg_clk``. Neighbours
 exchange data in one cycle, so the chip should balance ``clk`` at all
 eight instances to the same insertion.
 
@@ -478,27 +481,29 @@ outermost landings are 31.9 um at the north end of each VDD strap and
 workload's power, fed at those points, is 0.98% on VDD and 1.05% on VSS
 (signoff-13), against the block's 0.95% and 1.09%.
 
-**Clock.** The tree keeps the block's plan. Insertion at SS is 320.6 ps
-(``clk``) and 197.6 ps (``cfg_clk``), skew 56.1 ps and 11.9 ps (``make
-check_clock`` on the hand-off SPEF, signoff-26); the models' clock tree
-arcs are within 0.2 ps of the block's register latencies. The ``clk`` root
+**Clock.** The tree keeps the block's plan. Insertion at SS is 315.6 ps
+(``clk``) and 201.9 ps (``cfg_clk``), skew 54.8 ps and 16.0 ps (``make
+check_clock`` on the hand-off SPEF, signoff-40); the models' insertion at
+SS runs from 240.2 to 300.6 ps (``clk``) and from 170.6 to 192.3 ps
+(``cfg_clk``), and the models' clock tree arcs are within 0.2 ps of the
+block's register latencies. The ``clk`` root
 buffer stands at the pin (release notes, Release 1.4).
 
 **Row timing and balance.** The row of eight derivatives, timed from its
-models as for the block, meets setup and hold on every link (signoff-26):
+models as for the block, meets setup and hold on every link (signoff-40):
 
 =======================  ===========  ========  =======  =======
 link between neighbours  clock        setup SS  hold SS  hold FF
 =======================  ===========  ========  =======  =======
-stream forward           ``clk``      +265.0    +208.1   +82.9
-stream back (ready)      ``clk``      +248.3    +267.0   +116.6
-register port forward    ``cfg_clk``  +9503.9   +225.8   +96.6
-register port back       ``cfg_clk``  +9414.9   +253.9   +111.2
+stream forward           ``clk``      +320.6    +193.9   +79.9
+stream back (ready)      ``clk``      +208.1    +297.0   +140.7
+register port forward    ``cfg_clk``  +9515.9   +226.2   +95.0
+register port back       ``cfg_clk``  +9483.6   +264.9   +113.5
 =======================  ===========  ========  =======  =======
 
-Neighbours tolerate 82.9 ps of ``clk`` skew and 96.6 ps of ``cfg_clk``
+Neighbours tolerate 79.9 ps of ``clk`` skew and 95.0 ps of ``cfg_clk``
 skew either way: the derivative's balance requirement, set by the forward
-links' hold at FF as in the block.
+links' hold at FF.
 
 **Not run for the derivative.** As for the block: no flat timing of eight
 routed netlists, no chip clock tree, the models' minimum period and pulse

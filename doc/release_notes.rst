@@ -1,6 +1,156 @@
 Arosa-PPE release notes
 =======================
 
+Release 1.8
+-----------
+
+Release 1.8 is commit b5d3855. The release run signoff-40 (``make signoff
+SIGNOFF_FLAGS=--release`` from a clean clone of b5d3855, 9,831 s, make
+status 0) rebuilt both levels to GDS and gave SIGNOFF PASS under the
+release bars to both (29 checks passed, five not applicable, nothing open,
+record 19 of 19 each); every own check, hand-off view, model check, row
+timing and ``check_faults`` passed on both. The release record is
+``runs/signoff_40_release.rst``; the causes, tests and runs are in the run
+record ``runs/ports_02_two_resets.rst``. It carries release 1.7's RTL and
+mends the clock tree rule behind release 1.7's one miss. The block's
+layout is byte for byte release 1.7's; the derivative is laid out anew
+from the clock tree on. The outlines, pins, pin order, power grid, clock
+plan, spares and decap rules are those of release 1.5.
+
+What changed
+~~~~~~~~~~~~
+
+* Clock tree: an SRAM clock tap that would stay later than the latest
+  register takes a step up its branch that slows the tree net by less
+  than that lead, since the late SRAM pin would itself be the latest sink.
+  Before, any step that slowed its net by more than 3 ps was undone, and
+  the derivative's bank 1 of the first half stayed one level up, 7.8 ps
+  after the latest register, so its ``clk`` skew read 61.5 ps against
+  60 (release 1.7). The tap report ends with the SRAM pins' spread.
+* Release 1.7's changes (below) are part of this release; release 1.7 was
+  not signed off at the derivative.
+
+Results
+~~~~~~~
+
+===============================  =============================  ==========================
+figure (signoff-40)              arosa_ppe                      arosa_ppe_compact
+===============================  =============================  ==========================
+sign-off under the release bars  SIGNOFF PASS, nothing open     SIGNOFF PASS, nothing open
+own checks                       all pass                       all pass
+setup at SS / TT / FF, func      +19.7 / +87.5 / +123.4 ps      +16.4 / +88.7 / +127.2 ps
+setup at SS, shift               +580.5 ps                      +557.3 ps
+hold at SS / TT / FF, func       +49.2 / +29.5 / +16.2 ps       +37.3 / +25.0 / +10.7 ps
+hold at FF, shift                +16.2 ps                       +10.7 ps
+hold buffers                     2,369                          2,966
+power, whole run / streaming     110.71 / 128.41 mW             110.42 / 127.92 mW
+IR drop VDD / VSS                0.95% / 1.13%                  0.98% / 1.06%
+clk insertion / skew at SS       315.3 / 47.1 ps                315.6 / 54.8 ps
+cfg_clk insertion / skew at SS   207.9 / 10.8 ps                201.9 / 16.0 ps
+placed cells, cell area          87,525, 13,704.1 um2           87,605, 13,700.6 um2
+synthesized cells                77,836                         77,836
+wire length                      666,479 um                     666,902 um
+worst spare reach                19.06 um                       18.82 um
+decap cells, estimate            63,353, 91.25 pF               40,728, 44.91 pF
+utilization with spares          57.20%                         67.49%
+SLVT share                       0.97%                          0.81%
+model check largest, SS/TT/FF    1.22 / 1.01 / 1.21 ps          1.31 / 1.69 / 2.02 ps
+row: worst link setup, hold FF   +229.7 ps, +91.6 ps            +208.1 ps, +79.9 ps
+skew tolerated clk / cfg_clk     91.6 / 108.9 ps                79.9 / 95.0 ps
+===============================  =============================  ==========================
+
+The clock figures are the clock check's on the hand-off SPEF; the plain
+timer agreed within 1 ps on each level (``make check_clock_cross``). The
+shift mode's hold at FF is the functional mode's worst path on both levels
+(the sign-off reports them alike).
+
+What was not run, and what stays open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Thin margins: the derivative's setup at SS is +16.4 ps against +15 and
+  its hold at FF +10.7 ps against +10, both on ``pk_ready`` into the
+  ``pk_data`` registers, the port path that the ECO stage pads for hold
+  while it keeps 15 ps of setup; its whole-run power is 0.55 mW under the
+  limit and the block's 0.29 mW; the row's ``pk_ready`` end group keeps
+  +1.3 ps of hold at FF on the derivative.
+* CI: ci-12, a clean clone of b5d3855 with an empty HOME, was started after
+  signoff-40; its result is in the runs table (``runs/runs.csv``).
+* The scan stitch's leftover ``scan_out`` buffers stay in both layouts; the
+  finishing stage only renames a net that keeps a port's name.
+* The held-beat bench runs on the RTL only; the crossing's white-box watch
+  runs on the RTL, its netlist runs check the values at the port.
+* The sign-off's mutant 4 (``staging_epoch`` bit 1 stuck at 0) survives the
+  locked bench; ``make check_read_reset`` plants it and fails on it.
+  Mutants 25 and 29 survive as before (proved equivalent under their
+  assumptions, ``runs/closure_02_mutants.rst``).
+* The clock check and the plain timer read a tapped SRAM's clock pin up to
+  0.8 ps apart on the same parasitics; the cross-check allows 1.0 ps.
+* The integration notes' table of the port budgets' reference registers
+  still gives signoff-12's registers and arrivals; it was not restated.
+* The metal-only rehearsal was not redone on this release's base; it runs
+  at de6fe65.
+* Carried over: the row is timed in ``func`` only and from the models, with
+  no flat timing of eight routed netlists and no chip clock tree; the
+  models' minimum period and pulse width arcs are not compared; the SRAM
+  views are typical only; the decap capacitance is an estimate.
+
+Release 1.7
+-----------
+
+Release 1.7 is commit b3ab777. The release run signoff-37 (``make signoff
+SIGNOFF_FLAGS=--release`` from a clean clone of b3ab777, 9,701 s) gave
+SIGNOFF PASS under the release bars to both levels (29 checks passed, five
+not applicable, nothing open, record 19 of 19 each). The block passed every
+own check, hand-off view, model check, row timing and ``check_faults``. The
+derivative missed one target: its own clock check read 61.5 ps of ``clk``
+skew at SS against 60 ps, so ``make check_clock`` failed, ``make
+check_clock_cross`` did not run for it, and make ended with status 2.
+Release 1.8 mends the tap rule behind it; release 1.7's derivative is not
+signed off. The causes, tests and runs are in the run record
+``runs/ports_02_two_resets.rst``.
+
+What changed
+~~~~~~~~~~~~
+
+* Register crossing (``ppe_cfg_cdc``, ``ppe_cfg_chain``, ``ppe_regfile``).
+  A part 3 table write requested before an ``rst_n`` pulse stores the parts
+  written before it however many pulses come before it runs. The reset
+  epoch is a four-bit Gray count, and the staging register keeps its parts
+  with their epoch and the number of resets since. Before, two pulses close
+  together brought the one-bit epoch back to the write's stamp, and the
+  word was written with zeros below part 3.
+* Own check: ``make check_read_reset`` sweeps two pulses in a row (reads,
+  writes and staging parts at gaps of 1, 8 and 32 cycles; part 3 writes at
+  14 gaps from 1 to 48 cycles), a train of 20 pulses and parts written
+  before 1 to 48 pulses, with planted copies that must fail, among them
+  the sign-off's mutant 4, which the locked bench does not kill.
+* Flow: the DC clock gate cells (``ICGx2p67DC`` to ``ICGx8DC``) are on the
+  don't-use list; the tree builder had sized most gates to them, and the
+  block's whole-run power read 111.01 mW against 111.00 on the first
+  layout.
+* Both levels laid out anew; size, placement, routing, constraint and
+  exception figures recorded again (wire length -3.0% on the block,
+  excepted endpoints 432 to 456).
+
+Results
+~~~~~~~
+
+===============================  =============================  ==========================
+figure (signoff-37)              arosa_ppe                      arosa_ppe_compact
+===============================  =============================  ==========================
+sign-off under the release bars  SIGNOFF PASS, nothing open     SIGNOFF PASS, nothing open
+own checks                       all pass                       ``check_clock`` fails
+setup at SS / TT / FF, func      +19.7 / +87.5 / +123.4 ps      +21.5 / +92.5 / +128.6 ps
+hold at SS / TT / FF, func       +49.2 / +29.5 / +16.2 ps       +37.5 / +25.7 / +12.1 ps
+hold buffers                     2,369                          2,984
+power, whole run / streaming     110.71 / 128.41 mW             110.40 / 127.86 mW
+clk insertion / skew at SS       315.3 / 47.1 ps                323.2 / 61.5 ps (miss)
+cfg_clk insertion / skew at SS   207.9 / 10.8 ps                203.2 / 15.6 ps
+===============================  =============================  ==========================
+
+Release 1.8 keeps the block's layout of release 1.7 byte for byte, and
+gives its full figures.
+
 Release 1.6
 -----------
 

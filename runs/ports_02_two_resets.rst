@@ -1,5 +1,5 @@
-Release 1.7: a part 3 table write through two rst_n pulses
-==========================================================
+Releases 1.7 and 1.8: a part 3 table write through two rst_n pulses
+=====================================================================
 
 One defect at the register port of release 1.6 (both lane counts, both
 levels) was mended in the RTL, its test added to ``make check_read_reset``,
@@ -130,3 +130,74 @@ size, placement, routing, constraint and exception figures were recorded
 again (``signoff-35`` and ``signoff-36``, --record on the working build of
 7b44c4a, committed as b3ab777); power and slack stay as recorded for
 release 1.6, within 2% of these layouts'.
+
+SRAM clock taps at the late end
+-------------------------------
+
+The release run of 1.7 (``signoff-37``, ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean clone of b3ab777; record
+``runs/signoff_40_release.rst``) gave SIGNOFF PASS to both levels, but the
+derivative's own clock check read 61.5 ps of ``clk`` skew at SS against the
+specification's 60 ps: the earliest sink was the clock pin of bank 3 of the
+first half at 261.7 ps, the latest the clock pin of bank 1 of the same half
+at 323.2 ps. Read from that run's layout on the hand-off SPEF (a scratch
+report of every sink's late arrival, the clock check's reading), the
+registers spread from 278.5 to 315.4 ps and the other 18 SRAMs from 261.7
+to 300.9 ps; bank 1 was the one sink after the latest register, by 7.8 ps.
+Without it the spread would have been 53.7 ps.
+
+The tree stage's tap report (``6_1_sram_taps.rpt``) gives the cause. Bank 1
+waited on its leaf at 355.6 ps (placement estimate) with the worst input
+hold of all SRAMs (-60.4 ps at FF). Its first step, to the leaf's driver
+input, brought it to 327.5 ps, 7.7 ps after the latest register (319.8 ps
+in the estimate). Its second step, to ``clknet_4_0__f_clk``, slowed that
+net by 3.0 ps against the tree as built, over the 3 ps of
+``SRAM_TAP_TREE_SHIFT`` (two taps already hung from it), and was undone.
+The rule counted the SRAM pins in the skew only at the early end (no SRAM
+more than 45 ps ahead of the latest register), so the tap stopped where the
+SRAM was itself the latest sink.
+
+b5d3855 counts them at the late end as well: a step that slows its net by
+less than the SRAM's lead over the latest register is not undone for the
+shift, since a late SRAM widens the skew by more than the step's shift.
+The other conditions stand. The tap report and the stage log now end with
+the SRAM pins' spread and the latest register.
+
+==================================  ======================  ======================
+derivative, working build           b3ab777 (signoff-37)    b5d3855
+==================================  ======================  ======================
+bank 1 (first half) tap             one level up            two levels up
+bank 1 at SS, estimate              327.5 ps                305.6 ps
+SRAM pins at SS, closing line       (not printed)           275.3 to 307.0 ps
+latest register, estimate           319.8 ps                319.8 ps
+``clk`` at SS, clock check          261.7 to 323.2 ps       260.8 to 315.6 ps
+``clk`` skew, clock check           61.5 ps                 54.8 ps
+setup at SS, func                   +21.5 ps                +16.4 ps
+hold at FF, func                    +12.1 ps                +10.7 ps
+power, whole run / streaming        110.40 / 127.86 mW      110.42 / 127.92 mW
+wire length (flow report)           673,618 um              667,868 um
+==================================  ======================  ======================
+
+The estimates are those of the tap report as each tap was set; the
+closing line, new in b5d3855, reads every SRAM pin again after the last
+tap. The b5d3855 figures come from the working build (tree stage onwards):
+``make check_clock``, and ``signoff-38`` (``--only slack,power``) and
+``signoff-39`` (the streaming window, ``--only power``) on its layout. The
+worst setup and hold paths are both ``pk_ready`` into the ``pk_data``
+registers (``pk_data[16]`` setup, ``pk_data[2]`` hold), the port path that
+the ECO stage pads for hold while it keeps 15 ps of setup; the targets are
+15 ps and 10 ps. The wire length moved by -0.9% and every recorded figure
+stays within the record's bounds, so the record was not written again. On
+the block no SRAM was later than the latest register, and its tree
+database came out byte for byte that of signoff-37, so its later stages
+were not redone and its layout is release 1.7's.
+
+Release run
+-----------
+
+``signoff-40``, ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone
+of b5d3855 (9,831 s, make status 0), gave SIGNOFF PASS to both levels, and
+every own check passed on both; the derivative's clock check read 54.8 ps
+of ``clk`` skew, the block's 47.1 ps. The derivative's final DEF and
+netlist equal the working build's above, and the block's layout equals
+signoff-37's. Record: ``runs/signoff_40_release.rst``.
