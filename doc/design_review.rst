@@ -512,6 +512,18 @@ architecture.
        part 3 write, parts written before 1 to 48 pulses; the two-pulse
        part 3 sweep fails on the release 1.6 RTL and netlist, and each
        sweep on its planted copy.
+   * - L-9
+     - An SRAM clock tap whose step up its branch slowed a tree net by
+       more than 3 ps stayed low even where the SRAM was then later than
+       every register, so that SRAM pin set the latest arrival: the
+       derivative's ``clk`` skew read 61.5 ps against 60 (signoff-37).
+     - medium
+     - A tap step is kept when it slows its net by less than the SRAM's
+       lead over the latest register (``flow/cts_tree.tcl``); the tap
+       report ends with the SRAM pins' spread.
+     - ``make check_clock`` in ``make signoff``: 54.8 ps on the derivative
+       and 47.1 ps on the block in signoff-40; it failed on release 1.7's
+       derivative.
 
 Checked and found sound
 -----------------------

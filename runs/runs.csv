@@ -100,3 +100,4 @@ signoff-36,2026-12-28,sign-off,,,,,,13702,"arosa_ppe_compact record: as signoff-
 signoff-37,2026-12-28,sign-off,19.7,0.0,12.1,,0,13704,"release 1.7: make signoff SIGNOFF_FLAGS=--release from a clean clone of b3ab777, derivative first, 9,701 s, make status 2: SIGNOFF PASS to both levels (29 passed, nothing open, record 19 of 19 each); arosa_ppe every own check, hand-off, model check (largest 1.22 ps), plain-timer models, row timing and check_faults pass; arosa_ppe_compact make check_clock fails (clk skew 61.5 ps at SS, limit 60: bank 1 of the first half left one tap level up at 323.2 ps), check_clock_cross not run, every other own check passes (signoff_40_release.rst)"
 signoff-38,2026-12-28,sign-off,16.4,0.0,10.7,,,,"arosa_ppe_compact, layout with the SRAM tap rule counting late SRAMs (working build of b5d3855, tree stage onwards), --only slack,power: 2 passed; power 110.42 mW; make check_clock clk skew 54.8 ps (ports_02_two_resets.rst)"
 signoff-39,2026-12-28,sign-off,,,,,,,"arosa_ppe_compact streaming window on the layout of signoff-38, --only power: 1 passed; 127.92 mW (target 128.51)"
+signoff-40,2026-12-28,sign-off,16.4,0.0,10.7,,0,13701,"release 1.8: make signoff SIGNOFF_FLAGS=--release from a clean clone of b5d3855, derivative first, 9,831 s, make status 0: SIGNOFF PASS to both levels (29 passed, nothing open, record 19 of 19 each); every own check, hand-off, model check (largest 2.02 / 1.22 ps), plain-timer models, row timing and check_faults pass on both; derivative clk skew 54.8 ps, block 47.1 ps; block layout byte for byte signoff-37's (signoff_40_release.rst)"
