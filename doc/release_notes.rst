@@ -73,8 +73,12 @@ What was not run, and what stays open
   while it keeps 15 ps of setup; its whole-run power is 0.55 mW under the
   limit and the block's 0.29 mW; the row's ``pk_ready`` end group keeps
   +1.3 ps of hold at FF on the derivative.
-* CI: ci-12, a clean clone of b5d3855 with an empty HOME, was started after
-  signoff-40; its result is in the runs table (``runs/runs.csv``).
+* CI: ci-12, a clean clone of b5d3855 with an empty HOME, passed its 11
+  steps in 2,089 s, 289 s over the 30 minutes that CI aims at. The flow
+  and then the layout step of the slower level (505 and 1,573 s) set the
+  wall time; since release 1.6 each flow also extracts the routed block and
+  writes the hand-off constraints at three corners for the ECO stage
+  (about 225 s). The layout step was not broken down further.
 * The scan stitch's leftover ``scan_out`` buffers stay in both layouts; the
   finishing stage only renames a net that keeps a port's name.
 * The held-beat bench runs on the RTL only; the crossing's white-box watch

@@ -101,3 +101,4 @@ signoff-37,2026-12-28,sign-off,19.7,0.0,12.1,,0,13704,"release 1.7: make signoff
 signoff-38,2026-12-28,sign-off,16.4,0.0,10.7,,,,"arosa_ppe_compact, layout with the SRAM tap rule counting late SRAMs (working build of b5d3855, tree stage onwards), --only slack,power: 2 passed; power 110.42 mW; make check_clock clk skew 54.8 ps (ports_02_two_resets.rst)"
 signoff-39,2026-12-28,sign-off,,,,,,,"arosa_ppe_compact streaming window on the layout of signoff-38, --only power: 1 passed; 127.92 mW (target 128.51)"
 signoff-40,2026-12-28,sign-off,16.4,0.0,10.7,,0,13701,"release 1.8: make signoff SIGNOFF_FLAGS=--release from a clean clone of b5d3855, derivative first, 9,831 s, make status 0: SIGNOFF PASS to both levels (29 passed, nothing open, record 19 of 19 each); every own check, hand-off, model check (largest 2.02 / 1.22 ps), plain-timer models, row timing and check_faults pass on both; derivative clk skew 54.8 ps, block 47.1 ps; block layout byte for byte signoff-37's (signoff_40_release.rst)"
+ci-12,2026-12-28,CI,,,,,,,"clean clone of b5d3855 (release 1.8), empty HOME, both levels, nothing beside it: 11 passed in 2,089 s (function 1,312 s; flow 506/505 s, early 515/503 s, equivalence 152/133 s, floorplan 11/11 s, layout 1,481/1,573 s for arosa_ppe/arosa_ppe_compact); 289 s over the 30-minute aim. The flow's ECO inputs (routed extraction and the hand-off constraints at three corners, added in release 1.6) take about 225 s of each flow; the layout step, on the critical path after the flow, was not broken down"
